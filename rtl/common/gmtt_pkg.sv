@@ -88,9 +88,10 @@ package gmtt_pkg;
   } context_entry_t;
 
   // descriptor cache entry, 256 bits with one spare
+  // Parity sits at bits 255:252, so parity bit g has a position that is g modulo 4, like the data bits it covers.
   typedef struct packed {
-    logic spare;
     logic [3:0] parity;
+    logic spare;
     logic [3:0][31:0] target;
     logic [3:0][14:0] length;
     logic [16:0] pattern_size;
