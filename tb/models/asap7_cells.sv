@@ -19,3 +19,51 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module BUFx4_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = A;
+
+endmodule
+
+module INVx2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AND2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule
+
+module AND2x4_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule
+
+module OR2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -1,0 +1,476 @@
+// Slice miss tracker
+
+module gmtt_slice_miss
+  import gmtt_pkg::*;
+  import gmtt_slice_pkg::*;
+(
+  input  logic clk,
+  input  logic clk_gated,
+  input  logic rst_n,
+
+  input  logic divert,
+  input  miss_t divert_miss,
+  input  logic divert_to_tracker,
+  input  logic free_entry_valid,
+  input  logic [ENTRY_W-1:0] free_entry,
+  output logic tracker_full,
+  output logic return_push,
+  output request_t return_request,
+
+  output logic fetch_valid,
+  output logic [1:0] fetch_kind,
+  output logic [35:0] fetch_operand,
+  output logic [4:0] fetch_id,
+  input  logic fetch_credit,
+
+  input  logic [2:0] slice_index,
+  input  logic fill_valid,
+  input  logic [2:0] fill_slice,
+  input  logic [1:0] fill_kind,
+  input  logic [4:0] fill_id,
+  input  logic [3:0] fill_status,
+  input  logic [255:0] fill_data,
+  input  logic credit_init,
+  output logic fill_credit,
+
+  output slot_t replay,
+  input  logic replay_take,
+  output line_t [1:0] lines,
+  input  logic [1:0] line_release,
+
+  input  logic mark,
+  input  logic [1:0] pending_kind,
+  input  logic pending_page_2m,
+  input  logic [35:0] pending_operand,
+  output logic idle
+);
+
+  localparam int DEPTH = MISS_DEPTH;
+
+  typedef enum logic [1:0] {
+    FETCH_NONE = 2'd0,
+    FETCH_QUEUED = 2'd1,
+    FETCH_SENT = 2'd2,
+    FETCH_FILLED = 2'd3
+  } fetch_state_e;
+
+  // tracker entries
+  logic [DEPTH-1:0] busy;
+  logic [DEPTH-1:0] parked;
+  logic [DEPTH-1:0] stale;
+  logic [ENTRY_W-1:0] wait_on [DEPTH];
+  request_t record [DEPTH];
+  fetch_state_e fetch_state [DEPTH];
+  logic [1:0] kind [DEPTH];
+  logic [35:0] operand [DEPTH];
+  logic [1:0] victim [DEPTH];
+
+  // first free entry
+  logic [ENTRY_W-1:0] free_index;
+
+  always_comb begin
+    free_index = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (!busy[index]) begin
+        free_index = ENTRY_W'(index);
+      end
+    end
+  end
+
+  assign tracker_full = &busy;
+
+  // miss register, edge 14
+  logic staged;
+  logic staged_tracker;
+  logic [ENTRY_W-1:0] staged_entry;
+  request_t staged_request;
+  logic [1:0] staged_kind;
+  logic [35:0] staged_operand;
+  logic [1:0] staged_victim;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= divert;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (divert) begin
+      staged_tracker <= divert_to_tracker;
+      staged_entry <= divert_miss.replay ? divert_miss.entry : free_index;
+      staged_request <= divert_miss.req;
+      staged_kind <= divert_miss.kind;
+      staged_operand <= divert_miss.operand;
+      staged_victim <= divert_miss.victim;
+    end
+  end
+
+  assign return_push = staged && !staged_tracker;
+  assign return_request = staged_request;
+
+  // A second miss on a line that is being fetched waits on that fetch.
+  logic [DEPTH-1:0] same_line;
+  logic attach;
+  logic [ENTRY_W-1:0] attach_entry;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      same_line[index] = ((fetch_state[index] == FETCH_QUEUED) || (fetch_state[index] == FETCH_SENT))
+                       && (kind[index] == staged_kind)
+                       && (operand[index] == staged_operand);
+    end
+  end
+
+  always_comb begin
+    attach_entry = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (same_line[index]) begin
+        attach_entry = ENTRY_W'(index);
+      end
+    end
+  end
+
+  assign attach = |same_line;
+
+  // invalidation match on an outstanding fetch, 2 MiB pages mask IOVA[20:12]
+  logic [DEPTH-1:0] invalidated;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      case (pending_kind)
+        INV_KEY: invalidated[index] = (kind[index] == FETCH_CONTEXT) && (operand[index][31:0] == pending_operand[31:0]);
+        INV_DESCRIPTOR: invalidated[index] = (kind[index] == FETCH_DESCRIPTOR) && (operand[index][8:0] == pending_operand[8:0]);
+        INV_PAGE: invalidated[index] = (kind[index] == FETCH_TRANSLATION)
+                                     && (operand[index][35:9] == pending_operand[35:9])
+                                     && (pending_page_2m || (operand[index][8:0] == pending_operand[8:0]));
+        default: invalidated[index] = 1'b1;
+      endcase
+      invalidated[index] = invalidated[index] && mark
+                         && ((fetch_state[index] == FETCH_SENT) || (fetch_state[index] == FETCH_FILLED));
+    end
+  end
+
+  // fill buffer, written from the port on the free clock
+  logic [1:0] buffer_valid;
+  logic [1:0][1:0] buffer_kind;
+  logic [1:0][ENTRY_W-1:0] buffer_id;
+  logic [1:0][3:0] buffer_status;
+  logic [1:0][255:0] buffer_data;
+  logic [1:0][35:0] buffer_operand;
+  logic [1:0][1:0] buffer_victim;
+  logic accept_fill;
+  logic write_buffer;
+  logic [1:0] release_buffer;
+
+  assign accept_fill = fill_valid && (fill_slice == slice_index);
+  assign write_buffer = buffer_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (accept_fill) begin
+      buffer_kind[write_buffer] <= fill_kind;
+      buffer_id[write_buffer] <= fill_id[ENTRY_W-1:0];
+      buffer_status[write_buffer] <= fill_status;
+      buffer_data[write_buffer] <= fill_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= 2'b00;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (accept_fill && (write_buffer == 1'(buffer))) begin
+          buffer_valid[buffer] <= 1'b1;
+        end else if (release_buffer[buffer]) begin
+          buffer_valid[buffer] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_line
+    assign lines[buffer] = '{kind: buffer_kind[buffer], operand: buffer_operand[buffer],
+                             victim: buffer_victim[buffer], data: buffer_data[buffer]};
+  end
+
+  // credits returned one a cycle
+  logic [1:0] credits_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= 2'd0;
+      fill_credit <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed + 2'(release_buffer[0]) + 2'(release_buffer[1]) - 2'(credits_owed != 2'd0);
+      fill_credit <= credit_init || (credits_owed != 2'd0);
+    end
+  end
+
+  // fill processing, one fill at a time in arrival order
+  logic [1:0] noted;
+  logic [1:0] issued;
+  logic [1:0][4:0] uses;
+  logic next_buffer;
+  logic active;
+  logic active_buffer;
+  logic first_slot;
+  logic [DEPTH-1:0] waiters;
+  logic [ENTRY_W-1:0] head_id;
+  logic start_ready;
+  logic discard;
+  logic start;
+
+  assign head_id = buffer_id[next_buffer];
+  assign start_ready = !active && buffer_valid[next_buffer] && noted[next_buffer] && !issued[next_buffer];
+  assign discard = start_ready && stale[head_id];
+  assign start = start_ready && !stale[head_id];
+
+  // next waiter into the replay register
+  logic load_replay;
+  logic [ENTRY_W-1:0] waiter;
+
+  always_comb begin
+    waiter = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (waiters[index]) begin
+        waiter = ENTRY_W'(index);
+      end
+    end
+  end
+
+  assign load_replay = active && (|waiters) && (!replay.valid || replay_take);
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      replay <= '0;
+    end else if (load_replay) begin
+      replay <= '0;
+      replay.valid <= 1'b1;
+      replay.request <= 1'b1;
+      replay.replay <= 1'b1;
+      replay.entry <= waiter;
+      replay.req <= record[waiter];
+      replay.status <= buffer_status[active_buffer];
+      replay.line <= buffer_status[active_buffer] == ST_OK;
+      replay.line_buffer <= active_buffer;
+      replay.line_kind <= buffer_kind[active_buffer];
+      replay.line_page <= buffer_operand[active_buffer];
+      replay.line_victim <= buffer_victim[active_buffer];
+      replay.line_translation <= buffer_data[active_buffer][30:0];
+      replay.fill_write <= first_slot && (buffer_status[active_buffer] == ST_OK);
+      replay.index <= record[waiter].key[10:3];
+    end else if (replay_take) begin
+      replay.valid <= 1'b0;
+    end
+  end
+
+  // A translation line travels in the slot, so only context and descriptor lines keep their buffer entry.
+  logic [1:0] holds_buffer;
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      holds_buffer[buffer] = replay.valid && replay.line && (replay.line_buffer == 1'(buffer))
+                           && (replay.line_kind != FETCH_TRANSLATION);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      noted <= 2'b00;
+      issued <= 2'b00;
+      uses <= '0;
+      next_buffer <= 1'b0;
+      active <= 1'b0;
+      active_buffer <= 1'b0;
+      first_slot <= 1'b0;
+      waiters <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (release_buffer[buffer]) begin
+          noted[buffer] <= 1'b0;
+          issued[buffer] <= 1'b0;
+        end else if (buffer_valid[buffer] && !noted[buffer]) begin
+          noted[buffer] <= 1'b1;
+        end
+        uses[buffer] <= uses[buffer] + 5'(replay_take && holds_buffer[buffer]) - 5'(line_release[buffer]);
+      end
+
+      // Arrivals are noted one a cycle in order, so the older unstarted fill keeps its turn.
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (buffer_valid[buffer] && !noted[buffer]
+            && !(buffer_valid[1 - buffer] && noted[1 - buffer] && !issued[1 - buffer] && !(active && (active_buffer == 1'(1 - buffer))))) begin
+          next_buffer <= 1'(buffer);
+        end
+      end
+
+      if (discard) begin
+        next_buffer <= !next_buffer;
+      end else if (start) begin
+        active <= 1'b1;
+        active_buffer <= next_buffer;
+        first_slot <= 1'b1;
+        next_buffer <= !next_buffer;
+        for (int index = 0; index < DEPTH; index++) begin
+          waiters[index] <= parked[index] && (wait_on[index] == head_id);
+        end
+      end else if (load_replay) begin
+        first_slot <= 1'b0;
+        waiters[waiter] <= 1'b0;
+        if (waiters == (DEPTH'(1) << waiter)) begin
+          active <= 1'b0;
+          issued[active_buffer] <= 1'b1;
+        end
+      end else if (active && !(|waiters)) begin
+        active <= 1'b0;
+        issued[active_buffer] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (start) begin
+      buffer_operand[next_buffer] <= operand[head_id];
+      buffer_victim[next_buffer] <= victim[head_id];
+    end
+  end
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      release_buffer[buffer] = buffer_valid[buffer]
+                             && ((discard && (next_buffer == 1'(buffer)))
+                                 || (issued[buffer] && (uses[buffer] == 5'd0)
+                                     && !(replay.valid && (replay.line_buffer == 1'(buffer)))));
+    end
+  end
+
+  // fetch requests against the top's fetch queue credits
+  logic [1:0] fetch_credits;
+  logic [DEPTH-1:0] queued;
+  logic [ENTRY_W-1:0] send_entry;
+  logic send;
+
+  always_comb begin
+    send_entry = '0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      queued[index] = fetch_state[index] == FETCH_QUEUED;
+      if (queued[index]) begin
+        send_entry = ENTRY_W'(index);
+      end
+    end
+  end
+
+  assign send = (|queued) && (fetch_credits != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_credits <= 2'(FETCH_CREDITS);
+    end else begin
+      fetch_credits <= fetch_credits - 2'(send) + 2'(fetch_credit);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (send) begin
+      fetch_kind <= kind[send_entry];
+      fetch_operand <= operand[send_entry];
+      fetch_id <= 5'(send_entry);
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk_gated) begin
+    if (staged && staged_tracker) begin
+      record[staged_entry] <= staged_request;
+      wait_on[staged_entry] <= attach ? attach_entry : staged_entry;
+      if (!attach) begin
+        kind[staged_entry] <= staged_kind;
+        operand[staged_entry] <= staged_operand;
+        victim[staged_entry] <= staged_victim;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      busy <= '0;
+      parked <= '0;
+      stale <= '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        fetch_state[index] <= FETCH_NONE;
+      end
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (invalidated[index]) begin
+          stale[index] <= 1'b1;
+        end
+        if (send && (send_entry == ENTRY_W'(index))) begin
+          fetch_state[index] <= FETCH_SENT;
+        end
+        for (int buffer = 0; buffer < 2; buffer++) begin
+          if (buffer_valid[buffer] && !noted[buffer] && (buffer_id[buffer] == ENTRY_W'(index))) begin
+            fetch_state[index] <= FETCH_FILLED;
+          end
+        end
+        if ((discard || start) && (head_id == ENTRY_W'(index))) begin
+          fetch_state[index] <= discard ? FETCH_QUEUED : FETCH_NONE;
+          stale[index] <= 1'b0;
+        end
+        if (load_replay && (waiter == ENTRY_W'(index))) begin
+          parked[index] <= 1'b0;
+        end
+        if (staged && staged_tracker && (staged_entry == ENTRY_W'(index))) begin
+          parked[index] <= 1'b1;
+          if (!attach) begin
+            fetch_state[index] <= FETCH_QUEUED;
+            stale[index] <= 1'b0;
+          end
+        end
+        if (divert && divert_to_tracker && !divert_miss.replay && (free_index == ENTRY_W'(index))) begin
+          busy[index] <= 1'b1;
+        end
+        if (free_entry_valid && (free_entry == ENTRY_W'(index))) begin
+          busy[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign idle = !(|busy) && !staged && !(|buffer_valid) && !replay.valid && !fetch_valid
+              && (credits_owed == 2'd0) && !fill_credit;
+
+  // tracker checks
+  always_ff @(posedge clk_gated) begin
+    if (rst_n) begin
+      assert (!(divert && divert_to_tracker && !divert_miss.replay && tracker_full))
+        else $error("tracker overflow");
+      assert (!(divert && divert_miss.replay && !busy[divert_miss.entry]))
+        else $error("replay miss on a free entry");
+      assert (!(free_entry_valid && !busy[free_entry]))
+        else $error("free of an entry that is not in use");
+      assert (!(staged && staged_tracker && attach && (attach_entry == staged_entry)))
+        else $error("miss attached to its own entry");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(accept_fill && (&buffer_valid)))
+        else $error("fill buffer overflow");
+      assert (!(accept_fill && ((fill_id >= 5'(DEPTH)) || (fetch_state[fill_id[ENTRY_W-1:0]] != FETCH_SENT))))
+        else $error("fill for a fetch that is not outstanding");
+      assert (!(send && fetch_credit && (fetch_credits == 2'(FETCH_CREDITS))))
+        else $error("fetch credit returned beyond the limit");
+    end
+  end
+
+endmodule

@@ -1,0 +1,282 @@
+// Test clock control
+
+module gmtt_test (
+  input  logic core_clk,
+  input  logic ring_clk,
+  input  logic scan_clk,
+  input  logic scan_en,
+  input  logic test_mode,
+  input  logic core_rst_n,
+  input  logic xbar_enable,
+  input  logic inval_enable,
+  output logic [7:0] clk_slice,
+  output logic clk_core,
+  output logic clk_ring,
+  output logic clk_xbar,
+  output logic clk_inval,
+  output logic scan_en_int,
+  output logic scan_phase_out
+);
+
+  typedef enum logic [2:0] {
+    SHIFT,
+    STOP_EARLY,
+    STOP_LATE,
+    SETTLE,
+    PULSE,
+    CAPTURED,
+    RESTART,
+    START_LATE
+  } sequence_e;
+
+  logic divider_run;
+  logic divider_a;
+  logic divider_b;
+  logic scan_ph0;
+  logic scan_ph1;
+  logic scan_ph2;
+  logic scan_ph3;
+  logic [3:0] phase;
+  logic [3:0] phase_copy;
+  logic [3:0] group_clk;
+  logic [3:0] run;
+  logic capture_select;
+  logic shift_enable;
+  logic [2:0] count;
+  sequence_e state;
+
+  // The divider and the sequencer are held at zero while test_mode is 0 or core_rst_n is low, so in test
+  // mode the tester starts them by releasing core_rst_n with scan_clk running. These flops and the select
+  // synchronizers of the clock muxes steer the test clocks, so they stay off the scan chains.
+  assign divider_run = test_mode & core_rst_n;
+
+  // divide scan_clk on both edges
+  always_ff @(posedge scan_clk) begin
+    if (!divider_run) begin
+      divider_a <= 1'b0;
+    end else begin
+      divider_a <= ~divider_a;
+    end
+  end
+
+  always_ff @(negedge scan_clk) begin
+    if (!divider_run) begin
+      divider_b <= 1'b0;
+    end else begin
+      divider_b <= divider_a;
+    end
+  end
+
+  // The shift clocks are generated on these cell outputs, so their names must not change.
+  BUFx4_ASAP7_75t_R u_phase0 (
+    .A(divider_a),
+    .Y(scan_ph0)
+  );
+
+  BUFx4_ASAP7_75t_R u_phase1 (
+    .A(divider_b),
+    .Y(scan_ph1)
+  );
+
+  INVx2_ASAP7_75t_R u_phase2 (
+    .A(divider_a),
+    .Y(scan_ph2)
+  );
+
+  INVx2_ASAP7_75t_R u_phase3 (
+    .A(divider_b),
+    .Y(scan_ph3)
+  );
+
+  assign phase = {scan_ph3, scan_ph2, scan_ph1, scan_ph0};
+
+  // phase 0 for every group in capture
+  assign phase_copy[0] = phase[0];
+
+  for (genvar group = 1; group < 4; group++) begin : g_copy
+    gmtt_clock_mux u_copy_mux (
+      .clk0(phase[group]),
+      .clk1(phase[0]),
+      .rst_n(divider_run),
+      .select(capture_select),
+      .clk_out(phase_copy[group])
+    );
+  end
+
+  // An unused divider output can sit high with its gates' latches closed, so each group clock is
+  // cut with test_mode by a plain gate rather than by a clock gate.
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    AND2x2_ASAP7_75t_R u_group_gate (
+      .A(phase_copy[group]),
+      .B(test_mode),
+      .Y(group_clk[group])
+    );
+  end
+
+  // slice branches
+  for (genvar slice = 0; slice < 8; slice++) begin : g_branch
+    logic branch_clk;
+
+    // test_mode is static, so the synchronizers need no reset
+    gmtt_clock_mux u_branch_mux (
+      .clk0(core_clk),
+      .clk1(group_clk[slice % 4]),
+      .rst_n(1'b1),
+      .select(test_mode),
+      .clk_out(branch_clk)
+    );
+
+    gmtt_clock_gate u_stop_gate (
+      .clk(branch_clk),
+      .enable(run[slice % 4]),
+      .test_enable(~test_mode),
+      .clk_gated(clk_slice[slice])
+    );
+  end
+
+  // top core branch
+  logic core_branch_clk;
+
+  gmtt_clock_mux u_core_mux (
+    .clk0(core_clk),
+    .clk1(group_clk[0]),
+    .rst_n(1'b1),
+    .select(test_mode),
+    .clk_out(core_branch_clk)
+  );
+
+  gmtt_clock_gate u_core_stop_gate (
+    .clk(core_branch_clk),
+    .enable(run[0]),
+    .test_enable(~test_mode),
+    .clk_gated(clk_core)
+  );
+
+  // ring branch
+  logic ring_branch_clk;
+
+  gmtt_clock_mux u_ring_mux (
+    .clk0(ring_clk),
+    .clk1(group_clk[0]),
+    .rst_n(1'b1),
+    .select(test_mode),
+    .clk_out(ring_branch_clk)
+  );
+
+  gmtt_clock_gate u_ring_stop_gate (
+    .clk(ring_branch_clk),
+    .enable(run[0]),
+    .test_enable(~test_mode),
+    .clk_gated(clk_ring)
+  );
+
+  // unit gates
+  gmtt_clock_gate u_xbar_gate (
+    .clk(clk_core),
+    .enable(xbar_enable),
+    .test_enable(scan_en_int),
+    .clk_gated(clk_xbar)
+  );
+
+  gmtt_clock_gate u_inval_gate (
+    .clk(clk_core),
+    .enable(inval_enable),
+    .test_enable(scan_en_int),
+    .clk_gated(clk_inval)
+  );
+
+  // Capture sequence, one step per scan_clk rising edge. divider_a high means that phase 0 falls at this
+  // edge and phase 2 rises. A group's gate enable changes only where its clock falls or is half a
+  // scan_clk period from its edges: groups 0 and 1 at edges where phase 0 falls, groups 2 and 3 at the
+  // next edge, so every group gets the same number of shift pulses. The mux synchronizers take two phase
+  // cycles, so the gates open no earlier than five edges after the select moves.
+  always_ff @(posedge scan_clk) begin
+    if (!divider_run) begin
+      state <= RESTART;
+      run <= 4'b0000;
+      capture_select <= 1'b0;
+      shift_enable <= 1'b0;
+      count <= 3'd0;
+    end else begin
+      if (count != 3'd7) begin
+        count <= count + 3'd1;
+      end
+
+      case (state)
+        SHIFT: begin
+          if (!scan_en) begin
+            capture_select <= 1'b1;
+            count <= 3'd1;
+            if (divider_a) begin
+              run[1:0] <= 2'b00;
+              state <= STOP_LATE;
+            end else begin
+              state <= STOP_EARLY;
+            end
+          end
+        end
+
+        STOP_EARLY: begin
+          run[1:0] <= 2'b00;
+          state <= STOP_LATE;
+        end
+
+        STOP_LATE: begin
+          run[3:2] <= 2'b00;
+          state <= SETTLE;
+        end
+
+        SETTLE: begin
+          if (count >= 3'd3) begin
+            shift_enable <= 1'b0;
+          end
+          if (divider_a && count >= 3'd5) begin
+            run <= 4'b1111;
+            state <= PULSE;
+          end
+        end
+
+        PULSE: begin
+          if (divider_a) begin
+            run <= 4'b0000;
+            state <= CAPTURED;
+          end
+        end
+
+        CAPTURED: begin
+          if (scan_en) begin
+            capture_select <= 1'b0;
+            count <= 3'd1;
+            state <= RESTART;
+          end
+        end
+
+        RESTART: begin
+          if (count != 3'd0) begin
+            shift_enable <= 1'b1;
+          end
+          if (divider_a && count >= 3'd5) begin
+            run[1:0] <= 2'b11;
+            state <= START_LATE;
+          end
+        end
+
+        START_LATE: begin
+          run[3:2] <= 2'b11;
+          state <= SHIFT;
+        end
+      endcase
+    end
+  end
+
+  // scan_clk may be stopped in functional mode, so test_mode clears the enable here
+  assign scan_en_int = shift_enable & test_mode;
+
+  // phase 0 for the tester
+  AND2x4_ASAP7_75t_R u_phase_out (
+    .A(scan_ph0),
+    .B(test_mode),
+    .Y(scan_phase_out)
+  );
+
+endmodule
