@@ -10,7 +10,8 @@ The specification describes the design, its floorplan and its clocking. The
 interface specification gives everything that is seen at the ports and
 registers, and the integration notes cover hand-off to the chip. The design
 review table lists the faults found in the design before it was built and the
-test or run that covers each fix.
+test or run that covers each fix. The protocol models describe the Murphi
+models of the invalidation and replay rules.
 
 .. toctree::
    :maxdepth: 2
@@ -19,3 +20,4 @@ test or run that covers each fix.
    interface
    integration
    design_review
+   models
