@@ -15,6 +15,52 @@ module gmtt_slice_divide (
   output logic [3:0][39:0] out_repeat_base
 );
 
+  // Control flops take a synchronous reset, datapath registers qualified by a valid bit take none.
+
+  // Rows of a carry-save tree, up to 40 rows of 80 bits
+  typedef logic [39:0][79:0] row_set_t;
+
+  // One level of 3:2 counters: rows 0 to count-1 in, the reduced set out from row 0
+  function automatic row_set_t compress_level(input row_set_t rows, input int count);
+    row_set_t reduced;
+    int groups;
+    int left;
+
+    reduced = '0;
+    groups = count / 3;
+    left = count % 3;
+    for (int group = 0; group < 13; group++) begin
+      if (group < groups) begin
+        reduced[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+        reduced[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1])
+                                | (rows[3 * group] & rows[3 * group + 2])
+                                | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+      end
+    end
+    for (int rest = 0; rest < 2; rest++) begin
+      if (rest < left) begin
+        reduced[2 * groups + rest] = rows[3 * groups + rest];
+      end
+    end
+    return reduced;
+  endfunction
+
+  // Levels until two rows remain
+  function automatic row_set_t compress_rows(input row_set_t rows, input int count);
+    row_set_t reduced;
+    int remaining;
+
+    reduced = rows;
+    remaining = count;
+    for (int level = 0; level < 9; level++) begin
+      if (remaining > 2) begin
+        reduced = compress_level(reduced, remaining);
+        remaining = 2 * (remaining / 3) + remaining % 3;
+      end
+    end
+    return reduced;
+  endfunction
+
   // valid pipeline, edges 7 to 10
   logic stage7_valid;
   logic stage8_valid;
@@ -63,59 +109,69 @@ module gmtt_slice_divide (
   assign stage9_load = !hold & stage8_strided;
   assign stage10_load = !hold & stage9_strided;
 
-  // Edge 7: offset times reciprocal as four 20x20 products
-  logic [19:0] offset_high;
-  logic [19:0] offset_low;
-  logic [19:0] reciprocal_high;
-  logic [19:0] reciprocal_low;
-  logic [39:0] product_low_low;
+  // Edge 7: offset times reciprocal, left in carry-save form
+  row_set_t product_rows;
+  row_set_t product_reduced;
 
-  assign offset_high = in_offset[39:20];
-  assign offset_low = in_offset[19:0];
-  assign reciprocal_high = in_descriptor.reciprocal[39:20];
-  assign reciprocal_low = in_descriptor.reciprocal[19:0];
-  assign product_low_low = offset_low * reciprocal_low;
+  always_comb begin
+    product_rows = '0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      product_rows[bit_index] = {40'd0, in_offset & {40{in_descriptor.reciprocal[bit_index]}}} << bit_index;
+    end
+  end
 
-  logic [39:0] stage7_product_high_high;
-  logic [39:0] stage7_product_high_low;
-  logic [39:0] stage7_product_low_high;
-  logic [19:0] stage7_product_low_low;
+  assign product_reduced = compress_rows(product_rows, 40);
+
+  logic [79:0] stage7_product_sum;
+  logic [79:0] stage7_product_carry;
   logic [17:0] stage7_offset;
   logic [16:0] stage7_pattern_size;
   logic [3:0][14:0] stage7_length;
 
-  // The low 20 bits of the low product cannot carry into the quotient, so they are not kept.
   always_ff @(posedge clk) begin
     if (stage7_load) begin
-      stage7_product_high_high <= offset_high * reciprocal_high;
-      stage7_product_high_low <= offset_high * reciprocal_low;
-      stage7_product_low_high <= offset_low * reciprocal_high;
-      stage7_product_low_low <= product_low_low[39:20];
+      stage7_product_sum <= product_reduced[0];
+      stage7_product_carry <= product_reduced[1];
       stage7_offset <= in_offset[17:0];
       stage7_pattern_size <= in_descriptor.pattern_size;
       stage7_length <= in_descriptor.length;
     end
   end
 
-  // Edge 8: quotient estimate
-  logic [59:0] estimate_sum;
+  // Edge 8: quotient estimate, the top half of the product
+  logic [79:0] product;
 
-  assign estimate_sum = {stage7_product_high_high, 20'd0}
-                      + {20'd0, stage7_product_high_low}
-                      + {20'd0, stage7_product_low_high}
-                      + {40'd0, stage7_product_low_low};
+  assign product = stage7_product_sum + stage7_product_carry;
+
+  // entry starts, unwrapped and one pattern further on
+  logic [3:1][16:0] entry_start;
+  logic [3:1][17:0] wrapped_start;
+
+  assign entry_start[1] = 17'(stage7_length[0]);
+  assign entry_start[2] = 17'(stage7_length[0]) + 17'(stage7_length[1]);
+  assign entry_start[3] = 17'(stage7_length[0]) + 17'(stage7_length[1]) + 17'(stage7_length[2]);
+
+  always_comb begin
+    for (int entry = 1; entry < 4; entry++) begin
+      wrapped_start[entry] = 18'(stage7_pattern_size) + 18'(entry_start[entry]);
+    end
+  end
 
   logic [39:0] stage8_quotient;
   logic [17:0] stage8_offset;
   logic [16:0] stage8_pattern_size;
   logic [3:0][14:0] stage8_length;
+  logic [3:1][16:0] stage8_start;
+  logic [3:1][17:0] stage8_wrapped_start;
 
   always_ff @(posedge clk) begin
     if (stage8_load) begin
-      stage8_quotient <= estimate_sum[59:20];
+      stage8_quotient <= product[79:40];
       stage8_offset <= stage7_offset;
       stage8_pattern_size <= stage7_pattern_size;
       stage8_length <= stage7_length;
+      stage8_start <= entry_start;
+      stage8_wrapped_start <= wrapped_start;
     end
   end
 
@@ -127,17 +183,17 @@ module gmtt_slice_divide (
   assign remainder_product = stage8_quotient[17:0] * 18'(stage8_pattern_size);
   assign remainder_estimate = stage8_offset - remainder_product;
 
-  // entry starts, unwrapped and one pattern further on
-  logic [3:1][16:0] entry_start;
-  logic [3:1][17:0] wrapped_start;
-
-  assign entry_start[1] = 17'(stage8_length[0]);
-  assign entry_start[2] = 17'(stage8_length[0]) + 17'(stage8_length[1]);
-  assign entry_start[3] = 17'(stage8_length[0]) + 17'(stage8_length[1]) + 17'(stage8_length[2]);
+  // repeat bases in carry-save form, modulo 2^40
+  row_set_t [3:0] repeat_rows;
+  row_set_t [3:0] repeat_reduced;
 
   always_comb begin
-    for (int entry = 1; entry < 4; entry++) begin
-      wrapped_start[entry] = 18'(stage8_pattern_size) + 18'(entry_start[entry]);
+    for (int entry = 0; entry < 4; entry++) begin
+      repeat_rows[entry] = '0;
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        repeat_rows[entry][bit_index] = 80'(stage8_quotient & {40{stage8_length[entry][bit_index]}}) << bit_index;
+      end
+      repeat_reduced[entry] = compress_rows(repeat_rows[entry], 15);
     end
   end
 
@@ -145,7 +201,8 @@ module gmtt_slice_divide (
   logic [17:0] stage9_remainder;
   logic [16:0] stage9_pattern_size;
   logic [3:0][14:0] stage9_length;
-  logic [3:0][39:0] stage9_repeat;
+  logic [3:0][39:0] stage9_repeat_sum;
+  logic [3:0][39:0] stage9_repeat_carry;
   logic [3:1][16:0] stage9_start;
   logic [3:1][17:0] stage9_wrapped_start;
 
@@ -156,10 +213,11 @@ module gmtt_slice_divide (
       stage9_pattern_size <= stage8_pattern_size;
       stage9_length <= stage8_length;
       for (int entry = 0; entry < 4; entry++) begin
-        stage9_repeat[entry] <= stage8_quotient * 40'(stage8_length[entry]);
+        stage9_repeat_sum[entry] <= repeat_reduced[entry][0][39:0];
+        stage9_repeat_carry[entry] <= repeat_reduced[entry][1][39:0];
       end
-      stage9_start <= entry_start;
-      stage9_wrapped_start <= wrapped_start;
+      stage9_start <= stage8_start;
+      stage9_wrapped_start <= stage8_wrapped_start;
     end
   end
 
@@ -203,26 +261,29 @@ module gmtt_slice_divide (
 
   assign selected_difference = start_difference[{corrected, entry_select}][14:0];
 
-  // quotient and repeat bases, both corrections computed ahead of the select
-  logic [39:0] quotient_plus_one;
-  logic [3:0][39:0] repeat_plus_length;
-
-  assign quotient_plus_one = stage9_quotient + 40'd1;
+  // Add the correction as a third row, so it joins the repeat base ahead of its carry-propagate add.
+  logic [3:0][39:0] correction_row;
+  logic [3:0][39:0] repeat_sum;
+  logic [3:0][39:0] repeat_carry;
+  logic [3:0][39:0] repeat_base;
 
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
-      repeat_plus_length[entry] = stage9_repeat[entry] + 40'(stage9_length[entry]);
+      correction_row[entry] = corrected ? 40'(stage9_length[entry]) : 40'd0;
+      repeat_sum[entry] = stage9_repeat_sum[entry] ^ stage9_repeat_carry[entry] ^ correction_row[entry];
+      repeat_carry[entry] = ((stage9_repeat_sum[entry] & stage9_repeat_carry[entry])
+                           | (stage9_repeat_sum[entry] & correction_row[entry])
+                           | (stage9_repeat_carry[entry] & correction_row[entry])) << 1;
+      repeat_base[entry] = repeat_sum[entry] + repeat_carry[entry];
     end
   end
 
   always_ff @(posedge clk) begin
     if (stage10_load) begin
-      out_quotient <= corrected ? quotient_plus_one : stage9_quotient;
+      out_quotient <= stage9_quotient + 40'(corrected);
       out_entry <= entry_select;
       out_entry_offset <= selected_difference;
-      for (int entry = 0; entry < 4; entry++) begin
-        out_repeat_base[entry] <= corrected ? repeat_plus_length[entry] : stage9_repeat[entry];
-      end
+      out_repeat_base <= repeat_base;
     end
   end
 

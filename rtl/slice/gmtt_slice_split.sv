@@ -30,6 +30,8 @@ module gmtt_slice_split (
   output logic [1:0] out_piece
 );
 
+  // Control flops take a synchronous reset, datapath registers qualified by a valid bit take none.
+
   localparam logic [12:0] PAGE_BYTES = 13'h1000;
 
   // One cut: the piece ends at the entry end, at the page end, or with the pass.
@@ -91,33 +93,58 @@ module gmtt_slice_split (
   assign accept = in_valid & !pending & !hold;
   assign next_piece = pending & !hold;
 
-  // first piece address
-  logic [14:0] first_entry_length;
-  logic [47:0] first_address;
-
-  assign first_entry_length = in_entry_length[in_entry];
+  // First piece, one candidate for each entry and one for a direct key. The entry select comes last, after
+  // the adds, because out_entry arrives from a register with a wide fan-out.
+  logic [3:0] entry_hit;
+  logic direct_hit;
+  logic [3:0][47:0] entry_address_base;
+  logic [4:0][47:0] candidate_address;
+  logic [4:0][14:0] candidate_entry_room;
+  logic [4:0][12:0] candidate_page_room;
+  cut_t [4:0] candidate_cut;
+  logic [3:0][14:0] candidate_next_length;
 
   always_comb begin
-    if (in_strided) begin
-      first_address = in_base
-                    + 48'(in_target[in_entry])
-                    + 48'(in_repeat_base[in_entry])
-                    + 48'(in_entry_offset);
-    end else begin
-      first_address = in_base + 48'(in_offset);
+    for (int index = 0; index < 4; index++) begin
+      entry_hit[index] = in_strided & (in_entry == 2'(index));
     end
   end
 
-  // first piece cut
-  logic [14:0] first_entry_room;
-  logic [12:0] first_page_room;
+  assign direct_hit = !in_strided;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      entry_address_base[index] = in_base + 48'(in_target[index]) + 48'(in_repeat_base[index]);
+      candidate_address[index] = entry_address_base[index] + 48'(in_entry_offset);
+      candidate_entry_room[index] = in_entry_length[index] - in_entry_offset;
+      candidate_next_length[index] = (2'(index) == in_count_minus_one) ? in_entry_length[0] : in_entry_length[(index + 1) % 4];
+    end
+    candidate_address[4] = in_base + 48'(in_offset);
+    candidate_entry_room[4] = 15'd0;
+    for (int index = 0; index < 5; index++) begin
+      candidate_page_room[index] = PAGE_BYTES - 13'(candidate_address[index][11:0]);
+      candidate_cut[index] = cut_piece(index < 4, in_length, candidate_entry_room[index], candidate_page_room[index]);
+    end
+  end
+
+  // one-hot select of the first piece
+  logic [47:0] first_address;
   cut_t first_cut;
+  logic [14:0] first_next_length;
   logic [1:0] first_next_entry;
   logic first_continues;
 
-  assign first_entry_room = first_entry_length - in_entry_offset;
-  assign first_page_room = PAGE_BYTES - 13'(first_address[11:0]);
-  assign first_cut = cut_piece(in_strided, in_length, first_entry_room, first_page_room);
+  always_comb begin
+    first_address = direct_hit ? candidate_address[4] : 48'd0;
+    first_cut = direct_hit ? candidate_cut[4] : '0;
+    first_next_length = 15'd0;
+    for (int index = 0; index < 4; index++) begin
+      first_address = first_address | (entry_hit[index] ? candidate_address[index] : 48'd0);
+      first_cut = first_cut | (entry_hit[index] ? candidate_cut[index] : '0);
+      first_next_length = first_next_length | (entry_hit[index] ? candidate_next_length[index] : 15'd0);
+    end
+  end
+
   assign first_next_entry = (in_entry == in_count_minus_one) ? 2'd0 : in_entry + 2'd1;
   assign first_continues = in_split & first_cut.more & (in_piece_budget != 3'd1);
 
@@ -126,10 +153,7 @@ module gmtt_slice_split (
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      initial_start[index] = in_base
-                           + 48'(in_target[index])
-                           + 48'(in_repeat_base[index])
-                           + ((2'(index) <= in_entry) ? 48'(in_entry_length[index]) : 48'd0);
+      initial_start[index] = entry_address_base[index] + ((2'(index) <= in_entry) ? 48'(in_entry_length[index]) : 48'd0);
     end
   end
 
@@ -179,7 +203,7 @@ module gmtt_slice_split (
       count_minus_one <= in_count_minus_one;
       entry <= first_cut.at_entry_end ? first_next_entry : in_entry;
       from_entry <= first_cut.at_entry_end;
-      entry_left <= first_cut.at_entry_end ? in_entry_length[first_next_entry] : first_cut.entry_left;
+      entry_left <= first_cut.at_entry_end ? first_next_length : first_cut.entry_left;
       remaining <= first_cut.remaining;
       pass_length <= in_length;
       entry_length <= in_entry_length;
