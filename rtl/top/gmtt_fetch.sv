@@ -175,11 +175,44 @@ module gmtt_fetch (
 
   assign first_line = {1'b0, first_base, 6'd0} + {7'd0, first_offset};
 
+  // Start register. The sum goes to a flop before it fans out to every slot, because the adder
+  // and that fan-out do not fit in one cycle together.
+  logic start_valid;
+  logic [SLOTS-1:0] start_slot;
+  logic [2:0] start_slice;
+  logic [1:0] start_kind;
+  logic [4:0] start_id;
+  logic [36:0] start_line;
+  logic [2:0] start_word;
+  logic [26:0] start_operand;
+
+  always_ff @(posedge clk_work) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= intake_valid;
+    end
+  end
+
+  always_ff @(posedge clk_work) begin
+    if (intake_valid) begin
+      start_slot <= intake_slot;
+      start_slice <= intake_slice;
+      start_kind <= intake_kind;
+      start_id <= intake_id;
+      start_line <= first_line;
+      start_word <= first_word;
+      start_operand <= intake_operand[26:0];
+    end
+  end
+
   // response stages
   logic taking;
-  logic [1:0] take_kind;
-  logic [2:0] take_slice;
-  logic [4:0] take_id;
+  logic capture_valid;
+  logic [1:0] capture_kind;
+  logic [2:0] capture_slice;
+  logic [3:0] capture_tag;
+  logic [255:0] capture_line;
   logic select_valid;
   logic [SLOTS-1:0] select_slot;
   logic [1:0] select_kind;
@@ -210,13 +243,13 @@ module gmtt_fetch (
       .clk(clk_work),
       .rst_n(rst_n),
       .allocate(pick & free_slot[slot]),
-      .start(intake_valid & intake_slot[slot]),
-      .start_kind(intake_kind),
-      .start_slice(intake_slice),
-      .start_id(intake_id),
-      .start_line(first_line),
-      .start_word(first_word),
-      .start_operand(intake_operand[26:0]),
+      .start(start_valid & start_slot[slot]),
+      .start_kind(start_kind),
+      .start_slice(start_slice),
+      .start_id(start_id),
+      .start_line(start_line),
+      .start_word(start_word),
+      .start_operand(start_operand),
       .issue(slot_issue[slot]),
       .answer(select_valid & select_slot[slot]),
       .answer_table(answer_table),
@@ -283,7 +316,7 @@ module gmtt_fetch (
 
   assign host_rd_req_addr = {21'd0, request_line, 6'd0};
 
-  // Responses: select the entry
+  // Responses: capture the port, then select the entry
   assign taking = host_rd_rsp_valid & host_rd_rsp_ready;
 
   gmtt_fetch_response u_response (
@@ -299,9 +332,11 @@ module gmtt_fetch (
     .slot_id(slot_id),
     .slot_word(slot_word),
     .slot_next_index(slot_next_index),
-    .take_kind(take_kind),
-    .take_slice(take_slice),
-    .take_id(take_id),
+    .capture_valid(capture_valid),
+    .capture_kind(capture_kind),
+    .capture_slice(capture_slice),
+    .capture_tag(capture_tag),
+    .capture_line(capture_line),
     .select_valid(select_valid),
     .select_slot(select_slot),
     .select_kind(select_kind),
@@ -313,8 +348,8 @@ module gmtt_fetch (
     .select_next_index(select_next_index)
   );
 
-  // Descriptors go from the port into the divider
-  logic divide_load;
+  // Descriptors go from the capture register into the divider
+  logic divide_start;
   logic divide_grant;
   logic divide_request;
   logic [2:0] divide_slice;
@@ -322,15 +357,15 @@ module gmtt_fetch (
   logic [3:0] divide_status;
   descriptor_fill_t divide_payload;
 
-  assign divide_load = taking & (take_kind == FETCH_DESCRIPTOR) & !host_rd_rsp_error;
+  assign divide_start = select_valid & (select_kind == FETCH_DESCRIPTOR) & !select_error;
 
   gmtt_fetch_divide u_divide (
     .clk(clk_work),
     .rst_n(rst_n),
-    .load(divide_load),
-    .load_slice(take_slice),
-    .load_id(take_id),
-    .load_line(host_rd_rsp_data[255:0]),
+    .offer_line(capture_line),
+    .start(divide_start),
+    .start_slice(select_slice),
+    .start_id(select_id),
     .grant(divide_grant),
     .busy(divide_busy),
     .request(divide_request),
@@ -436,21 +471,21 @@ module gmtt_fetch (
 
   assign fill_data = {9'd0, divide_payload[246:102], fill_low};
 
-  // Fill credits. A response takes a credit of its slice when its slot is known, and a walk that
-  // goes on to the next level gives it back; a descriptor keeps it until the divider fills.
+  // Fill credits. A response in the last stage takes a credit of its slice unless its walk goes on;
+  // a descriptor's credit waits for the divider's fill.
   logic [SLICES-1:0][1:0] credit;
   logic [SLICES-1:0] credit_take;
-  logic [SLICES-1:0] credit_give;
+  logic [SLICES-1:0] select_here;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
-    assign credit_take[slice] = taking & (take_slice == 3'(slice));
-    assign credit_give[slice] = response_advance & (select_slice == 3'(slice));
+    assign select_here[slice] = select_valid & (select_slice == 3'(slice));
+    assign credit_take[slice] = select_here[slice] & !response_advance;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[slice] <= '0;
       end else begin
-        credit[slice] <= credit[slice] + 2'(fill_credit[slice]) + 2'(credit_give[slice]) - 2'(credit_take[slice]);
+        credit[slice] <= credit[slice] + 2'(fill_credit[slice]) - 2'(credit_take[slice]);
       end
     end
 
@@ -458,20 +493,24 @@ module gmtt_fetch (
       else $error("fill without a credit");
 
     credit_bounded: assert property (@(posedge clk) disable iff (!rst_n)
-        3'(credit[slice]) + 3'(fill_credit[slice]) + 3'(credit_give[slice]) - 3'(credit_take[slice]) <= 3'(FILL_CREDITS))
+        3'(credit[slice]) + 3'(fill_credit[slice]) - 3'(credit_take[slice]) <= 3'(FILL_CREDITS))
       else $error("more fill credits than the slice has");
   end
 
-  // Response ready. The slot of a response is not known before the cycle that takes it, so every
-  // slice with a read outstanding must have a credit for one more fill, or for two while a response
-  // is being taken.
+  // Response ready. A response taken now reaches the last stage two cycles later, and its slot is
+  // not known before it is captured. So every slice with a read outstanding keeps a credit for it
+  // beside the responses in the capture and last stages, and beside one that may be taken now.
   logic [SLICES-1:0] slice_waiting;
+  logic [SLICES-1:0] capture_here;
+  logic [SLICES-1:0] room_idle;
+  logic [SLICES-1:0] room_take;
   logic [SLOTS-1:0] descriptor_waiting;
   logic [SLOTS-1:0] descriptor_below;
   logic descriptor_none;
   logic descriptor_single;
-  logic credit_one;
-  logic credit_two;
+  logic divide_claimed;
+  logic ready_idle;
+  logic ready_take;
   logic ready_next;
 
   always_comb begin
@@ -483,15 +522,14 @@ module gmtt_fetch (
     end
   end
 
-  always_comb begin
-    credit_one = 1'b1;
-    credit_two = 1'b1;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice_waiting[slice]) begin
-        credit_one = credit_one & (credit[slice] != 2'd0);
-        credit_two = credit_two & (credit[slice] == 2'd2);
-      end
-    end
+  // count the credits each slice still has after the stages ahead
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_room
+    assign capture_here[slice] = capture_valid & (capture_slice == 3'(slice));
+    assign room_idle[slice] = !slice_waiting[slice] |
+        ((credit[slice] == 2'd2) & !(select_here[slice] & capture_here[slice])) |
+        ((credit[slice] == 2'd1) & !select_here[slice] & !capture_here[slice]);
+    assign room_take[slice] = !slice_waiting[slice] |
+        ((credit[slice] == 2'd2) & !select_here[slice] & !capture_here[slice]);
   end
 
   // Likewise the divider must be free for any descriptor that can arrive, and it takes one at a time.
@@ -509,7 +547,13 @@ module gmtt_fetch (
 
   assign descriptor_none = !(|descriptor_waiting);
   assign descriptor_single = !(|(descriptor_waiting & descriptor_below));
-  assign ready_next = (taking ? credit_two : credit_one) & (descriptor_none | (!divide_busy & (descriptor_single | !taking))) & !divide_request;
+  assign divide_claimed = divide_busy | divide_start | (capture_valid & (capture_kind == FETCH_DESCRIPTOR));
+  assign ready_idle = (&room_idle) & (descriptor_none | !divide_claimed) & !divide_request;
+  assign ready_take = (&room_take) & (descriptor_none | (!divide_claimed & descriptor_single)) & !divide_request;
+
+  // Count a response as taken in every cycle with ready high, so no host input reaches the ready
+  // register. A response that did not come costs ready for one cycle at most.
+  assign ready_next = host_rd_rsp_ready ? ready_take : ready_idle;
 
   always_ff @(posedge clk_work) begin
     if (!rst_n) begin
@@ -519,9 +563,15 @@ module gmtt_fetch (
     end
   end
 
+  // The capture register loads in every cycle, so a response taken under ready always has room.
   response_outstanding: assert property (@(posedge clk_work) disable iff (!rst_n)
-      taking |-> slot_waiting[host_rd_rsp_tag] && !(select_valid && select_slot[host_rd_rsp_tag]))
+      taking |-> slot_waiting[host_rd_rsp_tag] && !(capture_valid && capture_tag == host_rd_rsp_tag) &&
+      !(select_valid && select_slot[host_rd_rsp_tag]))
     else $error("host read response for a tag with no read outstanding");
+
+  descriptor_idle: assert property (@(posedge clk_work) disable iff (!rst_n)
+      capture_valid && capture_kind == FETCH_DESCRIPTOR |-> !divide_busy && !divide_start)
+    else $error("descriptor captured while the divider was claimed");
 
   descriptor_held: assert property (@(posedge clk_work) disable iff (!rst_n) fill_valid && fill_kind == FETCH_DESCRIPTOR |-> !divide_busy)
     else $error("descriptor fields changed under their fill");

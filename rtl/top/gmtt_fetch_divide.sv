@@ -3,10 +3,10 @@
 module gmtt_fetch_divide (
   input  logic clk,
   input  logic rst_n,
-  input  logic load,
-  input  logic [2:0] load_slice,
-  input  logic [4:0] load_id,
-  input  logic [255:0] load_line,
+  input  logic [255:0] offer_line,
+  input  logic start,
+  input  logic [2:0] start_slice,
+  input  logic [4:0] start_id,
   input  logic grant,
   output logic busy,
   output logic request,
@@ -27,24 +27,34 @@ module gmtt_fetch_divide (
   logic [3:0][31:0] target;
   logic invalid;
 
-  // hold the fields of the fill
+  // While idle, the fields follow the response capture register in every cycle. The line is known
+  // to be a descriptor one cycle later, when start holds the fields and begins the check.
+  logic capture;
+
+  assign capture = !busy & !start;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_slice <= load_slice;
-      out_id <= load_id;
-      pattern_size <= load_line[16:0];
-      count_minus_one <= load_line[18:17];
+    if (start) begin
+      out_slice <= start_slice;
+      out_id <= start_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      pattern_size <= offer_line[16:0];
+      count_minus_one <= offer_line[18:17];
       for (int entry = 0; entry < 4; entry++) begin
-        target[entry] <= load_line[128 + 32 * entry +: 32];
+        target[entry] <= offer_line[128 + 32 * entry +: 32];
       end
     end
   end
 
   // The check rotates the lengths through entry 0 and ends with them in place after four steps.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (capture) begin
       for (int entry = 0; entry < 4; entry++) begin
-        length[entry] <= load_line[64 + 16 * entry +: 15];
+        length[entry] <= offer_line[64 + 16 * entry +: 15];
       end
     end else if (checking && !count[2]) begin
       length <= {length[0], length[3:1]};
@@ -83,16 +93,16 @@ module gmtt_fetch_divide (
       dividing <= 1'b0;
       request <= 1'b0;
     end else begin
-      checking <= load | (checking & !check_done);
+      checking <= start | (checking & !check_done);
       dividing <= (check_done & !check_failed) | (dividing & (count != '0));
       request <= (check_done & check_failed) | (dividing & (count == '0)) | (request & !grant);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (capture) begin
       count <= '0;
-      remainder <= {2'd0, load_line[16:0]};
+      remainder <= {2'd0, offer_line[16:0]};
       invalid <= 1'b0;
     end else if (checking) begin
       if (check_done) begin
@@ -120,7 +130,7 @@ module gmtt_fetch_divide (
   assign out_payload.count_minus_one = count_minus_one;
   assign out_payload.pattern_size = pattern_size;
 
-  load_idle: assert property (@(posedge clk) disable iff (!rst_n) load |-> !busy)
+  start_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy)
     else $error("descriptor arrived while the divider was busy");
 
 endmodule

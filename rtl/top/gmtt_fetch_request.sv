@@ -13,31 +13,43 @@ module gmtt_fetch_request (
   output logic [36:0] host_line
 );
 
-  // The head drives the port straight from its flops, because the clock tree's delay leaves an
-  // output little time. The second entry lets the slot pick go on without looking at host_ready.
+  // The head drives the port straight from its flops, because the port leaves an output little
+  // time. host_ready only selects between two values made from flops, so it meets a single mux in
+  // front of every head flop. The tail lets the slot pick go on without looking at host_ready.
   logic [1:0] entry_valid;
   logic [3:0] tail_tag;
   logic [36:0] tail_line;
-  logic pop;
-  logic head_load;
+  logic [3:0] next_tag;
+  logic [36:0] next_line;
+  logic [3:0] held_tag;
+  logic [36:0] held_line;
 
-  assign pop = entry_valid[0] & host_ready;
-  assign head_load = pop | !entry_valid[0];
+  // prepare the head for either answer of the host
+  assign next_tag = entry_valid[1] ? tail_tag : push_tag;
+  assign next_line = entry_valid[1] ? tail_line : push_line;
+  assign held_tag = entry_valid[0] ? host_tag : push_tag;
+  assign held_line = entry_valid[0] ? host_line : push_line;
 
+  // A push only comes while the tail is empty, and the head is taken only when valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+    end else if (host_ready) begin
+      entry_valid[0] <= entry_valid[1] | push;
+      entry_valid[1] <= 1'b0;
     end else begin
-      entry_valid[0] <= entry_valid[1] | push | (entry_valid[0] & !pop);
-      entry_valid[1] <= entry_valid[1] ? !pop : (push & entry_valid[0] & !pop);
+      entry_valid[0] <= entry_valid[0] | push;
+      entry_valid[1] <= entry_valid[1] | (push & entry_valid[0]);
     end
   end
 
-  // head takes the tail when there is one, else the pushed read
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      host_tag <= entry_valid[1] ? tail_tag : push_tag;
-      host_line <= entry_valid[1] ? tail_line : push_line;
+    if (host_ready) begin
+      host_tag <= next_tag;
+      host_line <= next_line;
+    end else begin
+      host_tag <= held_tag;
+      host_line <= held_line;
     end
   end
 
