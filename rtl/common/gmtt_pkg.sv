@@ -5,7 +5,7 @@ package gmtt_pkg;
   // sizes
   localparam int ENGINES = 4;
   localparam int SLICES = 8;
-  localparam int MISS_DEPTH = 16;
+  localparam int MISS_DEPTH = 8;
   localparam int EGRESS_DEPTH = 8;
   localparam int REQ_CREDITS = 8;
   localparam int RSP_CREDITS = 4;
