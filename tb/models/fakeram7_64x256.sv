@@ -9,15 +9,53 @@ module fakeram7_64x256 (
   input  logic ce_in
 );
 
-  logic [255:0] mem [64];
+  import gmtt_tb_fault_pkg::*;
 
-  // write replaces the word, read returns the old word
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
+  logic [255:0] mem [64];
+  string path = "";
+  int unsigned flip_seen = 0;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  // report whether the stuck cell lies in this instance
+  function automatic bit stuck_here();
+    return stuck_enable && stuck_kind == KIND_DESCRIPTOR && in_slice(path, stuck_slice);
+  endfunction
+
+  always @(posedge clk) begin
+    logic [255:0] word;
+
+    // apply a requested burst upset to a word that matches
+    if (flip_request != flip_seen) begin
+      flip_seen = flip_request;
+      if (flip_kind == KIND_DESCRIPTOR && in_slice(path, flip_slice) && flip_word < 64) begin
+        if ((mem[flip_word] & flip_match_mask[255:0]) == flip_match_value[255:0]) begin
+          for (int position = flip_position; position < flip_position + flip_width && position < 256; position++) begin
+            mem[flip_word][position] = ~mem[flip_word][position];
+          end
+          flip_count++;
+          $display("fault model: %0d bits flipped at word %0d bit %0d of %s", flip_width, flip_word, flip_position, path);
+        end
       end
-      rd_out <= mem[addr_in];
+    end
+
+    // write replaces the word, read returns the old word
+    if (ce_in) begin
+      word = mem[addr_in];
+      if (stuck_here() && int'(addr_in) == stuck_word) begin
+        word[stuck_position] = stuck_value;
+        stuck_count++;
+      end
+      rd_out <= word;
+      if (we_in) begin
+        word = wd_in;
+        if (stuck_here() && int'(addr_in) == stuck_word) begin
+          word[stuck_position] = stuck_value;
+        end
+        mem[addr_in] <= word;
+      end
     end else begin
       rd_out <= 'x;
     end

@@ -1,0 +1,121 @@
+{
+  "top": "gmtt_top",
+  "files": [
+    "rtl/common/gmtt_pkg.sv",
+    "rtl/common/gmtt_parity4.sv",
+    "rtl/common/gmtt_sync.sv",
+    "rtl/common/gmtt_reset_sync.sv",
+    "rtl/common/gmtt_clock_gate.sv",
+    "rtl/common/gmtt_clock_mux.sv",
+    "rtl/common/gmtt_sram_256x64.sv",
+    "rtl/common/gmtt_sram_256x128.sv",
+    "rtl/common/gmtt_sram_64x256.sv",
+    "rtl/slice/gmtt_slice_pkg.sv",
+    "rtl/slice/gmtt_slice_ingress.sv",
+    "rtl/slice/gmtt_slice_ctx.sv",
+    "rtl/slice/gmtt_slice_desc.sv",
+    "rtl/slice/gmtt_slice_divide.sv",
+    "rtl/slice/gmtt_slice_split.sv",
+    "rtl/slice/gmtt_slice_xlate.sv",
+    "rtl/slice/gmtt_slice_miss.sv",
+    "rtl/slice/gmtt_slice_egress.sv",
+    "rtl/slice/gmtt_slice_inval.sv",
+    "rtl/slice/gmtt_slice_mbist.sv",
+    "rtl/slice/gmtt_slice.sv",
+    "rtl/top/gmtt_fetch_arbiter.sv",
+    "rtl/top/gmtt_fetch_divide.sv",
+    "rtl/top/gmtt_fetch_queue.sv",
+    "rtl/top/gmtt_fetch_request.sv",
+    "rtl/top/gmtt_fetch_response.sv",
+    "rtl/top/gmtt_fetch_slot.sv",
+    "rtl/top/gmtt_fetch.sv",
+    "rtl/top/gmtt_xbar.sv",
+    "rtl/top/gmtt_inval.sv",
+    "rtl/top/gmtt_ring_node.sv",
+    "rtl/top/gmtt_ring.sv",
+    "rtl/top/gmtt_test.sv",
+    "rtl/top/gmtt_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gmtt_tb",
+    "files": [
+      "tb/gmtt_tb_fault_pkg.sv",
+      "tb/gmtt_ref_pkg.sv",
+      "tb/gmtt_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=strided",
+      "+test=inval",
+      "+test=faults",
+      "+test=parity",
+      "+test=ring",
+      "+test=mbist",
+      "+test=reset",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/gmtt_ref_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64"
+    },
+    {
+      "name": "fakeram_256x128"
+    },
+    {
+      "name": "fakeram7_64x256"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/gmtt_top/setup.tcl",
+    "sdc": [
+      "constraints/gmtt_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_translations_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2670 @@
+// Gainsboro-MTT top-level testbench
+
+`timescale 1ns / 1ps
+
+module gmtt_tb;
+
+  import gmtt_pkg::*;
+  import gmtt_ref_pkg::*;
+
+  localparam longint unsigned PT_ROOT_ADDRESS = 64'h0_4000_0000;
+  localparam longint unsigned CTX_BASE_ADDRESS = 64'h100_0000_0000;
+  localparam longint unsigned CTX_BASE_OTHER = 64'h300_0000_0000;
+  localparam longint unsigned DESC_BASE_ADDRESS = 64'h200_0000_0000;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int CLEAR_CYCLES = 256;
+
+  // clocks and resets
+  real core_period = 1.0;
+  logic core_clk = 1'b0;
+  logic core_sample = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_sample = 1'b0;
+  logic scan_clk = 1'b0;
+  bit scan_running = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  longint core_release_cycle = 0;
+  longint ring_release_cycle = 0;
+
+  // requester ports
+  logic req_valid [ENGINES];
+  logic req_ready [ENGINES];
+  logic [31:0] req_key [ENGINES];
+  logic [47:0] req_offset [ENGINES];
+  logic [15:0] req_length [ENGINES];
+  logic [1:0] req_op [ENGINES];
+  logic [7:0] req_tag [ENGINES];
+  logic rsp_valid [ENGINES];
+  logic [63:0] rsp_addr [ENGINES];
+  logic [15:0] rsp_length [ENGINES];
+  logic rsp_last [ENGINES];
+  logic rsp_fault [ENGINES];
+  logic [3:0] rsp_status [ENGINES];
+  logic [7:0] rsp_tag [ENGINES];
+
+  // host read port
+  logic host_rd_req_valid;
+  logic host_rd_req_ready = 1'b0;
+  logic [63:0] host_rd_req_addr;
+  logic [3:0] host_rd_req_tag;
+  logic host_rd_rsp_valid = 1'b0;
+  logic host_rd_rsp_ready;
+  logic [511:0] host_rd_rsp_data = '0;
+  logic [3:0] host_rd_rsp_tag = '0;
+  logic host_rd_rsp_error = 1'b0;
+
+  // command port
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [63:0] cmd_data = '0;
+  logic cmd_cpl_valid;
+  logic [7:0] cmd_cpl_tag;
+  logic [3:0] cmd_cpl_status;
+
+  // ring and test ports
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+  logic mbist_en = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
+  logic scan_phase_out;
+
+  gmtt_top dut (
+    .te0_req_valid(req_valid[0]),
+    .te0_req_ready(req_ready[0]),
+    .te0_req_key(req_key[0]),
+    .te0_req_offset(req_offset[0]),
+    .te0_req_length(req_length[0]),
+    .te0_req_op(req_op[0]),
+    .te0_req_tag(req_tag[0]),
+    .te0_rsp_valid(rsp_valid[0]),
+    .te0_rsp_addr(rsp_addr[0]),
+    .te0_rsp_length(rsp_length[0]),
+    .te0_rsp_last(rsp_last[0]),
+    .te0_rsp_fault(rsp_fault[0]),
+    .te0_rsp_status(rsp_status[0]),
+    .te0_rsp_tag(rsp_tag[0]),
+    .te1_req_valid(req_valid[1]),
+    .te1_req_ready(req_ready[1]),
+    .te1_req_key(req_key[1]),
+    .te1_req_offset(req_offset[1]),
+    .te1_req_length(req_length[1]),
+    .te1_req_op(req_op[1]),
+    .te1_req_tag(req_tag[1]),
+    .te1_rsp_valid(rsp_valid[1]),
+    .te1_rsp_addr(rsp_addr[1]),
+    .te1_rsp_length(rsp_length[1]),
+    .te1_rsp_last(rsp_last[1]),
+    .te1_rsp_fault(rsp_fault[1]),
+    .te1_rsp_status(rsp_status[1]),
+    .te1_rsp_tag(rsp_tag[1]),
+    .te2_req_valid(req_valid[2]),
+    .te2_req_ready(req_ready[2]),
+    .te2_req_key(req_key[2]),
+    .te2_req_offset(req_offset[2]),
+    .te2_req_length(req_length[2]),
+    .te2_req_op(req_op[2]),
+    .te2_req_tag(req_tag[2]),
+    .te2_rsp_valid(rsp_valid[2]),
+    .te2_rsp_addr(rsp_addr[2]),
+    .te2_rsp_length(rsp_length[2]),
+    .te2_rsp_last(rsp_last[2]),
+    .te2_rsp_fault(rsp_fault[2]),
+    .te2_rsp_status(rsp_status[2]),
+    .te2_rsp_tag(rsp_tag[2]),
+    .te3_req_valid(req_valid[3]),
+    .te3_req_ready(req_ready[3]),
+    .te3_req_key(req_key[3]),
+    .te3_req_offset(req_offset[3]),
+    .te3_req_length(req_length[3]),
+    .te3_req_op(req_op[3]),
+    .te3_req_tag(req_tag[3]),
+    .te3_rsp_valid(rsp_valid[3]),
+    .te3_rsp_addr(rsp_addr[3]),
+    .te3_rsp_length(rsp_length[3]),
+    .te3_rsp_last(rsp_last[3]),
+    .te3_rsp_fault(rsp_fault[3]),
+    .te3_rsp_status(rsp_status[3]),
+    .te3_rsp_tag(rsp_tag[3]),
+    .host_rd_req_valid(host_rd_req_valid),
+    .host_rd_req_ready(host_rd_req_ready),
+    .host_rd_req_addr(host_rd_req_addr),
+    .host_rd_req_tag(host_rd_req_tag),
+    .host_rd_rsp_valid(host_rd_rsp_valid),
+    .host_rd_rsp_ready(host_rd_rsp_ready),
+    .host_rd_rsp_data(host_rd_rsp_data),
+    .host_rd_rsp_tag(host_rd_rsp_tag),
+    .host_rd_rsp_error(host_rd_rsp_error),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .cmd_cpl_valid(cmd_cpl_valid),
+    .cmd_cpl_tag(cmd_cpl_tag),
+    .cmd_cpl_status(cmd_cpl_status),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_en(mbist_en),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .scan_phase_out(scan_phase_out),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n)
+  );
+
+  // ------------------------------------------------------------------
+  // Run state
+
+  string test_name = "random";
+  bit verbose = 1'b0;
+  int errors = 0;
+  int error_limit = 20;
+  int checks = 0;
+
+  // ------------------------------------------------------------------
+  // Clock generation: drive at the falling edge, sample at three quarters
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(core_period);
+    forever begin
+      cycle++;
+      if (!core_rst_n) begin
+        core_reset_edges++;
+      end else begin
+        core_reset_edges = 0;
+      end
+      core_clk = 1'b1;
+      core_sample = 1'b0;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 4.0);
+      core_sample = 1'b1;
+      #(core_period / 4.0);
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      ring_cycle++;
+      if (!ring_rst_n) begin
+        ring_reset_edges++;
+      end else begin
+        ring_reset_edges = 0;
+      end
+      ring_clk = 1'b1;
+      ring_sample = 1'b0;
+      #5.0;
+      ring_clk = 1'b0;
+      #2.5;
+      ring_sample = 1'b1;
+      #2.5;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (scan_running);
+      #1.25;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Engines and scoreboard
+
+  typedef struct {
+    request_t request;
+    longint accept_cycle;
+    int low_version;
+    int cursor;
+    int pieces;
+  } outstanding_t;
+
+  request_t send_queue [ENGINES][$];
+  outstanding_t outstanding [ENGINES][256];
+  bit tag_active [ENGINES][256];
+  bit tag_reserved [ENGINES][256];
+  bit engine_taken [ENGINES];
+  int next_tag [ENGINES];
+  int engine_gap_percent = 0;
+  int active_count = 0;
+  longint accepted_total = 0;
+  longint faults_total = 0;
+  longint responses_total = 0;
+  longint dropped_total = 0;
+  bit measure_latency = 1'b0;
+  int latency_max = 0;
+  int latency_piece_max [MAX_PIECES];
+  int covered_cycle_valid [int];
+  longint covered_cycle [int];
+  int floor_version = 0;
+
+  // ------------------------------------------------------------------
+  // Host memory model
+
+  typedef struct {
+    longint unsigned address;
+    logic [3:0] tag;
+    longint ready_cycle;
+    line_t data;
+    bit error;
+  } host_read_t;
+
+  host_read_t host_pending [$];
+  bit host_tag_busy [HOST_TAGS];
+  int reads_of_line [longint unsigned];
+  bit hold_line [longint unsigned];
+  bit host_hold_all = 1'b0;
+  longint host_read_total = 0;
+  int host_ready_percent = 80;
+  int host_delay_min = 2;
+  int host_delay_max = 24;
+  bit host_rsp_taken = 1'b0;
+  bit check_read_regions = 1'b1;
+
+  // ------------------------------------------------------------------
+  // Command driver
+
+  typedef struct {
+    logic [63:0] data;
+    int first_version;
+    int last_version;
+  } command_t;
+
+  typedef struct {
+    logic [7:0] tag;
+    logic [3:0] status;
+    longint accept_cycle;
+    bit invalidation;
+    logic [3:0] opcode;
+  } completion_t;
+
+  command_t command_queue [$];
+  completion_t completion_queue [$];
+  bit cmd_taken = 1'b0;
+  int command_tag = 0;
+  longint completions_total = 0;
+
+  // ------------------------------------------------------------------
+  // Sampling: reset checks, responses, completions, then accepted transfers
+
+  // check the scan phase output in functional mode, a few cycles after test_mode falls
+  int test_mode_low_cycles = 0;
+
+  // ------------------------------------------------------------------
+  // Configuration ring
+
+  typedef logic [87:0] frame_t;
+
+  frame_t ring_frames [$];
+  frame_t ring_receiving = '0;
+  int ring_received_bytes = 0;
+
+  // ------------------------------------------------------------------
+  // Key pool for random traffic
+
+  typedef struct {
+    logic [31:0] key;
+    longint unsigned region_length;
+    logic [47:0] base;
+    logic [47:0] other_base;
+    bit strided;
+    int descriptor;
+    logic [511:0] pattern_now;
+    logic [511:0] pattern_other;
+    logic [3:0] rights;
+  } pool_key_t;
+
+  pool_key_t pool [$];
+
+  // ------------------------------------------------------------------
+  // Run 1: sustained all-hit workload
+
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_responses = 0;
+
+  // ------------------------------------------------------------------
+  // Run 10: resets
+
+  bit traffic_running = 1'b0;
+  request_t hit_requests [$];
+  bit hits_only = 1'b0;
+
+  int first_snapshot [longint unsigned];
+  longint first_mark;
+
+  // Keep every procedure in a class, so the simulator compiles each one once instead of inlining it at every call.
+  class bench;
+
+    // ----------------------------------------------------------------
+    // Reporting
+
+    static task automatic fail(string message);
+      errors++;
+      $display("%0.1f ns: ERROR: %s", $realtime, message);
+      if (errors >= error_limit) begin
+        $display("%0.1f ns: too many errors, stopping", $realtime);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endtask
+
+    static function automatic void note(string message);
+      $display("%0.1f ns: %s: %s", $realtime, test_name, message);
+    endfunction
+
+    static task automatic expect_true(bit condition, string message);
+      checks++;
+      if (!condition) begin
+        fail(message);
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Scoreboard
+
+    // highest version whose every change was covered before a cycle
+    static function automatic int visible_floor(longint accept_cycle);
+      while (floor_version < current_version && covered_cycle_valid.exists(floor_version + 1)
+             && covered_cycle[floor_version + 1] < accept_cycle) begin
+        floor_version++;
+      end
+      return floor_version;
+    endfunction
+
+    static function automatic bit piece_matches(piece_t expected, int engine);
+      if (expected.fault != rsp_fault[engine] || expected.status != rsp_status[engine]) begin
+        return 1'b0;
+      end
+      if (expected.fault) begin
+        return rsp_addr[engine] == 0 && rsp_length[engine] == 0 && rsp_last[engine];
+      end
+      return rsp_addr[engine] == expected.addr && int'(rsp_length[engine]) == expected.length
+             && rsp_last[engine] == expected.last;
+    endfunction
+
+    static function automatic string actual_text(int engine);
+      return $sformatf("addr %h length %0d last %0d fault %0d status %0d", rsp_addr[engine], rsp_length[engine],
+                       rsp_last[engine], rsp_fault[engine], rsp_status[engine]);
+    endfunction
+
+    // check one response against the reference model at every version the request may see
+    static task automatic check_response(int engine);
+      int tag;
+      bit matched;
+      piece_t expected;
+      piece_t first_expected;
+      outstanding_t entry;
+      tag = int'(rsp_tag[engine]);
+      checks++;
+      if (!tag_active[engine][tag]) begin
+        fail($sformatf("engine %0d: response with tag %0d that no outstanding request has (%s)", engine, tag,
+                       actual_text(engine)));
+        return;
+      end
+      entry = outstanding[engine][tag];
+      matched = 1'b0;
+      for (int version = entry.low_version; version <= current_version; version++) begin
+        expected = expect_piece(entry.request, entry.cursor, entry.pieces, version);
+        if (version == entry.low_version) begin
+          first_expected = expected;
+        end
+        if (piece_matches(expected, engine)) begin
+          matched = 1'b1;
+          break;
+        end
+        if (expected.host_error_possible && rsp_fault[engine] && rsp_status[engine] == ST_HOST_ERROR
+            && rsp_addr[engine] == 0 && rsp_length[engine] == 0 && rsp_last[engine]) begin
+          matched = 1'b1;
+          break;
+        end
+      end
+      if (verbose) begin
+        note($sformatf("response %s: %s", request_text(entry.request), actual_text(engine)));
+      end
+      if (!matched) begin
+        fail($sformatf("wrong response to %s at byte %0d piece %0d: got %s, expected %s (versions %0d to %0d)",
+                       request_text(entry.request), entry.cursor, entry.pieces, actual_text(engine),
+                       piece_text(first_expected), entry.low_version, current_version));
+      end
+      responses_total++;
+      if (measure_latency && !rsp_fault[engine]) begin
+        int latency;
+        latency = int'(cycle - entry.accept_cycle);
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (entry.pieces < MAX_PIECES && latency > latency_piece_max[entry.pieces]) begin
+          latency_piece_max[entry.pieces] = latency;
+        end
+      end
+      if (rsp_fault[engine]) begin
+        faults_total++;
+      end
+      if (rsp_last[engine] || rsp_fault[engine] || !matched) begin
+        tag_active[engine][tag] = 1'b0;
+        tag_reserved[engine][tag] = 1'b0;
+        active_count--;
+      end else begin
+        outstanding[engine][tag].cursor = entry.cursor + int'(rsp_length[engine]);
+        outstanding[engine][tag].pieces = entry.pieces + 1;
+      end
+    endtask
+
+    // forget every request in flight, as a core reset does
+    static function automatic void drop_outstanding();
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_active[engine][tag]) begin
+            tag_active[engine][tag] = 1'b0;
+            tag_reserved[engine][tag] = 1'b0;
+            dropped_total++;
+          end
+        end
+      end
+      active_count = 0;
+    endfunction
+
+    static function automatic int free_tag(int engine);
+      for (int step = 0; step < 256; step++) begin
+        int tag;
+        tag = (next_tag[engine] + step) % 256;
+        if (!tag_reserved[engine][tag]) begin
+          next_tag[engine] = (tag + 1) % 256;
+          return tag;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function automatic void send(request_t request);
+      send_queue[request.engine].push_back(request);
+    endfunction
+
+    static function automatic request_t make_request(int engine, logic [31:0] key, longint unsigned offset, int length,
+                                              int op = 0);
+      request_t request;
+      request.engine = engine;
+      request.key = key;
+      request.offset = 48'(offset);
+      request.length = 16'(length);
+      request.op = 2'(op);
+      request.tag = '0;
+      return request;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Host memory model
+
+    static function automatic int line_reads(longint unsigned address);
+      return reads_of_line.exists(address >> 6) ? reads_of_line[address >> 6] : 0;
+    endfunction
+
+    static function automatic int pending_reads_of(longint unsigned address);
+      int count;
+      count = 0;
+      foreach (host_pending[index]) begin
+        if ((host_pending[index].address >> 6) == (address >> 6)) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // accept a host read request
+    static task automatic host_accept();
+      host_read_t read;
+      longint unsigned address;
+      address = host_rd_req_addr;
+      checks++;
+      if (host_tag_busy[host_rd_req_tag]) begin
+        fail($sformatf("host read tag %0d reused before its response", host_rd_req_tag));
+      end
+      if (address[5:0] != 0 || address[63:42] != 0) begin
+        fail($sformatf("host read address %h is not a 64-byte aligned address below 2^42", address));
+      end
+      if (check_read_regions && !legal_read(address)) begin
+        fail($sformatf("host read at %h lies outside every context, descriptor and page table", address));
+      end
+      read.address = address;
+      read.tag = host_rd_req_tag;
+      read.ready_cycle = cycle + longint'($urandom_range(host_delay_max, host_delay_min));
+      read.data = line_at(address >> 6, current_version);
+      read.error = error_line.exists(address >> 6) || (flaky_line.exists(address >> 6) && $urandom_range(1, 0) == 1);
+      host_pending.push_back(read);
+      host_tag_busy[host_rd_req_tag] = 1'b1;
+      reads_of_line[address >> 6] = line_reads(address) + 1;
+      host_read_total++;
+      if (verbose) begin
+        note($sformatf("host read %h tag %0d", address, host_rd_req_tag));
+      end
+    endtask
+
+    // drive the host read port
+    static task automatic drive_host();
+      if (!core_rst_n) begin
+        host_pending.delete();
+        foreach (host_tag_busy[index]) begin
+          host_tag_busy[index] = 1'b0;
+        end
+        host_rd_rsp_valid = 1'b0;
+        host_rsp_taken = 1'b0;
+      end else begin
+        if (host_rsp_taken) begin
+          host_rsp_taken = 1'b0;
+          host_rd_rsp_valid = 1'b0;
+          foreach (host_pending[index]) begin
+            if (host_pending[index].tag == host_rd_rsp_tag) begin
+              host_tag_busy[host_rd_rsp_tag] = 1'b0;
+              host_pending.delete(index);
+              break;
+            end
+          end
+        end
+        if (!host_rd_rsp_valid) begin
+          int eligible [$];
+          foreach (host_pending[index]) begin
+            if (host_pending[index].ready_cycle <= cycle && !host_hold_all
+                && !hold_line.exists(host_pending[index].address >> 6)) begin
+              eligible.push_back(index);
+            end
+          end
+          if (eligible.size() > 0) begin
+            int pick;
+            pick = eligible[$urandom_range(eligible.size() - 1, 0)];
+            host_rd_rsp_valid = 1'b1;
+            host_rd_rsp_tag = host_pending[pick].tag;
+            host_rd_rsp_data = host_pending[pick].data;
+            host_rd_rsp_error = host_pending[pick].error;
+          end
+        end
+      end
+      host_rd_req_ready = ($urandom_range(99, 0) < host_ready_percent);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Command driver
+
+    static function automatic void command(logic [3:0] opcode, longint unsigned operand, bit page_2m = 1'b0,
+                                    int first_version = 1, int last_version = 0);
+      command_t entry;
+      entry.data = '0;
+      entry.data[63:60] = opcode;
+      entry.data[59:52] = 8'(command_tag);
+      entry.data[48] = page_2m;
+      entry.data[35:0] = 36'(operand);
+      entry.first_version = first_version;
+      entry.last_version = last_version;
+      command_tag = (command_tag + 1) % 256;
+      command_queue.push_back(entry);
+    endfunction
+
+    static task automatic drive_command();
+      if (cmd_taken) begin
+        cmd_taken = 1'b0;
+        cmd_valid = 1'b0;
+        void'(command_queue.pop_front());
+      end
+      if (!cmd_valid && command_queue.size() > 0) begin
+        cmd_valid = 1'b1;
+        cmd_data = command_queue[0].data;
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Engine drivers
+
+    static task automatic drive_engines();
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (engine_taken[engine]) begin
+          engine_taken[engine] = 1'b0;
+          req_valid[engine] = 1'b0;
+          void'(send_queue[engine].pop_front());
+        end
+        if (!req_valid[engine] && send_queue[engine].size() > 0
+            && (engine_gap_percent == 0 || $urandom_range(99, 0) >= engine_gap_percent)) begin
+          int tag;
+          tag = free_tag(engine);
+          if (tag >= 0) begin
+            tag_reserved[engine][tag] = 1'b1;
+            req_valid[engine] = 1'b1;
+            req_key[engine] = send_queue[engine][0].key;
+            req_offset[engine] = send_queue[engine][0].offset;
+            req_length[engine] = send_queue[engine][0].length;
+            req_op[engine] = send_queue[engine][0].op;
+            req_tag[engine] = 8'(tag);
+          end
+        end
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Sampling: reset checks, responses, completions, then accepted transfers
+
+    static task automatic sample_core_entry();
+      if (!test_mode) begin
+        sample_core();
+      end
+    endtask
+
+    static task automatic sample_core();
+      bit in_reset;
+      in_reset = !core_rst_n && core_reset_edges >= 1;
+
+      // check that no port works while in reset
+      if (in_reset) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (req_ready[engine] !== 1'b0 || rsp_valid[engine] !== 1'b0) begin
+            fail($sformatf("engine %0d port active during core reset (ready %b, response valid %b)", engine,
+                           req_ready[engine], rsp_valid[engine]));
+          end
+        end
+        if (cmd_ready !== 1'b0 || cmd_cpl_valid !== 1'b0 || host_rd_req_valid !== 1'b0 || host_rd_rsp_ready !== 1'b0) begin
+          fail($sformatf("command or host port active during core reset (cmd_ready %b, cmd_cpl_valid %b, host_rd_req_valid %b, host_rd_rsp_ready %b)",
+                         cmd_ready, cmd_cpl_valid, host_rd_req_valid, host_rd_rsp_ready));
+        end
+      end else if (core_rst_n && cycle - core_release_cycle <= CLEAR_CYCLES) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (req_ready[engine] !== 1'b0) begin
+            fail($sformatf("engine %0d ready %0d cycles after a core reset, before the SRAM clear can finish", engine,
+                           cycle - core_release_cycle));
+          end
+        end
+        if (cmd_ready !== 1'b0) begin
+          fail("cmd_ready high before the SRAM clear can finish");
+        end
+      end
+
+      if (!in_reset) begin
+        // check responses
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (rsp_valid[engine] === 1'b1) begin
+            check_response(engine);
+          end else if (rsp_valid[engine] !== 1'b0) begin
+            fail($sformatf("engine %0d response valid is %b", engine, rsp_valid[engine]));
+          end
+        end
+
+        // check command completions
+        if (cmd_cpl_valid === 1'b1) begin
+          checks++;
+          if (completion_queue.size() == 0) begin
+            fail($sformatf("completion with tag %0d and no command outstanding", cmd_cpl_tag));
+          end else begin
+            completion_t expected;
+            expected = completion_queue.pop_front();
+            if (cmd_cpl_tag !== expected.tag || cmd_cpl_status !== expected.status) begin
+              fail($sformatf("completion tag %0d status %0d, expected tag %0d status %0d (completions are in command order)",
+                             cmd_cpl_tag, cmd_cpl_status, expected.tag, expected.status));
+            end
+            if (expected.invalidation) begin
+              for (int engine = 0; engine < ENGINES; engine++) begin
+                for (int tag = 0; tag < 256; tag++) begin
+                  if (tag_active[engine][tag] && outstanding[engine][tag].accept_cycle < expected.accept_cycle) begin
+                    fail($sformatf("invalidation tag %0d completed before %s, accepted ahead of it, had responded",
+                                   expected.tag, request_text(outstanding[engine][tag].request)));
+                  end
+                end
+              end
+            end
+            completions_total++;
+            if (verbose) begin
+              note($sformatf("completion tag %0d status %0d", cmd_cpl_tag, cmd_cpl_status));
+            end
+          end
+        end else if (cmd_cpl_valid !== 1'b0) begin
+          fail($sformatf("cmd_cpl_valid is %b", cmd_cpl_valid));
+        end
+      end
+
+      if (core_rst_n) begin
+        // accept requests at the next edge
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (req_valid[engine] && req_ready[engine] === 1'b1) begin
+            int tag;
+            outstanding_t entry;
+            tag = int'(req_tag[engine]);
+            entry.request = send_queue[engine][0];
+            entry.request.tag = req_tag[engine];
+            entry.accept_cycle = cycle + 1;
+            entry.low_version = visible_floor(cycle + 1);
+            entry.cursor = 0;
+            entry.pieces = 0;
+            outstanding[engine][tag] = entry;
+            tag_active[engine][tag] = 1'b1;
+            engine_taken[engine] = 1'b1;
+            active_count++;
+            accepted_total++;
+            if (verbose) begin
+              note($sformatf("accepted %s", request_text(entry.request)));
+            end
+          end
+        end
+
+        // accept a command at the next edge
+        if (cmd_valid && cmd_ready === 1'b1) begin
+          completion_t expected;
+          logic [3:0] opcode;
+          opcode = command_queue[0].data[63:60];
+          for (int version = command_queue[0].first_version; version <= command_queue[0].last_version; version++) begin
+            covered_cycle_valid[version] = 1;
+            covered_cycle[version] = cycle + 1;
+          end
+          expected.tag = command_queue[0].data[59:52];
+          expected.opcode = opcode;
+          expected.invalidation = opcode >= CMD_INV_KEY && opcode <= CMD_INV_ALL;
+          expected.status = (opcode >= CMD_INV_KEY && opcode <= CMD_FENCE) ? CPL_DONE : CPL_ILLEGAL;
+          expected.accept_cycle = cycle + 1;
+          completion_queue.push_back(expected);
+          cmd_taken = 1'b1;
+          if (verbose) begin
+            note($sformatf("command %h accepted", command_queue[0].data));
+          end
+        end
+
+        // host read request and response transfers
+        if (host_rd_req_valid === 1'b1 && host_rd_req_ready) begin
+          host_accept();
+        end else if (host_rd_req_valid !== 1'b0 && host_rd_req_valid !== 1'b1) begin
+          fail($sformatf("host_rd_req_valid is %b", host_rd_req_valid));
+        end
+        if (host_rd_rsp_valid && host_rd_rsp_ready === 1'b1) begin
+          host_rsp_taken = 1'b1;
+        end
+      end
+    endtask
+
+    static task automatic check_scan_phase();
+      if (test_mode) begin
+        test_mode_low_cycles = 0;
+      end else if (test_mode_low_cycles < 4) begin
+        test_mode_low_cycles++;
+      end else if (scan_phase_out !== 1'b0) begin
+        fail($sformatf("scan_phase_out is %b with test_mode low", scan_phase_out));
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Configuration ring
+
+    static task automatic sample_ring();
+      if (!ring_rst_n && ring_reset_edges >= 1) begin
+        if (ring_out_valid !== 1'b0) begin
+          fail("ring_out_valid high during ring reset");
+        end
+        ring_received_bytes = 0;
+      end else if (ring_rst_n) begin
+        if (ring_out_valid === 1'b1) begin
+          if (verbose) begin
+            note($sformatf("ring out byte %0d: %h", ring_received_bytes, ring_out_data));
+          end
+          if (ring_received_bytes == 0 && !ring_out_data[7]) begin
+            fail($sformatf("ring frame starts with byte %h, which is no header", ring_out_data));
+          end else begin
+            ring_receiving[8*ring_received_bytes +: 8] = ring_out_data;
+            ring_received_bytes++;
+            if (ring_received_bytes == 11) begin
+              ring_frames.push_back(ring_receiving);
+              ring_received_bytes = 0;
+            end
+          end
+        end else begin
+          if (ring_out_valid !== 1'b0) begin
+            fail($sformatf("ring_out_valid is %b", ring_out_valid));
+          end
+          if (ring_received_bytes != 0) begin
+            fail($sformatf("ring frame broken off after %0d bytes", ring_received_bytes));
+            ring_received_bytes = 0;
+          end
+        end
+      end
+    endtask
+
+    static function automatic frame_t make_frame(bit write, int node, int reg_index, logic [63:0] value);
+      frame_t frame;
+      frame = '0;
+      frame[7:0] = {1'b1, write, 6'(node)};
+      frame[15:8] = 8'(reg_index);
+      frame[79:16] = value;
+      return frame;
+    endfunction
+
+    // send one frame and wait for it to come back
+    static task automatic ring_send(frame_t frame, output frame_t returned);
+      int waited;
+      while (!ring_rst_n || ring_cycle < ring_release_cycle + RING_RESET_CYCLES) begin
+        @(negedge ring_clk);
+      end
+      ring_frames.delete();
+      for (int index = 0; index < 11; index++) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = frame[8*index +: 8];
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 64) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+      if (ring_frames.size() == 0) begin
+        fail($sformatf("ring frame %h did not come back", frame));
+        returned = '0;
+      end else begin
+        returned = ring_frames.pop_front();
+      end
+    endtask
+
+    static task automatic ring_write(int node, int reg_index, logic [63:0] value);
+      frame_t frame;
+      frame_t returned;
+      frame = make_frame(1'b1, node, reg_index, value);
+      ring_send(frame, returned);
+      checks++;
+      if (returned[79:0] != frame[79:0] || returned[87:80] != 8'h01) begin
+        fail($sformatf("ring write node %0d register %0d: frame %h came back as %h", node, reg_index, frame, returned));
+      end
+    endtask
+
+    static task automatic ring_read(int node, int reg_index, output logic [63:0] value, output logic [7:0] status);
+      frame_t frame;
+      frame_t returned;
+      frame = make_frame(1'b0, node, reg_index, '0);
+      ring_send(frame, returned);
+      checks++;
+      if (returned[15:0] != frame[15:0]) begin
+        fail($sformatf("ring read node %0d register %0d: header came back as %h", node, reg_index, returned[15:0]));
+      end
+      value = returned[79:16];
+      status = returned[87:80];
+    endtask
+
+    static task automatic ring_read_good(int node, int reg_index, output logic [63:0] value);
+      logic [7:0] status;
+      ring_read(node, reg_index, value, status);
+      if (status != 8'h01) begin
+        fail($sformatf("ring read node %0d register %0d: status %h, expected done", node, reg_index, status));
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Resets
+
+    static task automatic core_reset_begin();
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      drop_outstanding();
+      completion_queue.delete();
+      if (cmd_valid) begin
+        cmd_taken = 1'b0;
+      end
+      note($sformatf("core reset asserted with %0d requests dropped so far", dropped_total));
+    endtask
+
+    static task automatic core_reset_end();
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      core_release_cycle = cycle;
+      note("core reset released");
+    endtask
+
+    static task automatic core_reset(int length);
+      core_reset_begin();
+      repeat (length) @(negedge core_clk);
+      core_reset_end();
+    endtask
+
+    static task automatic ring_reset_begin();
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      ring_in_valid = 1'b0;
+      note("ring reset asserted");
+    endtask
+
+    static task automatic ring_reset_end();
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+      note("ring reset released");
+    endtask
+
+    static task automatic ring_reset(int length);
+      ring_reset_begin();
+      repeat (length) @(negedge ring_clk);
+      ring_reset_end();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Waiting
+
+    static task automatic wait_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    static function automatic bit traffic_quiet();
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (send_queue[engine].size() != 0 || req_valid[engine]) begin
+          return 1'b0;
+        end
+      end
+      return active_count == 0;
+    endfunction
+
+    static task automatic wait_quiet(int timeout = 20000, string what = "traffic");
+      int waited;
+      waited = 0;
+      while ((!traffic_quiet() || command_queue.size() != 0 || completion_queue.size() != 0) && waited < timeout) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= timeout) begin
+        fail($sformatf("%s did not finish within %0d cycles: %0d requests and %0d commands outstanding, %0d host reads pending",
+                       what, timeout, active_count, command_queue.size() + completion_queue.size(), host_pending.size()));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          for (int tag = 0; tag < 256; tag++) begin
+            if (tag_active[engine][tag]) begin
+              note($sformatf("still outstanding: %s at byte %0d", request_text(outstanding[engine][tag].request),
+                             outstanding[engine][tag].cursor));
+            end
+          end
+        end
+      end
+    endtask
+
+    static task automatic wait_ready(int timeout = 4000);
+      int waited;
+      waited = 0;
+      while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1 && req_ready[2] === 1'b1 && req_ready[3] === 1'b1)
+             && waited < timeout) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= timeout) begin
+        fail("requester ports did not become ready");
+      end
+    endtask
+
+    static task automatic wait_host_reads(longint unsigned address, int count, int timeout = 4000);
+      int waited;
+      waited = 0;
+      while (pending_reads_of(address) < count && waited < timeout) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (waited >= timeout) begin
+        fail($sformatf("no host read of %h arrived", address));
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Memory image and configuration
+
+    static function automatic logic [31:0] key_of(int slice, int index);
+      return {index[28:0], slice[2:0]};
+    endfunction
+
+    static function automatic void set_key(logic [31:0] key, logic [47:0] base, longint unsigned region_length,
+                                    logic [3:0] rights = 4'hF, bit strided = 1'b0, int descriptor = 0, bit valid = 1'b1);
+      write_bytes(context_address(key), 16, 512'(context_bits(base, 40'(region_length), rights, strided, 9'(descriptor), valid)));
+    endfunction
+
+    static function automatic int change_key(logic [31:0] key, logic [47:0] base, longint unsigned region_length,
+                                      logic [3:0] rights = 4'hF, bit strided = 1'b0, int descriptor = 0, bit valid = 1'b1);
+      return change_bytes(context_address(key), 16,
+                          512'(context_bits(base, 40'(region_length), rights, strided, 9'(descriptor), valid)));
+    endfunction
+
+    static function automatic logic [511:0] pattern(int count, int length0, int length1 = 0, int length2 = 0, int length3 = 0,
+                                             longint unsigned target0 = 0, longint unsigned target1 = 0,
+                                             longint unsigned target2 = 0, longint unsigned target3 = 0,
+                                             int size = -1);
+      int lengths[4];
+      longint unsigned targets[4];
+      lengths[0] = length0;
+      lengths[1] = length1;
+      lengths[2] = length2;
+      lengths[3] = length3;
+      targets[0] = target0;
+      targets[1] = target1;
+      targets[2] = target2;
+      targets[3] = target3;
+      if (size < 0) begin
+        size = 0;
+        for (int index = 0; index < count; index++) begin
+          size += lengths[index];
+        end
+      end
+      return descriptor_bits(size, count, lengths, targets);
+    endfunction
+
+    static function automatic void set_descriptor(int number, logic [511:0] value);
+      write_bytes(descriptor_address(9'(number)), 64, value);
+    endfunction
+
+    static function automatic void map_range(logic [47:0] iova, longint unsigned bytes);
+      for (longint unsigned page = iova & ~64'hFFF; page < iova + bytes; page += 4096) begin
+        void'(map_4k(48'(page), 0));
+      end
+    endfunction
+
+    static function automatic void setup_memory();
+      pt_root = PT_ROOT_ADDRESS;
+      ctx_base = CTX_BASE_ADDRESS;
+      desc_base = DESC_BASE_ADDRESS;
+      add_region(PT_ROOT_ADDRESS, 4096);
+      add_region(CTX_BASE_ADDRESS, 64'h10_0000_0000);
+      add_region(DESC_BASE_ADDRESS, 512 * 64);
+    endfunction
+
+    static task automatic wait_status_ready();
+      logic [63:0] status;
+      int polls;
+      polls = 0;
+      status = '0;
+      while (!status[0] && polls < 40) begin
+        ring_read_good(1, 0, status);
+        polls++;
+      end
+      if (!status[0]) begin
+        fail("STATUS ready did not rise");
+      end
+    endtask
+
+    static task automatic configure();
+      note("configuring through the ring");
+      ring_write(0, 1, PT_ROOT_ADDRESS);
+      ring_write(0, 2, CTX_BASE_ADDRESS);
+      ring_write(0, 3, DESC_BASE_ADDRESS);
+      ring_write(0, 0, 64'd1);
+      wait_status_ready();
+      wait_ready();
+      note("configured and ready");
+    endtask
+
+    static task automatic start_up();
+      setup_memory();
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        req_valid[engine] = 1'b0;
+        req_key[engine] = '0;
+        req_offset[engine] = '0;
+        req_length[engine] = '0;
+        req_op[engine] = '0;
+        req_tag[engine] = '0;
+        engine_taken[engine] = 1'b0;
+        next_tag[engine] = 0;
+      end
+      for (int index = 0; index < MAX_PIECES; index++) begin
+        latency_piece_max[index] = 0;
+      end
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      repeat (RING_RESET_CYCLES + 2) @(negedge ring_clk);
+      ring_reset_end();
+      core_reset_end();
+      configure();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Fault injection
+
+    static task automatic inject_flip(string slice_name, int kind, int word, int position, int width,
+                               logic [255:0] mask, logic [255:0] value);
+      int flips_before;
+      flips_before = gmtt_tb_fault_pkg::flip_count;
+      gmtt_tb_fault_pkg::flip_slice = slice_name;
+      gmtt_tb_fault_pkg::flip_kind = kind;
+      gmtt_tb_fault_pkg::flip_word = word;
+      gmtt_tb_fault_pkg::flip_position = position;
+      gmtt_tb_fault_pkg::flip_width = width;
+      gmtt_tb_fault_pkg::flip_match_mask = mask;
+      gmtt_tb_fault_pkg::flip_match_value = value;
+      gmtt_tb_fault_pkg::flip_request++;
+      wait_cycles(40);
+      if (gmtt_tb_fault_pkg::flip_count == flips_before) begin
+        fail($sformatf("no memory of kind %0d in %s holds the entry at word %0d, so nothing was flipped", kind,
+                       slice_name, word));
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Random traffic
+
+    static function automatic request_t random_request(int engine, int max_length = 2048);
+      pool_key_t entry;
+      request_t request;
+      int length;
+      int choice;
+      entry = pool[$urandom_range(pool.size() - 1, 0)];
+      choice = $urandom_range(99, 0);
+      if (choice < 70) begin
+        length = $urandom_range(256, 1);
+      end else if (choice < 95) begin
+        length = $urandom_range(max_length, 1);
+      end else begin
+        length = $urandom_range(20000, 1);
+      end
+      if (64'(length) > entry.region_length) begin
+        length = int'(entry.region_length);
+      end
+      request = make_request(engine, entry.key, $urandom_range(int'(entry.region_length) - length, 0), length,
+                             $urandom_range(3, 0));
+      return request;
+    endfunction
+
+    // map every page that a strided key can reach in its region
+    static function automatic void map_pattern(logic [47:0] base, logic [511:0] value, longint unsigned region_length);
+      int pattern_size;
+      int count;
+      pattern_size = int'(value[16:0]);
+      count = int'(value[18:17]) + 1;
+      for (int index = 0; index < count; index++) begin
+        longint unsigned length;
+        longint unsigned target;
+        length = 64'(value[64 + 16*index +: 15]);
+        target = 64'(value[128 + 32*index +: 32]);
+        map_range(48'(base + target), (region_length / 64'(pattern_size) + 1) * length);
+      end
+    endfunction
+
+    static function automatic logic [511:0] random_pattern(longint unsigned target_base);
+      int count;
+      int lengths[4];
+      longint unsigned targets[4];
+      int size;
+      count = $urandom_range(4, 1);
+      size = 0;
+      for (int index = 0; index < 4; index++) begin
+        lengths[index] = (index < count) ? $urandom_range(512, 40) : 0;
+        targets[index] = target_base + 64'(index) * 64'h4_0000 + 64'($urandom_range(8191, 0));
+        size += lengths[index];
+      end
+      return descriptor_bits(size, count, lengths, targets);
+    endfunction
+
+    // build the pool: per slice a direct key, a strided key, and some special keys
+    static function automatic void build_pool();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pool_key_t entry;
+
+        // direct key with two mapped bases
+        entry.key = key_of(slice, 4 * slice + 1);
+        entry.region_length = 64'h1_0000;
+        entry.base = 48'h1000_0000 * 48'(slice + 1);
+        entry.other_base = entry.base + 48'h10_0000;
+        entry.strided = 1'b0;
+        entry.descriptor = 0;
+        entry.rights = 4'hF;
+        set_key(entry.key, entry.base, entry.region_length);
+        map_range(entry.base, entry.region_length);
+        map_range(entry.other_base, entry.region_length);
+        pool.push_back(entry);
+
+        // strided key with two patterns
+        entry.key = key_of(slice, 4 * slice + 2);
+        entry.region_length = 64'h2000;
+        entry.base = 48'h2_0000_0000 * 48'(slice + 1);
+        entry.strided = 1'b1;
+        entry.descriptor = 16 + slice;
+        entry.pattern_now = random_pattern(0);
+        entry.pattern_other = random_pattern(64'h100_0000);
+        set_key(entry.key, entry.base, entry.region_length, 4'hF, 1'b1, entry.descriptor);
+        set_descriptor(entry.descriptor, entry.pattern_now);
+        map_pattern(entry.base, entry.pattern_now, entry.region_length);
+        map_pattern(entry.base, entry.pattern_other, entry.region_length);
+        pool.push_back(entry);
+      end
+      begin
+        pool_key_t entry;
+
+        // key on 2 MiB pages
+        entry.key = key_of(3, 3);
+        entry.region_length = 64'h40_0000;
+        entry.base = 48'h30_0000_0000;
+        entry.other_base = entry.base;
+        entry.strided = 1'b0;
+        entry.rights = 4'hF;
+        set_key(entry.key, entry.base, entry.region_length);
+        void'(map_2m(entry.base, 0));
+        void'(map_2m(entry.base + 48'h20_0000, 0));
+        pool.push_back(entry);
+
+        // key with unmapped holes
+        entry.key = key_of(4, 4);
+        entry.region_length = 64'h8000;
+        entry.base = 48'h40_0000_0000;
+        set_key(entry.key, entry.base, entry.region_length);
+        for (int page = 0; page < 8; page += 2) begin
+          void'(map_4k(entry.base + 48'(page * 4096), 0));
+        end
+        pool.push_back(entry);
+
+        // key with read rights only
+        entry.key = key_of(6, 5);
+        entry.region_length = 64'h4000;
+        entry.base = 48'h50_0000_0000;
+        entry.rights = 4'b0101;
+        set_key(entry.key, entry.base, entry.region_length, entry.rights);
+        map_range(entry.base, entry.region_length);
+        pool.push_back(entry);
+      end
+    endfunction
+
+    // make one change that a later invalidation must cover, and send that invalidation
+    static task automatic random_change();
+      int choice;
+      int index;
+      pool_key_t entry;
+      int version;
+      choice = $urandom_range(4, 0);
+      index = 2 * $urandom_range(SLICES - 1, 0);
+      case (choice)
+        0: begin
+          entry = pool[index];
+          version = change_key(entry.key, entry.other_base, entry.region_length);
+          pool[index].other_base = entry.base;
+          pool[index].base = entry.other_base;
+          command(CMD_INV_KEY, entry.key, 1'b0, version, version);
+          note($sformatf("key %h moved to base %h", entry.key, entry.other_base));
+        end
+        1: begin
+          logic [47:0] page;
+          longint unsigned frame;
+          entry = pool[index];
+          page = entry.base + 48'($urandom_range(15, 0) * 4096);
+          frame = next_frame;
+          next_frame += 4096;
+          version = change_bytes(entry_address_of(page, 3), 8, 512'(entry_bits(frame, 1'b1, 1'b0)));
+          command(CMD_INV_PAGE, page >> 12, 1'b0, version, version);
+          note($sformatf("page %h moved to frame %h", page, frame));
+        end
+        2: begin
+          entry = pool[index + 1];
+          version = change_bytes(descriptor_address(9'(entry.descriptor)), 64, entry.pattern_other);
+          pool[index + 1].pattern_now = entry.pattern_other;
+          pool[index + 1].pattern_other = entry.pattern_now;
+          command(CMD_INV_DESC, entry.descriptor, 1'b0, version, version);
+          note($sformatf("descriptor %0d changed", entry.descriptor));
+        end
+        3: begin
+          logic [47:0] page;
+          longint unsigned frame;
+          page = 48'h30_0000_0000 + 48'($urandom_range(1, 0)) * 48'h20_0000;
+          next_frame = (next_frame + 64'h1F_FFFF) & ~64'h1F_FFFF;
+          frame = next_frame;
+          next_frame += 64'h20_0000;
+          version = change_bytes(entry_address_of(page, 2), 8, 512'(entry_bits(frame, 1'b1, 1'b1)));
+          command(CMD_INV_PAGE, page >> 12, 1'b1, version, version);
+          note($sformatf("2 MiB page %h moved to frame %h", page, frame));
+        end
+        default: begin
+          case ($urandom_range(3, 0))
+            0: command(CMD_INV_ALL, 0);
+            1: command(CMD_FENCE, 0);
+            2: command(4'($urandom_range(15, 6)), 0);
+            default: command(CMD_INV_KEY, key_of($urandom_range(7, 0), $urandom_range(9, 1)));
+          endcase
+        end
+      endcase
+    endtask
+
+    // run random traffic with changes, waiting for each change's completion before the next
+    static task automatic random_traffic(int requests, int change_every, int gap_percent);
+      int sent;
+      int next_change;
+      engine_gap_percent = gap_percent;
+      sent = 0;
+      next_change = change_every;
+      while (sent < requests) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (send_queue[engine].size() < 4) begin
+            send(random_request(engine));
+            sent++;
+          end
+        end
+        if (change_every > 0 && sent >= next_change && completion_queue.size() == 0 && command_queue.size() == 0) begin
+          random_change();
+          next_change = sent + change_every;
+        end
+        @(negedge core_clk);
+      end
+      engine_gap_percent = 0;
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 1: sustained all-hit workload
+
+    static task automatic count_window();
+      if (core_rst_n && cycle >= window_start && cycle < window_end) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (rsp_valid[engine] === 1'b1) begin
+            window_responses++;
+          end
+        end
+      end
+    endtask
+
+    static task automatic test_workload();
+      int PER_ENGINE = 2600;
+      int LEAD = 200;
+      int WINDOW = 2000;
+      longint reads_before;
+      longint start;
+      int rate;
+
+      // set up two direct keys per slice, 16 pages each
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < 2; index++) begin
+          logic [47:0] base;
+          base = 48'h10_0000_0000 + 48'(slice) * 48'h100_0000 + 48'(index) * 48'h10_0000;
+          set_key(key_of(slice, index + 1), base, 64'h1_0000);
+          map_range(base, 64'h1_0000);
+        end
+      end
+
+      // warm every context and translation
+      note("warming the caches");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int index = 0; index < 2; index++) begin
+          for (int page = 0; page < 16; page++) begin
+            send(make_request(slice % ENGINES, key_of(slice, index + 1), page * 4096, 64));
+          end
+        end
+      end
+      wait_quiet();
+
+      // engine r alternates between slices r and r + 4, so no two engines share a slice
+      for (int count = 0; count < PER_ENGINE; count++) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          int slice;
+          int length;
+          int page;
+          slice = engine + 4 * (count % 2);
+          length = 8 * $urandom_range(32, 1);
+          page = $urandom_range(15, 0);
+          send(make_request(engine, key_of(slice, (count / 2) % 2 + 1),
+                            page * 4096 + 8 * $urandom_range((4096 - length) / 8, 0), length, $urandom_range(3, 0)));
+        end
+      end
+      reads_before = host_read_total;
+      start = cycle;
+      window_start = start + LEAD;
+      window_end = window_start + WINDOW;
+      note($sformatf("streaming %0d requests per engine, measuring cycles %0d to %0d", PER_ENGINE, window_start,
+                     window_end));
+      while (cycle < window_start) begin
+        @(negedge core_clk);
+      end
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
+      while (cycle < window_end) begin
+        @(negedge core_clk);
+      end
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      wait_quiet();
+      rate = int'(window_responses * 1000 / WINDOW);
+      note($sformatf("%0d responses in %0d cycles", window_responses, WINDOW));
+      $display("FIGURE translations_per_kcycle %0d", rate);
+      expect_true(host_read_total == reads_before, $sformatf("the all-hit workload made %0d host reads",
+                                                             host_read_total - reads_before));
+      expect_true(rate >= 4000, $sformatf("workload gave %0d translations per 1,000 cycles, below 4,000", rate));
+
+      // leave the block idle with clocks running
+      wait_cycles(100);
+      $display("FIGURE idle_start_ns %0.1f", $realtime);
+      wait_cycles(1000);
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 2: latency of uncontended hits
+
+    static task automatic test_latency();
+      request_t requests [$];
+      logic [47:0] base;
+
+      // direct keys on every slice
+      for (int slice = 0; slice < SLICES; slice++) begin
+        base = 48'h20_0000_0000 + 48'(slice) * 48'h10_0000;
+        set_key(key_of(slice, 3), base, 64'h1_0000);
+        map_range(base, 64'h1_0000);
+        requests.push_back(make_request(slice % ENGINES, key_of(slice, 3), 64'h40 * slice, 64));
+      end
+      requests.push_back(make_request(1, key_of(1, 3), 64'hF80, 64'h100));
+      requests.push_back(make_request(2, key_of(2, 3), 64'hF00, 64'h2200));
+
+      // strided keys: four entries on four pages, and three entries of uneven length
+      base = 48'h21_0000_0000;
+      set_key(key_of(2, 4), base, 64'h8000, 4'hF, 1'b1, 5);
+      set_descriptor(5, pattern(4, 256, 256, 256, 256, 64'h0, 64'h1000, 64'h2000, 64'h3000));
+      map_range(base, 64'h1_0000);
+      requests.push_back(make_request(0, key_of(2, 4), 0, 1024));
+      requests.push_back(make_request(3, key_of(2, 4), 64'h580, 200));
+      base = 48'h22_0000_0000;
+      set_key(key_of(6, 4), base, 64'h8000, 4'hF, 1'b1, 6);
+      set_descriptor(6, pattern(3, 100, 200, 300, 0, 64'h0, 64'h1_0000, 64'h2_0000));
+      map_pattern(base, pattern(3, 100, 200, 300, 0, 64'h0, 64'h1_0000, 64'h2_0000), 64'h8000);
+      requests.push_back(make_request(2, key_of(6, 4), 50, 700));
+      requests.push_back(make_request(1, key_of(6, 4), 6000, 30));
+
+      // warm, then measure each request alone
+      note("warming the caches");
+      foreach (requests[index]) begin
+        send(requests[index]);
+        wait_quiet();
+      end
+      measure_latency = 1'b1;
+      foreach (requests[index]) begin
+        longint reads_before;
+        reads_before = host_read_total;
+        send(requests[index]);
+        wait_quiet();
+        expect_true(host_read_total == reads_before,
+                    $sformatf("measured request %s missed", request_text(requests[index])));
+      end
+      measure_latency = 1'b0;
+      note($sformatf("latency of pieces 1 to 4: %0d %0d %0d %0d cycles", latency_piece_max[0], latency_piece_max[1],
+                     latency_piece_max[2], latency_piece_max[3]));
+      $display("FIGURE hit_latency_max_cycles %0d", latency_max);
+      expect_true(latency_max > 0, "no hit latency was measured");
+      expect_true(latency_max <= 22, $sformatf("hit latency %0d cycles exceeds 22", latency_max));
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 3: misses
+
+    static task automatic test_misses();
+      logic [47:0] base;
+      logic [31:0] key;
+      longint unsigned line;
+      int reads;
+
+      // walks over 2 MiB and 4 KiB pages
+      note("walks over 2 MiB and 4 KiB pages");
+      key = key_of(1, 6);
+      base = 48'h31_0000_0000;
+      set_key(key, base, 64'h80_0000);
+      void'(map_2m(base, 0));
+      void'(map_2m(base + 48'h20_0000, 0));
+      map_range(base + 48'h40_0000, 64'h2_0000);
+      for (int count = 0; count < 48; count++) begin
+        longint unsigned offset;
+        case (count % 3)
+          0: offset = 64'($urandom_range(32'h3F_F000, 0));
+          1: offset = 64'h40_0000 + 64'($urandom_range(32'h1_F000, 0));
+          default: offset = 64'h3F_F800 + 64'($urandom_range(32'h400, 0));
+        endcase
+        send(make_request(count % ENGINES, key, offset, $urandom_range(3000, 1)));
+      end
+      wait_quiet();
+
+      // hits pass a miss held at the host
+      note("hits passing a miss");
+      key = key_of(2, 6);
+      base = 48'h32_0000_0000;
+      set_key(key, base, 64'h2_0000);
+      map_range(base, 64'h2_0000);
+      send(make_request(0, key, 0, 64));
+      wait_quiet();
+      line = entry_address_of(base + 48'h1_0000, 3);
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 64'h1_0000, 64));
+      wait_host_reads(line, 1);
+      for (int count = 0; count < 8; count++) begin
+        send(make_request(1, key, 64'h100 + 64'(count) * 64, 64));
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (active_count + send_queue[1].size() > 1 && waited < 400) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(active_count == 1 && send_queue[1].size() == 0, "hits did not pass a held miss on their slice");
+      end
+      hold_line.delete(line >> 6);
+      wait_quiet();
+
+      // M - 1 misses held while hits stream on the same slice, then a full tracker
+      note($sformatf("%0d misses held while hits stream", MISS_DEPTH - 1));
+      key = key_of(3, 6);
+      base = 48'h33_0000_0000;
+      set_key(key, base, 64'h40_0000);
+      map_range(base, 64'h4_0000);
+      map_range(base + 48'h10_0000, 64'h2_0000);
+      send(make_request(2, key, 0, 64));
+      wait_quiet();
+      host_hold_all = 1'b1;
+      for (int count = 0; count < MISS_DEPTH - 1; count++) begin
+        send(make_request(count % 2, key, 64'h1000 * (count + 1), 32));
+      end
+      wait_cycles(60);
+      for (int count = 0; count < 24; count++) begin
+        send(make_request(2 + count % 2, key, 64'(count) * 128, 128));
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (active_count + send_queue[2].size() + send_queue[3].size() > MISS_DEPTH - 1 && waited < 600) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(active_count == MISS_DEPTH - 1, $sformatf("hits did not pass %0d held misses (%0d outstanding)",
+                                                               MISS_DEPTH - 1, active_count));
+      end
+
+      // fill the tracker past its depth; a hit on another slice still passes
+      note("filling the tracker");
+      for (int count = 0; count < 6; count++) begin
+        send(make_request(count % 2, key, 64'h10_0000 + 64'h1000 * count, 32));
+      end
+      wait_cycles(100);
+      send(make_request(3, key_of(2, 6), 64'h200, 16));
+      begin
+        int waited;
+        waited = 0;
+        while (send_queue[3].size() + active_count > MISS_DEPTH + 5 && waited < 400) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(waited < 400, "a hit on another slice did not pass a full tracker");
+      end
+      host_hold_all = 1'b0;
+      wait_quiet();
+
+      // a second miss on a line that is being fetched waits on that fetch
+      note("second miss on a line being fetched");
+      key = key_of(5, 6);
+      base = 48'h35_0000_0000;
+      set_key(key, base, 64'h1_0000);
+      map_range(base, 64'h1_0000);
+      send(make_request(0, key, 0, 16));
+      wait_quiet();
+      line = entry_address_of(base + 48'h3000, 3);
+      reads = line_reads(line);
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 64'h3010, 16));
+      wait_host_reads(line, 1);
+      send(make_request(2, key, 64'h3800, 16));
+      wait_cycles(50);
+      hold_line.delete(line >> 6);
+      wait_quiet();
+      expect_true(line_reads(line) == reads + 1, $sformatf("page %h was walked %0d times for two waiting misses",
+                                                           base + 48'h3000, line_reads(line) - reads));
+
+      // random misses from every engine
+      note("random misses");
+      build_pool();
+      host_delay_max = 60;
+      random_traffic(600, 0, 30);
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 4: strided keys and page cuts
+
+    // send a request and, after each partial answer, the rest of it
+    static task automatic send_whole(request_t request);
+      int covered;
+      int total;
+      total = int'(request.length);
+      covered = 0;
+      while (covered < total) begin
+        piece_t pieces [$];
+        request_t part;
+        part = request;
+        part.offset = request.offset + 48'(covered);
+        part.length = 16'(total - covered);
+        expect_request(part, current_version, pieces);
+        send(part);
+        wait_quiet();
+        foreach (pieces[index]) begin
+          covered += pieces[index].length;
+        end
+        if (pieces[pieces.size() - 1].fault) begin
+          break;
+        end
+        if (pieces[pieces.size() - 1].status == ST_PARTIAL) begin
+          note($sformatf("partial after %0d of %0d bytes, sending the rest", covered, total));
+        end
+      end
+    endtask
+
+    static task automatic test_strided();
+      logic [47:0] base;
+      logic [31:0] key;
+      longint unsigned line;
+      int version;
+
+      // DR-1: a direct request across 4 KiB and 2 MiB boundaries
+      note("direct key at IOVA 0x4000_0F00, length 0x200");
+      key = key_of(0, 7);
+      base = 48'h4000_0000;
+      set_key(key, base, 64'h10_0000);
+      map_range(base, 64'h2000);
+      send(make_request(0, key, 64'hF00, 64'h200));
+      wait_quiet();
+      note("crossing a 2 MiB boundary, and 4 KiB inside a 2 MiB page");
+      key = key_of(1, 7);
+      base = 48'h5000_0000;
+      set_key(key, base, 64'h40_0000);
+      void'(map_2m(base, 0));
+      map_range(base + 48'h20_0000, 64'h2_0000);
+      send(make_request(1, key, 64'h1F_FF00, 64'h200));
+      send(make_request(2, key, 64'hF80, 64'h100));
+      send(make_request(3, key, 64'h1F_E800, 64'h2000));
+      wait_quiet();
+      note("64 KiB request answered in partial passes");
+      key = key_of(2, 7);
+      base = 48'h5100_0000;
+      set_key(key, base, 64'h2_0000);
+      map_range(base, 64'h2_0000);
+      send_whole(make_request(2, key, 64'h0, 64'hFFFF));
+      send_whole(make_request(0, key, 64'h123, 64'hFFFF));
+
+      // DR-2: a miss on a middle piece and on two pieces
+      note("strided request with a miss on piece 1");
+      key = key_of(4, 7);
+      base = 48'h5200_0000;
+      set_key(key, base, 64'h1_0000, 4'hF, 1'b1, 40);
+      set_descriptor(40, pattern(4, 512, 512, 512, 512, 64'h0, 64'h1000, 64'h2000, 64'h3000));
+      map_range(base, 64'h8000);
+      send(make_request(0, key, 0, 1));
+      send(make_request(0, key, 1024, 1));
+      send(make_request(0, key, 1536, 1));
+      wait_quiet();
+      send(make_request(0, key, 0, 2048));
+      wait_quiet();
+      note("strided request with misses on pieces 1 and 3");
+      set_key(key_of(4, 8), base + 48'h1_0000, 64'h1_0000, 4'hF, 1'b1, 41);
+      set_descriptor(41, pattern(4, 512, 512, 512, 512, 64'h0, 64'h1000, 64'h2000, 64'h3000));
+      map_range(base + 48'h1_0000, 64'h8000);
+      send(make_request(1, key_of(4, 8), 0, 1));
+      send(make_request(1, key_of(4, 8), 1024, 1));
+      wait_quiet();
+      send(make_request(1, key_of(4, 8), 0, 2048));
+      wait_quiet();
+
+      // DR-2: four pieces in one translation set while another engine evicts that set
+      note("four pieces in one set under traffic from another engine");
+      key = key_of(5, 7);
+      base = 48'h5300_0000;
+      set_key(key, base, 64'h1_0000, 4'hF, 1'b1, 42);
+      set_descriptor(42, pattern(4, 256, 256, 256, 256, 64'h0, 64'h10_0000, 64'h20_0000, 64'h30_0000));
+      map_pattern(base, pattern(4, 256, 256, 256, 256, 64'h0, 64'h10_0000, 64'h20_0000, 64'h30_0000), 64'h1_0000);
+      set_key(key_of(5, 8), base + 48'h40_0000, 64'h80_0000);
+      for (int page = 0; page < 8; page++) begin
+        void'(map_4k(base + 48'h40_0000 + 48'(page) * 48'h10_0000, 0));
+      end
+      for (int count = 0; count < 12; count++) begin
+        send(make_request(0, key, 0, 1024));
+        for (int other = 0; other < 4; other++) begin
+          send(make_request(1 + other % 3, key_of(5, 8), 64'(($urandom_range(7, 0))) * 64'h10_0000 + 64'h40, 64));
+        end
+      end
+      wait_quiet();
+
+      // DR-4: pieces after a wrap past the last entry
+      note("four 1,024-byte entries, offset 3,584, length 1,024");
+      key = key_of(6, 7);
+      base = 48'h5400_0000;
+      set_key(key, base, 64'h1_0000, 4'hF, 1'b1, 43);
+      set_descriptor(43, pattern(4, 1024, 1024, 1024, 1024, 64'h0, 64'h4000, 64'h8000, 64'hC000));
+      map_pattern(base, pattern(4, 1024, 1024, 1024, 1024, 64'h0, 64'h4000, 64'h8000, 64'hC000), 64'h1_0000);
+      send(make_request(2, key, 3584, 1024));
+      send(make_request(2, key, 4095, 2));
+      send(make_request(2, key, 5 * 4096 - 3, 10));
+      send(make_request(2, key, 4000, 3000));
+      wait_quiet();
+      note("uneven entries, offsets near the end of the pattern");
+      key = key_of(7, 7);
+      base = 48'h5500_0000;
+      set_key(key, base, 64'h1_0000, 4'hF, 1'b1, 44);
+      set_descriptor(44, pattern(3, 100, 37, 250, 0, 64'h0, 64'h2_0000, 64'h4_0ff0));
+      map_pattern(base, pattern(3, 100, 37, 250, 0, 64'h0, 64'h2_0000, 64'h4_0ff0), 64'h1_0000);
+      for (int count = 0; count < 40; count++) begin
+        int offset;
+        int length;
+        if (count < 10) begin
+          offset = 387 * $urandom_range(100, 1) - $urandom_range(3, 1);
+          length = $urandom_range(8, 1);
+        end else begin
+          offset = $urandom_range(60000, 0);
+          length = $urandom_range(1500, 1);
+        end
+        send(make_request(count % ENGINES, key, offset, length, count % 4));
+      end
+      wait_quiet();
+
+      // a replay after the descriptor changed covers every byte exactly once
+      note("replay after a descriptor change: two 100-byte entries become 50-byte entries");
+      key = key_of(3, 7);
+      base = 48'h5600_0000;
+      set_key(key, base, 64'h1_0000, 4'hF, 1'b1, 45);
+      set_descriptor(45, pattern(2, 100, 100, 0, 0, 64'hF9C, 64'h8010));
+      map_range(base, 64'h1_0000);
+      send(make_request(0, key, 0, 1));
+      send(make_request(0, key, 100, 1));
+      wait_quiet();
+      line = entry_address_of(base + 48'h1000, 3);
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 0, 400));
+      wait_host_reads(line, 1);
+      wait_cycles(30);
+      for (int tag = 0; tag < 256; tag++) begin
+        if (tag_active[0][tag]) begin
+          expect_true(outstanding[0][tag].cursor == 200,
+                      $sformatf("pieces 0 and 1 were not answered while piece 2 missed (%0d bytes answered)",
+                                outstanding[0][tag].cursor));
+        end
+      end
+      version = change_bytes(descriptor_address(45), 64, pattern(2, 50, 50, 0, 0, 64'hF9C, 64'h8010));
+      command(CMD_INV_DESC, 45, 1'b0, version, version);
+      while (command_queue.size() != 0) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(10);
+      hold_line.delete(line >> 6);
+      wait_quiet();
+      send(make_request(1, key, 0, 400));
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 5: invalidations
+
+    static task automatic test_inval();
+      logic [47:0] base;
+      logic [31:0] key;
+      longint unsigned line;
+      int version;
+      int reads;
+
+      // DR-6: invalidate K while its context fill is outstanding, with a waiter accepted after
+      note("invalidation of a key whose fill is outstanding, with a later waiter");
+      key = key_of(7, 9);
+      base = 48'h6100_0000;
+      set_key(key, base, 64'h4000);
+      map_range(base, 64'h4000);
+      map_range(base + 48'h10_0000, 64'h4000);
+      line = context_address(key);
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 64'h10, 64));
+      wait_host_reads(line, 1);
+      version = change_key(key, base + 48'h10_0000, 64'h4000);
+      command(CMD_INV_KEY, key, 1'b0, version, version);
+      while (command_queue.size() != 0) begin
+        @(negedge core_clk);
+      end
+      send(make_request(1, key, 64'h20, 64));
+      wait_cycles(20);
+      hold_line.delete(line >> 6);
+      wait_quiet();
+      expect_true(line_reads(line) >= 2, "the stale context fill was used without a second fetch");
+
+      // DR-7: a 2 MiB page used at two 4 KiB offsets, moved, invalidated
+      note("2 MiB page accessed at +0x0000 and +0x5000, then invalidated");
+      key = key_of(1, 9);
+      base = 48'h6200_0000;
+      set_key(key, base, 64'h20_0000);
+      void'(map_2m(base, 0));
+      send(make_request(0, key, 64'h0, 64));
+      send(make_request(0, key, 64'h5000, 64));
+      wait_quiet();
+      line = entry_address_of(base, 2);
+      next_frame = (next_frame + 64'h1F_FFFF) & ~64'h1F_FFFF;
+      version = change_bytes(line, 8, 512'(entry_bits(next_frame, 1'b1, 1'b1)));
+      next_frame += 64'h20_0000;
+      command(CMD_INV_PAGE, base >> 12, 1'b1, version, version);
+      wait_quiet();
+      reads = line_reads(line);
+      send(make_request(0, key, 64'h0, 64));
+      wait_quiet();
+      expect_true(line_reads(line) == reads + 1, "the access at +0x0000 did not walk again");
+      send(make_request(0, key, 64'h5000, 64));
+      wait_quiet();
+      expect_true(line_reads(line) == reads + 2, "the access at +0x5000 did not walk again");
+
+      // 4 KiB page, descriptor and key invalidations with changed entries
+      note("page, descriptor and key invalidations");
+      key = key_of(2, 9);
+      base = 48'h6300_0000;
+      set_key(key, base, 64'h8000, 4'hF, 1'b1, 50);
+      set_descriptor(50, pattern(2, 300, 200, 0, 0, 64'h0, 64'h4000));
+      map_range(base, 64'h1_0000);
+      send(make_request(0, key, 0, 2000));
+      wait_quiet();
+      version = change_bytes(entry_address_of(base + 48'h4000, 3), 8, 512'(entry_bits(next_frame, 1'b1, 1'b0)));
+      next_frame += 4096;
+      command(CMD_INV_PAGE, (base + 48'h4000) >> 12, 1'b0, version, version);
+      wait_quiet();
+      send(make_request(1, key, 0, 2000));
+      wait_quiet();
+      version = change_bytes(descriptor_address(50), 64, pattern(2, 200, 300, 0, 0, 64'h8000, 64'h0));
+      command(CMD_INV_DESC, 50, 1'b0, version, version);
+      wait_quiet();
+      send(make_request(2, key, 0, 2000));
+      wait_quiet();
+      version = change_key(key, base, 64'h8000, 4'b0001, 1'b1, 50);
+      command(CMD_INV_KEY, key, 1'b0, version, version);
+      wait_quiet();
+      send(make_request(3, key, 0, 100, 1));
+      send(make_request(3, key, 0, 100, 0));
+      wait_quiet();
+
+      // invalidate all: every cached context misses afterwards
+      note("invalidate all");
+      reads = line_reads(context_address(key_of(1, 9)));
+      command(CMD_INV_ALL, 0);
+      wait_quiet();
+      send(make_request(0, key_of(1, 9), 64'h0, 64));
+      wait_quiet();
+      expect_true(line_reads(context_address(key_of(1, 9))) == reads + 1, "a context survived invalidate all");
+
+      // every command kind, illegal opcodes and a fence, answered in order
+      note("command kinds and illegal opcodes");
+      command(CMD_INV_KEY, key_of(3, 3));
+      command(4'd6, 0);
+      command(CMD_FENCE, 0);
+      command(CMD_INV_PAGE, 48'h6300_0000 >> 12, 1'b0);
+      command(4'd0, 0);
+      command(CMD_INV_DESC, 3);
+      command(CMD_INV_PAGE, 48'h6200_0000 >> 12, 1'b1);
+      command(4'd15, 0);
+      command(CMD_INV_ALL, 0);
+      command(CMD_FENCE, 0);
+      command(4'd7, 0);
+      wait_quiet();
+
+      // invalidations racing random traffic and fills
+      note("invalidations racing random traffic");
+      build_pool();
+      host_delay_max = 40;
+      random_traffic(1500, 40, 20);
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 6: every fault status
+
+    // hold a line, send the request, put an invalidation behind it, then release
+    static task automatic fault_with_invalidation(request_t request, longint unsigned hold_address);
+      longint completed;
+      hold_line[hold_address >> 6] = 1'b1;
+      send(request);
+      wait_host_reads(hold_address, 1);
+      completed = completions_total;
+      command(CMD_INV_PAGE, 36'h7_7777, 1'b0);
+      wait_cycles(60);
+      expect_true(completions_total == completed, "the invalidation completed ahead of a waiting faulting request");
+      hold_line.delete(hold_address >> 6);
+      wait_quiet();
+    endtask
+
+    static task automatic test_faults();
+      logic [47:0] base;
+      logic [31:0] key;
+      longint unsigned address;
+      int faults_before;
+
+      faults_before = int'(faults_total);
+
+      // context checks
+      note("key invalid, rights, bounds");
+      key = key_of(0, 10);
+      base = 48'h7000_0000;
+      set_key(key, base, 64'h2000, 4'hF, 1'b0, 0, 1'b0);
+      fault_with_invalidation(make_request(0, key, 0, 16), context_address(key));
+      key = key_of(1, 10);
+      set_key(key, base, 64'h2000, 4'b0001);
+      map_range(base, 64'h2000);
+      for (int op = 0; op < 4; op++) begin
+        send(make_request(op, key, 64'h10, 16, op));
+      end
+      key = key_of(2, 10);
+      set_key(key, base, 64'h1000);
+      send(make_request(0, key, 64'h10, 0));
+      send(make_request(1, key, 64'hF00, 64'h200));
+      send(make_request(2, key, 64'hF00, 64'h100));
+      set_key(key_of(3, 10), base, 64'hFF_FFFF_FFFF);
+      send(make_request(3, key_of(3, 10), 64'h100_0000_0000, 16));
+      send(make_request(3, key_of(3, 10), 64'hFF_FFFF_FFF0, 32));
+      wait_quiet();
+
+      // descriptor checks
+      note("descriptor invalid");
+      key = key_of(4, 10);
+      set_key(key, base, 64'h2000, 4'hF, 1'b1, 60);
+      set_descriptor(60, pattern(1, 100, 0, 0, 0, 0, 0, 0, 0, 0));
+      fault_with_invalidation(make_request(0, key, 0, 16), descriptor_address(60));
+      key = key_of(5, 10);
+      set_key(key, base, 64'h2000, 4'hF, 1'b1, 61);
+      set_descriptor(61, pattern(2, 100, 100, 0, 0, 0, 64'h1000, 0, 0, 300));
+      fault_with_invalidation(make_request(1, key, 0, 16), descriptor_address(61));
+      key = key_of(6, 10);
+      set_key(key, base, 64'h2000, 4'hF, 1'b1, 62);
+      set_descriptor(62, pattern(2, 100, 0, 0, 0, 0, 64'h1000, 0, 0, 100));
+      send(make_request(2, key, 0, 16));
+      wait_quiet();
+
+      // not present at each level, each with an invalidation waiting
+      note("not present at levels 0 to 3");
+      key = key_of(7, 10);
+      base = 48'h8000_0000_0000;
+      set_key(key, base, 64'hFF_FFFF_FFFF);
+      void'(map_4k(base + 48'h23_4567_8000, 0));
+      fault_with_invalidation(make_request(0, key, 64'hA3_4567_8000, 16), entry_address_of(base + 48'hA3_4567_8000, 0));
+      fault_with_invalidation(make_request(1, key, 64'h63_4567_8000, 16), entry_address_of(base + 48'h63_4567_8000, 1));
+      fault_with_invalidation(make_request(2, key, 64'h23_6567_8000, 16), entry_address_of(base + 48'h23_6567_8000, 2));
+      fault_with_invalidation(make_request(3, key, 64'h23_4567_A000, 16), entry_address_of(base + 48'h23_4567_A000, 3));
+      note("fault on the second piece, and two requests waiting on one faulting walk");
+      send(make_request(0, key, 64'h23_4567_8F00, 64'h200));
+      address = entry_address_of(base + 48'h23_4567_C000, 3);
+      hold_line[address >> 6] = 1'b1;
+      send(make_request(1, key, 64'h23_4567_C000, 16));
+      wait_host_reads(address, 1);
+      send(make_request(2, key, 64'h23_4567_C100, 16));
+      wait_cycles(40);
+      hold_line.delete(address >> 6);
+      wait_quiet();
+
+      // frames and table pointers above 42 bits
+      note("frame range");
+      set_key(key_of(0, 13), 48'h4000_0000_0000, 64'hFF_FFFF_FFFF);
+      address = entry_address_of(48'h4000_0000_0000, 0);
+      write_bytes(address, 8, 512'(entry_bits(64'h2000_0000_0000, 1'b1, 1'b0)));
+      fault_with_invalidation(make_request(0, key_of(0, 13), 64'h1000, 16), address);
+      address = entry_address_of(base + 48'h23_4567_D000, 3);
+      write_bytes(address, 8, 512'(entry_bits(64'h400_0000_0000, 1'b1, 1'b0)));
+      fault_with_invalidation(make_request(1, key, 64'h23_4567_D000, 16), address);
+      address = entry_address_of(base + 48'h23_4600_0000, 2);
+      write_bytes(address, 8, 512'(entry_bits(64'h4_0000_0000_0000, 1'b1, 1'b1)));
+      fault_with_invalidation(make_request(2, key, 64'h23_4600_0000, 16), address);
+
+      // host read errors on a context, a descriptor and a table
+      note("host errors");
+      key = key_of(0, 11);
+      set_key(key, base, 64'h2000);
+      error_line[context_address(key) >> 6] = 1'b1;
+      fault_with_invalidation(make_request(0, key, 0, 16), context_address(key));
+      key = key_of(1, 15);
+      set_key(key, base, 64'h2000, 4'hF, 1'b1, 63);
+      set_descriptor(63, pattern(1, 100));
+      error_line[descriptor_address(63) >> 6] = 1'b1;
+      fault_with_invalidation(make_request(1, key, 0, 16), descriptor_address(63));
+      void'(map_4k(base + 48'h23_4800_0000, 0));
+      address = entry_address_of(base + 48'h23_4800_0000, 2);
+      error_line[address >> 6] = 1'b1;
+      fault_with_invalidation(make_request(2, key_of(7, 10), 64'h23_4800_0000, 16), address);
+      error_line.delete();
+
+      // the faulting entries were not installed: the same requests fault again
+      note("faults repeat, nothing was installed");
+      send(make_request(3, key_of(7, 10), 64'h23_4567_A000, 16));
+      send(make_request(3, key_of(0, 10), 0, 16));
+      wait_quiet();
+      note($sformatf("%0d faults answered", faults_total - faults_before));
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 7: parity upsets in every cached entry kind
+
+    static task automatic test_parity();
+      logic [47:0] base;
+      logic [31:0] key;
+      logic [63:0] counters_before;
+      logic [63:0] counters_after;
+      int injected;
+
+      injected = 0;
+      ring_read_good(1, 3, counters_before);
+      for (int round = 0; round < 4; round++) begin
+        int slice;
+        int descriptor;
+        int width;
+        int position;
+        int reads;
+        longint unsigned line;
+        logic [255:0] mask;
+        logic [255:0] value;
+        logic [47:0] page;
+
+        slice = (3 * round + 1) % SLICES;
+        descriptor = 64 * (round % 8) + 8 + round;
+        key = key_of(slice, 12 + 256 * round);
+        base = 48'h8000_0000 + 48'(round) * 48'h10_0000;
+        set_key(key, base, 64'h8000, 4'hF, 1'b1, descriptor);
+        set_descriptor(descriptor, pattern(2, 700, 300, 0, 0, 64'h0, 64'h3_0000));
+        map_pattern(base, pattern(2, 700, 300, 0, 0, 64'h0, 64'h3_0000), 64'h8000);
+        send(make_request(0, key, 0, 1000));
+        wait_quiet();
+
+        // context entry: tag key[31:11] and valid bit
+        note($sformatf("upset in the context entry of key %h", key));
+        width = $urandom_range(4, 1);
+        position = $urandom_range(127 - width + 1, 0);
+        mask = '0;
+        mask[21:0] = '1;
+        value = '0;
+        value[20:0] = key[31:11];
+        value[21] = 1'b1;
+        line = context_address(key);
+        reads = line_reads(line);
+        inject_flip($sformatf("u_slice%0d", slice), gmtt_tb_fault_pkg::KIND_CONTEXT, int'(key[10:3]), position, width,
+                    mask, value);
+        send(make_request(1, key, 0, 1000));
+        wait_quiet();
+        expect_true(line_reads(line) == reads + 1, "an upset context entry was used without a refetch");
+        injected++;
+
+        // descriptor entry: tag number[8:6] and valid bit
+        note($sformatf("upset in descriptor %0d", descriptor));
+        width = $urandom_range(4, 1);
+        position = $urandom_range(254 - width + 1, 0);
+        mask = '0;
+        mask[3:0] = '1;
+        value = '0;
+        value[2:0] = 3'(descriptor >> 6);
+        value[3] = 1'b1;
+        line = descriptor_address(9'(descriptor));
+        reads = line_reads(line);
+        inject_flip($sformatf("u_slice%0d", slice), gmtt_tb_fault_pkg::KIND_DESCRIPTOR, descriptor % 64, position,
+                    width, mask, value);
+        send(make_request(2, key, 0, 1000));
+        wait_quiet();
+        expect_true(line_reads(line) == reads + 1, "an upset descriptor entry was used without a refetch");
+        injected++;
+
+        // translation entry: tag IOVA[47:20] and valid bit, in whichever way holds it
+        page = base + 48'h3_0000;
+        note($sformatf("upset in the translation of page %h", page));
+        width = $urandom_range(4, 1);
+        position = $urandom_range(63 - width + 1, 0);
+        mask = '0;
+        mask[28:0] = '1;
+        value = '0;
+        value[27:0] = page[47:20];
+        value[28] = 1'b1;
+        line = entry_address_of(page, 3);
+        reads = line_reads(line);
+        inject_flip($sformatf("u_slice%0d", slice), gmtt_tb_fault_pkg::KIND_TRANSLATION, int'(page[19:12]), position,
+                    width, mask, value);
+        send(make_request(3, key, 0, 1000));
+        wait_quiet();
+        expect_true(line_reads(line) == reads + 1, "an upset translation entry was used without a refetch");
+        injected++;
+      end
+
+      // the parity counter moved
+      ring_wait_fresh();
+      ring_read_good(1, 3, counters_after);
+      note($sformatf("parity errors counted: %0d", counters_after[63:32] - counters_before[63:32]));
+      expect_true(counters_after[63:32] - counters_before[63:32] >= 32'(injected),
+                  $sformatf("COUNT_MISSES counted %0d parity errors for %0d upsets",
+                            counters_after[63:32] - counters_before[63:32], injected));
+    endtask
+
+    // wait until the status copies in the ring are up to date
+    static task automatic ring_wait_fresh();
+      repeat (16) @(negedge ring_clk);
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 8: configuration ring
+
+    static task automatic expect_register(int node, int reg_index, logic [63:0] expected);
+      logic [63:0] value;
+      ring_read_good(node, reg_index, value);
+      expect_true(value == expected, $sformatf("node %0d register %0d reads %h, expected %h", node, reg_index, value,
+                                               expected));
+    endtask
+
+    static task automatic wait_not_ready(int timeout = 1000);
+      int waited;
+      waited = 0;
+      while ((req_ready[0] === 1'b1 || req_ready[1] === 1'b1 || req_ready[2] === 1'b1 || req_ready[3] === 1'b1)
+             && waited < timeout) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(waited < timeout, "requester ready stayed high after CONTROL enable was cleared");
+    endtask
+
+    static task automatic test_ring();
+      logic [63:0] value;
+      logic [63:0] requests_before;
+      logic [63:0] misses_before;
+      logic [63:0] requests_after;
+      logic [63:0] misses_after;
+      logic [7:0] status;
+      frame_t frame;
+      frame_t returned;
+      longint accepted_before;
+      longint faults_before;
+
+      // every reg_index of node 0 written and read back
+      note("node 0 registers");
+      expect_register(0, 0, 64'd1);
+      expect_register(0, 1, PT_ROOT_ADDRESS);
+      expect_register(0, 2, CTX_BASE_ADDRESS);
+      expect_register(0, 3, DESC_BASE_ADDRESS);
+      for (int reg_index = 1; reg_index < 4; reg_index++) begin
+        ring_write(0, reg_index, 64'h3FF_FFFF_F000);
+        expect_register(0, reg_index, 64'h3FF_FFFF_F000);
+        ring_write(0, reg_index, 64'h155_5555_5000);
+        expect_register(0, reg_index, 64'h155_5555_5000);
+      end
+      ring_write(0, 1, PT_ROOT_ADDRESS);
+      ring_write(0, 2, CTX_BASE_ADDRESS);
+      ring_write(0, 3, DESC_BASE_ADDRESS);
+
+      // CONTROL enable gates the requester ports
+      note("CONTROL enable");
+      build_pool();
+      ring_write(0, 0, 64'd0);
+      expect_register(0, 0, 64'd0);
+      wait_not_ready();
+      send(make_request(0, pool[0].key, 0, 64));
+      wait_cycles(200);
+      expect_true(send_queue[0].size() == 1, "a request was accepted with CONTROL enable clear");
+      ring_write(0, 0, 64'd1);
+      expect_register(0, 0, 64'd1);
+      wait_quiet();
+
+      // node 1 registers
+      note("node 1 registers");
+      ring_wait_fresh();
+      ring_read_good(1, 0, value);
+      expect_true(value[3:0] == 4'b0001, $sformatf("STATUS reads %h, expected ready and nothing else", value));
+      expect_register(1, 1, 64'd0);
+
+      // unknown registers and frames for no node
+      note("unknown registers and absent nodes");
+      for (int node = 0; node < 2; node++) begin
+        ring_read(node, 9, value, status);
+        expect_true(status[2] && !status[1], $sformatf("read of node %0d register 9 gave status %h", node, status));
+        ring_send(make_frame(1'b1, node, 12, 64'h1234), returned);
+        expect_true(returned[82] && !returned[81], $sformatf("write of node %0d register 12 gave status %h", node,
+                                                            returned[87:80]));
+      end
+      for (int index = 0; index < 3; index++) begin
+        int node;
+        node = (index == 0) ? 5 : (index == 1) ? 17 : 63;
+        frame = make_frame(index[0], node, index, 64'hA5A5_0000_1234_5678 + 64'(index));
+        ring_send(frame, returned);
+        expect_true(returned == frame, $sformatf("frame %h for no node came back as %h", frame, returned));
+      end
+      expect_register(0, 2, CTX_BASE_ADDRESS);
+
+      // counters move with traffic
+      note("activity counters");
+      ring_read_good(1, 2, requests_before);
+      ring_read_good(1, 3, misses_before);
+      accepted_before = accepted_total;
+      faults_before = faults_total;
+      random_traffic(200, 0, 30);
+      wait_quiet();
+      ring_wait_fresh();
+      ring_read_good(1, 2, requests_after);
+      ring_read_good(1, 3, misses_after);
+      note($sformatf("requests %0d, faults %0d, fetches %0d", requests_after[31:0] - requests_before[31:0],
+                     requests_after[63:32] - requests_before[63:32], misses_after[31:0] - misses_before[31:0]));
+      expect_true(requests_after[31:0] - requests_before[31:0] == 32'(accepted_total - accepted_before),
+                  $sformatf("COUNT_REQUESTS moved by %0d for %0d requests", requests_after[31:0] - requests_before[31:0],
+                            accepted_total - accepted_before));
+      expect_true(requests_after[63:32] - requests_before[63:32] == 32'(faults_total - faults_before),
+                  $sformatf("COUNT_REQUESTS faults moved by %0d for %0d faults",
+                            requests_after[63:32] - requests_before[63:32], faults_total - faults_before));
+      expect_true(misses_after[31:0] != misses_before[31:0], "COUNT_MISSES did not move");
+
+      // STATUS shows an invalidation in progress
+      note("invalidation busy");
+      command(CMD_INV_ALL, 0);
+      wait_quiet();
+      hold_line[context_address(pool[2].key) >> 6] = 1'b1;
+      send(make_request(2, pool[2].key, 64'h7000, 64));
+      wait_host_reads(context_address(pool[2].key), 1);
+      command(CMD_INV_KEY, key_of(7, 200));
+      wait_cycles(20);
+      ring_wait_fresh();
+      ring_read_good(1, 0, value);
+      expect_true(value[3], $sformatf("STATUS reads %h while an invalidation waits", value));
+      hold_line.delete(context_address(pool[2].key) >> 6);
+      wait_quiet();
+      ring_wait_fresh();
+      ring_read_good(1, 0, value);
+      expect_true(!value[3], $sformatf("STATUS reads %h after every invalidation completed", value));
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 9: memory BIST
+
+    static task automatic run_mbist(bit expect_fail, logic [47:0] expected_map);
+      int waited;
+      logic [63:0] value;
+      note($sformatf("MBIST, expecting %s", expect_fail ? "a failure" : "a pass"));
+      @(negedge core_clk);
+      mbist_en = 1'b1;
+      waited = 0;
+      while (mbist_done !== 1'b1 && waited < 40000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(mbist_done === 1'b1, "mbist_done did not rise");
+      note($sformatf("MBIST done after %0d cycles", waited));
+      expect_true(mbist_fail === expect_fail, $sformatf("mbist_fail is %b", mbist_fail));
+      ring_wait_fresh();
+      ring_read_good(1, 0, value);
+      expect_true(value[1] && value[2] == expect_fail, $sformatf("STATUS reads %h after MBIST", value));
+      ring_read_good(1, 1, value);
+      expect_true(value[47:0] == expected_map, $sformatf("MBIST_FAIL reads %h, expected %h", value[47:0],
+                                                         expected_map));
+      wait_cycles(20);
+      expect_true(mbist_done === 1'b1, "mbist_done fell while mbist_en was high");
+      @(negedge core_clk);
+      mbist_en = 1'b0;
+      wait_cycles(20);
+      expect_true(mbist_done === 1'b0, "mbist_done stayed high after mbist_en fell");
+      wait_status_ready();
+      wait_ready();
+    endtask
+
+    static task automatic set_stuck(string slice_name, int kind, int word, int position, bit value);
+      gmtt_tb_fault_pkg::stuck_slice = slice_name;
+      gmtt_tb_fault_pkg::stuck_kind = kind;
+      gmtt_tb_fault_pkg::stuck_word = word;
+      gmtt_tb_fault_pkg::stuck_position = position;
+      gmtt_tb_fault_pkg::stuck_value = value;
+      gmtt_tb_fault_pkg::stuck_enable = 1'b1;
+    endtask
+
+    static task automatic test_mbist();
+      logic [31:0] key;
+      logic [47:0] base;
+      int reads;
+      realtime rises [$];
+      logic previous;
+
+      key = key_of(3, 14);
+      base = 48'h9000_0000;
+      set_key(key, base, 64'h4000);
+      map_range(base, 64'h4000);
+      send(make_request(0, key, 0, 64));
+      wait_quiet();
+
+      // a clean pass clears every cache
+      run_mbist(1'b0, '0);
+      reads = line_reads(context_address(key));
+      send(make_request(1, key, 64'h100, 64));
+      wait_quiet();
+      expect_true(line_reads(context_address(key)) == reads + 1, "the first access after MBIST hit a cached context");
+
+      // stuck cells name their memory
+      set_stuck("u_slice3", gmtt_tb_fault_pkg::KIND_CONTEXT, 17, 5, 1'b1);
+      run_mbist(1'b1, 48'(1) << 18);
+      set_stuck("u_slice5", gmtt_tb_fault_pkg::KIND_TRANSLATION, 200, 63, 1'b0);
+      run_mbist(1'b1, 48'hF << 32);
+      set_stuck("u_slice6", gmtt_tb_fault_pkg::KIND_DESCRIPTOR, 63, 130, 1'b1);
+      run_mbist(1'b1, 48'(1) << 37);
+      expect_true(gmtt_tb_fault_pkg::stuck_count > 0, "no memory model held the stuck cell");
+      gmtt_tb_fault_pkg::stuck_enable = 1'b0;
+      run_mbist(1'b0, '0);
+      send(make_request(2, key, 64'h200, 64));
+      wait_quiet();
+
+      // the scan phase output follows scan_clk at half its rate in shift
+      note("scan phase output in shift");
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      scan_running = 1'b1;
+      repeat (16) @(posedge scan_clk);
+      previous = scan_phase_out;
+      for (int count = 0; count < 40 && rises.size() < 8; count++) begin
+        realtime edge_time;
+        @(posedge scan_clk);
+        edge_time = $realtime;
+        #0.1;
+        if (!previous && scan_phase_out === 1'b1) begin
+          rises.push_back(edge_time);
+        end
+        previous = scan_phase_out;
+      end
+      expect_true(rises.size() == 8, $sformatf("scan_phase_out rose %0d times in 40 scan_clk cycles", rises.size()));
+      for (int index = 1; index < rises.size(); index++) begin
+        expect_true(rises[index] - rises[index - 1] > 4.99 && rises[index] - rises[index - 1] < 5.01,
+                    $sformatf("scan_phase_out rises %0.3f ns apart", rises[index] - rises[index - 1]));
+      end
+      scan_running = 1'b0;
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      core_reset(CORE_RESET_CYCLES);
+      wait_cycles(20);
+      note("scan phase output checked");
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 10: resets
+
+    static task automatic background_traffic();
+      while (traffic_running) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (send_queue[engine].size() < 3) begin
+            if (hits_only) begin
+              request_t request;
+              request = hit_requests[$urandom_range(hit_requests.size() - 1, 0)];
+              request.engine = engine;
+              send(request);
+            end else begin
+              send(random_request(engine));
+            end
+          end
+        end
+        @(negedge core_clk);
+      end
+    endtask
+
+    static task automatic stop_traffic();
+      traffic_running = 1'b0;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        while (send_queue[engine].size() > 1) begin
+          void'(send_queue[engine].pop_back());
+        end
+      end
+      wait_quiet();
+    endtask
+
+    // note context reads before the first request after a reset
+    static function automatic void first_access_mark();
+      foreach (pool[index]) begin
+        first_snapshot[context_address(pool[index].key)] = line_reads(context_address(pool[index].key));
+      end
+      first_mark = accepted_total;
+    endfunction
+
+    // the first request accepted after a core reset must miss its context
+    static task automatic check_first_access_misses();
+      int waited;
+      int first_engine;
+      int first_tag;
+      longint first_cycle;
+      longint mark;
+      mark = first_mark;
+      waited = 0;
+      while (accepted_total == mark && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (accepted_total == mark) begin
+        fail("no request was accepted after the core reset");
+        return;
+      end
+      first_engine = -1;
+      first_tag = -1;
+      first_cycle = cycle + 10;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_active[engine][tag] && outstanding[engine][tag].accept_cycle < first_cycle) begin
+            first_cycle = outstanding[engine][tag].accept_cycle;
+            first_engine = engine;
+            first_tag = tag;
+          end
+        end
+      end
+      if (first_engine < 0) begin
+        fail("the first request after the core reset was lost");
+        return;
+      end
+      begin
+        logic [31:0] key;
+        key = outstanding[first_engine][first_tag].request.key;
+        note($sformatf("first request after reset accepted %0d cycles after release: %s", first_cycle - core_release_cycle,
+                       request_text(outstanding[first_engine][first_tag].request)));
+        waited = 0;
+        while (tag_active[first_engine][first_tag] && outstanding[first_engine][first_tag].accept_cycle == first_cycle
+               && waited < 4000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(line_reads(context_address(key)) > first_snapshot[context_address(key)],
+                    "the first request after a core reset hit a context cached before it");
+      end
+    endtask
+
+    static task automatic test_reset();
+      build_pool();
+      host_delay_max = 40;
+      foreach (pool[index]) begin
+        if (index < 16 && !pool[index].strided) begin
+          hit_requests.push_back(make_request(0, pool[index].key, 64'h40, 64));
+          hit_requests.push_back(make_request(0, pool[index].key, 64'h1080, 200));
+        end
+      end
+
+      // core reset alone in mid-traffic, at its minimum length
+      note("core reset alone in mid-traffic, 8 cycles");
+      traffic_running = 1'b1;
+      fork
+        background_traffic();
+      join_none
+      wait_cycles($urandom_range(600, 200));
+      core_reset(CORE_RESET_CYCLES);
+      first_access_mark();
+      check_first_access_misses();
+      wait_cycles(300);
+
+      // ring reset alone while hits are in flight, at its minimum length
+      note("ring reset alone in mid-traffic, 4 cycles");
+      stop_traffic();
+      foreach (hit_requests[index]) begin
+        send(hit_requests[index]);
+      end
+      wait_quiet();
+      hits_only = 1'b1;
+      traffic_running = 1'b1;
+      fork
+        background_traffic();
+      join_none
+      wait_cycles(100);
+      ring_reset(RING_RESET_CYCLES);
+      wait_not_ready(1000);
+      expect_register(0, 0, 64'd0);
+      expect_register(0, 1, 64'd0);
+      expect_register(0, 2, 64'd0);
+      expect_register(0, 3, 64'd0);
+      configure();
+      wait_cycles(200);
+      stop_traffic();
+      hits_only = 1'b0;
+
+      // both resets together at their minimum lengths
+      note("core and ring resets together");
+      traffic_running = 1'b1;
+      fork
+        background_traffic();
+      join_none
+      wait_cycles(300);
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        ring_reset(RING_RESET_CYCLES);
+      join
+      first_access_mark();
+      configure();
+      check_first_access_misses();
+      wait_cycles(200);
+
+      // resets from random traffic states and of random lengths
+      for (int round = 0; round < 3; round++) begin
+        int length;
+        bit with_ring;
+        length = $urandom_range(3 * CORE_RESET_CYCLES, CORE_RESET_CYCLES);
+        with_ring = $urandom_range(1, 0);
+        wait_cycles($urandom_range(700, 30));
+        note($sformatf("core reset of %0d cycles from a random state%s", length, with_ring ? ", with a ring reset" : ""));
+        if (with_ring) begin
+          fork
+            core_reset(length);
+            ring_reset($urandom_range(8, RING_RESET_CYCLES));
+          join
+          first_access_mark();
+          configure();
+        end else begin
+          core_reset(length);
+          first_access_mark();
+        end
+        check_first_access_misses();
+      end
+      stop_traffic();
+
+      // a ring reset in each ring cycle of a configuration write and its crossing
+      for (int step = 0; step < 20; step++) begin
+        frame_t frame;
+        int sent;
+        note($sformatf("ring reset %0d ring cycles into a write of CTX_BASE", step));
+        frame = make_frame(1'b1, 0, 2, CTX_BASE_OTHER);
+        while (ring_cycle < ring_release_cycle + RING_RESET_CYCLES) begin
+          @(negedge ring_clk);
+        end
+        sent = 0;
+        for (int index = 0; index < step; index++) begin
+          @(negedge ring_clk);
+          if (sent < 11) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = frame[8*sent +: 8];
+            sent++;
+          end else begin
+            ring_in_valid = 1'b0;
+            ring_in_data = '0;
+          end
+        end
+        ring_reset(RING_RESET_CYCLES);
+        ring_frames.delete();
+        expect_register(0, 0, 64'd0);
+        expect_register(0, 2, 64'd0);
+        wait_not_ready(1000);
+        configure();
+        command(CMD_INV_ALL, 0);
+        wait_quiet();
+        send(make_request(step % ENGINES, pool[step % 16].key, 64'h80, 128));
+        wait_quiet();
+      end
+    endtask
+
+    // ----------------------------------------------------------------
+    // Run 11: random traffic
+
+    static task automatic test_random();
+      build_pool();
+      flaky_line[entry_address_of(pool[10].base + 48'h2000, 3) >> 6] = 1'b1;
+      flaky_line[context_address(pool[13].key) >> 6] = 1'b1;
+      host_delay_max = 50;
+      host_ready_percent = 60;
+      random_traffic(3000, 60, 25);
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
+    // Main sequence
+
+    static task automatic main();
+      int unsigned seed;
+      seed = 1;
+      if ($value$plusargs("seed=%d", seed)) begin
+      end
+      void'($urandom(seed));
+      void'($value$plusargs("test=%s", test_name));
+      verbose = $test$plusargs("verbose");
+      void'($value$plusargs("error_limit=%d", error_limit));
+      $display("%0.1f ns: bench start, test %s, seed %0d", $realtime, test_name, seed);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        req_valid[engine] = 1'b0;
+      end
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "misses": test_misses();
+        "strided": test_strided();
+        "inval": test_inval();
+        "faults": test_faults();
+        "parity": test_parity();
+        "ring": test_ring();
+        "mbist": test_mbist();
+        "reset": test_reset();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_quiet(20000, "final drain");
+      if (host_pending.size() != 0 && !host_hold_all) begin
+        fail($sformatf("%0d host reads left without a response", host_pending.size()));
+      end
+      $display("%0.1f ns: %s: %0d requests, %0d responses, %0d faults, %0d commands, %0d host reads, %0d checks, %0d errors",
+               $realtime, test_name, accepted_total, responses_total, faults_total, completions_total, host_read_total,
+               checks, errors);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endtask
+
+  endclass
+
+  // ------------------------------------------------------------------
+  // Processes
+
+  // drive the host read port
+  always @(negedge core_clk) bench::drive_host();
+
+  always @(negedge core_clk) bench::drive_command();
+
+  always @(negedge core_clk) bench::drive_engines();
+
+  always @(posedge core_sample) bench::sample_core_entry();
+
+  always @(posedge core_sample) bench::check_scan_phase();
+
+  always @(posedge ring_sample) bench::sample_ring();
+
+  always @(posedge core_sample) bench::count_window();
+
+  // ------------------------------------------------------------------
+  // Main sequence
+
+  initial bench::main();
+
+  // watchdog
+  initial begin
+    longint limit_ns;
+    limit_ns = 200_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(real'(limit_ns));
+    $display("%0.1f ns: watchdog expired in test %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
