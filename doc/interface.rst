@@ -90,6 +90,11 @@ the specification, section Test.
 Requests and responses
 ----------------------
 
+Every output of the block that comes with a valid (``te<r>_rsp_*``,
+``host_rd_req_addr`` and ``_tag``, ``cmd_cpl_tag`` and ``_status``,
+``ring_out_data``) keeps its value while that valid is low. It changes only
+in a cycle that presents a new transfer.
+
 A request is accepted at the clock edge where ``te<r>_req_valid`` and
 ``te<r>_req_ready`` are both high. The engine must hold the request stable
 while valid is high and ready is low. Ready comes from a register, and it is

@@ -42,8 +42,13 @@ module gmtt_inval
 
   state_e state;
   state_e state_next;
-  logic [3:0] opcode;
   logic accept;
+  logic command_valid;
+  logic [3:0] opcode;
+  logic [7:0] command_tag;
+  logic page_2m;
+  logic [35:0] operand;
+  logic start;
   logic is_invalidation;
   logic is_fence;
   logic [7:0] tag;
@@ -51,13 +56,39 @@ module gmtt_inval
   logic all_done;
   logic ready_next;
 
-  // decode
-  assign opcode = cmd_data[63:60];
+  // Take the command into a register before decoding it, because the port's input delay leaves
+  // little of the cycle. The port is not ready in the cycle after an acceptance.
   assign accept = cmd_valid && cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opcode <= '0;
+      command_tag <= '0;
+      page_2m <= 1'b0;
+      operand <= '0;
+    end else if (accept) begin
+      opcode <= cmd_data[63:60];
+      command_tag <= cmd_data[59:52];
+      page_2m <= cmd_data[48];
+      operand <= cmd_data[35:0];
+    end
+  end
+
+  // decode
   assign is_invalidation = opcode == CMD_INV_KEY || opcode == CMD_INV_DESC || opcode == CMD_INV_PAGE || opcode == CMD_INV_ALL;
   assign is_fence = opcode == CMD_FENCE;
+  assign start = command_valid && is_invalidation;
 
-  // broadcast at acceptance, so the slices hold it pending two edges later
+  // The top adds one broadcast register, so the slices hold the invalidation pending three edges
+  // after acceptance.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_valid <= 1'b0;
@@ -66,12 +97,12 @@ module gmtt_inval
       inv_operand <= '0;
       tag <= '0;
     end else begin
-      inv_valid <= accept && is_invalidation;
-      if (accept && is_invalidation) begin
+      inv_valid <= start;
+      if (start) begin
         inv_kind <= 2'(opcode - 4'd1);
-        inv_page_2m <= opcode == CMD_INV_PAGE && cmd_data[48];
-        inv_operand <= cmd_data[35:0];
-        tag <= cmd_data[59:52];
+        inv_page_2m <= opcode == CMD_INV_PAGE && page_2m;
+        inv_operand <= operand;
+        tag <= command_tag;
       end
     end
   end
@@ -96,7 +127,7 @@ module gmtt_inval
     state_next = state;
     case (state)
       IDLE: begin
-        if (accept && is_invalidation) begin
+        if (start) begin
           state_next = MARKING;
         end
       end
@@ -127,7 +158,7 @@ module gmtt_inval
     endcase
   end
 
-  assign ready_next = slices_ready && state_next == IDLE;
+  assign ready_next = slices_ready && !accept && state_next == IDLE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,22 +170,22 @@ module gmtt_inval
     end else begin
       state <= state_next;
       cmd_ready <= ready_next;
-      request_mark <= accept && is_invalidation;
+      request_mark <= start;
       response_mark <= state == APPLYING && all_done;
       inv_sync <= state == DRAINING && requests_drained;
     end
   end
 
-  // Illegal opcodes and fences are answered at acceptance. A fence needs no wait, because the port takes
-  // a command only while no invalidation is in progress.
+  // Illegal opcodes and fences are answered from the command register. A fence needs no wait, because
+  // the port takes a command only while no invalidation is in progress.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_cpl_valid <= 1'b0;
       cmd_cpl_tag <= '0;
       cmd_cpl_status <= '0;
-    end else if (accept && !is_invalidation) begin
+    end else if (command_valid && !is_invalidation) begin
       cmd_cpl_valid <= 1'b1;
-      cmd_cpl_tag <= cmd_data[59:52];
+      cmd_cpl_tag <= command_tag;
       cmd_cpl_status <= is_fence ? CPL_DONE : CPL_ILLEGAL;
     end else if (state == FLUSHING && responses_drained) begin
       cmd_cpl_valid <= 1'b1;
@@ -168,6 +199,7 @@ module gmtt_inval
   assign busy = state != IDLE;
 
   // unit clock gate enable
-  assign active = cmd_valid || busy || cmd_cpl_valid || inv_valid || inv_sync || request_mark || cmd_ready != ready_next;
+  assign active = cmd_valid || command_valid || busy || cmd_cpl_valid || inv_valid || inv_sync || request_mark
+    || cmd_ready != ready_next;
 
 endmodule

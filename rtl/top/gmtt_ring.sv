@@ -20,7 +20,6 @@ module gmtt_ring (
   input  logic mbist_done,
   input  logic mbist_fail,
   input  logic inval_busy,
-  input  logic fetch_busy,
   input  logic [47:0] mbist_memory_fail,
   input  logic [3:0] accepted,
   input  logic [7:0] event_fault,
@@ -33,7 +32,10 @@ module gmtt_ring (
     logic [29:0] pt_root;
     logic [29:0] ctx_base;
     logic [29:0] desc_base;
-    logic [4:0] status;
+  } configuration_t;
+
+  typedef struct packed {
+    logic [3:0] status;
     logic [47:0] mbist_memory_fail;
     logic [31:0] requests;
     logic [31:0] faults;
@@ -51,13 +53,12 @@ module gmtt_ring (
   // verilator lint_off UNUSEDSIGNAL
   logic [41:0] write_data;
   // verilator lint_on UNUSEDSIGNAL
-  logic write_request;
-  logic write_ack_seen;
-  logic write_busy;
-  logic [1:0] hold_index;
-  logic [29:0] hold_value;
-  logic write_request_seen;
-  logic write_ack;
+  configuration_t registers;
+  configuration_t configuration_hold;
+  logic configuration_request;
+  logic configuration_request_seen;
+  logic configuration_ack;
+  logic configuration_ack_seen;
   logic status_request;
   logic status_request_seen;
   logic status_ack;
@@ -78,7 +79,6 @@ module gmtt_ring (
     .out_valid(node0_valid),
     .out_data(node0_data),
     .read_value(node0_value),
-    .write_busy(write_busy),
     .write_start(write_start),
     .write_index(write_index),
     .write_data(write_data)
@@ -96,75 +96,79 @@ module gmtt_ring (
     .out_valid(ring_out_valid),
     .out_data(ring_out_data),
     .read_value(node1_value),
-    .write_busy(1'b0),
     .write_start(),
     .write_index(),
     .write_data()
     // verilator lint_on PINCONNECTEMPTY
   );
 
-  // register views from the latest status copy
-  assign node0_value[0] = {63'd0, status_copy.control_enable};
-  assign node0_value[1] = {22'd0, status_copy.pt_root, 12'd0};
-  assign node0_value[2] = {22'd0, status_copy.ctx_base, 12'd0};
-  assign node0_value[3] = {22'd0, status_copy.desc_base, 12'd0};
-  assign node1_value[0] = {59'd0, status_copy.status};
+  // node 0 registers, ring domain
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      registers <= '0;
+    end else if (write_start) begin
+      case (write_index)
+        2'd0: registers.control_enable <= write_data[0];
+        2'd1: registers.pt_root <= write_data[41:12];
+        2'd2: registers.ctx_base <= write_data[41:12];
+        default: registers.desc_base <= write_data[41:12];
+      endcase
+    end
+  end
+
+  // register views
+  assign node0_value[0] = {63'd0, registers.control_enable};
+  assign node0_value[1] = {22'd0, registers.pt_root, 12'd0};
+  assign node0_value[2] = {22'd0, registers.ctx_base, 12'd0};
+  assign node0_value[3] = {22'd0, registers.desc_base, 12'd0};
+  assign node1_value[0] = {60'd0, status_copy.status};
   assign node1_value[1] = {16'd0, status_copy.mbist_memory_fail};
   assign node1_value[2] = {status_copy.faults, status_copy.requests};
   assign node1_value[3] = {status_copy.parity_errors, status_copy.fetches};
 
-  // Writes cross with a level handshake: the request stays high with the data held until the
-  // acknowledge is seen. A reset of either side alone then never replays a finished write.
+  // The configuration is copied into the core domain again and again by a toggle handshake. The hold
+  // register changes only together with a request toggle and stays still until its acknowledge returns,
+  // so the core never samples it while it moves. A core reset alone clears the acknowledge, and the loop
+  // then delivers the configuration again without software.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      write_request <= 1'b0;
-      hold_index <= '0;
-      hold_value <= '0;
-    end else if (write_start) begin
-      write_request <= 1'b1;
-      hold_index <= write_index;
-      hold_value <= write_index == 2'd0 ? {29'd0, write_data[0]} : write_data[41:12];
-    end else if (write_ack_seen) begin
-      write_request <= 1'b0;
+      configuration_request <= 1'b0;
+      configuration_hold <= '0;
+    end else if (configuration_ack_seen == configuration_request) begin
+      configuration_request <= ~configuration_request;
+      configuration_hold <= registers;
     end
   end
 
-  gmtt_sync u_write_ack_sync (
-    .clk(ring_clk),
-    .rst_n(ring_rst_n),
-    .async_in(write_ack),
-    .sync_out(write_ack_seen)
-  );
-
-  assign write_busy = write_request || write_ack_seen;
-
-  gmtt_sync u_write_request_sync (
+  gmtt_sync u_configuration_request_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .async_in(write_request),
-    .sync_out(write_request_seen)
+    .async_in(configuration_request),
+    .sync_out(configuration_request_seen)
   );
 
-  // apply the write in the core domain
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      write_ack <= 1'b0;
+      configuration_ack <= 1'b0;
       control_enable <= 1'b0;
       pt_root <= '0;
       ctx_base <= '0;
       desc_base <= '0;
-    end else begin
-      write_ack <= write_request_seen;
-      if (write_request_seen && !write_ack) begin
-        case (hold_index)
-          2'd0: control_enable <= hold_value[0];
-          2'd1: pt_root <= hold_value;
-          2'd2: ctx_base <= hold_value;
-          default: desc_base <= hold_value;
-        endcase
-      end
+    end else if (configuration_request_seen != configuration_ack) begin
+      configuration_ack <= configuration_request_seen;
+      control_enable <= configuration_hold.control_enable;
+      pt_root <= configuration_hold.pt_root;
+      ctx_base <= configuration_hold.ctx_base;
+      desc_base <= configuration_hold.desc_base;
     end
   end
+
+  gmtt_sync u_configuration_ack_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .async_in(configuration_ack),
+    .sync_out(configuration_ack_seen)
+  );
 
   // activity counters
   logic [2:0] accepted_count;
@@ -219,11 +223,7 @@ module gmtt_ring (
   end
 
   // status as seen now in the core domain
-  assign status_now.control_enable = control_enable;
-  assign status_now.pt_root = pt_root;
-  assign status_now.ctx_base = ctx_base;
-  assign status_now.desc_base = desc_base;
-  assign status_now.status = {fetch_busy, inval_busy, mbist_fail, mbist_done, slices_ready};
+  assign status_now.status = {inval_busy, mbist_fail, mbist_done, slices_ready};
   assign status_now.mbist_memory_fail = mbist_memory_fail;
   assign status_now.requests = requests;
   assign status_now.faults = faults;

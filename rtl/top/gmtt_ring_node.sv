@@ -11,7 +11,6 @@ module gmtt_ring_node #(
   output logic out_valid,
   output logic [7:0] out_data,
   input  logic [3:0][63:0] read_value,
-  input  logic write_busy,
   output logic write_start,
   output logic [1:0] write_index,
   output logic [41:0] write_data
@@ -29,8 +28,9 @@ module gmtt_ring_node #(
   logic [2:0] byte_select;
   logic [7:0] read_byte;
   logic [2:0] status_bits;
+  logic read_slot;
+  logic status_slot;
   logic [7:0] next_data;
-  logic write_accept;
 
   // byte position within the frame
   always_ff @(posedge clk) begin
@@ -91,29 +91,31 @@ module gmtt_ring_node #(
   assign byte_select = 3'(position - 4'd2);
   assign read_byte = read_hold[byte_select*8 +: 8];
 
-  assign write_accept = write && !bad_register && !write_busy;
-  assign status_bits = {bad_register, write && !bad_register && write_busy, !bad_register && (!write || !write_busy)};
+  assign status_bits = {bad_register, 1'b0, !bad_register};
 
-  always_comb begin
-    next_data = in_data;
-    if (addressed && position >= 4'd2 && position <= 4'd9 && !write && !bad_register) begin
-      next_data = read_byte;
-    end
-    if (addressed && position == 4'(LAST_BYTE)) begin
-      next_data = in_data | {5'b00000, status_bits};
-    end
-  end
+  // The simulator missed input changes in a procedural block here, so the byte is selected with
+  // continuous assignments.
+  assign read_slot = addressed && position >= 4'd2 && position <= 4'd9 && !write && !bad_register;
+  assign status_slot = addressed && position == 4'(LAST_BYTE);
+  assign next_data = status_slot ? in_data | {5'b00000, status_bits} : read_slot ? read_byte : in_data;
 
   // one ring cycle per node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= '0;
       write_start <= 1'b0;
     end else begin
       out_valid <= in_valid;
-      out_data <= in_valid ? next_data : 8'h00;
-      write_start <= in_valid && addressed && position == 4'(LAST_BYTE) && write_accept;
+      write_start <= in_valid && addressed && position == 4'(LAST_BYTE) && write && !bad_register;
+    end
+  end
+
+  // the data keep their last byte between frames
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (in_valid) begin
+      out_data <= next_data;
     end
   end
 

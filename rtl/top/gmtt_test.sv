@@ -113,17 +113,30 @@ module gmtt_test (
     );
   end
 
+  // Branch selects. test_mode is static, so a plain gate pair picks the clock and case analysis on
+  // test_mode leaves no register without a clock. group_clk is already low in functional mode.
+  logic function_mode;
+
+  INVx2_ASAP7_75t_R u_function_select (
+    .A(test_mode),
+    .Y(function_mode)
+  );
+
   // slice branches
   for (genvar slice = 0; slice < 8; slice++) begin : g_branch
+    logic core_side;
     logic branch_clk;
 
-    // test_mode is static, so the synchronizers need no reset
-    gmtt_clock_mux u_branch_mux (
-      .clk0(core_clk),
-      .clk1(group_clk[slice % 4]),
-      .rst_n(1'b1),
-      .select(test_mode),
-      .clk_out(branch_clk)
+    AND2x2_ASAP7_75t_R u_function_gate (
+      .A(core_clk),
+      .B(function_mode),
+      .Y(core_side)
+    );
+
+    OR2x2_ASAP7_75t_R u_join (
+      .A(core_side),
+      .B(group_clk[slice % 4]),
+      .Y(branch_clk)
     );
 
     gmtt_clock_gate u_stop_gate (
@@ -135,14 +148,19 @@ module gmtt_test (
   end
 
   // top core branch
+  logic core_side;
   logic core_branch_clk;
 
-  gmtt_clock_mux u_core_mux (
-    .clk0(core_clk),
-    .clk1(group_clk[0]),
-    .rst_n(1'b1),
-    .select(test_mode),
-    .clk_out(core_branch_clk)
+  AND2x2_ASAP7_75t_R u_core_function_gate (
+    .A(core_clk),
+    .B(function_mode),
+    .Y(core_side)
+  );
+
+  OR2x2_ASAP7_75t_R u_core_join (
+    .A(core_side),
+    .B(group_clk[0]),
+    .Y(core_branch_clk)
   );
 
   gmtt_clock_gate u_core_stop_gate (
@@ -153,14 +171,19 @@ module gmtt_test (
   );
 
   // ring branch
+  logic ring_side;
   logic ring_branch_clk;
 
-  gmtt_clock_mux u_ring_mux (
-    .clk0(ring_clk),
-    .clk1(group_clk[0]),
-    .rst_n(1'b1),
-    .select(test_mode),
-    .clk_out(ring_branch_clk)
+  AND2x2_ASAP7_75t_R u_ring_function_gate (
+    .A(ring_clk),
+    .B(function_mode),
+    .Y(ring_side)
+  );
+
+  OR2x2_ASAP7_75t_R u_ring_join (
+    .A(ring_side),
+    .B(group_clk[0]),
+    .Y(ring_branch_clk)
   );
 
   gmtt_clock_gate u_ring_stop_gate (

@@ -111,6 +111,8 @@ module gmtt_top
   logic scan_en_int;
   logic xbar_active;
   logic inval_active;
+  logic xbar_clock_enable;
+  logic inval_clock_enable;
 
   // resets
   logic core_reset_n;
@@ -171,7 +173,6 @@ module gmtt_top
   logic [4:0] fill_id;
   logic [3:0] fill_status;
   logic [255:0] fill_data;
-  logic fetch_busy;
 
   // invalidation
   logic inv_valid;
@@ -187,7 +188,22 @@ module gmtt_top
   logic responses_drained;
   logic inval_busy;
 
+  // broadcast copies, west half (slices 0, 1, 4, 5) and east half (slices 2, 3, 6, 7)
+  logic [1:0] copy_fill_valid;
+  logic [1:0][2:0] copy_fill_slice;
+  logic [1:0][1:0] copy_fill_kind;
+  logic [1:0][4:0] copy_fill_id;
+  logic [1:0][3:0] copy_fill_status;
+  logic [1:0][255:0] copy_fill_data;
+  logic [1:0] copy_inv_valid;
+  logic [1:0][1:0] copy_inv_kind;
+  logic [1:0] copy_inv_page_2m;
+  logic [1:0][35:0] copy_inv_operand;
+  logic [1:0] copy_inv_sync;
+
   // status and events
+  logic [SLICES-1:0] slice_reset_n;
+  logic [SLICES-1:0] slice_mbist_enable;
   logic [SLICES-1:0] slice_ready;
   logic [SLICES-1:0] ready;
   logic [SLICES-1:0] slice_mbist_done;
@@ -232,8 +248,8 @@ module gmtt_top
     .scan_en(scan_en),
     .test_mode(test_mode),
     .core_rst_n(core_rst_n),
-    .xbar_enable(xbar_active),
-    .inval_enable(inval_active),
+    .xbar_enable(xbar_clock_enable),
+    .inval_enable(inval_clock_enable),
     .clk_slice(clk_slice),
     .clk_core(clk_core),
     .clk_ring(clk_ring_branch),
@@ -257,6 +273,11 @@ module gmtt_top
     .test_mode(test_mode),
     .rst_n(ring_reset_n)
   );
+
+  // The unit gates stay open while the core reset is asserted, so the ready registers behind them
+  // are cleared at the first edge after the synchronizer drops.
+  assign xbar_clock_enable = xbar_active || !core_reset_n;
+  assign inval_clock_enable = inval_active || !core_reset_n;
 
   // crossbar
   gmtt_xbar u_xbar (
@@ -333,7 +354,9 @@ module gmtt_top
     .host_rd_rsp_data(host_rd_rsp_data),
     .host_rd_rsp_tag(host_rd_rsp_tag),
     .host_rd_rsp_error(host_rd_rsp_error),
-    .busy(fetch_busy)
+    // verilator lint_off PINCONNECTEMPTY
+    .busy()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // invalidation sequencer
@@ -379,7 +402,6 @@ module gmtt_top
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .inval_busy(inval_busy),
-    .fetch_busy(fetch_busy),
     .mbist_memory_fail(memory_fail),
     .accepted(accepted),
     .event_fault(event_fault),
@@ -400,14 +422,49 @@ module gmtt_top
     end
   end
 
+  // The fill and invalidation buses cross the whole spine, so each half of the block takes them from
+  // its own register placed beside its slices. Fill credits already cover the extra cycle in flight.
+  for (genvar half = 0; half < 2; half++) begin : g_broadcast
+    always_ff @(posedge clk_core) begin
+      if (!core_reset_n) begin
+        copy_fill_valid[half] <= 1'b0;
+        copy_fill_slice[half] <= '0;
+        copy_fill_kind[half] <= '0;
+        copy_fill_id[half] <= '0;
+        copy_fill_status[half] <= '0;
+        copy_inv_valid[half] <= 1'b0;
+        copy_inv_kind[half] <= '0;
+        copy_inv_page_2m[half] <= 1'b0;
+        copy_inv_operand[half] <= '0;
+        copy_inv_sync[half] <= 1'b0;
+      end else begin
+        copy_fill_valid[half] <= fill_valid;
+        copy_fill_slice[half] <= fill_slice;
+        copy_fill_kind[half] <= fill_kind;
+        copy_fill_id[half] <= fill_id;
+        copy_fill_status[half] <= fill_status;
+        copy_inv_valid[half] <= inv_valid;
+        copy_inv_kind[half] <= inv_kind;
+        copy_inv_page_2m[half] <= inv_page_2m;
+        copy_inv_operand[half] <= inv_operand;
+        copy_inv_sync[half] <= inv_sync;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (fill_valid) begin
+        copy_fill_data[half] <= fill_data;
+      end
+    end
+  end
+
   // top scan chains are stitched after placement
   assign scan_out[3:0] = 4'b0000;
 
-  // slices, each with the top's registers for it on its own clock branch
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    logic slice_rst_n;
-    logic slice_mbist_en;
-
+  // top registers of each slice, on the slice's own clock branch
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_boundary
+    logic reset_q;
+    logic mbist_enable_q;
     logic fetch_credit_q;
     logic fetch_valid_q;
     logic [1:0] fetch_kind_q;
@@ -425,12 +482,12 @@ module gmtt_top
 
     // Copy the reset rather than set it, so an unknown reset stays unknown in a four-state simulation.
     always_ff @(posedge clk_slice[slice]) begin
-      slice_rst_n <= core_reset_n;
+      reset_q <= core_reset_n;
     end
 
     always_ff @(posedge clk_slice[slice]) begin
       if (!core_reset_n) begin
-        slice_mbist_en <= 1'b0;
+        mbist_enable_q <= 1'b0;
         fetch_credit_q <= 1'b0;
         fetch_valid_q <= 1'b0;
         fill_credit_q <= 1'b0;
@@ -443,7 +500,7 @@ module gmtt_top
         event_fetch_q <= 1'b0;
         event_parity_q <= 1'b0;
       end else begin
-        slice_mbist_en <= mbist_en;
+        mbist_enable_q <= mbist_en;
         fetch_credit_q <= fetch_credit[slice];
         fetch_valid_q <= slice_fetch_valid[slice];
         fill_credit_q <= slice_fill_credit[slice];
@@ -470,6 +527,8 @@ module gmtt_top
       end
     end
 
+    assign slice_reset_n[slice] = reset_q;
+    assign slice_mbist_enable[slice] = mbist_enable_q;
     assign slice_fetch_credit[slice] = fetch_credit_q;
     assign fetch_valid[slice] = fetch_valid_q;
     assign fetch_kind[slice] = fetch_kind_q;
@@ -484,59 +543,431 @@ module gmtt_top
     assign event_fault[slice] = event_fault_q;
     assign event_fetch[slice] = event_fetch_q;
     assign event_parity[slice] = event_parity_q;
-
-    gmtt_slice u_slice (
-      .clk(clk_slice[slice]),
-      .rst_n(slice_rst_n),
-      .test_mode(test_mode),
-      .scan_en(scan_en_int),
-      .scan_in(scan_in[4 + 4 * slice +: 4]),
-      .scan_out(scan_out[4 + 4 * slice +: 4]),
-      .mbist_en(slice_mbist_en),
-      .mbist_done(slice_mbist_done[slice]),
-      .mbist_fail(slice_mbist_fail[slice]),
-      .mbist_mem_fail(slice_mbist_memory_fail[slice]),
-      .ready(slice_ready[slice]),
-      .req_valid(lane_valid[slice]),
-      .req_engine(lane_engine[slice]),
-      .req_key(lane_key[slice]),
-      .req_offset(lane_offset[slice]),
-      .req_length(lane_length[slice]),
-      .req_op(lane_op[slice]),
-      .req_tag(lane_tag[slice]),
-      .req_credit(lane_credit[slice]),
-      .rsp_valid(slice_rsp_valid[slice]),
-      .rsp_engine(slice_rsp_engine[slice]),
-      .rsp_addr(slice_rsp_addr[slice]),
-      .rsp_length(slice_rsp_length[slice]),
-      .rsp_last(slice_rsp_last[slice]),
-      .rsp_fault(slice_rsp_fault[slice]),
-      .rsp_status(slice_rsp_status[slice]),
-      .rsp_tag(slice_rsp_tag[slice]),
-      .rsp_credit(slice_rsp_credit[slice]),
-      .fetch_valid(slice_fetch_valid[slice]),
-      .fetch_kind(slice_fetch_kind[slice]),
-      .fetch_operand(slice_fetch_operand[slice]),
-      .fetch_id(slice_fetch_id[slice]),
-      .fetch_credit(slice_fetch_credit[slice]),
-      .slice_index(3'(slice)),
-      .fill_valid(fill_valid),
-      .fill_slice(fill_slice),
-      .fill_kind(fill_kind),
-      .fill_id(fill_id),
-      .fill_status(fill_status),
-      .fill_data(fill_data),
-      .fill_credit(slice_fill_credit[slice]),
-      .inv_valid(inv_valid),
-      .inv_kind(inv_kind),
-      .inv_page_2m(inv_page_2m),
-      .inv_operand(inv_operand),
-      .inv_sync(inv_sync),
-      .inv_done(slice_inv_done[slice]),
-      .event_fault(slice_event_fault[slice]),
-      .event_fetch(slice_event_fetch[slice]),
-      .event_parity(slice_event_parity[slice])
-    );
   end
+
+  // slices
+  gmtt_slice u_slice0 (
+    .clk(clk_slice[0]),
+    .rst_n(slice_reset_n[0]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[4 +: 4]),
+    .scan_out(scan_out[4 +: 4]),
+    .mbist_en(slice_mbist_enable[0]),
+    .mbist_done(slice_mbist_done[0]),
+    .mbist_fail(slice_mbist_fail[0]),
+    .mbist_mem_fail(slice_mbist_memory_fail[0]),
+    .ready(slice_ready[0]),
+    .req_valid(lane_valid[0]),
+    .req_engine(lane_engine[0]),
+    .req_key(lane_key[0]),
+    .req_offset(lane_offset[0]),
+    .req_length(lane_length[0]),
+    .req_op(lane_op[0]),
+    .req_tag(lane_tag[0]),
+    .req_credit(lane_credit[0]),
+    .rsp_valid(slice_rsp_valid[0]),
+    .rsp_engine(slice_rsp_engine[0]),
+    .rsp_addr(slice_rsp_addr[0]),
+    .rsp_length(slice_rsp_length[0]),
+    .rsp_last(slice_rsp_last[0]),
+    .rsp_fault(slice_rsp_fault[0]),
+    .rsp_status(slice_rsp_status[0]),
+    .rsp_tag(slice_rsp_tag[0]),
+    .rsp_credit(slice_rsp_credit[0]),
+    .fetch_valid(slice_fetch_valid[0]),
+    .fetch_kind(slice_fetch_kind[0]),
+    .fetch_operand(slice_fetch_operand[0]),
+    .fetch_id(slice_fetch_id[0]),
+    .fetch_credit(slice_fetch_credit[0]),
+    .slice_index(3'd0),
+    .fill_valid(copy_fill_valid[0]),
+    .fill_slice(copy_fill_slice[0]),
+    .fill_kind(copy_fill_kind[0]),
+    .fill_id(copy_fill_id[0]),
+    .fill_status(copy_fill_status[0]),
+    .fill_data(copy_fill_data[0]),
+    .fill_credit(slice_fill_credit[0]),
+    .inv_valid(copy_inv_valid[0]),
+    .inv_kind(copy_inv_kind[0]),
+    .inv_page_2m(copy_inv_page_2m[0]),
+    .inv_operand(copy_inv_operand[0]),
+    .inv_sync(copy_inv_sync[0]),
+    .inv_done(slice_inv_done[0]),
+    .event_fault(slice_event_fault[0]),
+    .event_fetch(slice_event_fetch[0]),
+    .event_parity(slice_event_parity[0])
+  );
+
+  gmtt_slice u_slice1 (
+    .clk(clk_slice[1]),
+    .rst_n(slice_reset_n[1]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[8 +: 4]),
+    .scan_out(scan_out[8 +: 4]),
+    .mbist_en(slice_mbist_enable[1]),
+    .mbist_done(slice_mbist_done[1]),
+    .mbist_fail(slice_mbist_fail[1]),
+    .mbist_mem_fail(slice_mbist_memory_fail[1]),
+    .ready(slice_ready[1]),
+    .req_valid(lane_valid[1]),
+    .req_engine(lane_engine[1]),
+    .req_key(lane_key[1]),
+    .req_offset(lane_offset[1]),
+    .req_length(lane_length[1]),
+    .req_op(lane_op[1]),
+    .req_tag(lane_tag[1]),
+    .req_credit(lane_credit[1]),
+    .rsp_valid(slice_rsp_valid[1]),
+    .rsp_engine(slice_rsp_engine[1]),
+    .rsp_addr(slice_rsp_addr[1]),
+    .rsp_length(slice_rsp_length[1]),
+    .rsp_last(slice_rsp_last[1]),
+    .rsp_fault(slice_rsp_fault[1]),
+    .rsp_status(slice_rsp_status[1]),
+    .rsp_tag(slice_rsp_tag[1]),
+    .rsp_credit(slice_rsp_credit[1]),
+    .fetch_valid(slice_fetch_valid[1]),
+    .fetch_kind(slice_fetch_kind[1]),
+    .fetch_operand(slice_fetch_operand[1]),
+    .fetch_id(slice_fetch_id[1]),
+    .fetch_credit(slice_fetch_credit[1]),
+    .slice_index(3'd1),
+    .fill_valid(copy_fill_valid[0]),
+    .fill_slice(copy_fill_slice[0]),
+    .fill_kind(copy_fill_kind[0]),
+    .fill_id(copy_fill_id[0]),
+    .fill_status(copy_fill_status[0]),
+    .fill_data(copy_fill_data[0]),
+    .fill_credit(slice_fill_credit[1]),
+    .inv_valid(copy_inv_valid[0]),
+    .inv_kind(copy_inv_kind[0]),
+    .inv_page_2m(copy_inv_page_2m[0]),
+    .inv_operand(copy_inv_operand[0]),
+    .inv_sync(copy_inv_sync[0]),
+    .inv_done(slice_inv_done[1]),
+    .event_fault(slice_event_fault[1]),
+    .event_fetch(slice_event_fetch[1]),
+    .event_parity(slice_event_parity[1])
+  );
+
+  gmtt_slice u_slice2 (
+    .clk(clk_slice[2]),
+    .rst_n(slice_reset_n[2]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[12 +: 4]),
+    .scan_out(scan_out[12 +: 4]),
+    .mbist_en(slice_mbist_enable[2]),
+    .mbist_done(slice_mbist_done[2]),
+    .mbist_fail(slice_mbist_fail[2]),
+    .mbist_mem_fail(slice_mbist_memory_fail[2]),
+    .ready(slice_ready[2]),
+    .req_valid(lane_valid[2]),
+    .req_engine(lane_engine[2]),
+    .req_key(lane_key[2]),
+    .req_offset(lane_offset[2]),
+    .req_length(lane_length[2]),
+    .req_op(lane_op[2]),
+    .req_tag(lane_tag[2]),
+    .req_credit(lane_credit[2]),
+    .rsp_valid(slice_rsp_valid[2]),
+    .rsp_engine(slice_rsp_engine[2]),
+    .rsp_addr(slice_rsp_addr[2]),
+    .rsp_length(slice_rsp_length[2]),
+    .rsp_last(slice_rsp_last[2]),
+    .rsp_fault(slice_rsp_fault[2]),
+    .rsp_status(slice_rsp_status[2]),
+    .rsp_tag(slice_rsp_tag[2]),
+    .rsp_credit(slice_rsp_credit[2]),
+    .fetch_valid(slice_fetch_valid[2]),
+    .fetch_kind(slice_fetch_kind[2]),
+    .fetch_operand(slice_fetch_operand[2]),
+    .fetch_id(slice_fetch_id[2]),
+    .fetch_credit(slice_fetch_credit[2]),
+    .slice_index(3'd2),
+    .fill_valid(copy_fill_valid[1]),
+    .fill_slice(copy_fill_slice[1]),
+    .fill_kind(copy_fill_kind[1]),
+    .fill_id(copy_fill_id[1]),
+    .fill_status(copy_fill_status[1]),
+    .fill_data(copy_fill_data[1]),
+    .fill_credit(slice_fill_credit[2]),
+    .inv_valid(copy_inv_valid[1]),
+    .inv_kind(copy_inv_kind[1]),
+    .inv_page_2m(copy_inv_page_2m[1]),
+    .inv_operand(copy_inv_operand[1]),
+    .inv_sync(copy_inv_sync[1]),
+    .inv_done(slice_inv_done[2]),
+    .event_fault(slice_event_fault[2]),
+    .event_fetch(slice_event_fetch[2]),
+    .event_parity(slice_event_parity[2])
+  );
+
+  gmtt_slice u_slice3 (
+    .clk(clk_slice[3]),
+    .rst_n(slice_reset_n[3]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[16 +: 4]),
+    .scan_out(scan_out[16 +: 4]),
+    .mbist_en(slice_mbist_enable[3]),
+    .mbist_done(slice_mbist_done[3]),
+    .mbist_fail(slice_mbist_fail[3]),
+    .mbist_mem_fail(slice_mbist_memory_fail[3]),
+    .ready(slice_ready[3]),
+    .req_valid(lane_valid[3]),
+    .req_engine(lane_engine[3]),
+    .req_key(lane_key[3]),
+    .req_offset(lane_offset[3]),
+    .req_length(lane_length[3]),
+    .req_op(lane_op[3]),
+    .req_tag(lane_tag[3]),
+    .req_credit(lane_credit[3]),
+    .rsp_valid(slice_rsp_valid[3]),
+    .rsp_engine(slice_rsp_engine[3]),
+    .rsp_addr(slice_rsp_addr[3]),
+    .rsp_length(slice_rsp_length[3]),
+    .rsp_last(slice_rsp_last[3]),
+    .rsp_fault(slice_rsp_fault[3]),
+    .rsp_status(slice_rsp_status[3]),
+    .rsp_tag(slice_rsp_tag[3]),
+    .rsp_credit(slice_rsp_credit[3]),
+    .fetch_valid(slice_fetch_valid[3]),
+    .fetch_kind(slice_fetch_kind[3]),
+    .fetch_operand(slice_fetch_operand[3]),
+    .fetch_id(slice_fetch_id[3]),
+    .fetch_credit(slice_fetch_credit[3]),
+    .slice_index(3'd3),
+    .fill_valid(copy_fill_valid[1]),
+    .fill_slice(copy_fill_slice[1]),
+    .fill_kind(copy_fill_kind[1]),
+    .fill_id(copy_fill_id[1]),
+    .fill_status(copy_fill_status[1]),
+    .fill_data(copy_fill_data[1]),
+    .fill_credit(slice_fill_credit[3]),
+    .inv_valid(copy_inv_valid[1]),
+    .inv_kind(copy_inv_kind[1]),
+    .inv_page_2m(copy_inv_page_2m[1]),
+    .inv_operand(copy_inv_operand[1]),
+    .inv_sync(copy_inv_sync[1]),
+    .inv_done(slice_inv_done[3]),
+    .event_fault(slice_event_fault[3]),
+    .event_fetch(slice_event_fetch[3]),
+    .event_parity(slice_event_parity[3])
+  );
+
+  gmtt_slice u_slice4 (
+    .clk(clk_slice[4]),
+    .rst_n(slice_reset_n[4]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[20 +: 4]),
+    .scan_out(scan_out[20 +: 4]),
+    .mbist_en(slice_mbist_enable[4]),
+    .mbist_done(slice_mbist_done[4]),
+    .mbist_fail(slice_mbist_fail[4]),
+    .mbist_mem_fail(slice_mbist_memory_fail[4]),
+    .ready(slice_ready[4]),
+    .req_valid(lane_valid[4]),
+    .req_engine(lane_engine[4]),
+    .req_key(lane_key[4]),
+    .req_offset(lane_offset[4]),
+    .req_length(lane_length[4]),
+    .req_op(lane_op[4]),
+    .req_tag(lane_tag[4]),
+    .req_credit(lane_credit[4]),
+    .rsp_valid(slice_rsp_valid[4]),
+    .rsp_engine(slice_rsp_engine[4]),
+    .rsp_addr(slice_rsp_addr[4]),
+    .rsp_length(slice_rsp_length[4]),
+    .rsp_last(slice_rsp_last[4]),
+    .rsp_fault(slice_rsp_fault[4]),
+    .rsp_status(slice_rsp_status[4]),
+    .rsp_tag(slice_rsp_tag[4]),
+    .rsp_credit(slice_rsp_credit[4]),
+    .fetch_valid(slice_fetch_valid[4]),
+    .fetch_kind(slice_fetch_kind[4]),
+    .fetch_operand(slice_fetch_operand[4]),
+    .fetch_id(slice_fetch_id[4]),
+    .fetch_credit(slice_fetch_credit[4]),
+    .slice_index(3'd4),
+    .fill_valid(copy_fill_valid[0]),
+    .fill_slice(copy_fill_slice[0]),
+    .fill_kind(copy_fill_kind[0]),
+    .fill_id(copy_fill_id[0]),
+    .fill_status(copy_fill_status[0]),
+    .fill_data(copy_fill_data[0]),
+    .fill_credit(slice_fill_credit[4]),
+    .inv_valid(copy_inv_valid[0]),
+    .inv_kind(copy_inv_kind[0]),
+    .inv_page_2m(copy_inv_page_2m[0]),
+    .inv_operand(copy_inv_operand[0]),
+    .inv_sync(copy_inv_sync[0]),
+    .inv_done(slice_inv_done[4]),
+    .event_fault(slice_event_fault[4]),
+    .event_fetch(slice_event_fetch[4]),
+    .event_parity(slice_event_parity[4])
+  );
+
+  gmtt_slice u_slice5 (
+    .clk(clk_slice[5]),
+    .rst_n(slice_reset_n[5]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[24 +: 4]),
+    .scan_out(scan_out[24 +: 4]),
+    .mbist_en(slice_mbist_enable[5]),
+    .mbist_done(slice_mbist_done[5]),
+    .mbist_fail(slice_mbist_fail[5]),
+    .mbist_mem_fail(slice_mbist_memory_fail[5]),
+    .ready(slice_ready[5]),
+    .req_valid(lane_valid[5]),
+    .req_engine(lane_engine[5]),
+    .req_key(lane_key[5]),
+    .req_offset(lane_offset[5]),
+    .req_length(lane_length[5]),
+    .req_op(lane_op[5]),
+    .req_tag(lane_tag[5]),
+    .req_credit(lane_credit[5]),
+    .rsp_valid(slice_rsp_valid[5]),
+    .rsp_engine(slice_rsp_engine[5]),
+    .rsp_addr(slice_rsp_addr[5]),
+    .rsp_length(slice_rsp_length[5]),
+    .rsp_last(slice_rsp_last[5]),
+    .rsp_fault(slice_rsp_fault[5]),
+    .rsp_status(slice_rsp_status[5]),
+    .rsp_tag(slice_rsp_tag[5]),
+    .rsp_credit(slice_rsp_credit[5]),
+    .fetch_valid(slice_fetch_valid[5]),
+    .fetch_kind(slice_fetch_kind[5]),
+    .fetch_operand(slice_fetch_operand[5]),
+    .fetch_id(slice_fetch_id[5]),
+    .fetch_credit(slice_fetch_credit[5]),
+    .slice_index(3'd5),
+    .fill_valid(copy_fill_valid[0]),
+    .fill_slice(copy_fill_slice[0]),
+    .fill_kind(copy_fill_kind[0]),
+    .fill_id(copy_fill_id[0]),
+    .fill_status(copy_fill_status[0]),
+    .fill_data(copy_fill_data[0]),
+    .fill_credit(slice_fill_credit[5]),
+    .inv_valid(copy_inv_valid[0]),
+    .inv_kind(copy_inv_kind[0]),
+    .inv_page_2m(copy_inv_page_2m[0]),
+    .inv_operand(copy_inv_operand[0]),
+    .inv_sync(copy_inv_sync[0]),
+    .inv_done(slice_inv_done[5]),
+    .event_fault(slice_event_fault[5]),
+    .event_fetch(slice_event_fetch[5]),
+    .event_parity(slice_event_parity[5])
+  );
+
+  gmtt_slice u_slice6 (
+    .clk(clk_slice[6]),
+    .rst_n(slice_reset_n[6]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[28 +: 4]),
+    .scan_out(scan_out[28 +: 4]),
+    .mbist_en(slice_mbist_enable[6]),
+    .mbist_done(slice_mbist_done[6]),
+    .mbist_fail(slice_mbist_fail[6]),
+    .mbist_mem_fail(slice_mbist_memory_fail[6]),
+    .ready(slice_ready[6]),
+    .req_valid(lane_valid[6]),
+    .req_engine(lane_engine[6]),
+    .req_key(lane_key[6]),
+    .req_offset(lane_offset[6]),
+    .req_length(lane_length[6]),
+    .req_op(lane_op[6]),
+    .req_tag(lane_tag[6]),
+    .req_credit(lane_credit[6]),
+    .rsp_valid(slice_rsp_valid[6]),
+    .rsp_engine(slice_rsp_engine[6]),
+    .rsp_addr(slice_rsp_addr[6]),
+    .rsp_length(slice_rsp_length[6]),
+    .rsp_last(slice_rsp_last[6]),
+    .rsp_fault(slice_rsp_fault[6]),
+    .rsp_status(slice_rsp_status[6]),
+    .rsp_tag(slice_rsp_tag[6]),
+    .rsp_credit(slice_rsp_credit[6]),
+    .fetch_valid(slice_fetch_valid[6]),
+    .fetch_kind(slice_fetch_kind[6]),
+    .fetch_operand(slice_fetch_operand[6]),
+    .fetch_id(slice_fetch_id[6]),
+    .fetch_credit(slice_fetch_credit[6]),
+    .slice_index(3'd6),
+    .fill_valid(copy_fill_valid[1]),
+    .fill_slice(copy_fill_slice[1]),
+    .fill_kind(copy_fill_kind[1]),
+    .fill_id(copy_fill_id[1]),
+    .fill_status(copy_fill_status[1]),
+    .fill_data(copy_fill_data[1]),
+    .fill_credit(slice_fill_credit[6]),
+    .inv_valid(copy_inv_valid[1]),
+    .inv_kind(copy_inv_kind[1]),
+    .inv_page_2m(copy_inv_page_2m[1]),
+    .inv_operand(copy_inv_operand[1]),
+    .inv_sync(copy_inv_sync[1]),
+    .inv_done(slice_inv_done[6]),
+    .event_fault(slice_event_fault[6]),
+    .event_fetch(slice_event_fetch[6]),
+    .event_parity(slice_event_parity[6])
+  );
+
+  gmtt_slice u_slice7 (
+    .clk(clk_slice[7]),
+    .rst_n(slice_reset_n[7]),
+    .test_mode(test_mode),
+    .scan_en(scan_en_int),
+    .scan_in(scan_in[32 +: 4]),
+    .scan_out(scan_out[32 +: 4]),
+    .mbist_en(slice_mbist_enable[7]),
+    .mbist_done(slice_mbist_done[7]),
+    .mbist_fail(slice_mbist_fail[7]),
+    .mbist_mem_fail(slice_mbist_memory_fail[7]),
+    .ready(slice_ready[7]),
+    .req_valid(lane_valid[7]),
+    .req_engine(lane_engine[7]),
+    .req_key(lane_key[7]),
+    .req_offset(lane_offset[7]),
+    .req_length(lane_length[7]),
+    .req_op(lane_op[7]),
+    .req_tag(lane_tag[7]),
+    .req_credit(lane_credit[7]),
+    .rsp_valid(slice_rsp_valid[7]),
+    .rsp_engine(slice_rsp_engine[7]),
+    .rsp_addr(slice_rsp_addr[7]),
+    .rsp_length(slice_rsp_length[7]),
+    .rsp_last(slice_rsp_last[7]),
+    .rsp_fault(slice_rsp_fault[7]),
+    .rsp_status(slice_rsp_status[7]),
+    .rsp_tag(slice_rsp_tag[7]),
+    .rsp_credit(slice_rsp_credit[7]),
+    .fetch_valid(slice_fetch_valid[7]),
+    .fetch_kind(slice_fetch_kind[7]),
+    .fetch_operand(slice_fetch_operand[7]),
+    .fetch_id(slice_fetch_id[7]),
+    .fetch_credit(slice_fetch_credit[7]),
+    .slice_index(3'd7),
+    .fill_valid(copy_fill_valid[1]),
+    .fill_slice(copy_fill_slice[1]),
+    .fill_kind(copy_fill_kind[1]),
+    .fill_id(copy_fill_id[1]),
+    .fill_status(copy_fill_status[1]),
+    .fill_data(copy_fill_data[1]),
+    .fill_credit(slice_fill_credit[7]),
+    .inv_valid(copy_inv_valid[1]),
+    .inv_kind(copy_inv_kind[1]),
+    .inv_page_2m(copy_inv_page_2m[1]),
+    .inv_operand(copy_inv_operand[1]),
+    .inv_sync(copy_inv_sync[1]),
+    .inv_done(slice_inv_done[7]),
+    .event_fault(slice_event_fault[7]),
+    .event_fetch(slice_event_fetch[7]),
+    .event_parity(slice_event_parity[7])
+  );
 
 endmodule
