@@ -6,9 +6,13 @@ module gmtt_slice
 (
   input  logic clk,
   input  logic rst_n,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic test_mode,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [3:0] scan_out,
   input  logic mbist_en,
   output logic mbist_done,
@@ -391,6 +395,8 @@ module gmtt_slice
   logic xlate_parity_error;
   logic [3:0][63:0] xlate_rdata;
   logic xlate_busy;
+  logic [7:0] miss_set;
+  logic [3:0] way_reserved;
 
   gmtt_slice_xlate u_xlate (
     .clk(clk_gated),
@@ -412,6 +418,8 @@ module gmtt_slice
     .pending_page_2m(pending_page_2m),
     .pending_operand(pending_operand),
     .tracker_free(!tracker_full),
+    .miss_set(miss_set),
+    .way_reserved(way_reserved),
     .respond(respond),
     .response(response),
     .divert(divert),
@@ -463,6 +471,8 @@ module gmtt_slice
     .pending_kind(pending_kind),
     .pending_page_2m(pending_page_2m),
     .pending_operand(pending_operand),
+    .probe_set(miss_set),
+    .probe_reserved(way_reserved),
     .idle(miss_idle)
   );
 

@@ -7,7 +7,9 @@ module gmtt_slice_divide (
   input  logic in_valid,
   input  logic in_strided,
   input  logic [39:0] in_offset,
+  // verilator lint_off UNUSEDSIGNAL
   input  gmtt_pkg::descriptor_fill_t in_descriptor,
+  // verilator lint_on UNUSEDSIGNAL
   output logic out_valid,
   output logic [39:0] out_quotient,
   output logic [1:0] out_entry,
@@ -111,7 +113,9 @@ module gmtt_slice_divide (
 
   // Edge 7: offset times reciprocal, left in carry-save form
   row_set_t product_rows;
+  // verilator lint_off UNUSEDSIGNAL
   row_set_t product_reduced;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     product_rows = '0;
@@ -139,7 +143,9 @@ module gmtt_slice_divide (
   end
 
   // Edge 8: quotient estimate, the top half of the product
+  // verilator lint_off UNUSEDSIGNAL
   logic [79:0] product;
+  // verilator lint_on UNUSEDSIGNAL
 
   assign product = stage7_product_sum + stage7_product_carry;
 

@@ -76,7 +76,7 @@ module gmtt_slice_ingress
   assign take_return = advance && open && !replay.valid && !step_valid
                      && (return_count != 5'd0) && !tracker_full;
   assign take_new = advance && open && !replay.valid && !step_valid && (return_count == 5'd0)
-                  && new_ready && !tracker_full && (reserved < 5'(RETURN_DEPTH));
+                  && new_ready && (reserved < 5'(RETURN_DEPTH));
 
   // edge-2 slot
   slot_t next_slot;

@@ -42,6 +42,8 @@ module gmtt_slice_miss
   input  logic [1:0] pending_kind,
   input  logic pending_page_2m,
   input  logic [35:0] pending_operand,
+  input  logic [7:0] probe_set,
+  output logic [3:0] probe_reserved,
   output logic idle
 );
 
@@ -442,6 +444,21 @@ module gmtt_slice_miss
           busy[index] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Ways promised to translation fetches in flight. Misses on one set that overlap must pick different
+  // victims, because each fill writes the way chosen at its miss without looking at the set again.
+  always_comb begin
+    probe_reserved = 4'd0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (busy[index] && (wait_on[index] == ENTRY_W'(index)) && (kind[index] == FETCH_TRANSLATION)
+          && (operand[index][7:0] == probe_set)) begin
+        probe_reserved[victim[index]] = 1'b1;
+      end
+    end
+    if (staged && staged_tracker && (staged_kind == FETCH_TRANSLATION) && (staged_operand[7:0] == probe_set)) begin
+      probe_reserved[staged_victim] = 1'b1;
     end
   end
 

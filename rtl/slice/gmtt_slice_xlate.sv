@@ -25,6 +25,8 @@ module gmtt_slice_xlate
   input  logic pending_page_2m,
   input  logic [35:0] pending_operand,
   input  logic tracker_free,
+  output logic [7:0] miss_set,
+  input  logic [3:0] way_reserved,
 
   output logic respond,
   output response_t response,
@@ -79,7 +81,9 @@ module gmtt_slice_xlate
   end
 
   // edge 12
+  // verilator lint_off UNUSEDSIGNAL
   slot_t stage12;
+  // verilator lint_on UNUSEDSIGNAL
   logic [47:0] stage12_iova;
   logic [15:0] stage12_length;
   logic stage12_first;
@@ -294,14 +298,24 @@ module gmtt_slice_xlate
   assign hit = stage13_line || sram_hit;
   assign frame = stage13_line ? stage13.line_frame : hit_frame;
 
-  // victim: a way with a parity error, else an invalid way, else the rotating pointer
+  // victim: a way with a parity error, else an invalid way, else the rotating pointer,
+  // passing over the ways that fetches in flight to this set will write
   logic [1:0] rotate;
   logic [1:0] victim;
 
+  assign miss_set = stage13_iova[19:12];
+
   always_comb begin
     victim = rotate;
+    if (way_reserved[rotate]) begin
+      for (int way = 3; way >= 0; way--) begin
+        if (!way_reserved[way]) begin
+          victim = 2'(way);
+        end
+      end
+    end
     for (int way = 3; way >= 0; way--) begin
-      if (way_free[way]) begin
+      if (way_free[way] && !way_reserved[way]) begin
         victim = 2'(way);
       end
     end

@@ -19,16 +19,22 @@ module gmtt_fetch_request (
   logic [1:0] entry_valid;
   logic [3:0] tail_tag;
   logic [36:0] tail_line;
+  logic [3:0] kept_tag;
+  logic [36:0] kept_line;
   logic [3:0] next_tag;
   logic [36:0] next_line;
   logic [3:0] held_tag;
   logic [36:0] held_line;
 
-  // prepare the head for either answer of the host
-  assign next_tag = entry_valid[1] ? tail_tag : push_tag;
-  assign next_line = entry_valid[1] ? tail_line : push_line;
-  assign held_tag = entry_valid[0] ? host_tag : push_tag;
-  assign held_line = entry_valid[0] ? host_line : push_line;
+  // Prepare the head for either answer of the host. With nothing to load, the port keeps its last
+  // request, so the address and tag never move while valid is low. The pushed request passes one mux
+  // before the host_ready select, as it did without the hold.
+  assign kept_tag = entry_valid[1] ? tail_tag : host_tag;
+  assign kept_line = entry_valid[1] ? tail_line : host_line;
+  assign next_tag = (entry_valid[1] || !push) ? kept_tag : push_tag;
+  assign next_line = (entry_valid[1] || !push) ? kept_line : push_line;
+  assign held_tag = (entry_valid[0] || !push) ? host_tag : push_tag;
+  assign held_line = (entry_valid[0] || !push) ? host_line : push_line;
 
   // A push only comes while the tail is empty, and the head is taken only when valid.
   always_ff @(posedge clk) begin
