@@ -87,12 +87,17 @@
       "+test=ring",
       "+test=mbist",
       "+test=reset",
-      "+test=random"
-    ]
+      "+test=random",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/gmtt_ref_pkg.sv",
   "macros": [
+    {
+      "name": "gmtt_slice"
+    },
     {
       "name": "fakeram_256x64"
     },

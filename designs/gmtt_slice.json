@@ -92,8 +92,10 @@
       "+test=ring",
       "+test=mbist",
       "+test=reset",
-      "+test=random"
-    ]
+      "+test=random",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/gmtt_ref_pkg.sv",

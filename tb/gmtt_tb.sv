@@ -81,14 +81,72 @@ module gmtt_tb;
   logic mbist_fail;
   logic scan_phase_out;
 
+  // DUT inputs
+  // The class methods write the variables above, and the processes below copy them to these pins in the same time
+  // step. This simulator does not re-evaluate logic that reads a variable written inside a class method, so the DUT
+  // is driven only from module-level processes.
+  logic pin_req_valid [ENGINES];
+  logic [31:0] pin_req_key [ENGINES];
+  logic [47:0] pin_req_offset [ENGINES];
+  logic [15:0] pin_req_length [ENGINES];
+  logic [1:0] pin_req_op [ENGINES];
+  logic [7:0] pin_req_tag [ENGINES];
+  logic pin_host_rd_req_ready = 1'b0;
+  logic pin_host_rd_rsp_valid = 1'b0;
+  logic [511:0] pin_host_rd_rsp_data = '0;
+  logic [3:0] pin_host_rd_rsp_tag = '0;
+  logic pin_host_rd_rsp_error = 1'b0;
+  logic pin_cmd_valid = 1'b0;
+  logic [63:0] pin_cmd_data = '0;
+  logic pin_ring_rst_n = 1'b0;
+  logic pin_ring_in_valid = 1'b0;
+  logic [7:0] pin_ring_in_data = '0;
+  logic pin_scan_en = 1'b0;
+  logic pin_test_mode = 1'b0;
+  logic [35:0] pin_scan_in = '0;
+  logic pin_mbist_en = 1'b0;
+  logic pin_core_rst_n = 1'b0;
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_request_pins
+    always begin
+      wait ({req_valid[engine], req_key[engine], req_offset[engine], req_length[engine], req_op[engine], req_tag[engine]}
+            !== {pin_req_valid[engine], pin_req_key[engine], pin_req_offset[engine], pin_req_length[engine],
+                 pin_req_op[engine], pin_req_tag[engine]});
+      {pin_req_valid[engine], pin_req_key[engine], pin_req_offset[engine], pin_req_length[engine], pin_req_op[engine],
+       pin_req_tag[engine]} = {req_valid[engine], req_key[engine], req_offset[engine], req_length[engine],
+                               req_op[engine], req_tag[engine]};
+    end
+  end
+
+  always begin
+    wait ({host_rd_req_ready, host_rd_rsp_valid, host_rd_rsp_data, host_rd_rsp_tag, host_rd_rsp_error}
+          !== {pin_host_rd_req_ready, pin_host_rd_rsp_valid, pin_host_rd_rsp_data, pin_host_rd_rsp_tag,
+               pin_host_rd_rsp_error});
+    {pin_host_rd_req_ready, pin_host_rd_rsp_valid, pin_host_rd_rsp_data, pin_host_rd_rsp_tag, pin_host_rd_rsp_error} =
+        {host_rd_req_ready, host_rd_rsp_valid, host_rd_rsp_data, host_rd_rsp_tag, host_rd_rsp_error};
+  end
+
+  always begin
+    wait ({cmd_valid, cmd_data, ring_in_valid, ring_in_data} !== {pin_cmd_valid, pin_cmd_data, pin_ring_in_valid,
+                                                                   pin_ring_in_data});
+    {pin_cmd_valid, pin_cmd_data, pin_ring_in_valid, pin_ring_in_data} = {cmd_valid, cmd_data, ring_in_valid, ring_in_data};
+  end
+
+  always begin
+    wait ({core_rst_n, ring_rst_n, scan_en, test_mode, scan_in, mbist_en}
+          !== {pin_core_rst_n, pin_ring_rst_n, pin_scan_en, pin_test_mode, pin_scan_in, pin_mbist_en});
+    {pin_core_rst_n, pin_ring_rst_n, pin_scan_en, pin_test_mode, pin_scan_in, pin_mbist_en} =
+        {core_rst_n, ring_rst_n, scan_en, test_mode, scan_in, mbist_en};
+  end
+
   gmtt_top dut (
-    .te0_req_valid(req_valid[0]),
+    .te0_req_valid(pin_req_valid[0]),
     .te0_req_ready(req_ready[0]),
-    .te0_req_key(req_key[0]),
-    .te0_req_offset(req_offset[0]),
-    .te0_req_length(req_length[0]),
-    .te0_req_op(req_op[0]),
-    .te0_req_tag(req_tag[0]),
+    .te0_req_key(pin_req_key[0]),
+    .te0_req_offset(pin_req_offset[0]),
+    .te0_req_length(pin_req_length[0]),
+    .te0_req_op(pin_req_op[0]),
+    .te0_req_tag(pin_req_tag[0]),
     .te0_rsp_valid(rsp_valid[0]),
     .te0_rsp_addr(rsp_addr[0]),
     .te0_rsp_length(rsp_length[0]),
@@ -96,13 +154,13 @@ module gmtt_tb;
     .te0_rsp_fault(rsp_fault[0]),
     .te0_rsp_status(rsp_status[0]),
     .te0_rsp_tag(rsp_tag[0]),
-    .te1_req_valid(req_valid[1]),
+    .te1_req_valid(pin_req_valid[1]),
     .te1_req_ready(req_ready[1]),
-    .te1_req_key(req_key[1]),
-    .te1_req_offset(req_offset[1]),
-    .te1_req_length(req_length[1]),
-    .te1_req_op(req_op[1]),
-    .te1_req_tag(req_tag[1]),
+    .te1_req_key(pin_req_key[1]),
+    .te1_req_offset(pin_req_offset[1]),
+    .te1_req_length(pin_req_length[1]),
+    .te1_req_op(pin_req_op[1]),
+    .te1_req_tag(pin_req_tag[1]),
     .te1_rsp_valid(rsp_valid[1]),
     .te1_rsp_addr(rsp_addr[1]),
     .te1_rsp_length(rsp_length[1]),
@@ -110,13 +168,13 @@ module gmtt_tb;
     .te1_rsp_fault(rsp_fault[1]),
     .te1_rsp_status(rsp_status[1]),
     .te1_rsp_tag(rsp_tag[1]),
-    .te2_req_valid(req_valid[2]),
+    .te2_req_valid(pin_req_valid[2]),
     .te2_req_ready(req_ready[2]),
-    .te2_req_key(req_key[2]),
-    .te2_req_offset(req_offset[2]),
-    .te2_req_length(req_length[2]),
-    .te2_req_op(req_op[2]),
-    .te2_req_tag(req_tag[2]),
+    .te2_req_key(pin_req_key[2]),
+    .te2_req_offset(pin_req_offset[2]),
+    .te2_req_length(pin_req_length[2]),
+    .te2_req_op(pin_req_op[2]),
+    .te2_req_tag(pin_req_tag[2]),
     .te2_rsp_valid(rsp_valid[2]),
     .te2_rsp_addr(rsp_addr[2]),
     .te2_rsp_length(rsp_length[2]),
@@ -124,13 +182,13 @@ module gmtt_tb;
     .te2_rsp_fault(rsp_fault[2]),
     .te2_rsp_status(rsp_status[2]),
     .te2_rsp_tag(rsp_tag[2]),
-    .te3_req_valid(req_valid[3]),
+    .te3_req_valid(pin_req_valid[3]),
     .te3_req_ready(req_ready[3]),
-    .te3_req_key(req_key[3]),
-    .te3_req_offset(req_offset[3]),
-    .te3_req_length(req_length[3]),
-    .te3_req_op(req_op[3]),
-    .te3_req_tag(req_tag[3]),
+    .te3_req_key(pin_req_key[3]),
+    .te3_req_offset(pin_req_offset[3]),
+    .te3_req_length(pin_req_length[3]),
+    .te3_req_op(pin_req_op[3]),
+    .te3_req_tag(pin_req_tag[3]),
     .te3_rsp_valid(rsp_valid[3]),
     .te3_rsp_addr(rsp_addr[3]),
     .te3_rsp_length(rsp_length[3]),
@@ -139,37 +197,37 @@ module gmtt_tb;
     .te3_rsp_status(rsp_status[3]),
     .te3_rsp_tag(rsp_tag[3]),
     .host_rd_req_valid(host_rd_req_valid),
-    .host_rd_req_ready(host_rd_req_ready),
+    .host_rd_req_ready(pin_host_rd_req_ready),
     .host_rd_req_addr(host_rd_req_addr),
     .host_rd_req_tag(host_rd_req_tag),
-    .host_rd_rsp_valid(host_rd_rsp_valid),
+    .host_rd_rsp_valid(pin_host_rd_rsp_valid),
     .host_rd_rsp_ready(host_rd_rsp_ready),
-    .host_rd_rsp_data(host_rd_rsp_data),
-    .host_rd_rsp_tag(host_rd_rsp_tag),
-    .host_rd_rsp_error(host_rd_rsp_error),
-    .cmd_valid(cmd_valid),
+    .host_rd_rsp_data(pin_host_rd_rsp_data),
+    .host_rd_rsp_tag(pin_host_rd_rsp_tag),
+    .host_rd_rsp_error(pin_host_rd_rsp_error),
+    .cmd_valid(pin_cmd_valid),
     .cmd_ready(cmd_ready),
-    .cmd_data(cmd_data),
+    .cmd_data(pin_cmd_data),
     .cmd_cpl_valid(cmd_cpl_valid),
     .cmd_cpl_tag(cmd_cpl_tag),
     .cmd_cpl_status(cmd_cpl_status),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data),
+    .ring_rst_n(pin_ring_rst_n),
+    .ring_in_valid(pin_ring_in_valid),
+    .ring_in_data(pin_ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_clk(scan_clk),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
+    .scan_en(pin_scan_en),
+    .test_mode(pin_test_mode),
+    .scan_in(pin_scan_in),
     .scan_out(scan_out),
-    .mbist_en(mbist_en),
+    .mbist_en(pin_mbist_en),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .scan_phase_out(scan_phase_out),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n)
+    .core_rst_n(pin_core_rst_n)
   );
 
   // ------------------------------------------------------------------
@@ -223,11 +281,12 @@ module gmtt_tb;
     end
   end
 
+  // shift clock at 2.5 ns while running, stopped low
   initial begin
     forever begin
       wait (scan_running);
       #1.25;
-      scan_clk = ~scan_clk;
+      scan_clk = scan_running ? ~scan_clk : 1'b0;
     end
   end
 
@@ -356,6 +415,51 @@ module gmtt_tb;
   int first_snapshot [longint unsigned];
   longint first_mark;
 
+  // ------------------------------------------------------------------
+  // Response log for directed cases
+
+  typedef struct {
+    int engine;
+    logic [7:0] tag;
+    logic [31:0] key;
+    logic [63:0] addr;
+    int length;
+    bit last;
+    bit fault;
+    logic [3:0] status;
+    longint cycle;
+  } response_record_t;
+
+  response_record_t response_log [$];
+  bit log_responses = 1'b0;
+  longint last_completion_cycle = -1;
+
+  // ------------------------------------------------------------------
+  // Output stability
+
+  logic [93:0] held_response [ENGINES];
+  logic [67:0] held_host_request;
+  logic [11:0] held_completion;
+  logic [7:0] held_ring_byte;
+  bit core_outputs_known = 1'b0;
+  bit ring_outputs_known = 1'b0;
+  bit moved_reported [ENGINES + 3];
+  longint outputs_moved_total = 0;
+
+  // ------------------------------------------------------------------
+  // Run 12: test mode
+
+  bit phase_watch = 1'b0;
+  realtime phase_rises [$];
+  realtime phase_falls [$];
+  realtime scan_rise_time = 0.0;
+  int phase_late_edges = 0;
+  int phase_unknown_edges = 0;
+  bit test_ports_checked = 1'b0;
+  bit ports_ignored = 1'b0;
+  bit reset_dropped = 1'b0;
+  int test_ready_cycles [ENGINES + 2];
+
   // Keep every procedure in a class, so the simulator compiles each one once instead of inlining it at every call.
   class bench;
 
@@ -444,6 +548,19 @@ module gmtt_tb;
       end
       if (verbose) begin
         note($sformatf("response %s: %s", request_text(entry.request), actual_text(engine)));
+      end
+      if (log_responses) begin
+        response_record_t record;
+        record.engine = engine;
+        record.tag = rsp_tag[engine];
+        record.key = entry.request.key;
+        record.addr = rsp_addr[engine];
+        record.length = int'(rsp_length[engine]);
+        record.last = rsp_last[engine];
+        record.fault = rsp_fault[engine];
+        record.status = rsp_status[engine];
+        record.cycle = cycle;
+        response_log.push_back(record);
       end
       if (!matched) begin
         fail($sformatf("wrong response to %s at byte %0d piece %0d: got %s, expected %s (versions %0d to %0d)",
@@ -665,7 +782,7 @@ module gmtt_tb;
     // Sampling: reset checks, responses, completions, then accepted transfers
 
     static task automatic sample_core_entry();
-      if (!test_mode) begin
+      if (!test_mode && !ports_ignored) begin
         sample_core();
       end
     endtask
@@ -673,6 +790,16 @@ module gmtt_tb;
     static task automatic sample_core();
       bit in_reset;
       in_reset = !core_rst_n && core_reset_edges >= 1;
+
+      // Forget requests and commands only once the reset has reached a clock edge, because the outputs sampled before
+      // that edge still belong to the cycle ahead of the reset.
+      if (in_reset && !reset_dropped) begin
+        drop_outstanding();
+        completion_queue.delete();
+        reset_dropped = 1'b1;
+      end else if (core_rst_n) begin
+        reset_dropped = 1'b0;
+      end
 
       // check that no port works while in reset
       if (in_reset) begin
@@ -731,6 +858,7 @@ module gmtt_tb;
               end
             end
             completions_total++;
+            last_completion_cycle = cycle;
             if (verbose) begin
               note($sformatf("completion tag %0d status %0d", cmd_cpl_tag, cmd_cpl_status));
             end
@@ -808,9 +936,115 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Output stability
+
+    // Every data output of a valid/ready or valid-only port keeps its value while its valid is low. Each port is
+    // reported once, so that one register that moves does not hide the other checks of the run.
+    static task automatic output_moved(int port_index, string port, logic [127:0] old_value, logic [127:0] new_value);
+      outputs_moved_total++;
+      if (!moved_reported[port_index]) begin
+        moved_reported[port_index] = 1'b1;
+        fail($sformatf("%s changed from %0h to %0h while its valid was low", port, old_value, new_value));
+      end
+    endtask
+
+    static task automatic check_core_outputs();
+      logic [93:0] response;
+      logic [67:0] host_request;
+      logic [11:0] completion;
+      if (!core_rst_n || test_mode || ports_ignored) begin
+        core_outputs_known = 1'b0;
+        return;
+      end
+
+      // compare each port with the previous cycle
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        response = {rsp_addr[engine], rsp_length[engine], rsp_last[engine], rsp_fault[engine], rsp_status[engine],
+                    rsp_tag[engine]};
+        if (core_outputs_known && rsp_valid[engine] !== 1'b1 && response !== held_response[engine]) begin
+          output_moved(engine, $sformatf("te%0d_rsp {addr, length, last, fault, status, tag}", engine),
+                       128'(held_response[engine]), 128'(response));
+        end
+        held_response[engine] = response;
+      end
+      host_request = {host_rd_req_addr, host_rd_req_tag};
+      if (core_outputs_known && host_rd_req_valid !== 1'b1 && host_request !== held_host_request) begin
+        output_moved(ENGINES, "host_rd_req {addr, tag}", 128'(held_host_request), 128'(host_request));
+      end
+      held_host_request = host_request;
+      completion = {cmd_cpl_tag, cmd_cpl_status};
+      if (core_outputs_known && cmd_cpl_valid !== 1'b1 && completion !== held_completion) begin
+        output_moved(ENGINES + 1, "cmd_cpl {tag, status}", 128'(held_completion), 128'(completion));
+      end
+      held_completion = completion;
+      core_outputs_known = 1'b1;
+      checks++;
+    endtask
+
+    static task automatic check_ring_outputs();
+      if (!ring_rst_n || test_mode || ports_ignored) begin
+        ring_outputs_known = 1'b0;
+        return;
+      end
+      if (ring_outputs_known && ring_out_valid !== 1'b1 && ring_out_data !== held_ring_byte) begin
+        output_moved(ENGINES + 2, "ring_out_data", 128'(held_ring_byte), 128'(ring_out_data));
+      end
+      held_ring_byte = ring_out_data;
+      ring_outputs_known = 1'b1;
+    endtask
+
+    // ----------------------------------------------------------------
+    // Test mode
+
+    static task automatic note_phase_edge();
+      if (!phase_watch) begin
+        return;
+      end
+      if (scan_phase_out === 1'b1) begin
+        phase_rises.push_back($realtime);
+      end else if (scan_phase_out === 1'b0) begin
+        phase_falls.push_back($realtime);
+      end else begin
+        phase_unknown_edges++;
+      end
+      if ($realtime - scan_rise_time > 0.5) begin
+        phase_late_edges++;
+      end
+    endtask
+
+    // while test_mode is 1 no functional port may take a transfer
+    static task automatic check_test_ports();
+      bit busy [ENGINES + 2];
+      string names [ENGINES + 2];
+      if (!test_ports_checked) begin
+        return;
+      end
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        busy[engine] = req_ready[engine] !== 1'b0;
+        names[engine] = $sformatf("te%0d_req_ready", engine);
+      end
+      busy[ENGINES] = cmd_ready !== 1'b0;
+      names[ENGINES] = "cmd_ready";
+      busy[ENGINES + 1] = host_rd_rsp_ready !== 1'b0;
+      names[ENGINES + 1] = "host_rd_rsp_ready";
+      for (int port = 0; port < ENGINES + 2; port++) begin
+        if (busy[port]) begin
+          if (test_ready_cycles[port] == 0) begin
+            fail($sformatf("%s is not 0 with test_mode high", names[port]));
+          end
+          test_ready_cycles[port]++;
+        end
+      end
+    endtask
+
+    // ----------------------------------------------------------------
     // Configuration ring
 
     static task automatic sample_ring();
+      if (test_mode || ports_ignored) begin
+        ring_received_bytes = 0;
+        return;
+      end
       if (!ring_rst_n && ring_reset_edges >= 1) begin
         if (ring_out_valid !== 1'b0) begin
           fail("ring_out_valid high during ring reset");
@@ -918,8 +1152,6 @@ module gmtt_tb;
     static task automatic core_reset_begin();
       @(negedge core_clk);
       core_rst_n = 1'b0;
-      drop_outstanding();
-      completion_queue.delete();
       if (cmd_valid) begin
         cmd_taken = 1'b0;
       end
@@ -1504,7 +1736,7 @@ module gmtt_tb;
 
       // walks over 2 MiB and 4 KiB pages
       note("walks over 2 MiB and 4 KiB pages");
-      key = key_of(1, 6);
+      key = key_of(1, 7);
       base = 48'h31_0000_0000;
       set_key(key, base, 64'h80_0000);
       void'(map_2m(base, 0));
@@ -1802,28 +2034,60 @@ module gmtt_tb;
       longint unsigned line;
       int version;
       int reads;
+      longint completed;
+      request_t older;
+      request_t newer;
 
-      // DR-6: invalidate K while its context fill is outstanding, with a waiter accepted after
-      note("invalidation of a key whose fill is outstanding, with a later waiter");
+      // DR-6 and the model case: invalidate K while its context read is held, with a waiter from another engine
+      note("invalidation of a key whose context read is held, with a later request from another engine");
       key = key_of(7, 9);
       base = 48'h6100_0000;
       set_key(key, base, 64'h4000);
       map_range(base, 64'h4000);
       map_range(base + 48'h10_0000, 64'h4000);
       line = context_address(key);
+      reads = line_reads(line);
+      older = make_request(0, key, 64'h10, 64);
+      newer = make_request(1, key, 64'h20, 64);
+      response_log.delete();
+      log_responses = 1'b1;
       hold_line[line >> 6] = 1'b1;
-      send(make_request(0, key, 64'h10, 64));
+      send(older);
       wait_host_reads(line, 1);
       version = change_key(key, base + 48'h10_0000, 64'h4000);
+      completed = completions_total;
       command(CMD_INV_KEY, key, 1'b0, version, version);
       while (command_queue.size() != 0) begin
         @(negedge core_clk);
       end
-      send(make_request(1, key, 64'h20, 64));
-      wait_cycles(20);
+      send(newer);
+      wait_sent(1);
+      wait_cycles(40);
+      expect_true(completions_total == completed, "the key invalidation completed while the older request waited");
+      expect_true(response_log.size() == 0, "a request on the key was answered while its context read was held");
       hold_line.delete(line >> 6);
       wait_quiet();
-      expect_true(line_reads(line) >= 2, "the stale context fill was used without a second fetch");
+      log_responses = 1'b0;
+      expect_true(line_reads(line) == reads + 2,
+                  $sformatf("the context of key %h was read %0d times, expected the held read and exactly one more", key,
+                            line_reads(line) - reads));
+      for (int engine = 0; engine < 2; engine++) begin
+        piece_t expected;
+        expected = expect_piece(engine == 0 ? older : newer, 0, 0, version);
+        expect_true(responses_for(engine, key) == 1, $sformatf("engine %0d got %0d responses on key %h, expected one",
+                                                               engine, responses_for(engine, key), key));
+        foreach (response_log[index]) begin
+          if (response_log[index].engine == engine) begin
+            expect_true(!response_log[index].fault && response_log[index].addr == expected.addr,
+                        $sformatf("engine %0d was answered with address %h, the new context gives %h", engine,
+                                  response_log[index].addr, expected.addr));
+            if (engine == 0 && completions_total > completed) begin
+              expect_true(last_completion_cycle >= response_log[index].cycle,
+                          "the key invalidation completed before the older request's response");
+            end
+          end
+        end
+      end
 
       // DR-7: a 2 MiB page used at two 4 KiB offsets, moved, invalidated
       note("2 MiB page accessed at +0x0000 and +0x5000, then invalidated");
@@ -1921,6 +2185,107 @@ module gmtt_tb;
       wait_cycles(60);
       expect_true(completions_total == completed, "the invalidation completed ahead of a waiting faulting request");
       hold_line.delete(hold_address >> 6);
+      wait_quiet();
+    endtask
+
+    static task automatic wait_sent(int engine, int timeout = 400);
+      int waited;
+      waited = 0;
+      while ((send_queue[engine].size() != 0 || req_valid[engine]) && waited < timeout) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(waited < timeout, $sformatf("engine %0d could not send its requests", engine));
+    endtask
+
+    static function automatic int responses_for(int engine, logic [31:0] key);
+      int count;
+      count = 0;
+      foreach (response_log[index]) begin
+        if (response_log[index].engine == engine && response_log[index].key == key) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // A strided request misses its context, replays with the fill and is split into two pieces in one page. The walk
+    // of the first piece ends in a host read error, which must end the request once and take no tracker entry with it.
+    static task automatic fault_after_replayed_split(int slice, int index, bit descriptor_cached);
+      logic [31:0] key;
+      logic [47:0] base;
+      logic [511:0] value;
+      longint unsigned line;
+      int descriptor;
+
+      key = key_of(slice, index);
+      descriptor = 80 + index;
+      base = 48'h7800_0000 + 48'(index) * 48'h100_0000;
+      value = pattern(3, 100, 100, 100, 0, 64'h0, 64'h200, 64'h2000);
+      set_key(key, base, 64'h4000, 4'hF, 1'b1, descriptor);
+      set_descriptor(descriptor, value);
+      map_pattern(base, value, 64'h4000);
+      if (descriptor_cached) begin
+        set_key(key_of(slice, index + 1), base + 48'h10_0000, 64'h4000, 4'hF, 1'b1, descriptor);
+        map_pattern(base + 48'h10_0000, value, 64'h4000);
+        send(make_request(1, key_of(slice, index + 1), 0, 1));
+        wait_quiet();
+      end
+      if (descriptor_cached) begin
+        note($sformatf("key %h with its descriptor cached", key));
+      end else begin
+        note($sformatf("key %h with its descriptor not cached", key));
+      end
+
+      // fail every read of the first piece's level 3 entry
+      line = entry_address_of(base, 3);
+      error_line[line >> 6] = 1'b1;
+      response_log.delete();
+      log_responses = 1'b1;
+      send(make_request(0, key, 0, 300));
+      wait_quiet();
+      wait_cycles(100);
+      log_responses = 1'b0;
+      error_line.delete(line >> 6);
+      expect_true(responses_for(0, key) == 1, $sformatf("the request got %0d responses, expected one fault with last",
+                                                         responses_for(0, key)));
+      if (response_log.size() > 0) begin
+        expect_true(response_log[0].fault && response_log[0].last && response_log[0].status == ST_HOST_ERROR,
+                    $sformatf("the first response has fault %0d last %0d status %0d, expected HOST_ERROR",
+                              response_log[0].fault, response_log[0].last, response_log[0].status));
+      end
+    endtask
+
+    // M misses must be able to wait in a slice at once, with a hit passing them
+    static task automatic misses_wait_at_once(int slice, int index);
+      logic [31:0] key;
+      logic [47:0] base;
+      int waited;
+
+      key = key_of(slice, index);
+      base = 48'h7C00_0000 + 48'(slice) * 48'h10_0000;
+      set_key(key, base, 64'h4_0000);
+      map_range(base, 64'h4_0000);
+      send(make_request(2, key, 0, 16));
+      wait_quiet();
+      note($sformatf("%0d misses held in slice %0d, then a hit", MISS_DEPTH, slice));
+      host_hold_all = 1'b1;
+      for (int count = 0; count < MISS_DEPTH; count++) begin
+        send(make_request(count % 2, key, 64'h1000 * (count + 1), 16));
+      end
+      wait_sent(0);
+      wait_sent(1);
+      wait_cycles(60);
+      send(make_request(2, key, 64'h40, 16));
+      waited = 0;
+      while (active_count + send_queue[2].size() > MISS_DEPTH && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(active_count == MISS_DEPTH && send_queue[2].size() == 0,
+                  $sformatf("a hit did not pass %0d held misses in slice %0d (%0d requests outstanding)", MISS_DEPTH,
+                            slice, active_count));
+      host_hold_all = 1'b0;
       wait_quiet();
     endtask
 
@@ -2026,6 +2391,13 @@ module gmtt_tb;
       send(make_request(3, key_of(7, 10), 64'h23_4567_A000, 16));
       send(make_request(3, key_of(0, 10), 0, 16));
       wait_quiet();
+
+      // model case: fault after a replayed split, with a slice that saw no walk fault as a reference
+      misses_wait_at_once(6, 24);
+      note("strided request with its context not cached, host error on the walk of its first piece");
+      fault_after_replayed_split(5, 20, 1'b1);
+      fault_after_replayed_split(5, 22, 1'b0);
+      misses_wait_at_once(5, 24);
       note($sformatf("%0d faults answered", faults_total - faults_before));
     endtask
 
@@ -2299,14 +2671,13 @@ module gmtt_tb;
       gmtt_tb_fault_pkg::stuck_position = position;
       gmtt_tb_fault_pkg::stuck_value = value;
       gmtt_tb_fault_pkg::stuck_enable = 1'b1;
+      gmtt_tb_fault_pkg::stuck_generation++;
     endtask
 
     static task automatic test_mbist();
       logic [31:0] key;
       logic [47:0] base;
       int reads;
-      realtime rises [$];
-      logic previous;
 
       key = key_of(3, 14);
       base = 48'h9000_0000;
@@ -2334,35 +2705,6 @@ module gmtt_tb;
       run_mbist(1'b0, '0);
       send(make_request(2, key, 64'h200, 64));
       wait_quiet();
-
-      // the scan phase output follows scan_clk at half its rate in shift
-      note("scan phase output in shift");
-      test_mode = 1'b1;
-      scan_en = 1'b1;
-      scan_running = 1'b1;
-      repeat (16) @(posedge scan_clk);
-      previous = scan_phase_out;
-      for (int count = 0; count < 40 && rises.size() < 8; count++) begin
-        realtime edge_time;
-        @(posedge scan_clk);
-        edge_time = $realtime;
-        #0.1;
-        if (!previous && scan_phase_out === 1'b1) begin
-          rises.push_back(edge_time);
-        end
-        previous = scan_phase_out;
-      end
-      expect_true(rises.size() == 8, $sformatf("scan_phase_out rose %0d times in 40 scan_clk cycles", rises.size()));
-      for (int index = 1; index < rises.size(); index++) begin
-        expect_true(rises[index] - rises[index - 1] > 4.99 && rises[index] - rises[index - 1] < 5.01,
-                    $sformatf("scan_phase_out rises %0.3f ns apart", rises[index] - rises[index - 1]));
-      end
-      scan_running = 1'b0;
-      scan_en = 1'b0;
-      test_mode = 1'b0;
-      core_reset(CORE_RESET_CYCLES);
-      wait_cycles(20);
-      note("scan phase output checked");
     endtask
 
     // ----------------------------------------------------------------
@@ -2586,6 +2928,208 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Run 12: test mode at the ports
+
+    static task automatic watch_phase();
+      phase_rises.delete();
+      phase_falls.delete();
+      phase_late_edges = 0;
+      phase_unknown_edges = 0;
+      phase_watch = 1'b1;
+    endtask
+
+    // check the edges of scan_phase_out seen since watch_phase against a 5 ns period
+    static task automatic check_phase_period(realtime start_time, string what);
+      int expected;
+      int bad_rises;
+      int bad_falls;
+      int bad_high;
+      realtime first_bad;
+      phase_watch = 1'b0;
+      expected = int'(($realtime - start_time) / 5.0);
+      bad_rises = 0;
+      bad_falls = 0;
+      bad_high = 0;
+      first_bad = 0.0;
+      for (int index = 1; index < phase_rises.size(); index++) begin
+        if (phase_rises[index] - phase_rises[index - 1] < 4.99 || phase_rises[index] - phase_rises[index - 1] > 5.01) begin
+          if (bad_rises == 0) begin
+            first_bad = phase_rises[index];
+          end
+          bad_rises++;
+        end
+      end
+      for (int index = 1; index < phase_falls.size(); index++) begin
+        if (phase_falls[index] - phase_falls[index - 1] < 4.99 || phase_falls[index] - phase_falls[index - 1] > 5.01) begin
+          bad_falls++;
+        end
+      end
+      foreach (phase_rises[index]) begin
+        foreach (phase_falls[other]) begin
+          if (phase_falls[other] > phase_rises[index]) begin
+            if (phase_falls[other] - phase_rises[index] < 2.49 || phase_falls[other] - phase_rises[index] > 2.51) begin
+              bad_high++;
+            end
+            break;
+          end
+        end
+      end
+      note($sformatf("%s: scan_phase_out rose %0d times in %0.1f ns", what, phase_rises.size(), $realtime - start_time));
+      expect_true(phase_rises.size() >= expected - 1 && phase_rises.size() <= expected + 1,
+                  $sformatf("%s: scan_phase_out rose %0d times in %0.1f ns, expected %0d", what, phase_rises.size(),
+                            $realtime - start_time, expected));
+      expect_true(bad_rises == 0, $sformatf("%s: %0d rises of scan_phase_out are not 5 ns after the previous one, first at %0.3f ns",
+                                            what, bad_rises, first_bad));
+      expect_true(bad_falls == 0, $sformatf("%s: %0d falls of scan_phase_out are not 5 ns after the previous one", what,
+                                            bad_falls));
+      expect_true(bad_high == 0, $sformatf("%s: scan_phase_out was high for other than 2.5 ns %0d times", what, bad_high));
+      expect_true(phase_late_edges == 0, $sformatf("%s: scan_phase_out changed %0d times away from a rising scan_clk edge",
+                                                   what, phase_late_edges));
+      expect_true(phase_unknown_edges == 0, $sformatf("%s: scan_phase_out went unknown %0d times", what,
+                                                      phase_unknown_edges));
+    endtask
+
+    static task automatic test_scan();
+      realtime offsets [6];
+      realtime start_time;
+      logic [47:0] base;
+      longint unsigned line;
+
+      offsets = '{0.3, 1.1, 1.9, 2.6, 3.4, 4.2};
+
+      // functional state first, so every port register has seen traffic
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        base = 48'hA000_0000 + 48'(engine) * 48'h10_0000;
+        set_key(key_of(engine, 30), base, 64'h4000);
+        set_key(key_of(engine + 4, 30), base + 48'h4_0000, 64'h4000);
+        map_range(base, 64'h4000);
+        map_range(base + 48'h4_0000, 64'h4000);
+        send(make_request(engine, key_of(engine, 30), 64'h100, 64));
+        send(make_request(engine, key_of(engine + 4, 30), 64'h1F80, 256));
+      end
+      command(CMD_FENCE, 0);
+      wait_quiet();
+
+      // hold a context read, so that the host has a response to offer in test mode
+      set_key(key_of(4, 31), 48'hA100_0000, 64'h4000);
+      map_range(48'hA100_0000, 64'h4000);
+      line = context_address(key_of(4, 31));
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key_of(4, 31), 0, 64));
+      wait_host_reads(line, 1);
+
+      // scan_clk running with test_mode low
+      note("scan_clk running with test_mode low");
+      scan_running = 1'b1;
+      repeat (4) @(posedge scan_clk);
+      watch_phase();
+      repeat (40) @(posedge scan_clk);
+      phase_watch = 1'b0;
+      expect_true(phase_rises.size() == 0 && phase_falls.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
+                  $sformatf("scan_phase_out moved with test_mode low (%0d rises, now %b)", phase_rises.size(),
+                            scan_phase_out));
+
+      // shift: no functional port takes a transfer, and every input offers one
+      note("test mode, shift");
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (8) @(posedge scan_clk);
+      foreach (test_ready_cycles[port]) begin
+        test_ready_cycles[port] = 0;
+      end
+      test_ports_checked = 1'b1;
+
+      // scan_phase_out keeps its period through scan_en changes, each followed by the tester's wait
+      repeat (8) @(posedge scan_clk);
+      watch_phase();
+      start_time = $realtime;
+      repeat (16) @(posedge scan_clk);
+      for (int round = 0; round < 8; round++) begin
+        logic previous;
+
+        // offer a transfer on every functional input after the period check
+        if (round == 6) begin
+          check_phase_period(start_time, "shift and capture");
+          note("a transfer offered on every functional input");
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            send(make_request(engine, key_of(engine, 30), 64'h200 + 64'(engine) * 64'h40, 64));
+          end
+          command(CMD_FENCE, 0);
+          hold_line.delete(line >> 6);
+          watch_phase();
+          start_time = $realtime;
+          repeat (8) @(posedge scan_clk);
+        end
+
+        // find the next rise of scan_phase_out, at most four scan_clk cycles away
+        previous = scan_phase_out;
+        for (int count = 0; count < 4; count++) begin
+          @(posedge scan_clk);
+          #0.1;
+          if (previous === 1'b0 && scan_phase_out === 1'b1) begin
+            break;
+          end
+          previous = scan_phase_out;
+        end
+        #(offsets[round % 6] - 0.1);
+        scan_en = ~scan_en;
+        note($sformatf("scan_en %0d, %0.1f ns after a rise of scan_phase_out", scan_en, offsets[round % 6]));
+        repeat (8) @(posedge scan_clk);
+      end
+      repeat (16) @(posedge scan_clk);
+      check_phase_period(start_time, "transfers offered");
+      test_ports_checked = 1'b0;
+      for (int port = 0; port < ENGINES + 2; port++) begin
+        if (test_ready_cycles[port] > 0) begin
+          note($sformatf("port %0d was ready in %0d sampled cycles of test mode", port, test_ready_cycles[port]));
+        end
+      end
+
+      // Leave test mode into both resets with scan_clk still running. The ports are not judged until the resets
+      // are released, because the flops hold shifted data until the reset has reached them.
+      note("test mode off, both resets");
+      @(negedge core_clk);
+      ports_ignored = 1'b1;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      drop_outstanding();
+      completion_queue.delete();
+      cmd_taken = 1'b0;
+      fork
+        begin
+          fork
+            begin
+              repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+              core_reset_end();
+            end
+            begin
+              repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+              ring_reset_end();
+            end
+          join
+          ports_ignored = 1'b0;
+        end
+        begin
+          repeat (8) @(posedge scan_clk);
+          watch_phase();
+          repeat (40) @(posedge scan_clk);
+          phase_watch = 1'b0;
+          expect_true(phase_rises.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
+                      $sformatf("scan_phase_out moved after test_mode fell (%0d rises, now %b)", phase_rises.size(),
+                                scan_phase_out));
+        end
+      join
+      scan_running = 1'b0;
+
+      // the requests offered in test mode are taken once the block is configured again
+      configure();
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
     // Main sequence
 
     static task automatic main();
@@ -2614,6 +3158,7 @@ module gmtt_tb;
         "mbist": test_mbist();
         "reset": test_reset();
         "random": test_random();
+        "scan": test_scan();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet(20000, "final drain");
@@ -2623,6 +3168,10 @@ module gmtt_tb;
       $display("%0.1f ns: %s: %0d requests, %0d responses, %0d faults, %0d commands, %0d host reads, %0d checks, %0d errors",
                $realtime, test_name, accepted_total, responses_total, faults_total, completions_total, host_read_total,
                checks, errors);
+      if (outputs_moved_total > 0) begin
+        note($sformatf("data outputs moved with their valid low in %0d sampled cycles", outputs_moved_total));
+      end
+      $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -2650,6 +3199,19 @@ module gmtt_tb;
   always @(posedge ring_sample) bench::sample_ring();
 
   always @(posedge core_sample) bench::count_window();
+
+  always @(posedge core_sample) bench::check_core_outputs();
+
+  always @(posedge ring_sample) bench::check_ring_outputs();
+
+  // scan phase output and test-mode ports
+  always @(posedge scan_clk) scan_rise_time = $realtime;
+
+  always @(scan_phase_out) bench::note_phase_edge();
+
+  always @(posedge scan_clk) bench::check_test_ports();
+
+  always @(posedge core_sample) bench::check_test_ports();
 
   // ------------------------------------------------------------------
   // Main sequence

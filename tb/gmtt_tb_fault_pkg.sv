@@ -8,24 +8,25 @@ package gmtt_tb_fault_pkg;
   localparam int KIND_TRANSLATION = 2;
 
   // burst upset, applied once per request at the next clock edge of the memory
-  int unsigned flip_request;
+  int unsigned flip_request = 0;
   string flip_slice = "";
-  int flip_kind;
-  int flip_word;
-  int flip_position;
-  int flip_width;
-  logic [255:0] flip_match_mask;
-  logic [255:0] flip_match_value;
-  int flip_count;
+  int flip_kind = -1;
+  int flip_word = 0;
+  int flip_position = 0;
+  int flip_width = 0;
+  logic [255:0] flip_match_mask = '0;
+  logic [255:0] flip_match_value = '0;
+  int flip_count = 0;
 
-  // stuck-at cell, held while enabled
-  bit stuck_enable;
+  // stuck-at cell, held while enabled; the bench counts each move in stuck_generation
+  bit stuck_enable = 1'b0;
+  int unsigned stuck_generation = 0;
   string stuck_slice = "";
-  int stuck_kind;
-  int stuck_word;
-  int stuck_position;
-  bit stuck_value;
-  int stuck_count;
+  int stuck_kind = -1;
+  int stuck_word = 0;
+  int stuck_position = 0;
+  bit stuck_value = 1'b0;
+  int stuck_count = 0;
 
   // find needle inside text
   function automatic bit contains(string text, string needle);

@@ -120,7 +120,6 @@ module gmtt_top
 
   // requester ports, engine-indexed
   logic [ENGINES-1:0] request_valid;
-  logic [ENGINES-1:0] request_ready;
   logic [ENGINES-1:0][31:0] request_key;
   logic [ENGINES-1:0][47:0] request_offset;
   logic [ENGINES-1:0][15:0] request_length;
@@ -224,14 +223,31 @@ module gmtt_top
   logic [29:0] ctx_base;
   logic [29:0] desc_base;
 
+  // functional ports closed in test mode
+  // In test mode the clocks come from the shift phases, so every functional handshake is held off at the pins.
+  logic functional;
+  logic [3:0] request_ready_reg;
+  logic [3:0] response_valid_reg;
+  logic host_read_request_valid;
+  logic host_read_response_ready;
+  logic command_ready;
+  logic completion_valid;
+
+  assign functional = ~test_mode;
+  assign {te3_req_ready, te2_req_ready, te1_req_ready, te0_req_ready} = request_ready_reg & {4{functional}};
+  assign response_valid = response_valid_reg & {4{functional}};
+  assign host_rd_req_valid = host_read_request_valid & functional;
+  assign host_rd_rsp_ready = host_read_response_ready & functional;
+  assign cmd_ready = command_ready & functional;
+  assign cmd_cpl_valid = completion_valid & functional;
+
   // engine buses
-  assign request_valid = {te3_req_valid, te2_req_valid, te1_req_valid, te0_req_valid};
+  assign request_valid = {te3_req_valid, te2_req_valid, te1_req_valid, te0_req_valid} & {4{functional}};
   assign request_key = {te3_req_key, te2_req_key, te1_req_key, te0_req_key};
   assign request_offset = {te3_req_offset, te2_req_offset, te1_req_offset, te0_req_offset};
   assign request_length = {te3_req_length, te2_req_length, te1_req_length, te0_req_length};
   assign request_op = {te3_req_op, te2_req_op, te1_req_op, te0_req_op};
   assign request_tag = {te3_req_tag, te2_req_tag, te1_req_tag, te0_req_tag};
-  assign {te3_req_ready, te2_req_ready, te1_req_ready, te0_req_ready} = request_ready;
   assign {te3_rsp_valid, te2_rsp_valid, te1_rsp_valid, te0_rsp_valid} = response_valid;
   assign {te3_rsp_addr, te2_rsp_addr, te1_rsp_addr, te0_rsp_addr} = response_addr;
   assign {te3_rsp_length, te2_rsp_length, te1_rsp_length, te0_rsp_length} = response_length;
@@ -288,14 +304,14 @@ module gmtt_top
     .enable(control_enable),
     .slices_ready(slices_ready),
     .req_valid(request_valid),
-    .req_ready(request_ready),
+    .req_ready(request_ready_reg),
     .req_key(request_key),
     .req_offset(request_offset),
     .req_length(request_length),
     .req_op(request_op),
     .req_tag(request_tag),
     .accepted(accepted),
-    .rsp_valid(response_valid),
+    .rsp_valid(response_valid_reg),
     .rsp_addr(response_addr),
     .rsp_length(response_length),
     .rsp_last(response_last),
@@ -345,12 +361,12 @@ module gmtt_top
     .fill_status(fill_status),
     .fill_data(fill_data),
     .fill_credit(fill_credit),
-    .host_rd_req_valid(host_rd_req_valid),
-    .host_rd_req_ready(host_rd_req_ready),
+    .host_rd_req_valid(host_read_request_valid),
+    .host_rd_req_ready(host_rd_req_ready & functional),
     .host_rd_req_addr(host_rd_req_addr),
     .host_rd_req_tag(host_rd_req_tag),
-    .host_rd_rsp_valid(host_rd_rsp_valid),
-    .host_rd_rsp_ready(host_rd_rsp_ready),
+    .host_rd_rsp_valid(host_rd_rsp_valid & functional),
+    .host_rd_rsp_ready(host_read_response_ready),
     .host_rd_rsp_data(host_rd_rsp_data),
     .host_rd_rsp_tag(host_rd_rsp_tag),
     .host_rd_rsp_error(host_rd_rsp_error),
@@ -365,10 +381,10 @@ module gmtt_top
     .rst_n(core_reset_n),
     .active(inval_active),
     .slices_ready(slices_ready),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_valid(cmd_valid & functional),
+    .cmd_ready(command_ready),
     .cmd_data(cmd_data),
-    .cmd_cpl_valid(cmd_cpl_valid),
+    .cmd_cpl_valid(completion_valid),
     .cmd_cpl_tag(cmd_cpl_tag),
     .cmd_cpl_status(cmd_cpl_status),
     .request_mark(request_mark),

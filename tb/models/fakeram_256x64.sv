@@ -14,32 +14,41 @@ module fakeram_256x64 (
   logic [63:0] mem [256];
   string path = "";
   int unsigned flip_seen = 0;
+  int unsigned stuck_seen = 0;
+  bit stuck_match = 1'b0;
 
   initial begin
     path = $sformatf("%m");
   end
 
-  // report whether the stuck cell lies in this instance
+  // Report whether the stuck cell lies in this instance. The path match is redone only when the bench moves the
+  // cell, because a string search at every access slows the MBIST passes several times over.
   function automatic bit stuck_here();
-    return stuck_enable && stuck_kind == KIND_TRANSLATION && in_slice(path, stuck_slice);
+    if (stuck_generation != stuck_seen) begin
+      stuck_seen = stuck_generation;
+      stuck_match = stuck_kind == KIND_TRANSLATION && in_slice(path, stuck_slice);
+    end
+    return stuck_enable && stuck_match;
   endfunction
+
+  // Apply a requested burst upset to a word that matches as soon as it is asked for. The memory's clock is gated
+  // while its slice is idle, so the upset must not wait for a clock edge.
+  always begin
+    wait (flip_request != flip_seen);
+    flip_seen = flip_request;
+    if (flip_kind == KIND_TRANSLATION && in_slice(path, flip_slice) && flip_word < 256) begin
+      if ((mem[flip_word] & flip_match_mask[63:0]) == flip_match_value[63:0]) begin
+        for (int position = flip_position; position < flip_position + flip_width && position < 64; position++) begin
+          mem[flip_word][position] = ~mem[flip_word][position];
+        end
+        flip_count++;
+        $display("fault model: %0d bits flipped at word %0d bit %0d of %s", flip_width, flip_word, flip_position, path);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     logic [63:0] word;
-
-    // apply a requested burst upset to a word that matches
-    if (flip_request != flip_seen) begin
-      flip_seen = flip_request;
-      if (flip_kind == KIND_TRANSLATION && in_slice(path, flip_slice) && flip_word < 256) begin
-        if ((mem[flip_word] & flip_match_mask[63:0]) == flip_match_value[63:0]) begin
-          for (int position = flip_position; position < flip_position + flip_width && position < 64; position++) begin
-            mem[flip_word][position] = ~mem[flip_word][position];
-          end
-          flip_count++;
-          $display("fault model: %0d bits flipped at word %0d bit %0d of %s", flip_width, flip_word, flip_position, path);
-        end
-      end
-    end
 
     // write replaces the word, read returns the old word
     if (ce_in) begin
