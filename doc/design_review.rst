@@ -1,15 +1,17 @@
 Design review
 =============
 
-Each row names the test or run that covers the fix, and the table is kept up
-to date as tests land. Rows DR-1 to DR-13 come from the review of the first
-design and rows R2-1 to R2-6 from the review of the revised design. Bench run
-names refer to the runs of the top-level testbench, and ``make model`` runs
-the Murphi models.
+Each row names the test or run that covers the fix. Rows DR-1 to DR-13 come
+from the review of the first design and rows R2-1 to R2-6 from the review of
+the revised design. Rows R3-1 to R3-5 are the architecture changes made after
+the first synthesis and placement, each with the case that forced it. Bench
+runs are named by their ``+test`` value, flow runs by their record in the runs
+table, and ``make model`` runs the Murphi models. A cover that has not run
+yet is marked as such.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 34 18
+   :widths: 6 32 8 32 22
 
    * - Row
      - Failing case
@@ -23,7 +25,8 @@ the Murphi models.
      - The splitter cuts at every 4 KiB IOVA boundary as well as at entry
        ends, up to four pieces a pass, and an uncovered request ends with
        PARTIAL.
-     - strided, random
+     - bench run strided (that request, 2 MiB crossings, 64 KiB requests in
+       partial passes)
    * - DR-2
      - A strided request whose second piece missed replayed whole, so the
        engine got seven responses and two with ``last``. With all pieces in
@@ -33,22 +36,27 @@ the Murphi models.
      - The request resumes after the bytes already answered and drops later
        pieces, pieces are answered in byte order, and a replay carries its
        filled line.
-     - strided, misses
+     - bench run strided (misses on piece 1 and on pieces 1 and 3, four
+       pieces in one set under another engine's traffic)
    * - DR-3
      - A tracker entry reserved at admission was held from edge 2 to edge 14,
        so 13 entries were busy at one request a cycle and M = 8 capped a
        slice at 0.62 a cycle.
      - high
      - An entry is taken only at a miss. A miss that finds the tracker full
-       goes back to the ingress.
-     - workload, misses
+       goes to the return queue, and new requests go on while that queue is
+       empty.
+     - bench runs workload (4,000 translations per 1,000 cycles at M = 8)
+       and misses (M − 1 held misses with hits streaming, a tracker filled
+       past its depth)
    * - DR-4
      - Four 1,024-byte entries, offset 3,584 and length 1,024 put piece 1
        2,560 bytes off, because it reused the first piece's entry offset.
      - high
      - Piece k uses entry (j + k) mod n, one more repetition for each wrap,
        and the offset within the entry only on the first piece.
-     - strided
+     - bench run strided (that case, wraps and offsets near the pattern's
+       end)
    * - DR-5
      - A page table entry that was not present left the translation invalid,
        and the request walked again without end. An invalidation waiting on
@@ -56,7 +64,8 @@ the Murphi models.
      - high
      - Every fill carries a status. A fault fill installs nothing and is
        answered as a fault for every waiting request.
-     - faults
+     - bench run faults (every walk fault, answered while an invalidation
+       waits)
    * - DR-6
      - A miss on key K was marked stale by an invalidation of K, a second
        request waited on it, and every refetch was discarded, so neither the
@@ -64,14 +73,16 @@ the Murphi models.
      - high
      - The stale mark is on the outstanding fetch. One fill is discarded and
        its waiters fetch again.
-     - ``make model``, inval
+     - ``make model`` (the faulty variant fails as expected), bench run inval
+       (the model's counterexample at the ports)
    * - DR-7
      - Accesses at +0x0000 and +0x5000 of one 2 MiB page filled sets 0x00 and
        0x05, and the invalidation reached only set 0x00.
      - high
      - Page commands carry the size. For 2 MiB, IOVA[20:12] is masked in the
-       pending compare and stale marking, and all 256 sets are swept.
-     - inval
+       pending compare and stale marking, and every translation entry is
+       cleared.
+     - bench run inval (that case)
    * - DR-8
      - After a core reset the first request hit its old context, about one
        word in 32 looked valid at power-up, and a host read from before the
@@ -80,7 +91,9 @@ the Murphi models.
      - Each slice clears its SRAMs after every core reset and MBIST with its
        credits at zero. The host read port resets with the core. Nothing is
        sent on the ring until four ring cycles after its reset.
-     - reset
+     - bench runs reset (the first request after a core reset fetches its
+       context) and mbist (the first access after MBIST misses), and the
+       four-state reset check (no unknown control output after reset)
    * - DR-9
      - A delay-line stagger was a quarter period only at SS. The buffer delay
        of 78, 54 and 41 ps at SS, TT and FF turned 1.25 ns steps into 0.87 ns
@@ -88,7 +101,9 @@ the Murphi models.
      - medium
      - A 400 MHz ``scan_clk`` is divided on both edges into four phases 1.25
        ns apart at every corner, with a glitch-free mux on phases 1 to 3.
-     - shift simulation
+     - bench run scan (``scan_phase_out`` period at the ports). The shift
+       simulation on the final netlist and shift timing at SS and FF have
+       not run yet.
    * - DR-10
      - The clock budgets left out the derates. 330 + 230 ps of insertion
        became 588 ps, and the skew grew by about 38 ps.
@@ -96,28 +111,30 @@ the Murphi models.
      - 300 ps top and 255 ps slice with about 30 ps of derate. Skew balanced
        to 25 + 25 ps with about 45 ps of derate. Boundary registers on the
        slice's branch.
-     - hierarchy clock script
+     - hierarchy clock script, not run yet (no clock tree built)
    * - DR-11
      - A data buffer for each of 64 host read tags needed 32,768 flops
        against a top of 17,000 cells.
      - medium
      - ``host_rd_rsp_ready`` added, 16 reads outstanding with their walk
        state only, and fills streamed against two fill credits a slice.
-     - first synthesis cell count
+     - first synthesis (the whole top has 9,195 registers)
    * - DR-12
      - Room in the egress queue for every response in flight needed about 25
        entries a slice.
      - medium
-     - An 8-entry egress queue raises the registered stall when fewer than
-       two entries are free.
-     - strided
+     - An 8-entry egress queue raises the registered stall when 7 or more
+       entries are in use.
+     - bench runs strided and random, with the RTL's egress overflow check
+       in every run. No run measures the response rate under the stall.
    * - DR-13
      - About 1,900 wires cross the spine's centre and nearly fill M4 and M6
        of an 80 um spine.
      - low
      - The spine starts at 80 um with part of the wires on M2, and its height
        is set from the congestion map.
-     - top global route
+     - top global route, not run yet (global placement overflow 0.100 in
+       top_place_4)
    * - R2-1
      - The phase clocks kept running while the capture muxes switched, so
        the capture patterns were destroyed.
@@ -126,7 +143,9 @@ the Murphi models.
        enable changes, switches the muxes, gives one aligned capture pulse
        and restarts the phases on return to shift, within 8 ``scan_clk``
        cycles.
-     - shift simulation
+     - bench run scan (readies held and ``scan_phase_out`` steady through
+       eight ``scan_en`` changes). The chain contents need the shift
+       simulation, not run yet.
    * - R2-2
      - A replay that resumed at piece k skipped and repeated bytes after its
        descriptor had changed, because the piece boundaries had moved.
@@ -134,32 +153,85 @@ the Murphi models.
      - The tracker stores the bytes already answered. The replay splits again
        from offset + answered with the remaining length, and the piece count
        only limits the pass to four pieces.
-     - strided, inval
+     - bench run strided (two 100-byte entries become 50-byte entries before
+       the replay)
    * - R2-3
      - A miss that found the tracker full had nowhere to go while the ingress
        was held.
      - high
      - A return queue keeps a place for every request admitted to the
-       pipeline. Fills, replays and invalidation steps take the ingress
-       before it.
-     - misses
+       pipeline. Replays and invalidation steps take the ingress before it.
+     - bench run misses (a tracker filled past its depth)
    * - R2-4
      - A pattern size other than the sum of the entry lengths could map an
        offset outside its entry, and a size of 0 had no reciprocal.
      - high
      - The fetch engine answers such a descriptor, and one with a used entry
        of length 0, with a DESC_INVALID fault fill.
-     - faults
+     - bench run faults (pattern size 0 and unequal to the sum, a zero entry
+       length)
    * - R2-5
      - The top's lane registers run on their slice's phase in shift, but the
        top's chains assumed phase 0.
      - medium
      - Lane and response registers follow their slice's phase, and top chain
        c holds only flops of phase c.
-     - shift simulation
+     - top_place_4 (every chain in one phase group, checked by the floorplan
+       check). The shift simulation has not run yet.
    * - R2-6
      - The tester could not tell which ``scan_clk`` edge shifts the chains.
      - medium
      - The output ``scan_phase_out`` carries phase 0, and the scan ports of
        each phase group are specified against it.
-     - shift simulation
+     - bench run scan (``scan_phase_out`` rises every 5 ns, is high for 2.5
+       ns and moves only at rising edges of ``scan_clk``)
+   * - R3-1
+     - The first synthesis gave 57,738 cells for a slice at M = 8 against
+       26,000 planned, with 8,285 um\ :sup:`2` of cells. In the planned 190 ×
+       95 um outline the slice would be 83% utilized.
+     - high
+     - The outline is sized from the netlist at 54%, 235.0 × 117.5 um of
+       core and 237.2 × 119.6 um with margins, and the die grows to 986.7 ×
+       327.2 um. No function was cut.
+     - first synthesis, slice_place_3, top_place_3
+   * - R3-2
+     - The fill bus ran from one register in the fetch engine at the west end
+       to slices 3 and 7 at the east end, about 900 um in one cycle, and
+       missed setup by 121.3 ps.
+     - high
+     - Each half of the block takes the fill and invalidation buses from a
+       copy register beside its slices. Every fill reaches its slice one
+       cycle later, and the invalidation still reaches the pending
+       registers at edge t + 3.
+     - top_place_3 (the failing paths), top_place_4 (no longer among the
+       failing paths), bench runs inval and misses
+   * - R3-3
+     - With the branch, core and ring clock muxes built from synchronized
+       muxes, 20 synchronizer flops had no clock in shift and capture, and
+       the early sign-off run failed.
+     - medium
+     - ``test_mode`` is static, so each branch selects its clock with a plain
+       gate pair of kit cells. The synchronized mux is kept only for the
+       three phase copies, which switch while the stop gates are closed.
+     - top_place_3 (the failure), top_place_4 (no unclocked or
+       unconstrained endpoint), bench run scan
+   * - R3-4
+     - The tracker at its planned depth of 16 made the slice 63,656 cells,
+       about 740 cells an entry, and every entry fans out into every hit's
+       invalidation compare.
+     - medium
+     - M = 8, the depth in the range of 8 to 24 that comes nearest the
+       planned size. Hits pass up to eight misses.
+     - first synthesis, bench runs misses and faults (M misses held at once
+       while a hit passes)
+   * - R3-5
+     - ``cmd_valid`` and ``cmd_data`` passed 13 levels of decode before their
+       first register and missed setup by 95.2 ps against the 450 ps that
+       the port budget leaves.
+     - medium
+     - The command port is registered before the decode. With the broadcast
+       copy, the invalidation now takes the whole window to the pending
+       registers at edge t + 3, so a request accepted in the same cycle as
+       the command may see either state.
+     - top_place_4 (the failure), bench run inval. No placement of the
+       registered port has run yet.

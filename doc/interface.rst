@@ -41,15 +41,16 @@ Port                         Dir   Width  Meaning
 ============================ ===== ====== ==============================================
 ``host_rd_req_valid``        out   1      A read of one 64-byte line is offered
 ``host_rd_req_ready``        in    1      The host takes the read
-``host_rd_req_addr``         out   64     Byte address, 64-byte aligned, below 2^42
-``host_rd_req_tag``          out   4      Read tag, 0 to 15
+``host_rd_req_addr``         out   64     Byte address, 64-byte aligned
+``host_rd_req_tag``          out   4      Read tag, 0 to 15, the lowest free
 ``host_rd_rsp_valid``        in    1      Read data is offered
 ``host_rd_rsp_ready``        out   1      The block takes the data
 ``host_rd_rsp_data``         in    512    Byte addr + i at bits [8i+7:8i]
 ``host_rd_rsp_tag``          in    4      Tag of the read
 ``host_rd_rsp_error``        in    1      The read failed; data is ignored
 ``cmd_valid``                in    1      A command is offered
-``cmd_ready``                out   1      The sequencer takes the command
+``cmd_ready``                out   1      The sequencer takes the command; from a
+                                          register
 ``cmd_data``                 in    64     Command
 ``cmd_cpl_valid``            out   1      One completion; no ready
 ``cmd_cpl_tag``              out   8      The command's tag
@@ -68,13 +69,14 @@ Port                         Dir   Width  Clock                Meaning
 ``ring_out_valid``           out   1      ``ring_clk``         A frame byte leaves
 ``ring_out_data``            out   8      ``ring_clk``         Frame byte
 ``scan_clk``                 in    1      clock                400 MHz shift reference
-``scan_en``                  in    1      asynchronous         Shift enable, synchronized
+``scan_en``                  in    1      ``scan_clk``         Shift enable, sampled without a
+                                                               synchronizer
 ``test_mode``                in    1      static               Test mode
 ``scan_in``                  in    36     phase of the chain   Chain inputs
 ``scan_out``                 out   36     phase of the chain   Chain outputs
 ``scan_phase_out``           out   1      clock                Phase 0 at the divider, 0 when
                                                                ``test_mode`` is 0
-``mbist_en``                 in    1      asynchronous         Starts MBIST on its rising edge
+``mbist_en``                 in    1      ``core_clk``         Starts MBIST on its rising edge
 ``mbist_done``               out   1      ``core_clk``         MBIST finished
 ``mbist_fail``               out   1      ``core_clk``         Some memory failed
 ``core_clk``                 in    1      clock                1.0 GHz core clock, at the centre
@@ -86,6 +88,11 @@ Chain c of slice s is on ``scan_in[4 + 4s + c]`` and ``scan_out[4 + 4s + c]``,
 and chains 0 to 3 are the top's. The chain and its phase group are listed in
 the specification, section Test.
 
+``mbist_done`` and ``mbist_fail`` stay steady while ``mbist_en`` is high and
+fall within 20 ``core_clk`` cycles after it falls. The block must be idle
+when ``mbist_en`` rises. ``scan_en`` and ``test_mode`` are used as the
+Integration notes, section Scan test, describe.
+
 
 Requests and responses
 ----------------------
@@ -93,13 +100,16 @@ Requests and responses
 Every output of the block that comes with a valid (``te<r>_rsp_*``,
 ``host_rd_req_addr`` and ``_tag``, ``cmd_cpl_tag`` and ``_status``,
 ``ring_out_data``) keeps its value while that valid is low. It changes only
-in a cycle that presents a new transfer.
+in a cycle that presents a new transfer. The rule holds while ``test_mode``
+is 0, from the first cycle after a reset of the port's clock domain.
 
 A request is accepted at the clock edge where ``te<r>_req_valid`` and
 ``te<r>_req_ready`` are both high. The engine must hold the request stable
-while valid is high and ready is low. Ready comes from a register, and it is
-low while ``CONTROL.enable`` is 0, during a core reset and until every slice
-has cleared its SRAMs, and while MBIST runs.
+while valid is high and ready is low. Ready comes from a register. It is high
+when the engine's two-entry port queue will hold at most one request after
+the edge, ``CONTROL.enable`` is 1 in the core domain and every slice is
+ready. So it is low during a core reset and the SRAM clear after it, while
+MBIST runs and the clear after it, and in test mode.
 
 Responses have no ready, so the engine must accept a response in every cycle.
 A request gets one response for every piece, in byte order, each with its own
@@ -133,21 +143,27 @@ Code Name             Fault   Occurs when
                               other than the sum of its used entries' lengths, or a used entry
                               of length 0
 6    NOT_PRESENT      yes     A page table entry on the walk has present = 0
-7    FRAME_RANGE      yes     A table, frame, context or descriptor address has a bit above 41
+7    FRAME_RANGE      yes     A page table entry on the walk (table pointer or frame) has an
+                              address bit above 41
 8    HOST_ERROR       yes     ``host_rd_rsp_error`` on any read that the request's fetch made
 ==== ================ ======= ==================================================================
 
-The checks are made in the order of the table, so a request that fails
-several gets the first. Statuses 2 to 5 end the request before any piece is
-answered. Statuses 6 to 8 can end it at any piece.
+A request that fails several checks gets the first in this order: the
+context read, key invalid, rights, bounds, the descriptor read, descriptor
+invalid, then the page walk of each piece in byte order. A host read error
+ends the check at the read that failed, with HOST_ERROR. Within one page
+table entry, present is checked before the address range. Statuses 2 to 5,
+and HOST_ERROR on a context or descriptor read, end the request before any
+piece is answered. Statuses 6 to 8 on a walk can end it at any piece.
 
 
 Commands
 --------
 
 A command is accepted when ``cmd_valid`` and ``cmd_ready`` are both high.
-``cmd_ready`` is low while an invalidation is in progress and during a core
-reset and the clear after it.
+``cmd_ready`` is low during a core reset and until every slice is ready,
+while an invalidation is in progress, and in the cycle after every accepted
+command.
 
 =========== =================================================================
 Bits        Field
@@ -161,12 +177,16 @@ Bits        Field
 =========== =================================================================
 
 Other bits must be 0 and are ignored. Every command gets exactly one
-completion, and completions are in command order. An illegal opcode
-completes with status 1 and invalidates nothing. An invalidation completes
-with status 0 once every slice has applied it and every request accepted
-before it has responded with ``last``. Invalidate all clears every context,
-descriptor and translation entry in every slice in a sweep of 256 cycles. A
-fence completes when every earlier command has.
+completion, and completions are in command order. A command accepted at edge
+t that is a fence or an illegal opcode is completed at edge t + 1, with
+status 0 or 1. It invalidates nothing. Because the port takes no command
+while an invalidation is in progress, a fence completes after every earlier
+command. An invalidation completes with status 0 once every slice has
+applied it and every request accepted before it has responded with ``last``.
+The completion can come in the same cycle as that last response, never
+earlier, and it may also wait for requests accepted up to two cycles after
+the command. Invalidate all clears every context, descriptor and translation
+entry in every slice in a sweep of 256 cycles.
 
 A page invalidation removes the entries of the page at the size given. You
 must use the page size that the page table maps, because a 4 KiB command
@@ -193,10 +213,10 @@ Byte   Content
 ====== ==================================================================
 
 Each node delays the stream by one ``ring_clk`` cycle, so a frame leaves on
-``ring_out`` two cycles after it entered. A frame for no node passes
-unchanged with status 0. A read or write of a register that the node does not
-have, and a write to a read-only register, sets status bit 2 and changes
-nothing.
+``ring_out`` two cycles after it entered. Between frames ``ring_out_data``
+keeps its last byte. A frame for no node passes unchanged. A read or write of
+a register that the node does not have, and a write to a read-only register,
+sets status bit 2 and changes nothing. Status bit 1 is never set.
 
 ==== ==== ==================== ====== ===== ===============================================
 Node Reg  Name                 Access Reset Fields
@@ -213,29 +233,37 @@ Node Reg  Name                 Access Reset Fields
 1    1    ``MBIST_FAIL``       RO     0     [47:0] bit 6s + m set when memory m of slice s
                                             failed (m: 0 context, 1 descriptor, 2 to 5
                                             translation ways 0 to 3)
-1    2    ``COUNT_REQUESTS``   RO     0     [31:0] requests accepted, [63:32] faults
-                                            answered, each wrapping
-1    3    ``COUNT_MISSES``     RO     0     [31:0] fetches issued, [63:32] parity errors
-                                            seen, each wrapping
+1    2    ``COUNT_REQUESTS``   RO     0     [31:0] requests accepted at the requester
+                                            ports, [63:32] fault responses, each exact
+                                            and wrapping
+1    3    ``COUNT_MISSES``     RO     0     [31:0] fetches sent by the slices, [63:32]
+                                            parity errors seen, each wrapping
 ==== ==== ==================== ====== ===== ===============================================
 
-Unused bits read 0 and are ignored on a write. Node 0 lives in the ring
-domain, and a loop of handshakes copies it into the core domain again and
-again, with the data held stable while it crosses. A write reaches the core
-within a planned bound of 8 ``ring_clk`` cycles after the frame leaves node
-0, which the ring run measures. After a core reset alone the loop delivers the
-configuration again without software, and until then the core's copy of
-``CONTROL`` is 0. Node 1 is copied from the core domain into the ring domain
-by a second loop, so a read returns a value at most a few ring cycles old
-(planned bound 8 ``ring_clk`` cycles).
+Unused bits read 0 and are ignored on a write. The node 0 registers live in
+the ring domain, and a read of node 0 returns them directly. A toggle
+handshake copies them into the core domain again and again, with the data
+held stable while they cross. A write takes effect in node 0 at the frame's
+status byte, and reaches the core within about 8 ``ring_clk`` cycles after
+it (estimated from the handshake, not measured). ``CONTROL`` reaches the
+requester ports within 100 ``ring_clk`` cycles, which the ring run of the
+bench checks. After a core reset alone the loop delivers the configuration
+again without software, and until then the core's copy of ``CONTROL`` is 0.
+Node 1 is copied from the core domain into the ring domain by a second loop,
+so a read returns a value a few ring cycles old (estimated at most 8
+``ring_clk`` cycles). ``STATUS`` bit 3 is high while an invalidation is in
+progress, including the wait for earlier requests. A parity error is counted
+once for each memory that reports it, up to three in one cycle in a slice,
+so the count is at least the number of upsets that a lookup has met.
 
 
 Host memory
 -----------
 
-Host memory is byte addressed and little endian. Every address that the
-fetch engine forms must be below 2\ :sup:`42`, or the fetch ends with
-FRAME_RANGE.
+Host memory is byte addressed and little endian. A page table pointer or
+frame with an address bit above 41 ends the walk with FRAME_RANGE. Context
+and descriptor addresses are not range checked, so ``CTX_BASE`` + 16 × K and
+``DESC_BASE`` + 64 × D go out as formed and can exceed 2\ :sup:`42`.
 
 Context
 ~~~~~~~
@@ -291,8 +319,9 @@ Bits        Field            Meaning
 [51:12]     address          Next table, or the 4 KiB frame at level 3
 =========== ================ ==================================================
 
-Any address bit above 41 set gives FRAME_RANGE, for table pointers too. A 2
-MiB leaf maps the frame entry[51:21] × 2\ :sup:`21`, and entry[20:12] is
+An entry with present = 0 gives NOT_PRESENT whatever its other bits. Any
+address bit above 41 set in a present entry gives FRAME_RANGE, for table
+pointers too. A 2 MiB leaf maps the frame entry[51:21] × 2\ :sup:`21`, and entry[20:12] is
 ignored. The translation installed is the 4 KiB one that the request needs,
 PA[41:12] = {entry[41:21], IOVA[20:12]}, with its page-size bit set.
 
@@ -302,12 +331,20 @@ Host read protocol
 A read is accepted when ``host_rd_req_valid`` and ``host_rd_req_ready`` are
 both high, and its data when ``host_rd_rsp_valid`` and ``host_rd_rsp_ready``
 are both high. Each read is one 64-byte line. Up to 16 reads are outstanding,
-one for each tag, and a tag is reused only after its response. Responses may
-return in any order. ``host_rd_rsp_ready`` is low while the response would
-produce a fill for a slice that has no fill credit, or while the fill bus
-register is occupied. Both ready outputs are low during a core reset and the
-clear after it, and the host must drop every read outstanding when
-``core_rst_n`` is asserted.
+one for each tag. A fetch takes the lowest free tag and keeps it for every
+level of its walk, and the tag is freed in the cycle that its last response
+is checked, so a tag is reused only after its response. Responses may return
+in any order. While ``host_rd_req_valid`` is low the address and tag keep
+their last value.
+
+``host_rd_rsp_ready`` comes from a register and is conservative. It is high
+only when every slice with a read outstanding keeps a fill credit to spare
+for that read, beside the responses already in the block and one that may be
+taken in the current cycle. It is low while the reciprocal divider asks for
+the fill register, and while the divider is busy and a descriptor read is
+outstanding. It is low from the first edge of a core reset, and the host must
+drop every read outstanding when ``core_rst_n`` is asserted. It can be high
+during the SRAM clear, when no read is outstanding.
 
 
 Timing of ready after reset
@@ -315,18 +352,21 @@ Timing of ready after reset
 
 ================================================ ===================================
 Event                                            ``core_clk`` edges after
-                                                 ``core_rst_n`` rises (planned)
+                                                 ``core_rst_n`` rises
 ================================================ ===================================
 Synchronizer releases                            3
-Reset released in every slice                    6
-SRAM clear ends, slice ``ready``                 6 + 256 = 262
-``STATUS.ready`` and ``te<r>_req_ready``, if      262 + 2 + 2 = 266
+Slice reset released                             4
+SRAM clear ends, slice ``ready``                 4 + 256 = 260
+``te<r>_req_ready`` and ``cmd_ready`` rise, if    262
 ``CONTROL.enable`` has been delivered
+First request accepted                           263 (reset run of the bench)
 ================================================ ===================================
 
-The reset run measures these figures. The first request that is accepted
-misses, because the SRAMs have been cleared. ``cmd_ready`` and the host read
-ports follow ``te<r>_req_ready``. After ``ring_rst_n`` rises you must wait four
+From the first edge of a core reset every requester, command and host port
+is not ready and not valid. A transfer offered at that first edge is not
+accepted. The requester and command ports stay not ready for at least 256
+cycles after the release. The first request that is accepted misses, because
+the SRAMs have been cleared. After ``ring_rst_n`` rises you must wait four
 ``ring_clk`` cycles before the first frame byte.
 
 
@@ -334,9 +374,12 @@ Slice ports
 -----------
 
 Every slice port is on the long edge facing the spine and is timed against
-``clk``, except the test ports, which are timed against ``clk`` in its phase
-in shift and capture. Every port has a register on both sides of the
-boundary except ``clk``, ``test_mode`` and ``slice_index``.
+``clk``, in shift and capture against the slice's phase. Every functional
+port has a register on both sides of the boundary. ``rst_n`` and ``mbist_en``
+come from registers on the slice's branch and drive the slice's logic
+directly. ``scan_en`` comes from the capture sequencer and changes only while
+the phases are stopped. ``clk``, ``test_mode`` and ``slice_index`` have no
+register.
 
 =================== ===== ====== ==================================================
 Port                Dir   Width  Meaning
@@ -372,7 +415,7 @@ Port                Dir   Width  Meaning
 ``fetch_valid``     out   1      A fetch request
 ``fetch_kind``      out   2      0 context, 1 descriptor, 2 translation
 ``fetch_operand``   out   36     Key in [31:0], descriptor in [8:0], or IOVA[47:12]
-``fetch_id``        out   5      Tracker entry that owns the fetch
+``fetch_id``        out   5      Tracker entry that owns the fetch, 0 to M − 1
 ``fetch_credit``    in    1      One fetch credit returned
 ``slice_index``     in    3      Tied to the slice's number
 ``fill_valid``      in    1      A fill on the broadcast bus
@@ -408,15 +451,23 @@ one credit for each transfer and gets it back from a one-cycle credit pulse.
 Credit      Depth   Counter after reset      Returned
 =========== ======= ======================== ===========================================
 Request     8       top, 0                   By the slice, 8 pulses one a cycle after
-                                             its clear, then one per request it takes
-                                             from its input queue
+                                             the clear that follows a core reset, then
+                                             one per request it takes from its input
+                                             queue
 Response    4       slice, 4                 By the top, one per response it merges
 Fetch       2       slice, 2                 By the fetch engine, one per fetch it
                                              takes from its queue for the slice
-Fill        2       fetch engine, 0          By the slice, 2 pulses after its clear,
-                                             then one per fill it takes into its
-                                             pipeline
+Fill        2       fetch engine, 0          By the slice, 2 pulses after the clear
+                                             that follows a core reset, then one per
+                                             fill buffer entry it frees
 =========== ======= ======================== ===========================================
+
+The fetch and fill credits pass one more top register in each direction than
+the request and response credits. The clear after MBIST returns no credit,
+because the top still holds them. A slice frees a fill buffer entry of a
+translation when its last waiter has been issued, of a context or descriptor
+when the last replay that carries it has passed the context or descriptor
+stage, and of a stale fill at once.
 
 Fetch and fill
 ~~~~~~~~~~~~~~
@@ -425,7 +476,10 @@ A slice sends a fetch when a miss finds no outstanding fetch for its line.
 The fetch names the kind, the operand and the tracker entry that owns it. The
 fetch engine answers every fetch with exactly one fill with the same kind and
 id, sent on the broadcast bus with ``fill_slice`` set to the slice. A slice
-takes a fill only when ``fill_slice`` equals its ``slice_index``.
+takes a fill only when ``fill_slice`` equals its ``slice_index``. The bus
+reaches each slice from a copy register beside its half of the block, so a
+fill reaches the slice's fill buffer two edges after the fetch engine's fill
+register, the same for every slice.
 
 =========== ============================================================================
 Kind        ``fill_data`` with ``fill_status`` 0
@@ -438,21 +492,24 @@ Kind        ``fill_data`` with ``fill_status`` 0
             (1 for a 2 MiB leaf)
 =========== ============================================================================
 
-Other bits are 0. A fill with a fault status (2, 5, 6, 7 or 8) installs
-nothing, and every request that waited on the fetch is answered with that
-status.
+Bits above each kind's payload (above 101 for a context, above 30 for a
+translation) are undefined, and the slice ignores them. A fill with a fault
+status (2, 5, 6, 7 or 8) installs nothing, and every request that waited on
+the fetch is answered with that status.
 
 Invalidation
 ~~~~~~~~~~~~
 
 The sequencer handles one invalidation at a time. It accepts a command at
-edge t and drives ``inv_valid`` with the kind and operand so that it reaches
-every slice's pending register by edge t + 3. When the crossbar holds no
-request accepted before edge t, the top pulses ``inv_sync``. A slice pulses
-``inv_done`` when it has applied the invalidation, has seen ``inv_sync`` and
-has answered with ``last`` every request that reached it before
-``inv_sync``. The sequencer completes the command when every slice has
-pulsed ``inv_done``.
+edge t, drives ``inv_valid`` with the kind and operand from its broadcast
+register at edge t + 1, and the copy beside each half drives the slices at
+edge t + 2, so the invalidation is in every slice's pending register at edge
+t + 3. When the crossbar's port queues hold no request marked as older, the
+top pulses ``inv_sync`` through the same copies. A slice pulses ``inv_done``
+when it has applied the invalidation, has seen ``inv_sync`` and has answered
+with ``last`` every request that reached it before ``inv_sync``. When every
+slice has pulsed ``inv_done``, the sequencer waits for the older responses to
+leave the crossbar's response buffers and then completes the command.
 
 
 Where requests meet
@@ -461,20 +518,25 @@ Where requests meet
 ============================================ ==================================================================
 Case                                         Outcome
 ============================================ ==================================================================
-Two misses on one line                       One fetch. The second waits on it, and both replay after the fill.
+Two misses on one line                       One fetch while it is queued or sent. The second waits on it, and
+                                             both replay after the fill. A miss after the fill has reached the
+                                             slice fetches again, so the host may see the line read twice.
 A hit behind a miss in one slice             The hit may pass the miss. Order between requests is free.
 Responses to one engine                      Any order between requests. Byte order within one request.
-Two engines on one slice                     Round-robin among the engines whose request is for that slice.
-A request and an invalidation that covers    Accepted before the command: the old or the new state. Accepted
-it                                           at the same edge or later: the new state.
-A fill and an invalidation that covers it    The outstanding fetch is marked stale. Its one fill is discarded
-                                             and the waiting requests fetch again, so they see the new state.
+Two engines on one slice                     Round-robin among the engines whose queue head is for that slice.
+A request and an invalidation that covers    Accepted before the command or at the same edge: the old or the
+it                                           new state. Accepted one cycle later or more: the new state.
+A fill and an invalidation that covers it    A fetch that was sent, or whose fill waits in the slice, is marked
+                                             stale. Its one fill is discarded and the waiting requests fetch
+                                             again, so they see the new state. A fetch still queued in the
+                                             slice is not marked, because it reads the table after the command.
 A fill and a core reset                      The fill is dropped. The host drops every outstanding read.
 A parity error                               Counted as a miss. The line is fetched and the fill overwrites
                                              the entry.
-Two fills to one translation set             The lowest way that is invalid or has a parity error is taken
-                                             first. Otherwise the slice chooses the way, and a test must not
-                                             assume which.
+Two fills to one translation set             Each fill writes the way chosen at its miss: a way with a parity
+                                             error, else the lowest invalid way not chosen by another fetch
+                                             in flight to the set, else a rotating pointer. A test must not
+                                             assume which way is replaced.
 Two fills to one context or descriptor       The later fill overwrites the earlier.
 index
 A descriptor change between passes           Each pass splits from its byte offset with the descriptor then
@@ -483,6 +545,9 @@ Two commands                                 One at a time, completed in order.
 A ring write and traffic                     Requests that fetch after the write reaches the core use the new
                                              value. Which requests those are is free, so change the bases only
                                              with ``CONTROL.enable`` = 0 and no request outstanding.
-A full tracker and a new miss                The miss waits in the return queue and replays. New requests wait
-                                             behind it.
+A full tracker and a new miss                The miss waits in the return queue and replays once an entry is
+                                             free. New requests wait behind it, and while it is empty they
+                                             are taken and hits pass the held misses.
+A request during MBIST                       Not accepted at the port. A request already sent to a slice waits
+                                             in its input queue until the clear after MBIST ends.
 ============================================ ==================================================================

@@ -6,13 +6,16 @@ engines. Each request names a 32-bit key, a 48-bit virtual offset, a 16-bit
 length and an operation, and the block answers with a 64-bit physical address
 or a protection fault. The block is built in ASAP7 for a 1.0 GHz core clock.
 It is one top level, ``gmtt_top``, that holds eight copies of one hardened
-slice, ``gmtt_slice``. A slice has about 26,000 cells and six SRAMs, and the
-top adds about 17,000 cells of its own, so the block holds about 225,000 cells
-and 48 SRAMs.
+slice, ``gmtt_slice``, with six SRAMs each, so the block holds 48 SRAMs. The
+plan estimated 26,000 cells for a slice and 17,000 for the top's own logic,
+about 225,000 in all. A slice synthesizes to 57,738 cells at the chosen
+tracker depth and the top's own logic to 37,450 (section Floorplan gives the
+figures and their runs).
 
 The ports, registers and host memory formats are given in the Interface
 document. This one explains how the design works and derives its sizes, budgets
-and margins.
+and margins. The rules that the Murphi models established are listed in the
+Protocol models document and are cited here by number.
 
 
 Overview
@@ -37,25 +40,28 @@ Units
 ======================== =================== ======= =====================================================
 Unit                     Instance            Level   Function
 ======================== =================== ======= =====================================================
-Request crossbar         ``u_xbar``          top     Port registers of the four engines, slice select by
+Request crossbar         ``u_xbar``          top     Two-entry port queue for each engine, slice select by
                                                      ``key[2:0]``, round-robin for each slice, request
-                                                     credits, response merge for each engine
+                                                     credits, response buffers and merge for each engine
 Fetch engine             ``u_fetch``         top     Four-level page walks, context and descriptor loads,
                                                      reciprocal of each pattern size, 16 host read tags,
-                                                     fill bus
-Invalidation sequencer   ``u_inval``         top     Command decode, broadcast to the slices, completion
-Configuration ring       ``u_ring``          top     Register nodes on ``ring_clk`` and the crossings into
-                                                     the core clock
-Test control             ``u_test``          top     Shift phase divider, capture sequencing, clock muxes,
-                                                     reset bypass, MBIST start and results
+                                                     fill register
+Invalidation sequencer   ``u_inval``         top     Command register and decode, broadcast to the slices,
+                                                     drain of older requests, completion
+Configuration ring       ``u_ring``          top     Two register nodes on ``ring_clk`` and the handshakes
+                                                     into the core clock
+Test control             ``u_test``          top     Shift phase divider, capture sequencer, phase-copy
+                                                     muxes, branch selects, stop gates, unit gates
 Slice                    ``u_slice0`` to     slice   Context check, strided split, translation, miss
                          ``u_slice7``                tracker, egress queue, MBIST engine
 ======================== =================== ======= =====================================================
 
 The slice contains ``u_ingress``, ``u_ctx``, ``u_desc``, ``u_divide``,
-``u_split``, ``u_xlate``, ``u_miss``, ``u_egress`` and ``u_mbist``. SRAMs,
-clock gates, clock muxes and synchronizers are instantiated only through the
-wrappers in ``rtl/common``.
+``u_split``, ``u_xlate``, ``u_miss``, ``u_egress``, ``u_inval`` and
+``u_mbist``. SRAMs, clock gates, clock muxes and synchronizers are
+instantiated only through the wrappers in ``rtl/common``. The top's registers
+for each slice sit in ``g_boundary``, and the broadcast copies for each half
+of the block in ``g_broadcast``.
 
 
 Slice pipeline
@@ -64,52 +70,65 @@ Slice pipeline
 Latency is counted from the clock edge that accepts a request (valid and ready
 both high at the port) to the edge that presents its response at the port.
 
-====== ======= ==================================================================
-Edge   Level   Work
-====== ======= ==================================================================
-0      top     Port register
-1      top     Arbitration, lane register toward the slice
-2      slice   Ingress register, context SRAM address
-3      slice   Context SRAM read
-4      slice   Context check (tag, parity, valid, rights, bounds, pending key
-               invalidations), descriptor SRAM address
-5      slice   Descriptor SRAM read
-6      slice   Descriptor check (tag, parity, pending descriptor invalidations)
-7, 8   slice   Quotient estimate, offset times the stored reciprocal
-9, 10  slice   Remainder, correction step, entry select, quotient times each
-               entry length
-11     slice   Piece address (splitter)
-12     slice   Translation SRAM address, pending page invalidations compared
-13     slice   Four way reads
-14     slice   Tag compare, parity, invalidation check, way select, response into
-               the egress queue, tracker or return queue
-15     top     Response lane register
-16     top     Response port register
-====== ======= ==================================================================
+======= ======= ==================================================================
+Edge    Level   Work
+======= ======= ==================================================================
+0       top     Port queue
+1       top     Arbitration, lane register toward the slice
+2       slice   Ingress register, context SRAM address, pending key compare
+3       slice   Context SRAM read
+4       slice   Context check (tag, parity, valid, rights, bounds, pending key
+                invalidations), descriptor SRAM address, pending descriptor
+                compare
+5       slice   Descriptor SRAM read
+6       slice   Descriptor check (tag, parity, pending descriptor invalidations)
+7 to 10 slice   Divide (section Divide)
+11      slice   Piece address (splitter), pending page compare
+12      slice   Translation SRAM address
+13      slice   Four way reads
+14      slice   Tag compare, parity, invalidation check, way select, response into
+                the egress queue, tracker or return queue
+15      top     Response buffer on the slice's branch
+16      top     Response port register
+======= ======= ==================================================================
 
 A direct key passes the divide stages unchanged, so every request has the
 same latency. The first piece is presented at edge 16. The splitter emits one
 further piece a cycle, so the fourth piece is presented at edge 16 + 3 = 19.
 The limit is 22 cycles, which leaves 22 − 19 = 3 cycles for timing repairs.
-A hit's check against pending invalidations is made at edge 14, in the tag
-compare cycle.
+The latency run of the bench measured a worst hit latency of 19 cycles. A
+hit's check against pending invalidations is made at edge 14, in the tag
+compare cycle, from compares registered at edges 2, 4 and 11.
 
 Every request flows to edge 14 with a miss flag and the kind of miss, set at
 edge 4 (context), edge 6 (descriptor) or edge 14 (translation). Edge 14 is the
 only place that decides between a response, the miss tracker and the return
-queue, so a request is never answered twice.
+queue, so a request is never answered twice (Protocol models, rule 10).
 
-The slice takes one request, piece, replay, fill or invalidation step a cycle.
-Each SRAM is accessed only at its own stage, so a fill or an invalidation step
-travels through the pipeline in a slot of its own. The ingress gives its slot
-in this order: fills, replays and invalidation steps first, then the return
-queue, then new requests.
+The slice takes one request, piece, replay or invalidation step a cycle. A
+fill is written by the first replay that carries it. Each SRAM is accessed
+only at its own stage, so a replay or an invalidation step travels through the
+pipeline in a slot of its own. The ingress gives its slot in this order:
 
-The slice has one registered stall. It holds every stage ahead of the stage
-that raises it. The splitter raises it while it emits extra pieces, and the
-egress queue raises it when it is nearly full. Note that the SRAM models drive
-unknown data while their enable is low, so a held stage keeps its own copy of
-the read data.
+#. the write of a key invalidation, which must follow its probe by exactly
+   two slots
+#. a replay from the fill buffer
+#. any other invalidation step
+#. the return queue, only while the tracker has a free entry
+#. new requests, only while the return queue is empty and a return place is
+   free (section Return queue)
+
+This is the order of the Protocol models, rule 13, with the fill taken by its
+first replay.
+
+The slice has one registered stall in two parts. ``stall_front`` holds edges
+2 to 10 and is set from the splitter's busy signal or from the egress queue.
+``stall_back`` holds edges 11 to 14 and is set only from the egress queue. The
+splitter raises busy one cycle before it holds a request that still has more
+than one piece to emit, so it needs no skid register (Protocol models, rule
+14). A held stage reads its SRAM again at its own address in every held
+cycle, because no SRAM write can happen during a stall. That costs no
+register, where a copy of the read data would cost about 640 flops.
 
 
 Translation of a request
@@ -169,7 +188,10 @@ so a piece on a 2 MiB page still ends at the 4 KiB boundary. The rules are:
 
 Rule 4 recomputes the split from the byte offset instead of resuming at a
 piece number, because a descriptor that was invalidated and refetched in the
-meantime can move the entry boundaries.
+meantime can move the entry boundaries (Protocol models, rule 16). A miss is
+decided only at edge 14, and the later pieces of its pass are dropped there
+one by one until the pass's last piece. A replay that carries a fault is not
+split, and is answered with the fault and ``last`` (Protocol models, rule 9).
 
 The fetch engine refuses a descriptor whose pattern size is 0, whose pattern
 size differs from the sum of its used entries' lengths, or that has a used
@@ -202,6 +224,21 @@ rather than 2\ :sup:`40` so that R fits 40 bits when S = 1.
 
 The products q × L(i) fit 40 bits, because L(i) ≤ S and q × S ≤ x. The divide
 takes edges 7 to 10, accepts one operation a cycle and holds with the stall.
+
+====== ======================================================================
+Edge   Work
+====== ======================================================================
+7      Four 20 × 20 bit partial products of x × R
+8      Sum of the partial products, giving q\ :sub:`est`
+9      Low 18 bits of r\ :sub:`est` (which is below 2S < 2\ :sup:`18`), the
+       products q\ :sub:`est` × L(i) and the entry starts
+10     Correction step and entry select, with the products for both
+       q\ :sub:`est` and q\ :sub:`est` + 1 already formed
+11     First piece IOVA = base + T(j) + q × L(j) + d as one four-operand add
+====== ======================================================================
+
+Later pieces take their address from a register for each entry that holds the
+address of its next visit and advances by L(e) on each wrap.
 
 
 Memories
@@ -297,35 +334,80 @@ error. A cleared entry is all zeros, which has good parity and is not valid.
 Miss tracker
 ------------
 
-The miss tracker has M entries. M is planned at 16 and may be set from 8 to
-24. The count is to be set at the first synthesis, from the slice's cell
-count and the timing of the invalidation compare, which fans out from every
-tracker entry into every hit.
+The miss tracker has M = 8 entries (``gmtt_pkg::MISS_DEPTH``). The plan
+allowed 8 to 24 and left the choice to the first synthesis, because the
+depth sets both the slice's size and the fan-out of the invalidation compare
+into every hit. The first synthesis gave 63,656 cells at M = 16 and 57,738 at
+M = 8, so each entry costs about 740 cells. Every depth in the range is far
+above the planned 26,000 cells, and 8 comes nearest, so hits pass up to eight
+misses.
 
 A request takes an entry only when it misses at edge 14, so hits at full rate
-need no entry. The entry holds the request, the bytes already answered, the
-pieces already used in the pass and the line that it waits for. A miss on a
-line that is not being fetched sends a fetch to the fetch engine and records
-the fetch as outstanding. A second miss on a line that is already being
-fetched waits on that fetch. When the fill arrives it is written at its SRAM
-stage, and every entry that waited on it replays from the ingress, carrying
-the filled line with it, so that another fill's eviction cannot starve it.
-Hits pass up to M misses.
+need no entry. The entry holds the request as it will resume (offset and
+length advanced past the bytes already answered, and the pieces left in the
+pass), the line that it waits for, the way chosen for a translation fill and
+the state of its fetch: queued, sent or filled. A miss on a line that no
+queued or sent fetch covers queues a fetch of its own. A second miss on a line
+whose fetch is queued or sent waits on that fetch, stale or not (Protocol
+models, rule 7). Once the fill has reached the slice, a further miss on the
+line fetches again, so the host can see the same line read twice. The lowest
+queued entry sends its fetch when a fetch credit is free.
 
-Every fill carries a status. A fill with a fault status installs nothing. Each
-entry that waited on it replays in its own slot and is answered at edge 14
-with that status and ``last`` set.
+Every fill carries a status. A fill with a fault status installs nothing, and
+each entry that waited on it replays in its own slot and is answered at edge
+14 with that status and ``last`` set.
+
+Replacement
+~~~~~~~~~~~
+
+The translation way is chosen at the miss and kept with the fetch, because
+the fill writes that way without looking at the set again. The choice is, in
+order:
+
+#. a way of the set with a parity error
+#. the lowest invalid way that no translation fetch in flight to the set has
+   been promised
+#. the way named by a 2-bit pointer that advances on every translation miss,
+   or the lowest way not promised if the pointer's way is promised
+
+A way is promised while a tracker entry that owns a translation fetch for the
+same set, or the miss register at edge 14, holds it as its victim. A parity
+error in any way of the set makes the access a miss.
+
+Fill buffer
+~~~~~~~~~~~
+
+Fills arrive in a two-entry buffer and are served in arrival order, one at a
+time. The waiters of a fill replay one a cycle through the replay register,
+each carrying the filled line and using it without the pending compare for
+its first piece (Protocol models, rule 8). The first replay installs the line,
+at edge 2 for a context, edge 4 for a descriptor and edge 12 for a
+translation. A fault fill replays every waiter with the fault.
+
+A translation line is 69 bits with its page and way and travels in the
+pipeline slot, so its buffer entry is freed when the last waiter has been
+issued. A context or descriptor line stays in the buffer until every replay
+that carries it has passed edge 4 or edge 6. The fill credit returns when the
+entry is freed. A stale fill is dropped at its turn and its credit returns at
+once. The same tracker entry then queues the same fetch again, and its
+waiters stay parked until the new fill comes.
 
 Return queue
 ~~~~~~~~~~~~
 
 A miss that finds the tracker full goes to the return queue, and replays
-from there. The ingress admits a new request only while a return-queue place
-is free for it, so edge 14 never waits. A request holds its place from
-admission at edge 2 until edge 14 answers it or gives it a tracker entry,
-which is 13 cycles. The queue therefore needs at least 13 places, one for
-every request that can be between the ingress and edge 14, because fewer
-places would cap the hit rate at places / 13 a cycle. The slice has 16.
+from there once an entry is free. A replay that misses again keeps its own
+tracker entry and needs no place. The ingress admits a new request only while
+a return-queue place is free for it, so edge 14 never waits. A request holds
+its place from admission at edge 2 until edge 14 answers it or gives it a
+tracker entry, which is 13 cycles. The queue therefore needs at least 13
+places, one for every request that can be between the ingress and edge 14,
+because fewer places would cap the hit rate at places / 13 a cycle. The slice
+has 16.
+
+New requests are taken while the tracker is full, so hits pass up to M held
+misses. They wait only while a miss is in the return queue, which is served
+first.
 
 
 Egress queue and stall
@@ -335,55 +417,94 @@ Each slice holds its responses in an egress queue of 8 entries. The top
 merges the eight queues for each engine round-robin and drains them whatever
 the pipelines do, so the stall cannot deadlock.
 
-The egress stage sets the stall register when fewer than two entries are free
-after an edge. The stall takes effect one edge later, and the response that
-reaches edge 14 in between still enters the queue, so two free entries are
-exactly enough. Six entries fill before the stall is raised, which holds a
-four-piece request and two more responses.
+The egress queue sets the stall register when 7 or more of its 8 entries are
+in use after an edge. The stall takes effect one edge later, and the one
+response that reaches edge 14 in between still enters the queue, so two free
+entries are exactly enough. The Protocol models, rule 15, raise the stall only
+when no entry is free, because the model's stall acts in the same cycle. The
+design's stall register adds a cycle, so it is raised one entry earlier.
 
 
 Invalidation
 ------------
 
-The sequencer accepts a command at edge t. The command reaches the slices'
-pending registers at edge t + 3:
+The sequencer accepts a command at edge t and runs one invalidation at a time
+(Protocol models, rule 1). The command reaches every slice's pending register
+at edge t + 3, the bound that the request pipeline allows:
 
 ====== ================================================================
 Edge   Step
 ====== ================================================================
 t      Command port register
-t + 1  Decode into the broadcast register (top, on each slice's branch)
-t + 2  Slice input register
-t + 3  Slice pending register, outstanding fetches marked stale
+t + 1  Decode into the sequencer's broadcast register
+t + 2  Broadcast copy beside each half of the block
+t + 3  Slice pending register
+t + 4  Outstanding fetches marked stale
+t + 6  First invalidation step enters the slice's ingress
 ====== ================================================================
 
-A request accepted at edge a reaches its context check at edge a + 4, which
-uses the pending register as loaded at edge a + 3 or earlier. For a ≥ t this
-is at or after t + 3, so every request accepted at the same edge as the
-command or later finds the invalidation pending or already applied. Requests
-accepted one cycle later have one cycle of margin. Descriptor checks (edge
-a + 6) and page checks (edges a + 12 and a + 14) come later still.
+A request accepted at edge a reaches the slice's ingress register at edge
+a + 2 and is compared there with the pending register as loaded at that edge.
+For a ≥ t + 1 the compare sees the invalidation, so every request accepted at
+least one cycle after the command finds it pending or already applied
+(Protocol models, rule 2). A request accepted at the same edge as the command
+can see either state. The descriptor compare (edge a + 4) and the page compare
+(edge a + 11) come later still, and so does every compare of a request that
+waited in a queue.
 
 A hit that matches a pending invalidation is treated as a miss. The slice
 applies the invalidation in steps that travel through the pipeline in their
-own slots, and clears the pending register only after the last step has
-written its SRAM, so every request behind the steps reads the updated entry.
-A slice may remove more entries than the command names. That costs only a
-refetch.
+own slots:
 
-An invalidation marks every outstanding fetch that it matches as stale,
-including a fetch whose fill arrives at the edge that loads the pending
-register. The mark is on the fetch, not on the tracker entry. A stale fill is
-discarded once, the mark goes with it, and every entry that waited on it
-fetches again. A page command carries the page size. For a 2 MiB page,
-IOVA[20:12] is masked in the pending compare and in the stale marking, and the
-slice sweeps all 256 sets before it reports completion.
+============== ===========================================================
+Command        Steps
+============== ===========================================================
+Key            A probe of the context entry, one slot of any kind, then a
+               write that clears the entry if the probe found the key's tag
+Descriptor     One step that clears entry D[5:0] whatever its tag
+Page, 4 KiB    One step that clears all four ways of set IOVA[19:12]
+Page, 2 MiB    256 steps that clear all 1,024 translation entries
+All            256 steps that clear every context, descriptor and
+               translation entry
+============== ===========================================================
+
+The pending register is cleared when the last step writes its SRAM, so every
+request behind the steps reads the updated entry (Protocol models, rule 11). A
+slice may remove more entries than the command names. That costs only a
+refetch. For a 2 MiB page, IOVA[20:12] is masked in the pending compare and in
+the stale marking.
+
+Stale marking
+~~~~~~~~~~~~~
+
+One cycle after the pending register loads, the tracker marks every matching
+fetch that has been sent or whose fill waits unstarted in the fill buffer. A
+fetch that is still queued is not marked, because it goes out after the mark
+and reads the table after the change (Protocol models, rule 6). The mark is on
+the fetch, not on the tracker entry. A stale fill is discarded once whatever
+its status, the mark goes with it, and every entry that waited on it fetches
+again (Protocol models, rule 5). Two cycles pass between the mark and the
+first step, so a fill that started before the mark is already in the replay
+register and goes first.
+
+Completion
+~~~~~~~~~~
 
 The completion is sent once every slice has applied the invalidation and
-every request accepted before it has responded with ``last``. The crossbar
-signals when it holds no request accepted before edge t (``inv_sync``), and
-each slice reports done when it has applied the invalidation, has seen
-``inv_sync`` and has answered every request that reached it before.
+every request accepted before it has responded with ``last`` (Protocol models,
+rules 3 and 4). The sequencer takes these steps:
+
+#. It marks every request held in the crossbar's port queues. Requests
+   accepted up to edge t + 2 are marked, so the completion may also wait for
+   a few requests accepted after the command.
+#. When every marked request has left for its slice, it pulses ``inv_sync``.
+   Each slice counts the requests that reached it before ``inv_sync`` and
+   those after it in two epochs.
+#. Each slice pulses ``inv_done`` when it has applied the invalidation, has
+   seen ``inv_sync`` and has no request of the older epoch left.
+#. When all eight slices are done, the sequencer marks the responses in the
+   crossbar's response buffers and completes the command when they have
+   left, in the same cycle as the last of them at the earliest.
 
 
 Flow control and throughput
@@ -392,38 +513,97 @@ Flow control and throughput
 Every signal between the top and a slice is registered on both sides. Flow
 control across the spine uses credits, never a combinational ready. A credit
 loop spends a credit when the sender loads its boundary register and can
-spend it again once the freed entry's credit pulse has crossed back through
-two registers. A loop of four cycles needs four credits for one transfer a
-cycle.
+spend it again once the freed entry's credit pulse has crossed back. The
+fetch and fill loops have one more top register in each direction than the
+request and response loops.
 
 =========== ======= ====================================================== ==============
 Credit      Depth   Loop                                                   Rate it allows
 =========== ======= ====================================================== ==============
-Request     8       Lane register (edge 1), ingress register (2), entry     1 a cycle with
-                    freed into the context stage with credit register (3),  4 spare
-                    top credit register (4), next lane load (5): 4 cycles
-Response    4       Slice output (14), top buffer (15), merge into the      1 a cycle
-                    port with credit register (16), slice credit register
+Request     8       Lane register (edge 1), ingress register with credit   1 a cycle with
+                    register (2), top credit register (3), counter (4),    4 spare
+                    next lane load (5): 4 cycles
+Response    4       Slice port register (14), top buffer (15), merge into  1 a cycle
+                    the port with credit register (16), slice counter
                     (17), next send (18): 4 cycles
-Fetch       2       Slice fetch register, top register, fetch engine        2 in 5 cycles
-                    queue and its credit register, top register, slice
-                    register: about 5 cycles
-Fill        2       Fill register in the fetch engine, slice fill buffer,   1 in 2 cycles
-                    ingress slot with credit register, top credit
-                    register, next fill: 4 cycles
+Fetch       2       Slice fetch register, top register, fetch engine       2 in about 6
+                    queue, its credit register, top register, slice        cycles
+                    counter: about 6 cycles
+Fill        2       Fill register, broadcast copy, slice fill buffer,      estimated
+                    replays, freed entry and credit register, top
+                    register, fetch engine counter
 =========== ======= ====================================================== ==============
 
 The request depth is 4 for the loop plus 4 to cover the longest routine hold
 of the ingress, which is three cycles for the extra pieces of a strided
-request and one slot for a fill, replay or invalidation step. The crossbar
-then keeps sending through such a hold. The response depth of 4 sustains one
+request and one slot for a replay or invalidation step. The crossbar then
+keeps sending through such a hold. The response depth of 4 sustains one
 response a cycle from each slice, and the egress queue absorbs merge
-conflicts. The fetch depth gives each slice 0.4 fetches a cycle, 3.2 for
-eight slices, against a host read port that returns at most one read a cycle
-while every fetch needs at least one read. A miss that has no fetch credit
-waits in its tracker entry. The fill depth gives each slice one fill every
-two cycles, and the broadcast fill bus carries at most one fill a cycle. While
-the target slice has no fill credit, ``host_rd_rsp_ready`` is held low.
+conflicts. The fetch depth gives each slice about 0.33 fetches a cycle, 2.7
+for eight slices, against a host read port that returns at most one read a
+cycle while every fetch needs at least one read. A miss that has no fetch
+credit waits in its tracker entry. The fill loop runs through the fill
+buffer's replays, so its length depends on the number of waiters. It has not
+been measured.
+
+Crossbar
+~~~~~~~~
+
+Each engine's port is the head of a two-entry queue. ``te<r>_req_ready`` is a
+register, set when the queue will hold at most one request after the edge,
+``CONTROL.enable`` is 1 and every slice is ready. Each slice takes the queue
+heads that target it round-robin among the four engines, and an engine whose
+head waits holds its second request behind it. The lane register and the
+response buffer of slice k (four entries, one per response credit) are
+clocked from slice k's own branch. Each engine's response port merges the
+eight buffer heads that carry its responses round-robin over the slices.
+
+Fetch engine
+~~~~~~~~~~~~
+
+The fetch engine holds a two-entry queue for each slice. It picks one request
+a cycle round-robin over the slices, gives it the lowest free host read tag,
+and keeps that tag for every level of the walk. It issues one host read a
+cycle round-robin over the busy tags, and frees a tag in the cycle that its
+last response is checked. Host read responses pass a capture register and a
+select stage before the fill register. When a response and a descriptor from
+the divider are ready together, the response takes the fill register first.
+
+A page table entry is checked for present before its address range, and
+context and descriptor addresses are not range checked. The reciprocal of a
+loaded descriptor is computed by a serial divider, one descriptor at a time.
+The minimum latencies are:
+
+================================================ ===============================
+Step                                             Minimum latency
+================================================ ===============================
+Fetch pushed into its queue at edge p, to its    p + 4
+first host read request
+Response taken at edge t, to the fill register   t + 2
+for a context, a leaf or any fault
+Response taken at edge t, to the next level's    t + 3
+host read request
+Response of a valid descriptor, to its fill      49 to 51 cycles
+Response of an invalid descriptor, to its fault  3 to 10 cycles
+fill
+Fill register at edge f, to the slice's fill     f + 2
+buffer
+================================================ ===============================
+
+The fill and invalidation buses cross the whole spine, so each half of the
+block takes them from its own copy register placed beside its slices
+(``g_broadcast[0]`` feeds slices 0, 1, 4 and 5, ``g_broadcast[1]`` slices 2,
+3, 6 and 7). A fill therefore reaches every slice one cycle after the copy,
+the same for every slice. The copies' 256 data bits load only with a fill and
+have no reset.
+
+``host_rd_rsp_ready`` is a register and does not depend on the host's inputs
+in the same cycle. It is set only when every slice with a read outstanding
+keeps a fill credit to spare, counting the responses in the capture and
+select stages and one that may be taken in the current cycle. It is low
+while the divider asks for the fill register, and while the divider is busy
+and a descriptor read is outstanding. This is conservative. A cycle with
+ready high and no response costs ready for one cycle at most.
 
 Throughput
 ~~~~~~~~~~
@@ -437,37 +617,73 @@ The expected number is
     8 × (1 − (7/8)\ :sup:`4`) = 8 × 1,695/4,096 = 3.31
 
 A request that loses arbitration keeps its slice for the next cycle, which
-lowers the figure slightly, to about 3.3. The workload run uses the first
-pattern and the random run measures the second.
+lowers the figure slightly, to about 3.3. The workload run of the bench uses
+the first pattern.
 
-======================================= ========= ========= ============ ==========
+======================================= ========= ========= ============ ===================
 Figure                                  Limit     Planned   Measured     Run
-======================================= ========= ========= ============ ==========
-Translations a cycle, distinct slices   4.0       4.0       not yet      workload
-Translations a cycle, random keys       none      3.3       not yet      random
-Hit latency, first piece (cycles)       22        16        not yet      latency
-Hit latency, fourth piece (cycles)      22        19        not yet      latency
-======================================= ========= ========= ============ ==========
+======================================= ========= ========= ============ ===================
+Translations a cycle, distinct slices   4.0       4.0       4.0          workload (bench)
+Translations a cycle, random keys       none      3.3       not yet      none yet
+Hit latency, first piece (cycles)       22        16        not yet      none yet
+Hit latency, worst (cycles)             22        19        19           latency (bench)
+======================================= ========= ========= ============ ===================
+
+The workload run printed 4,000 translations per 1,000 cycles and the latency
+run a worst hit latency of 19 cycles, at seeds 1 to 4.
 
 
 Clocks
 ------
 
-========================== ============================= ========= ==================
-Clock                      Source                        Period    Modes
-========================== ============================= ========= ==================
-``core_clk``               port ``core_clk``             1.0 ns    func, mbist
-``ring_clk``               port ``ring_clk``             10 ns     func, mbist
-``scan_clk``               port ``scan_clk``             2.5 ns    shift, capture
-``scan_ph0`` to            phase divider in ``u_test``   5 ns      shift, capture
-``scan_ph3``
-========================== ============================= ========= ==================
+========================== ================================= ========= ==================
+Clock                      Source                            Period    Modes
+========================== ================================= ========= ==================
+``core_clk``               port ``core_clk``                 1.0 ns    func, mbist
+``ring_clk``               port ``ring_clk``                 10 ns     func, mbist
+``scan_clk``               port ``scan_clk``                 2.5 ns    shift, capture
+``scan_ph0`` to            outputs of ``u_test.u_phase0``    5 ns      shift, capture
+``scan_ph3``               to ``u_test.u_phase3``
+========================== ================================= ========= ==================
 
 The three source clocks are asynchronous to each other. A slice has one clock
-port, ``clk``. The top drives it with the gated core clock in func and mbist,
-and with the slice's phase in shift and capture. The slice's constraints name
+port, ``clk``. The top drives it with the core clock in func and mbist, and
+with the slice's phase in shift and capture. The slice's constraints name
 that clock ``core_clk`` in func and mbist and ``scan_ph`` in shift and
-capture.
+capture. The phase clocks are defined in every mode, because ``u_test``'s own
+flops run on them.
+
+Clock branches
+~~~~~~~~~~~~~~
+
+``u_test`` drives ten branches: one for each slice, ``clk_core`` for the
+top's own logic and ``clk_ring`` for the ring. Each branch is built from kit
+cells in this order:
+
+#. The phase of its group, phase k for slices k and k + 4 and phase 0 for the
+   core and ring branches.
+#. For groups 1 to 3, a copy mux that selects phase 0 in capture.
+#. An AND with ``test_mode``, so the group clock is low in func and mbist.
+#. The branch select: ``core_clk`` (or ``ring_clk``) ANDed with the inverted
+   ``test_mode`` and ORed with the group clock (``u_function_gate`` and
+   ``u_join``).
+#. A stop gate, a clock gate whose enable comes from the capture sequencer
+   and whose test enable is the inverted ``test_mode``, so it always passes in
+   func and mbist.
+
+``test_mode`` is static, so a plain gate pair selects the clock of each
+branch, and case analysis on ``test_mode`` leaves no register without a clock.
+A mux with synchronizers would have left the synchronizers of its stopped side
+unclocked in every mode. ``gmtt_clock_mux`` is used only for the three
+phase-copy muxes. Each side of a copy mux switches on its own synchronized
+select, and both sides can be on for up to two cycles of the slower clock
+after the select moves. That is safe, because the copy muxes switch only while
+the stop gates are closed. A mux resets to its own phase.
+
+Below the branches, each slice starts its tree at its own root gate, and the
+crossbar, the sequencer and the fetch engine have their own gates on
+``clk_core``. The top's lane and response registers for slice k are on slice
+k's branch.
 
 Phase divider
 ~~~~~~~~~~~~~
@@ -481,48 +697,72 @@ ns after phase 0 at every corner, because the spacing comes from the edges of
 ``scan_clk`` and not from delay cells.
 
 Phase k clocks slices k and k + 4 and the top's lane and response registers
-for those two slices. The top's other flops are on phase 0. So in shift no
-more than a quarter of the flops switch at one edge. The output
-``scan_phase_out`` is a copy of phase 0 at the divider and is 0 when
-``test_mode`` is 0. It keeps toggling while the chains' clocks are stopped,
-so the tester can tell from it which ``scan_clk`` edge shifts each phase
-group.
+for those two slices. The top's other flops and the ring are on phase 0. So in
+shift no more than a quarter of the slices' flops switch at one edge. The
+output ``scan_phase_out`` is phase 0 ANDed with ``test_mode``.
+
+The divider and the capture sequencer are held at zero while ``test_mode`` is
+0 or the ``core_rst_n`` pin is low. In test mode the tester starts them by
+raising ``test_mode`` with ``core_rst_n`` high, or by releasing ``core_rst_n``
+with ``scan_clk`` running, and shifting starts 6 to 8 ``scan_clk`` cycles
+later. ``core_rst_n`` must then stay high for the whole test session, because
+it stops the divider. ``core_clk`` and ``ring_clk`` must be low or running in
+test mode and never held high, because the branch select would turn a high
+core or ring clock into an edge when ``test_mode`` changes.
 
 Capture sequencing
 ~~~~~~~~~~~~~~~~~~
 
-``scan_en`` reaches ``u_test`` through synchronizers on ``scan_clk``. The
-internal enable ``scan_en_int`` drives every scan flop, every clock gate's test
-enable and the slices' ``scan_en`` pins.
+``scan_en`` is sampled on rising edges of ``scan_clk`` by the capture
+sequencer, without a synchronizer. The internal enable ``scan_en_int`` drives
+every scan flop, the test enable of the slices' root gates and the top's unit
+gates, and the slices' ``scan_en`` pins. Edge k is the first rising edge of
+``scan_clk`` that samples ``scan_en`` low.
 
-When ``scan_en`` falls, ``u_test`` takes these steps in order:
+================================================= ==================================
+Edge                                              Step
+================================================= ==================================
+k                                                 Copy muxes start to select phase 0
+First edge from k on where phase 0 falls          Stop gates of groups 0 and 1 close
+One edge later                                    Stop gates of groups 2 and 3 close
+k + 3                                             ``scan_en_int`` falls
+First edge from k + 5 on where phase 0 falls      Every stop gate opens
+k + 6 or k + 7                                    One capture pulse, a rising edge of
+                                                  phase 0 on every group
+Next edge where phase 0 falls                     Every stop gate closes
+================================================= ==================================
 
-#. Stops all four phases low at their clock gates, each after its current
-   pulse.
-#. Lowers ``scan_en_int``.
-#. Switches the muxes of phases 1 to 3 to phase 0.
-#. Releases exactly one capture pulse on all branches together, on a rising
-   edge of phase 0.
-#. Keeps the phases stopped.
+The round of four phase pulses in progress when ``scan_en`` falls finishes,
+so every group gets the same number of shift pulses. From the change of
+``scan_en`` to the capture pulse takes at most 7.95 ``scan_clk`` cycles. Edge
+m is the first rising edge that samples ``scan_en`` high again.
 
-When ``scan_en`` rises, it switches the muxes back, raises ``scan_en_int``
-and restarts the phases, phase 0 first, on a rising edge of phase 0. Each
-sequence ends within 8
-``scan_clk`` cycles of the ``scan_en`` change, which is the time the tester
-waits. Because the phases are stopped whenever ``scan_en_int`` or a mux select
-changes, no shift or capture edge sees a changing enable, and the capture
-paths between phase groups are aligned.
+================================================= ==================================
+Edge                                              Step
+================================================= ==================================
+m                                                 Copy muxes select their own phase
+m + 1                                             ``scan_en_int`` rises
+First edge from m + 5 on where phase 0 falls      Stop gates of groups 0 and 1 open
+One edge later                                    Stop gates of groups 2 and 3 open
+================================================= ==================================
 
-The phase divider, the capture sequencer and the mux select synchronizers run
-on ``scan_clk`` and are not on the scan chains, beside the two reset
-synchronizers.
+The first shift pulse after the return is on phase 0, and it comes at most
+7.9 ``scan_clk`` cycles after the change of ``scan_en``. Because the phases
+are stopped whenever ``scan_en_int`` or a mux select changes, no shift or
+capture edge sees a changing enable, and the capture paths between phase
+groups are aligned.
+
+These flops are not on the scan chains, because they steer the test clocks
+and resets: the two reset synchronizers, the phase divider, the capture
+sequencer and the select synchronizers of the three phase-copy muxes.
 
 Clock gating and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each slice's tree and each top unit's tree starts at a clock gate that is
-enabled while the unit has work or is in reset. The gate's test enable is
-``scan_en_int``. The enable is computed by registers on the ungated clock.
+enabled while the unit has work or is in reset. The test enable of these
+gates is ``scan_en_int``. The credit counters and input queues that must see
+every pulse from across the boundary run on the ungated branch.
 
 Insertion delay and skew are measured over every core-clock sink through the
 hierarchy, SRAM clock pins included, at SS with the 5% derates and with the
@@ -531,7 +771,7 @@ common path credited. The top's own sinks are balanced to the slices' sinks.
 =========================== ========= ========================================
 Budget                      Value     Share
 =========================== ========= ========================================
-Insertion, top to slice     300 ps    root, root gates, spine branches
+Insertion, top to slice     300 ps    root, branch cells, spine branches
 pins
 Insertion, inside slice     255 ps    slice gate and tree
 Late derate                 28 ps     5% of 300 + 255 = 555 ps
@@ -543,15 +783,14 @@ Skew, inside slice          25 ps     balance target
 Total skew                  95 ps     limit 100 ps, 5 ps margin
 =========================== ========= ========================================
 
-The top's lane and response registers for slice k are clocked from slice k's
-own branch, so a path across the boundary shares most of its tree.
-
 ================= ========= ========= ========= ======================
 Figure            Limit     Planned   Measured  Run
 ================= ========= ========= ========= ======================
 Insertion delay   595 ps    583 ps    not yet   hierarchy clock script
 Skew              100 ps    95 ps     not yet   hierarchy clock script
 ================= ========= ========= ========= ======================
+
+No clock tree has been built yet, so neither figure has been measured.
 
 
 Timing budgets
@@ -576,8 +815,19 @@ shift and capture                   period
 =================================== ============ ============================== ==============================
 
 The same figures apply to input and output delays. Every functional port
-has a register on the block side, placed at its pin. Ports are driven by a
-``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+has a register on the block side, placed at its pin. The command port loads
+``cmd_valid`` and ``cmd_data`` into a register before any decode, and the host
+read request drives its pins straight from flops. Ports are driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. In shift and capture the chain
+ports of slice s are timed against phase s mod 4 and every other port against
+phase 0.
+
+The capture sequencer samples ``scan_en`` on ``scan_clk`` without a
+synchronizer, so ``scan_en`` is a timed input. The path from the sequencer's
+flop to ``scan_en_int`` at every scan flop is checked against the next phase
+edge, 1.25 ns later. Because ``scan_en_int`` changes only while every phase is
+stopped, the path may carry a multicycle exception with that reason. The
+constraints do not carry one yet.
 
 Slice ports
 ~~~~~~~~~~~
@@ -617,31 +867,46 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through three-stage synchronizers in the top. In test mode the synchronizers
-are bypassed from the pin. Every other flop has a synchronous reset, because
-ASAP7 has no scan flop with an asynchronous one. The reset fan-out registers
-are on ungated clocks, and a clock gate is enabled while its unit is in
-reset, so the reset reaches every flop from any start state. The slice port
-``rst_n`` is synchronous to ``clk``.
+are bypassed from the pin by kit cells (``u_bypass_invert`` and ``u_bypass``),
+so that a constant ``test_mode`` blocks the other path for the timer. Every
+other flop has a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous one. Each slice's ``rst_n`` is the core reset copied by one
+register on the slice's own branch, so it is synchronous to ``clk``. The clock
+gates of the crossbar, the sequencer, the fetch engine and every slice are
+enabled while their reset is asserted, so every ``ready`` output is low from
+the first edge of a core reset.
+
+Datapath registers (queue entries, the divide and split data, the response
+and fill data, the broadcast copies' data) have no reset, because their
+contents are used only under a valid or state flop that does. In the divide
+and split alone this saves about 1,370 cells.
 
 ============================ ============================================================
 Reset                        Effect
 ============================ ============================================================
 ``core_rst_n`` alone         Resets the crossbar, fetch engine, sequencer, the core side
-                             of the ring crossings and every slice. Requests and commands
-                             accepted before it get no response and no completion. The
-                             host drops every outstanding read. The SRAMs keep their
-                             contents, so each slice then clears them. The ring keeps the
-                             configuration and delivers it again to the core.
-``ring_rst_n`` alone         Resets the ring nodes and the ring side of the crossings.
-                             Frames in flight are lost. The configuration returns to its
-                             reset values, and once ``CONTROL.enable`` = 0 reaches the core
-                             no request is accepted. Requests already accepted are
-                             answered, but a miss after the reset values reach the core
-                             walks from address 0, so stop traffic before a ring reset.
-Both                         The effects of both rows. After release the core waits for the
-                             configuration, and requests are refused until software
-                             writes ``CONTROL.enable``.
+                             of the ring handshakes and every slice. Requests and
+                             commands accepted before it get no response and no
+                             completion. The host drops every outstanding read. The
+                             SRAMs keep their contents, so each slice then clears them.
+                             The ring keeps the configuration, and its handshake
+                             delivers it to the core again without software.
+``ring_rst_n`` alone         Resets the ring nodes, the node 0 registers and the ring
+                             side of the handshakes. Frames in flight are lost. The
+                             configuration returns to 0, and once ``CONTROL.enable`` = 0
+                             reaches the core no request is accepted. Requests already
+                             accepted are answered, but a miss after the reset values
+                             reach the core walks from address 0, so stop traffic before
+                             a ring reset.
+Both                         The effects of both rows. After release the core waits for
+                             software to write ``CONTROL.enable``.
 ============================ ============================================================
+
+The node 0 registers live in the ring domain. A toggle handshake runs
+continuously and copies them into the core, and its hold register changes only
+together with a request toggle, so the core never samples it while it moves.
+A reset of one domain alone therefore can neither replay a write nor apply one
+that the other side has cleared.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -655,28 +920,52 @@ and in any cycle of a transfer between clocks.
 Step                                                           Core       Ring
 ============================================================== ========== ==========
 Assertion lands anywhere in a cycle                            1          1
-Reset fan-out register                                         1          1
-Boundary register in the top, slice ``k``'s branch             1          none
-Slice input register                                           1          none
-Clock gate enable register                                     1          none
-Clock gate latch, first gated edge                             1          none
-Resetting edge at every flop                                   1          1
-Sum                                                            7          3
-Minimum length, one cycle of margin                            8          4
+Reset register on the slice's branch                           1          none
+Clock gate opens, resetting edge at every flop                 1          1
+Sum                                                            3          2
+Minimum length                                                 8          4
 ============================================================== ========== ==========
 
 So ``core_rst_n`` must be low for at least 8 ``core_clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles.
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. These lengths are kept from
+the plan, which leaves 5 and 2 cycles over the path. The reset run of the
+bench applies both at these lengths, alone and together, in mid-traffic and
+from random states.
 
-After every core reset and after MBIST each slice writes zeros to all six
-SRAMs, one address a cycle in parallel. The 256-word memories take 256
-cycles and the 64x256 the first 64 of them. The slice's credits stay at zero
-until the clear has finished. It then raises ``ready`` and returns its 8
-request and 2 fill credits, one a cycle.
+SRAM clear and ready
+~~~~~~~~~~~~~~~~~~~~
+
+After every core reset each slice writes zeros to all six SRAMs, one address
+a cycle in parallel. The 256-word memories take 256 cycles and the 64x256
+the first 64 of them. The slice's credits stay at zero until the clear has
+finished. It then raises ``ready`` and returns its 8 request and 2 fill
+credits, one a cycle.
+
+================================================ =========== =========================
+Event                                            Edge after  Measured
+                                                 release
+================================================ =========== =========================
+Synchronizer output rises                        3
+Slice reset released (branch register)           4
+SRAM clear ends, slice ``ready``                 260
+Top's copy of every slice's ``ready``            261
+``te<r>_req_ready`` and ``cmd_ready`` rise        262
+First request accepted                           263         263, reset run (bench)
+================================================ =========== =========================
+
+The requester ports also wait for ``CONTROL.enable``, which the ring's
+handshake delivers well within this time after a core reset alone. The plan
+estimated 266 edges for the same event.
+
+MBIST runs from ``mbist_en``, which the top copies on each slice's branch.
+While it is high the slice's ``ready`` is low and the top accepts no request.
+Requests that the crossbar had already sent wait in the slice's input queue.
+When ``mbist_en`` falls the clear runs again and ``ready`` rises, and credits
+already held by the top are not returned a second time. The top and the
+slices must be idle when ``mbist_en`` rises.
 
 Nothing may be sent on the ring until four ``ring_clk`` cycles after
-``ring_rst_n`` rises, three for the synchronizer and one for the fan-out
-register.
+``ring_rst_n`` rises, three for the synchronizer and one for the first node.
 
 
 Modes
@@ -691,10 +980,12 @@ shift    1             1           0            ``scan_clk``, ``scan_ph0`` to ``
 capture  1             0           0            ``scan_clk``, ``scan_ph0`` to ``scan_ph3``
 ======== ============= =========== ============ ==================================
 
-In capture the muxes of phases 1 to 3 select phase 0. In shift the
-functional D pins see the phase offsets as hold paths, because ASAP7's scan
-flops time D whatever SE holds. The shift constraints except those paths with
-their reason, and the shift simulation checks the chains.
+In test mode every functional ready and valid output is held at 0 at the
+pins, and every functional valid input is ignored. In capture the muxes of
+phases 1 to 3 select phase 0. In shift the functional D pins see the phase
+offsets as hold paths, because ASAP7's scan flops time D whatever SE holds.
+The shift constraints except those paths with their reason, and the shift
+simulation checks the chains.
 
 
 Test
@@ -713,6 +1004,9 @@ Phase   Top chain         Slice chains              Top ports
 3       3                 slices 3 and 7            3, 16 to 19, 32 to 35
 ======= ================= ========================= =========================
 
+Top chain 0 is the longest, because every top flop outside the slices' lane
+and response registers is on phase 0.
+
 Each slice's MBIST engine runs March C- on its six SRAMs in parallel at the
 core clock, started by the rising edge of ``mbist_en``. The test has 10
 operations a word, so the 256-word memories take 10 × 256 = 2,560 cycles and
@@ -720,12 +1014,14 @@ the 64x256 640 cycles. ``mbist_done`` and ``mbist_fail`` hold until
 ``mbist_en`` falls, and then the clear runs. Results for each memory are read
 through the ring.
 
-============================== ========== ========== ====================
-Figure                         Planned    Measured   Run
-============================== ========== ========== ====================
-Longest chain (flops)          1,600      not yet    slice placement
-MBIST duration (cycles)        2,570      not yet    mbist
-============================== ========== ========== ====================
+============================== ========== ============================ ============================
+Figure                         Planned    Measured                     Run
+============================== ========== ============================ ============================
+Longest slice chain (flops)    1,600      2,956                        slice_place_3
+Longest top chain (flops)      not        7,417 (chains 1 to 3: 960)   top_place_4
+                               planned
+MBIST duration (cycles)        2,570      not yet                      none yet
+============================== ========== ============================ ============================
 
 
 Floorplan
@@ -739,44 +1035,55 @@ Slice outline
 ~~~~~~~~~~~~~
 
 The slice's SRAMs take 4 × 702.2 (256x64) + 1,404.5 (256x128) + 1,556.1
-(64x256) = 5,770 um\ :sup:`2`. Its 26,000 cells are estimated at 3,900
-um\ :sup:`2`. At 54% utilization the slice needs (5,770 + 3,900) / 0.54 =
-17,900 um\ :sup:`2`. A 2:1 rectangle of that area has a height of
-sqrt(17,900 / 2) = 94.6 um, so the outline is 190 × 95 um (18,050
-um\ :sup:`2`, 53.6%).
+(64x256) = 5,770 um\ :sup:`2`. The plan estimated 26,000 cells in 3,900
+um\ :sup:`2` and an outline of 190 × 95 um. The first synthesis gave more than
+twice the cells (section Miss tracker). Most of them are registers and their
+hold multiplexers, because ASAP7 has no flop with an enable. Run
+slice_place_3 sized the slice from its netlist of 57,738 cells in 8,285
+um\ :sup:`2`, the growth of the scan swap (862 um\ :sup:`2`) and the SRAMs:
+
+    (5,770 + 8,285 + 862) / 0.54 = 27,620 um\ :sup:`2`
+
+A 2:1 rectangle of that area has a height of sqrt(27,620 / 2) = 117.5 um, so
+the core is 235.0 × 117.5 um and the slice die 237.2 × 119.6 um with its
+margins.
 
 The ports stand on the long edge toward the spine. The macros stand along the
-far long edge and one short end with their pins toward the logic. The four
-256x64 ways and the 64x256 take 4 × 16.7 + 33.3 = 100 um of the far edge and
-at most 47 um of depth, and the 256x128 stands at the short end. The
-standard cells fill the half next to the ports. The slice has 573 signal pins
-on its 190 um port edge, one for every 0.33 um, on the vertical layers.
+far long edge and one short end with their pins toward the logic, and the
+three pin channels in front of them are 36.7 um wide. The standard cells fill
+the half next to the ports. The slice has 573 signal pins on its 237 um port
+edge, one for every 0.41 um, on the vertical layers.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-A row is 4 × 190 + 3 × 12 = 796 um with channels of 12 um, the largest
-allowed. With 12 um at each end, the die is 820 um wide.
+A row is four slices and three channels. With channels of 12 um, the largest
+allowed, a row is 4 × 237.2 + 3 × 12 = 984.8 um. The flow uses 10 um channels
+and 4 um at each edge, so the die is 4 + 4 × 237.2 + 3 × 10 + 4 = 986.7 um
+wide on the placement grid (run top_place_3).
 
 The spine is sized by its east-west wires rather than by its cells. About
 1,900 wires cross its centre. On the horizontal layers M4 (48 nm pitch) and
 M6 (64 nm pitch) an 80 um spine has 80 / 0.048 + 80 / 0.064 = 1,667 + 1,250 =
 2,917 tracks, so the wires take 65% of the raw tracks. Vias down to the slice
 pins and the turns into them take more, so part of the wires run on M2. The
-spine starts at 80 um and is set from the global-route congestion map. The
-die is then 2 × 95 + 80 = 270 um of rows and spine plus 15 um at each edge,
-about 300 um.
+spine is 80 um, to be confirmed from the global-route congestion map. The die
+is then 4 + 2 × 119.6 + 80 + 4 = 327.2 um high.
 
-=================== ==================== ========== ============================
-Item                Planned              Measured   Run
-=================== ==================== ========== ============================
-Slice outline       190 × 95 um          not yet    slice placement
-Slice utilization   54%                  not yet    slice placement
-Channels            at most 12 um        not yet    top global route
-Spine height        80 um                not yet    top global route
-Die                 820 × 300 um         not yet    top global route
-Slice cell area     3,900 um\ :sup:`2`   not yet    first synthesis cell count
-=================== ==================== ========== ============================
+=================== ==================== =============================== ============================
+Item                Planned              Measured                        Run
+=================== ==================== =============================== ============================
+Slice cells         26,000               57,738 synthesized, 63,865      first synthesis,
+                                         placed                          slice_place_3
+Slice cell area     3,900 um\ :sup:`2`   8,285 um\ :sup:`2`              slice_place_3
+Slice outline       190 × 95 um          237.2 × 119.6 um                slice_place_3
+Slice utilization   54%                  54.0% sized, 56.1% placed       slice_place_3
+Top cells           17,000               37,450 synthesized, 52,112      top_place_4
+                                         placed
+Channels            at most 12 um        10 um                           top_place_3
+Spine height        80 um                80 um, not yet routed           top_place_3
+Die                 820 × 300 um         986.7 × 327.2 um                top_place_3
+=================== ==================== =============================== ============================
 
 Pin sides and layers
 ~~~~~~~~~~~~~~~~~~~~
@@ -796,12 +1103,14 @@ Power
 
 A slice's grid has M1 and M2 rails and M5 and M6 straps, and ends in M6
 straps that are its supply pins. The top adds M7 straps over the whole block
-and M8 and M9 meshes fed from a bump array at a 50 um pitch, which gives
-16 × 6 = 96 bump sites over 820 × 300 um.
+and M8 and M9 meshes fed from a bump array at a 50 um pitch. VDD bumps stand
+on the 50 um grid from (25, 25) um and VSS bumps on the same grid shifted by
+half a pitch, which gives 20 × 6 VDD and 19 × 6 VSS sites over 986.7 × 327.2
+um.
 
 Each SRAM counts at its full-access power: 5 mW for a 256x64 and 8 mW for a
 256x128 or 64x256. A slice draws 4 × 5 + 8 + 8 = 36 mW in its SRAMs, about
-36 / 0.01805 = 2.0 W/mm\ :sup:`2` over its outline. The eight slices draw 288
+36 / 0.0284 = 1.3 W/mm\ :sup:`2` over its outline. The eight slices draw 288
 mW, about 411 mA at 0.7 V. These are estimates.
 
 IR drop
@@ -815,35 +1124,36 @@ is shared as 0.6% inside a slice and 1.8% at the top (0.6 + 1.8 = 2.4). At
 chain toggling, where the worst spot moves with the phase group that
 switches.
 
-=========================== ============ ============ ========= ============================
-Figure                      Limit        Planned      Measured  Run
-=========================== ============ ============ ========= ============================
-Static IR, slice, workload  0.6%         0.6%         not yet   sign-off of the slice
-Static IR, top, workload    1.8%         1.8%         not yet   sign-off of the top
-Static IR, shift            as above     as above     not yet   sign-off, shift activity
-Idle standard-cell power    15% of full  under 15%    not yet   workload, idle activity
+=========================== ============ ============ ================ ============================
+Figure                      Limit        Planned      Measured         Run
+=========================== ============ ============ ================ ============================
+Static IR, slice, workload  0.6%         0.6%         not yet          sign-off of the slice
+Static IR, top, workload    1.8%         1.8%         not yet          sign-off of the top
+Static IR, shift            as above     as above     not yet          sign-off, shift activity
+Idle standard-cell power    15% of full  under 15%    not yet          workload, idle activity
                             load
-SLVT cells                  28%          under 28%    not yet   sign-off of each level
-Slice cells                 52,000       26,000       not yet   first synthesis cell count
-Top cells                   34,000       17,000       not yet   first synthesis cell count
-Miss tracker depth M        8 to 24      16           to be set first synthesis cell count
-                                                      at the
-                                                      first
-                                                      synthesis
-=========================== ============ ============ ========= ============================
+SLVT cells, slice           28%          under 28%    8.0% placed      slice_place_3
+SLVT cells, top             28%          under 28%    not yet          sign-off of the top
+Slice cells                 52,000       26,000       57,738           first synthesis
+Top cells                   34,000       17,000       37,450           top_place_4
+Miss tracker depth M        8 to 24      16           8                first synthesis
+=========================== ============ ============ ================ ============================
+
+Both cell counts exceed their limits of twice the plan's estimate. No function
+was cut or padded to reach a size.
 
 Idle power is held down by the clock gates at the root of every slice and top
-unit. With no requests only the ungated trunk, the gate enables, the credit
-counters and the clock-domain crossings toggle.
+unit. With no requests only the ungated branches, the gate enables, the credit
+counters and the clock-domain handshakes toggle.
 
 
 Protocol models
 ---------------
 
-The message protocol between engines, sequencer, slices and fetch engine is
-model-checked in Murphi (``make model``) at the smallest size at which
-requests collide: two engines, one tag each, two keys, two pages, one slice,
-two tracker entries, a queue of two and one command. A second model, of one
-slice cycle by cycle with its context cache, tracker and pending register, is
-planned. The models check ownership, data, order and deadlock. Their results
-and what they leave out are to be recorded here when they have run.
+The invalidation and replay rules were model-checked in Murphi before the
+slice RTL was written, in a message model and a slice pipeline model (``make
+model``). Their sizes, results, counterexamples and what they leave out are
+given in the Protocol models document, and the rules that they established
+are cited by number in this one. Each counterexample is reproduced at the top
+ports by a bench run: the stale mark on a tracker entry by the inval run, and
+the fault after a replayed split by the faults run.
