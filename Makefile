@@ -1,0 +1,191 @@
+# Gainsboro-MTT build
+
+THREADS ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+SLICE_JSON ?= designs/gmtt_slice.json
+TOP_JSON ?= design.json
+SLICE := build/gmtt_slice
+TOP := build/gmtt_top
+
+include tools/tools.mk
+
+.PHONY: all synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
+	signoff-ci ci clean-slice clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: place-slice place-top
+
+# Stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a stage reruns on a
+# change of content and not on a newer date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "stamp: $@ changed"; fi
+endef
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+# Slice: synthesis
+SLICE_RTL = $(shell $(PYTHON) scripts/design_files.py $(SLICE_JSON))
+
+$(SLICE)/files.f: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/design_files.py $(SLICE_JSON) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(SLICE)/1_synth.inputs: $(SLICE)/files.f FORCE
+	$(call stamp,$(SLICE)/files.f $(SLICE_RTL) constraints/gmtt_slice.sdc tools/synth.tcl flow/common/kit.tcl)
+
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.inputs
+	@echo "synthesis: gmtt_slice"
+	@rm -rf $(SLICE)/stages
+	@$(call synthesize,gmtt_slice,$(SLICE)/files.f,constraints/gmtt_slice.sdc,$(SLICE),rst_n)
+	@grep -h "^cells\|^area\|worst slack" $(SLICE)/1_synth.log
+
+synth-slice: $(SLICE)/1_synth.v
+
+# Slice: floorplan, scan swap and power grid
+SLICE_FLOW := flow/gmtt_slice/setup.tcl $(FLOW_COMMON) constraints/gmtt_slice.sdc
+
+$(SLICE)/2_floorplan.inputs: $(SLICE)/1_synth.v FORCE
+	$(call stamp,$(SLICE)/1_synth.v $(SLICE_FLOW) flow/gmtt_slice/floorplan.tcl flow/gmtt_slice/macros.tcl flow/gmtt_slice/pdn.tcl)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.inputs
+	@echo "floorplan: gmtt_slice"
+	@$(call layout,flow/gmtt_slice/floorplan.tcl,$(SLICE)/2_floorplan.log,BUILD_DIR=$(SLICE))
+	@grep -h "^figure" $(SLICE)/2_floorplan.log
+
+floorplan-slice: $(SLICE)/2_floorplan.odb
+
+# Slice: placement and scan stitching
+$(SLICE)/3_place.inputs: $(SLICE)/2_floorplan.odb FORCE
+	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_FLOW) flow/gmtt_slice/place.tcl)
+
+$(SLICE)/3_place.odb $(SLICE)/3_place.def $(SLICE)/3_place.v &: $(SLICE)/3_place.inputs
+	@echo "placement: gmtt_slice"
+	@$(call layout,flow/gmtt_slice/place.tcl,$(SLICE)/3_place.log,BUILD_DIR=$(SLICE))
+	@grep -h "^figure" $(SLICE)/3_place.log
+
+place-slice: $(SLICE)/3_place.odb
+
+# Slice: abstract and timing views of the placed slice, one corner a session
+$(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(SLICE)/gmtt_slice_TT.lib $(SLICE)/gmtt_slice_FF.lib &: \
+		$(SLICE)/3_place.inputs $(SLICE)/3_place.odb flow/gmtt_slice/abstract.tcl
+	@echo "abstract: gmtt_slice"
+	@for corner in SS TT FF; do \
+		$(call layout,flow/gmtt_slice/abstract.tcl,$(SLICE)/abstract_$$corner.log,BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner) || exit 1; \
+	done
+
+abstract-slice: $(SLICE)/gmtt_slice.lef
+
+# Top: synthesis with the slice as a hard block
+TOP_RTL = $(shell $(PYTHON) scripts/design_files.py $(TOP_JSON))
+
+$(TOP)/files.f: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/design_files.py $(TOP_JSON) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(TOP)/1_synth.inputs: $(TOP)/files.f $(SLICE)/gmtt_slice_SS.lib FORCE
+	$(call stamp,$(TOP)/files.f $(TOP_RTL) constraints/gmtt_top.sdc tools/synth.tcl flow/common/kit.tcl $(SLICE)/gmtt_slice_SS.lib)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	@echo "synthesis: gmtt_top"
+	@rm -rf $(TOP)/stages
+	@$(call synthesize,gmtt_top,$(TOP)/files.f,constraints/gmtt_top.sdc,$(TOP),core_rst_n ring_rst_n,gmtt_slice,$(CURDIR)/$(SLICE)/gmtt_slice_SS.lib)
+	@grep -h "^cells\|^area\|worst slack" $(TOP)/1_synth.log
+
+synth-top: $(TOP)/1_synth.v
+
+# Top: floorplan, slices, scan swap and power grid
+TOP_FLOW := flow/gmtt_top/setup.tcl $(FLOW_COMMON) constraints/gmtt_top.sdc
+
+$(TOP)/2_floorplan.inputs: $(TOP)/1_synth.v $(SLICE)/gmtt_slice.lef FORCE
+	$(call stamp,$(TOP)/1_synth.v $(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(TOP_FLOW) flow/gmtt_top/floorplan.tcl flow/gmtt_top/macros.tcl flow/gmtt_top/pins.tcl flow/gmtt_top/pdn.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
+	@echo "floorplan: gmtt_top"
+	@$(call layout,flow/gmtt_top/floorplan.tcl,$(TOP)/2_floorplan.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/2_floorplan.log
+
+floorplan-top: $(TOP)/2_floorplan.odb
+
+# Top: placement of its own cells and scan stitching
+$(TOP)/3_place.inputs: $(TOP)/2_floorplan.odb FORCE
+	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_FLOW) flow/gmtt_top/place.tcl flow/gmtt_top/pins.tcl)
+
+$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.inputs
+	@echo "placement: gmtt_top"
+	@$(call layout,flow/gmtt_top/place.tcl,$(TOP)/3_place.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/3_place.log
+
+place-top: $(TOP)/3_place.odb
+
+# Early sign-off checks on the placed layouts
+early-slice: $(SLICE)/3_place.def
+	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --early $(SLICE)/3_place.def
+
+early-top: $(TOP)/3_place.def
+	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --early $(TOP)/3_place.def
+
+early: early-slice early-top
+
+# Floorplan and scan targets of both levels, and the check's own failing case
+check-floorplan: $(SLICE)/3_place.def $(TOP)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py slice $(SLICE)/3_place.def --log $(SLICE)/3_place.log
+	$(PYTHON) scripts/check_floorplan.py top $(TOP)/3_place.def --log $(TOP)/3_place.log
+
+test-check-floorplan:
+	$(PYTHON) tests/test_check_floorplan.py
+
+# Equivalence of the slice's last flow netlist with its RTL, scan outputs off and scan_en at 0
+equiv-slice: $(SLICE)/3_place.v $(SLICE)/files.f
+	@$(call prove,gmtt_slice,$(SLICE)/files.f,$(SLICE)/3_place.v,$(SLICE)/stages,$(SLICE)/equiv,clk,scan_out,scan_en)
+
+# Layout pictures
+images: doc/images/gmtt_slice.png doc/images/gmtt_top.png
+
+doc/images/gmtt_slice.png: $(SLICE)/3_place.def flow/common/image.tcl scripts/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(SLICE)/3_place_full.png IMAGE_WIDTH=2400 IMAGE_LEFS="" \
+		$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(SLICE)/image.log 2>&1 || (tail $(SLICE)/image.log; false)
+	$(PYTHON) scripts/shrink_png.py $(SLICE)/3_place_full.png $@ --factor 3
+
+doc/images/gmtt_top.png: $(TOP)/3_place.def $(SLICE)/gmtt_slice.lef flow/common/image.tcl scripts/shrink_png.py
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TOP)/3_place_full.png IMAGE_WIDTH=4800 IMAGE_LEFS="$(CURDIR)/$(SLICE)/gmtt_slice.lef" \
+		$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TOP)/image.log 2>&1 || (tail $(TOP)/image.log; false)
+	$(PYTHON) scripts/shrink_png.py $(TOP)/3_place_full.png $@ --factor 6
+
+# Bump points of the top's sign-off configuration, from the placed die
+bumps: $(TOP)/3_place.def
+	$(PYTHON) scripts/bumps.py $< signoff/gmtt_top.toml
+
+# Protocol models, outside CI
+model:
+	models/run.sh
+
+# Testbench in Verilator, file list from the design description
+bench:
+	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench
+
+# Sign-off groups that CI runs
+signoff-ci:
+	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --only lock,design --out build/signoff/ci_slice
+
+# CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
+ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,215 @@
+# Gainsboro-MTT top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func mbist shift capture}} {
+  error "gmtt_top.sdc: unknown mode $mode"
+}
+set functional [expr {$mode in {func mbist}}]
+
+# Pins of the cells whose names match a pattern
+proc cell_pins {pattern pin_name} {
+  set pins {}
+  foreach cell [get_cells $pattern] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq $pin_name} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "gmtt_top.sdc: no pin $pin_name on cells $pattern"
+  }
+  return $pins
+}
+
+# Core and ring clocks
+if {$functional} {
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+}
+
+# Shift clock and its four phases
+# The divider toggles one flop on each rising edge of scan_clk and copies it into a second on each falling
+# edge. The phases are created on the buffer and inverter cells behind the two flops, which the tree builder
+# can start from, so phase k rises k quarter periods after phase 0. They exist in every mode, because
+# u_test's own flops run on them, and test_mode keeps them off the functional branches in func and mbist.
+create_clock -name scan_clk -period 2500 [get_ports scan_clk]
+# phase 0 follows the rising-edge flop
+create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 3 5} [get_pins u_test.u_phase0/Y]
+# phase 1 follows the falling-edge flop
+create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {2 4 6} [get_pins u_test.u_phase1/Y]
+# phase 2 is phase 0 inverted
+create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {3 5 7} [get_pins u_test.u_phase2/Y]
+# phase 3 is phase 1 inverted
+create_generated_clock -name scan_ph3 -source [get_ports scan_clk] -edges {4 6 8} [get_pins u_test.u_phase3/Y]
+if {!$functional} {
+  # The tester's copy of phase 0 is a forwarded clock.
+  create_generated_clock -name scan_phase_out -source [get_pins u_test.u_phase0/Y] -divide_by 1 [get_ports scan_phase_out]
+}
+
+# Uncertainty on every clock
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls by mode
+# The flow leaves scan_en free (SCAN_FREE), so that shift paths into the slices' scan inputs get hold repair.
+set scan_free [expr {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)}]
+# test_mode selects the shift phases on every branch in shift and capture
+set_case_analysis [expr {!$functional}] [get_ports test_mode]
+if {!$scan_free} {
+  # scan_en is 1 only while the chains shift
+  set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
+if {$mode ne "mbist"} {
+  # MBIST runs only in its own mode
+  set_case_analysis 0 [get_ports mbist_en]
+}
+if {$mode eq "shift"} {
+  # In shift each copy mux passes its own phase, so the gate on its phase 0 side is off.
+  set_case_analysis 0 [cell_pins u_test.g_copy*.u_copy_mux.u_gate1.u_cell ENA]
+}
+if {$mode eq "capture"} {
+  # In capture each copy mux passes phase 0, so every branch is clocked in line and the gate on its own phase is off.
+  set_case_analysis 0 [cell_pins u_test.g_copy*.u_copy_mux.u_gate0.u_cell ENA]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Crossings in the functional modes
+# The ring's writes and status copies cross by level handshakes, with the data held from request to
+# acknowledge, and the test sequencer's stop enables cross into the core branches, which ignore them while
+# test_mode is 0. Each crossing is bounded by one core period and has no hold check.
+if {$functional} {
+  set scan_clocks [get_clocks {scan_clk scan_ph*}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  set_max_delay 1000 -ignore_clock_latency -from $scan_clocks -to [get_clocks core_clk]
+  # ring to core handshake keeps only its bound
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+  # core to ring handshake keeps only its bound
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+  # stop enables into the core branches keep only their bound
+  set_false_path -hold -from $scan_clocks -to [get_clocks core_clk]
+}
+
+# Inputs or outputs whose names match one of the patterns
+proc ports_like {direction patterns} {
+  set found {}
+  foreach port [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}] {
+    set name [get_name $port]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Port budgets, functional modes
+if {$functional} {
+  set core [at_mean_arrival core_clk]
+  set ring [at_mean_arrival ring_clk]
+
+  # requesters, 400 ps
+  set_input_delay {*}$core -max 400 [ports_like in {te*}]
+  set_input_delay {*}$core -min 0 [ports_like in {te*}]
+  set_output_delay {*}$core -max 400 [ports_like out {te*}]
+  set_output_delay {*}$core -min 0 [ports_like out {te*}]
+
+  # host read and commands, 550 ps
+  set_input_delay {*}$core -max 550 [ports_like in {host_* cmd_*}]
+  set_input_delay {*}$core -min 0 [ports_like in {host_* cmd_*}]
+  set_output_delay {*}$core -max 550 [ports_like out {host_* cmd_*}]
+  set_output_delay {*}$core -min 0 [ports_like out {host_* cmd_*}]
+
+  # ring, 5 ns
+  set_input_delay {*}$ring -max 5000 [ports_like in {ring_in_* ring_rst_n}]
+  set_input_delay {*}$ring -min 0 [ports_like in {ring_in_* ring_rst_n}]
+  set_output_delay {*}$ring -max 5000 [ports_like out {ring_out_*}]
+  set_output_delay {*}$ring -min 0 [ports_like out {ring_out_*}]
+
+  # test ports and the core reset, 40% of the core clock
+  set test_patterns {scan_in* scan_out* scan_en test_mode mbist_* scan_phase_out core_rst_n}
+  set_input_delay {*}$core -max 400 [ports_like in $test_patterns]
+  set_input_delay {*}$core -min 0 [ports_like in $test_patterns]
+  set_output_delay {*}$core -max 400 [ports_like out $test_patterns]
+  set_output_delay {*}$core -min 0 [ports_like out $test_patterns]
+}
+
+# Port budgets, shift and capture: 40% of the phase that clocks each port's registers
+# Chain 4 + 4s + c runs through slice s, which is on phase s mod 4, and every other port meets phase 0,
+# core_clk and ring_clk among them, since they are no clocks in these modes.
+if {!$functional} {
+  set phase_ports {{} {} {} {}}
+  for {set chain 4} {$chain < 36} {incr chain} {
+    set phase [expr {(($chain - 4) / 4) % 4}]
+    lset phase_ports $phase [concat [lindex $phase_ports $phase] [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]]
+  }
+  set others {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {$name in {scan_clk scan_phase_out}} continue
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain] && $chain >= 4} continue
+    lappend others $port
+  }
+  lset phase_ports 0 [concat [lindex $phase_ports 0] $others]
+  for {set phase 0} {$phase < 4} {incr phase} {
+    set outside [at_mean_arrival scan_ph$phase]
+    set ports [lindex $phase_ports $phase]
+    set inputs {}
+    set outputs {}
+    foreach port $ports {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+    set_input_delay {*}$outside -max 2000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 2000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+# Functional paths between phase groups in shift
+# While scan_en is 1 every scan flop loads SI, but ASAP7's scan flops still time D against their clock, so
+# a path from one phase group into the D pin of another group's flop is checked at the quarter-period offset.
+# Its value is never loaded, and the chains never leave their group, so these D pins are excepted in shift.
+if {$mode eq "shift"} {
+  for {set to 0} {$to < 4} {incr to} {
+    set data_pins {}
+    foreach cell [all_registers -clock scan_ph$to -edge_triggered -cells] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "D"} {
+          lappend data_pins $pin
+        }
+      }
+    }
+    for {set from 0} {$from < 4} {incr from} {
+      if {$from != $to && [llength $data_pins]} {
+        # unloaded D pins across phase groups, as explained above
+        set_false_path -from [get_clocks scan_ph$from] -to $data_pins
+      }
+    }
+  }
+}

@@ -1,0 +1,194 @@
+# Scan insertion by database edits
+
+# Scan twin of a plain flop master, or empty
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavor]} {
+    return SDFHx${drive}_ASAP7_75t_$flavor
+  }
+  return ""
+}
+
+# Does an instance name, read without its escapes, match one of the patterns
+proc name_matches {name patterns} {
+  set name [string map [list \\ {}] $name]
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Swap every plain flop for its scan twin, with SE on the scan enable net (a dbNet) and SI still open.
+# A new instance replaces each flop under the same name, because the twin has two pins more.
+proc scan_swap {enable_net exclude} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    if {[name_matches $name $exclude]} {
+      incr kept
+      continue
+    }
+
+    # Note the connections
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+
+    # Rebuild the flop on the scan master
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$new findITerm $pin] connect $net
+      }
+    }
+    [$new findITerm SE] connect $enable_net
+    $new setOrient $orient
+    $new setLocation {*}$location
+    $new setPlacementStatus $status
+    incr swapped
+  }
+  puts "scan: swapped $swapped flops, kept $kept plain"
+  return $swapped
+}
+
+# Scan flops in snake order over bands of the core, so that each chain stays in one area
+proc scan_order {flops bands} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_height [expr {double([$core dy]) / $bands}]
+  set keyed {}
+  foreach inst $flops {
+    set x [[$inst getBBox] xCenter]
+    set y [[$inst getBBox] yCenter]
+    set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  lmap item [lsort -index 1 -real [lsort -index 0 -integer $keyed]] { lindex $item 2 }
+}
+
+# Name of the clock root behind a clock pin: the port or the cell output reached by walking back through
+# buffers, inverters and clock gates
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+# Stitch the scan flops of each clock group into chains by place. groups is a list of
+# {root_patterns first_chain chain_count}; chain c runs from scan_in[c] to scan_out[c].
+# SDFH has only QN, so each stage inverts: a chain of odd length gets an inverter before its scan output.
+proc scan_stitch {groups in_port out_port inverter} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set report {}
+  foreach group $groups {
+    lassign $group root_patterns first count
+
+    # Collect the group's scan flops by their clock root
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]]} continue
+      if {[name_matches [clock_root [$inst findITerm CLK]] $root_patterns]} {
+        lappend flops $inst
+      }
+    }
+    if {![llength $flops]} {
+      error "scan: no scan flop behind clock roots $root_patterns"
+    }
+    set ordered [scan_order $flops [expr {2 * $count}]]
+    set total [llength $ordered]
+
+    for {set c 0} {$c < $count} {incr c} {
+      set chain [expr {$first + $c}]
+      set from [expr {$c * $total / $count}]
+      set to [expr {($c + 1) * $total / $count - 1}]
+      set members [lrange $ordered $from $to]
+
+      # Feed the first flop from the scan input
+      set in_net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+      [[lindex $members 0] findITerm SI] connect $in_net
+
+      # Link each flop to the next
+      for {set i 1} {$i < [llength $members]} {incr i} {
+        set previous [lindex $members [expr {$i - 1}]]
+        set net [[$previous findITerm QN] getNet]
+        if {$net eq "NULL"} {
+          set net [odb::dbNet_create $block "scan_link_${chain}_$i"]
+          [$previous findITerm QN] connect $net
+        }
+        [[lindex $members $i] findITerm SI] connect $net
+      }
+
+      # Free the scan output from its tie and drive it from the last flop
+      set out_term [$block findBTerm "$out_port\[$chain\]"]
+      set old_net [$out_term getNet]
+      if {$old_net ne "NULL"} {
+        foreach iterm [$old_net getITerms] {
+          set tie [$iterm getInst]
+          if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 1} {
+            odb::dbInst_destroy $tie
+          }
+        }
+        $out_term disconnect
+        if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
+          odb::dbNet_destroy $old_net
+        }
+      }
+      set last [lindex $members end]
+      set last_net [[$last findITerm QN] getNet]
+      if {$last_net eq "NULL"} {
+        set last_net [odb::dbNet_create $block "scan_last_$chain"]
+        [$last findITerm QN] connect $last_net
+      }
+      if {[llength $members] % 2} {
+        set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $out_term connect $out_net
+        set fix [odb::dbInst_create $block [$db findMaster $inverter] "scan_out_inverter_$chain"]
+        [$fix findITerm A] connect $last_net
+        [$fix findITerm Y] connect $out_net
+        $fix setLocation {*}[$last getLocation]
+        $fix setPlacementStatus PLACED
+      } else {
+        $out_term connect $last_net
+      }
+      lappend report [list $chain [llength $members]]
+      puts "scan: chain $chain has [llength $members] flops"
+    }
+  }
+  return $report
+}

@@ -1,0 +1,48 @@
+# Gainsboro-MTT slice placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the floorplan
+read_kit SS
+read_db $build/2_floorplan.odb
+read_sdc $sdc_file
+source $set_rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+run_hook place_start
+
+# Spread the cells once, and stitch the chains by place
+global_placement -skip_io -density $place_density
+scan_stitch [list [list {clk} 0 $scan_chains]] scan_in scan_out $scan_inverter
+
+# Place the ports on the south edge where their cells and chain ends want them
+set ports [concat [lmap port [all_inputs] { get_name $port }] [lmap port [all_outputs] { get_name $port }]]
+set_io_pin_constraint -region bottom:* -pin_names $ports
+place_pins -hor_layers M4 -ver_layers $pin_layer
+
+# Place for timing with the chains in
+global_placement -timing_driven -density $place_density
+
+# Buffer the ports and mend slew, load and fan-out, which builds the scan enable tree
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+buffer_ports
+repair_design
+repair_tie_fanout -separation 1.0 [get_lib_pins */[join $tie_low /]]
+repair_tie_fanout -separation 1.0 [get_lib_pins */[join $tie_high /]]
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+
+# Mend setup before the tree, then legalize the changes
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+run_hook place_end
+report_stage 3_place
+check_stage $strict_checks
+save_stage 3_place 1
+write_verilog -remove_cells [list $tap_master] $build/3_place.v

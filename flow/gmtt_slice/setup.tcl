@@ -1,0 +1,49 @@
+# Gainsboro-MTT slice settings
+
+set design gmtt_slice
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+source $root/flow/common/kit.tcl
+source $root/flow/common/util.tcl
+source $root/flow/common/report.tcl
+source $root/flow/common/scan.tcl
+
+set build $root/build/gmtt_slice
+if {[info exists ::env(BUILD_DIR)]} {
+  set build [file normalize $::env(BUILD_DIR)]
+}
+file mkdir $build
+set sdc_file $root/constraints/gmtt_slice.sdc
+
+# Time the flow in the functional mode at the slow corner, with the test pins free
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_ROLE) slow
+set ::env(SCAN_FREE) 1
+
+# Floorplan
+set utilization 0.54
+set aspect_ratio 2.0
+set core_margin 1.08
+set macro_halo 2.0
+set pin_channel 16.0
+set port_strip 9.0
+set pin_layer M5
+set tap_distance 25
+
+# Routing
+set min_layer M2
+set max_layer M6
+set clock_min_layer M4
+
+# Placement
+set place_density 0.62
+set max_fanout 24
+set setup_margin 0
+
+# Checks: the stage fails on any unconstrained or unclocked endpoint
+set strict_checks 1
+
+# Scan: four chains on the slice's one clock
+set scan_chains 4
+set scan_exclude {}
+set scan_inverter INVx2_ASAP7_75t_R

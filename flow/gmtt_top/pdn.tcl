@@ -1,0 +1,36 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps for the spine's cells, M7 straps over the whole block, and the M8 and M9 meshes whose
+# crossings lie under the bumps: VDD on the 50 um grid and VSS on the same grid shifted by half a pitch.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 4.352 -offset 1.088
+set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+set mesh_offset [expr {$bump_offset - $core_margin - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The deck wants 45 nm between V6 cuts, which the default arrays break.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts at the default pitch break the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices' supply pins are M6 straps, reached from the M7 straps above them
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells gmtt_slice \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+# same V6 pitch as in the core grid
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

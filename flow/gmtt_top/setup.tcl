@@ -1,0 +1,70 @@
+# Gainsboro-MTT top settings
+
+set design gmtt_top
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+source $root/flow/common/kit.tcl
+source $root/flow/common/util.tcl
+source $root/flow/common/report.tcl
+source $root/flow/common/scan.tcl
+
+set build $root/build/gmtt_top
+if {[info exists ::env(BUILD_DIR)]} {
+  set build [file normalize $::env(BUILD_DIR)]
+}
+set slice_build $root/build/gmtt_slice
+if {[info exists ::env(SLICE_DIR)]} {
+  set slice_build [file normalize $::env(SLICE_DIR)]
+}
+file mkdir $build
+set sdc_file $root/constraints/gmtt_top.sdc
+set slice_lef $slice_build/gmtt_slice.lef
+set slice_lib $slice_build/gmtt_slice_SS.lib
+
+# Time the flow in the functional mode at the slow corner, with the test pins free
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_ROLE) slow
+set ::env(SCAN_FREE) 1
+
+# Floorplan
+set spine_height 80.0
+set slice_channel 10.0
+set edge_margin 4.0
+set core_margin 1.08
+set macro_halo_x 6.0
+set macro_halo_y 6.0
+set centre_pin_window 20.0
+set tap_distance 25
+
+# Cells that carry the test clocks, which the SDC names or the chains are grouped by
+set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_gate u_test.*function_gate u_test.u_function_select}
+
+# Routing
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+
+# Power: M7 straps, and M8 and M9 meshes under a bump array of 50 um pitch
+set bump_pitch 50.0
+set bump_offset 25.0
+set mesh_width 1.6
+
+# Placement
+set place_density 0.45
+set max_fanout 24
+set setup_margin 0
+
+# Checks: the stage fails on any unconstrained or unclocked endpoint
+set strict_checks 1
+
+# Scan: four chains of the top, one for each phase group, by the clock branch that reaches each flop.
+# u_test steers the test clocks and stays off the chains, as do the first stages of the ring's synchronizers.
+# Patterns match names without their escapes, and ? stands for each bracket.
+set scan_exclude {u_test.* *_sync.stage?0?*}
+set scan_groups {
+  {{u_test.u_core_* u_test.u_ring_* u_test.g_branch?0?.* u_test.g_branch?4?.*} 0 1}
+  {{u_test.g_branch?1?.* u_test.g_branch?5?.*} 1 1}
+  {{u_test.g_branch?2?.* u_test.g_branch?6?.*} 2 1}
+  {{u_test.g_branch?3?.* u_test.g_branch?7?.*} 3 1}
+}
+set scan_inverter INVx2_ASAP7_75t_R

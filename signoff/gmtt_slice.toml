@@ -1,0 +1,68 @@
+# Gainsboro-MTT slice sign-off
+include = "signoff/gmtt_slice.limits.toml"
+design = "designs/gmtt_slice.json"
+
+[files]
+synth = "build/gmtt_slice/1_synth.v"
+def = "build/gmtt_slice/3_place.def"
+gds = "build/gmtt_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/gmtt_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/gmtt_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gmtt_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gmtt_slice.sdc"]
+
+# SRAMs, with the bench's models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into four chains after the first global placement"
+
+# Port budgets
+# The top's lane and response registers for a slice sit on that slice's clock branch, so a crossing is
+# register to register. The top keeps 300 ps of the core clock on each side of a slice port: its register's
+# clock-to-output, a port buffer, up to 50 um of buffered wire, and 25 ps of skew at the slice pins.
+# Test ports, and every port in shift and capture, get 40% of their clock.
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*", "mbist_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
