@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
-	signoff-ci ci clean-slice clean-top FORCE
+	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-slice place-top
@@ -175,9 +175,13 @@ bench:
 	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench
 
 # Sign-off groups that CI runs
-signoff-ci:
-	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --only lock,design --out build/signoff/ci_slice
+signoff-ci: signoff-ci-top signoff-ci-slice
+
+signoff-ci-top:
+	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+
+signoff-ci-slice:
+	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slice
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan

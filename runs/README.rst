@@ -10,6 +10,7 @@ standard cells alone (top).
 ===========================  ===========  =========  ==========  =========  ========  =====  ===============
 Run                          Stage        WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area
 ===========================  ===========  =========  ==========  =========  ========  =====  ===============
+`first_synthesis`_           synthesis    --         --          --         --        --     57,738 cells (slice, M = 8)
 `slice_place_1`_             placement    -88.5      -10954      +31.5      0.100     --     56.0%, 62,920 cells
 `slice_place_2`_             placement    +61.3      0           +39.5      0.100     --     56.3%, 63,100 cells
 `slice_place_3`_             placement    +31.4      0           +19.0      0.099     --     55.9%, 63,881 cells
@@ -20,6 +21,7 @@ Run                          Stage        WNS (ps)   TNS (ps)    Hold (ps)  Over
 `top_place_5`_               placement    +11.2      0           +20.4      0.099     --     7,850 um2, 52,139 cells
 ===========================  ===========  =========  ==========  =========  ========  =====  ===============
 
+.. _first_synthesis: first_synthesis.rst
 .. _slice_place_1: slice_place_1.rst
 .. _slice_place_2: slice_place_2.rst
 .. _slice_place_3: slice_place_3.rst
