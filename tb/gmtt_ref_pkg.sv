@@ -58,6 +58,12 @@ package gmtt_ref_pkg;
   longint unsigned next_table = 64'h0_8000_0000;
   longint unsigned next_frame = 64'h1_0000_0000;
 
+  // Tables and frames can alternate between two address patterns, so that every bit of a table line is 1 in some
+  // walks and 0 in others.
+  bit spread_tables = 1'b0;
+  longint unsigned spread_next [2] = '{64'h2AA_AAAA_A000, 64'h155_5555_5000};
+  int spread_turn = 0;
+
   // read one line as it stood at a version
   // Keep the model in a class, so the simulator compiles each method once instead of inlining it at every call.
   class model;
@@ -207,8 +213,14 @@ package gmtt_ref_pkg;
     static function automatic longint unsigned new_table();
 
       longint unsigned address;
-      address = next_table;
-      next_table += 4096;
+      if (spread_tables) begin
+        address = spread_next[spread_turn];
+        spread_next[spread_turn] += 4096;
+        spread_turn ^= 1;
+      end else begin
+        address = next_table;
+        next_table += 4096;
+      end
       add_region(address, 4096);
       return address;
     endfunction
@@ -237,7 +249,11 @@ package gmtt_ref_pkg;
     // map a 4 KiB page; a zero frame takes the next free one
     static function automatic longint unsigned map_4k(logic [47:0] iova, longint unsigned frame);
       longint unsigned table_address;
-      if (frame == 0) begin
+      if (frame == 0 && spread_tables) begin
+        frame = spread_next[spread_turn];
+        spread_next[spread_turn] += 4096;
+        spread_turn ^= 1;
+      end else if (frame == 0) begin
         frame = next_frame;
         next_frame += 3 * 4096;
       end

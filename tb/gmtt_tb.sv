@@ -1702,12 +1702,23 @@ module gmtt_tb;
       requests.push_back(make_request(2, key_of(6, 4), 50, 700));
       requests.push_back(make_request(1, key_of(6, 4), 6000, 30));
 
+      // a strided key on every slice, so every descriptor cache serves hits
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [511:0] value;
+        base = 48'h23_0000_0000 + 48'(slice) * 48'h100_0000;
+        value = pattern(3, 96 + 8 * slice, 64, 160, 0, 64'h0, 64'h1_0000 + 64'(slice) * 64'h40, 64'h3_0000);
+        set_key(key_of(slice, 5), base, 64'h4000, 4'hF, 1'b1, 60 + 9 * slice);
+        set_descriptor(60 + 9 * slice, value);
+        map_pattern(base, value, 64'h4000);
+        requests.push_back(make_request(slice % ENGINES, key_of(slice, 5), 64'h100 + 64'(slice) * 7, 300));
+      end
+
       // warm, then measure each request alone
       note("warming the caches");
       foreach (requests[index]) begin
         send(requests[index]);
-        wait_quiet();
       end
+      wait_quiet();
       measure_latency = 1'b1;
       foreach (requests[index]) begin
         longint reads_before;
@@ -1718,6 +1729,31 @@ module gmtt_tb;
                     $sformatf("measured request %s missed", request_text(requests[index])));
       end
       measure_latency = 1'b0;
+
+      // every request again at once, twice: no host read, fetch or parity error
+      note("all warm requests at once");
+      begin
+        logic [63:0] misses_before;
+        logic [63:0] misses_after;
+        longint reads_before;
+        ring_read_good(1, 3, misses_before);
+        reads_before = host_read_total;
+        for (int round = 0; round < 2; round++) begin
+          foreach (requests[index]) begin
+            request_t request;
+            request = requests[index];
+            request.engine = (index + round) % ENGINES;
+            send(request);
+          end
+        end
+        wait_quiet();
+        ring_wait_fresh();
+        ring_read_good(1, 3, misses_after);
+        expect_true(host_read_total == reads_before,
+                    $sformatf("warm requests made %0d host reads", host_read_total - reads_before));
+        expect_true(misses_after == misses_before,
+                    $sformatf("COUNT_MISSES moved from %h to %h over warm requests", misses_before, misses_after));
+      end
       note($sformatf("latency of pieces 1 to 4: %0d %0d %0d %0d cycles", latency_piece_max[0], latency_piece_max[1],
                      latency_piece_max[2], latency_piece_max[3]));
       $display("FIGURE hit_latency_max_cycles %0d", latency_max);
@@ -1847,12 +1883,59 @@ module gmtt_tb;
       expect_true(line_reads(line) == reads + 1, $sformatf("page %h was walked %0d times for two waiting misses",
                                                            base + 48'h3000, line_reads(line) - reads));
 
+      // sixteen walks outstanding at once, answered slowly and in random order
+      walks_at_once();
+
       // random misses from every engine
       note("random misses");
       build_pool();
       host_delay_max = 60;
-      random_traffic(600, 0, 30);
+      random_traffic(500, 0, 30);
       wait_quiet();
+    endtask
+
+    // Two keys per slice miss their translation together, so the fetch engine holds a walk on each of its 16 tags.
+    // Their tables alternate between two address patterns and every key sits under its own level 0 entry, so the
+    // table lines of the walks differ in every bit.
+    static task automatic walks_at_once();
+      logic [47:0] bases [16];
+      int saved_min;
+      int saved_max;
+      note("sixteen walks outstanding at once");
+      spread_tables = 1'b1;
+      for (int index = 0; index < 16; index++) begin
+        bases[index] = (48'(16 + index) << 39) | (index % 2 == 1 ? 48'h2A_AAAA_A000 : 48'h55_5555_5000);
+        set_key(key_of(index / 2, 60 + index % 2), bases[index], 64'h4000);
+        map_range(bases[index], 64'h4000);
+      end
+      spread_tables = 1'b0;
+      for (int index = 0; index < 16; index++) begin
+        send(make_request(index % ENGINES, key_of(index / 2, 60 + index % 2), 64'h10, 32));
+      end
+      wait_quiet();
+      saved_min = host_delay_min;
+      saved_max = host_delay_max;
+      for (int round = 1; round < 4; round++) begin
+        int waited;
+        host_hold_all = 1'b1;
+        for (int index = 0; index < 16; index++) begin
+          send(make_request((index + round) % ENGINES, key_of(index / 2, 60 + index % 2), 64'h1000 * round + 64'h40 * index,
+                            64));
+        end
+        waited = 0;
+        while (host_pending.size() < HOST_TAGS && waited < 600) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(host_pending.size() == HOST_TAGS,
+                    $sformatf("only %0d host reads were outstanding for 16 walks", host_pending.size()));
+        host_delay_min = 10;
+        host_delay_max = 80;
+        host_hold_all = 1'b0;
+        wait_quiet();
+      end
+      host_delay_min = saved_min;
+      host_delay_max = saved_max;
     endtask
 
     // ----------------------------------------------------------------
@@ -2163,12 +2246,129 @@ module gmtt_tb;
       command(4'd7, 0);
       wait_quiet();
 
+      // every kind of invalidation against entries cached in every slice
+      for (int slice = 0; slice < SLICES; slice++) begin
+        invalidate_under_traffic(slice);
+      end
+
       // invalidations racing random traffic and fills
       note("invalidations racing random traffic");
       build_pool();
       host_delay_max = 40;
-      random_traffic(1500, 40, 20);
+      random_traffic(900, 40, 20);
       wait_quiet();
+    endtask
+
+    // Offer the command, then from the next cycle on let every engine send requests on the invalidated entry between
+    // requests of four pieces on the slice and on other slices, so that the response ports back up while the steps
+    // run. Requests accepted after the command must see the new state, which the scoreboard checks.
+    static task automatic flood_after_command(int slice, request_t target, logic [3:0] opcode, longint unsigned operand,
+                                              int version);
+      command(opcode, operand, 1'b0, version, version);
+      @(negedge core_clk);
+      for (int count = 0; count < 6; count++) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          request_t request;
+          if (count % 2 == 0) begin
+            request = target;
+            request.offset = target.offset + 48'(64 * (4 * count + engine));
+          end else begin
+            int other;
+            other = (count == 3) ? (slice + 1 + engine) % SLICES : slice;
+            request = make_request(engine, key_of(other, 72), 64'h1000 * ((count + engine) % 4) + 64'h800, 64'h3400);
+          end
+          request.engine = engine;
+          send(request);
+        end
+      end
+      while (command_queue.size() != 0 || completion_queue.size() != 0) begin
+        @(negedge core_clk);
+      end
+    endtask
+
+    // Invalidate a key, a descriptor and a page cached in one slice, each changed in host memory first. Afterwards
+    // every entry is cached again, so the same requests must make no host read.
+    static task automatic invalidate_under_traffic(int slice);
+      logic [31:0] direct_key;
+      logic [31:0] strided_key;
+      logic [47:0] base;
+      logic [47:0] moved;
+      logic [47:0] page;
+      logic [511:0] first;
+      logic [511:0] second;
+      int descriptor;
+      int version;
+      longint reads_before;
+      request_t direct;
+      request_t strided;
+
+      note($sformatf("key, descriptor and page invalidations in slice %0d under traffic", slice));
+      direct_key = key_of(slice, 70);
+      strided_key = key_of(slice, 71);
+      descriptor = 120 + slice;
+      base = 48'h6800_0000 + 48'(slice) * 48'h100_0000;
+      moved = base + 48'h80_0000;
+      set_key(direct_key, base, 64'h1_0000);
+      map_range(base, 64'h1_0000);
+      map_range(moved, 64'h1_0000);
+      first = pattern(3, 200, 120, 80, 0, 64'h0, 64'h4000, 64'h8000);
+      second = pattern(3, 120, 80, 200, 0, 64'h2_0000, 64'h2_4000, 64'h2_8000);
+      set_key(strided_key, base + 48'h40_0000, 64'h4000, 4'hF, 1'b1, descriptor);
+      set_descriptor(descriptor, first);
+      map_pattern(base + 48'h40_0000, first, 64'h4000);
+      map_pattern(base + 48'h40_0000, second, 64'h4000);
+      for (int other = 0; other < SLICES; other++) begin
+        if (slice == 0) begin
+          set_key(key_of(other, 72), 48'h7000_0000 + 48'(other) * 48'h100_0000, 64'h1_0000);
+          map_range(48'h7000_0000 + 48'(other) * 48'h100_0000, 64'h1_0000);
+        end
+      end
+      direct = make_request(0, direct_key, 64'h2010, 48);
+      strided = make_request(0, strided_key, 64'h150, 40);
+
+      // warm every entry that the steps will remove
+      for (int count = 0; count < 4; count++) begin
+        send(make_request(count, direct_key, 64'h2000 + 64'h40 * count, 64));
+        send(make_request(count, strided_key, 64'h100 + 64'h40 * count, 400));
+        send(make_request(count, key_of(slice, 72), 64'h1000 * count + 64'h800, 64'h3400));
+        send(make_request(count, key_of((slice + 1 + count) % SLICES, 72), 64'h1000 * count + 64'h800, 64'h3400));
+      end
+      wait_quiet();
+
+      // key: moved to another base
+      version = change_key(direct_key, moved, 64'h1_0000);
+      flood_after_command(slice, direct, CMD_INV_KEY, direct_key, version);
+
+      // descriptor: other lengths and targets
+      version = change_bytes(descriptor_address(9'(descriptor)), 64, second);
+      flood_after_command(slice, strided, CMD_INV_DESC, descriptor, version);
+
+      // page: moved to a new frame
+      page = moved + 48'h2000;
+      version = change_bytes(entry_address_of(page, 3), 8, 512'(entry_bits(next_frame, 1'b1, 1'b0)));
+      next_frame += 4096;
+      flood_after_command(slice, direct, CMD_INV_PAGE, page >> 12, version);
+      wait_quiet();
+
+      // Send the same hits twice. The first pass refetches whatever the steps removed beyond the named entries, and
+      // the second must make no host read.
+      for (int pass = 0; pass < 2; pass++) begin
+        reads_before = host_read_total;
+        for (int count = 0; count < 3; count++) begin
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            request_t request;
+            request = (engine % 2 == 0) ? direct : strided;
+            request.engine = engine;
+            request.offset = request.offset + 48'(64 * (4 * (2 * count) + engine));
+            send(request);
+          end
+          send(make_request(count, key_of(slice, 72), 64'h1000 * count + 64'h840, 64));
+        end
+        wait_quiet();
+      end
+      expect_true(host_read_total == reads_before,
+                  $sformatf("hits in slice %0d after its invalidations made %0d host reads", slice,
+                            host_read_total - reads_before));
     endtask
 
     // ----------------------------------------------------------------
@@ -2612,6 +2812,11 @@ module gmtt_tb;
                             requests_after[63:32] - requests_before[63:32], faults_total - faults_before));
       expect_true(misses_after[31:0] != misses_before[31:0], "COUNT_MISSES did not move");
 
+      // ring resets alone while every request misses its context
+      for (int round = 0; round < 4; round++) begin
+        ring_reset_under_misses(round);
+      end
+
       // STATUS shows an invalidation in progress
       note("invalidation busy");
       command(CMD_INV_ALL, 0);
@@ -2629,6 +2834,66 @@ module gmtt_tb;
       ring_wait_fresh();
       ring_read_good(1, 0, value);
       expect_true(!value[3], $sformatf("STATUS reads %h after every invalidation completed", value));
+    endtask
+
+    // Two keys per slice share a context index, so alternating requests miss their context every time. A ring reset
+    // sets the core's copy of the configuration to zero, and misses after that reach the core fetch from address 0.
+    // Those contexts and the level 0 entry are copied to the reset addresses, so every fetch is answered alike and
+    // any other read fails the run. No request may be accepted until the configuration is written again.
+    static task automatic ring_reset_under_misses(int round);
+      logic [31:0] keys [2 * SLICES];
+      int turn;
+      int waited;
+      longint accepted_before;
+      note($sformatf("ring reset %0d under context misses", round));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [47:0] base;
+        base = 48'h6400_0000 + 48'(slice) * 48'h10_0000;
+        for (int copy = 0; copy < 2; copy++) begin
+          logic [31:0] key;
+          key = key_of(slice, 40 + 256 * copy);
+          keys[2 * slice + copy] = key;
+          if (round == 0) begin
+            set_key(key, base, 64'h2000);
+            write_bytes(64'(key) * 16, 16, 512'(context_bits(base, 40'h2000, 4'hF, 1'b0, 9'd0, 1'b1)));
+            add_region((64'(key) * 16) & ~64'h3F, 64);
+          end
+        end
+        if (round == 0) begin
+          map_range(base, 64'h2000);
+        end
+      end
+      if (round == 0) begin
+        write_bytes(0, 8, 512'(read_bytes(PT_ROOT_ADDRESS, 8, current_version)));
+        add_region(0, 4096);
+      end
+
+      // context misses from every engine, then the reset
+      turn = 0;
+      for (int count = 0; count < 40 + 10 * round; count++) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          send(make_request(engine, keys[turn % (2 * SLICES)], 64'h40 * (turn % 100), 64));
+          turn += 5;
+        end
+      end
+      wait_cycles($urandom_range(160, 60));
+      ring_reset(RING_RESET_CYCLES);
+      wait_not_ready(1000);
+      accepted_before = accepted_total;
+      waited = 0;
+      while (active_count != 0 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(active_count == 0, "requests accepted before the ring reset were not all answered");
+      wait_cycles(100);
+      expect_true(accepted_total == accepted_before, "a request was accepted after a ring reset before configuration");
+      expect_register(0, 0, 64'd0);
+      expect_register(0, 2, 64'd0);
+
+      // configured again, the waiting requests are accepted and answered from the configured tables
+      configure();
+      wait_quiet();
     endtask
 
     // ----------------------------------------------------------------
@@ -2664,19 +2929,45 @@ module gmtt_tb;
       wait_ready();
     endtask
 
-    static task automatic set_stuck(string slice_name, int kind, int word, int position, bit value);
-      gmtt_tb_fault_pkg::stuck_slice = slice_name;
-      gmtt_tb_fault_pkg::stuck_kind = kind;
-      gmtt_tb_fault_pkg::stuck_word = word;
-      gmtt_tb_fault_pkg::stuck_position = position;
-      gmtt_tb_fault_pkg::stuck_value = value;
+    // Place one stuck cell in each memory whose bit is set in the map. The cell of memory m in slice s sits at bit
+    // 6s + m of its word in the first placement and at bit 3(s + m) in the second, so the failing bit moves across the
+    // word from memory to memory and differs between the six memories of a slice.
+    static function automatic void place_cells(logic [47:0] map, int placement, bit value);
+      gmtt_tb_fault_pkg::clear_cells();
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int memory = 0; memory < 6; memory++) begin
+          int width;
+          int depth;
+          width = (memory == 0) ? 128 : (memory == 1) ? 256 : 64;
+          depth = (memory == 1) ? 64 : 256;
+          if (map[6 * slice + memory]) begin
+            gmtt_tb_fault_pkg::cell_enable[slice][memory] = 1'b1;
+            gmtt_tb_fault_pkg::cell_word[slice][memory] = (37 * slice + 11 * memory + 5 * placement) % depth;
+            gmtt_tb_fault_pkg::cell_position[slice][memory] = placement == 0 ? (6 * slice + memory) % width
+                                                                             : (3 * (slice + memory)) % width;
+            gmtt_tb_fault_pkg::cell_value[slice][memory] = value ^ memory[0];
+          end
+        end
+      end
       gmtt_tb_fault_pkg::stuck_enable = 1'b1;
-      gmtt_tb_fault_pkg::stuck_generation++;
+    endfunction
+
+    // every memory that was given a cell must have read it
+    static task automatic check_cells_used(logic [47:0] map);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int memory = 0; memory < 6; memory++) begin
+          if (map[6 * slice + memory]) begin
+            expect_true(gmtt_tb_fault_pkg::cell_hits[slice][memory] > 0,
+                        $sformatf("no model of memory %0d in slice %0d read its stuck cell", memory, slice));
+          end
+        end
+      end
     endtask
 
     static task automatic test_mbist();
       logic [31:0] key;
       logic [47:0] base;
+      logic [47:0] checkerboard;
       int reads;
 
       key = key_of(3, 14);
@@ -2693,15 +2984,29 @@ module gmtt_tb;
       wait_quiet();
       expect_true(line_reads(context_address(key)) == reads + 1, "the first access after MBIST hit a cached context");
 
-      // stuck cells name their memory
-      set_stuck("u_slice3", gmtt_tb_fault_pkg::KIND_CONTEXT, 17, 5, 1'b1);
-      run_mbist(1'b1, 48'(1) << 18);
-      set_stuck("u_slice5", gmtt_tb_fault_pkg::KIND_TRANSLATION, 200, 63, 1'b0);
-      run_mbist(1'b1, 48'hF << 32);
-      set_stuck("u_slice6", gmtt_tb_fault_pkg::KIND_DESCRIPTOR, 63, 130, 1'b1);
-      run_mbist(1'b1, 48'(1) << 37);
-      expect_true(gmtt_tb_fault_pkg::stuck_count > 0, "no memory model held the stuck cell");
+      // stuck cells in alternate memories, so each one must be named by its own bit
+      checkerboard = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int memory = 0; memory < 6; memory++) begin
+          checkerboard[6 * slice + memory] = (slice + memory) % 2 == 0;
+        end
+      end
+      note("stuck cells in every memory whose slice and memory numbers add up to an even number");
+      place_cells(checkerboard, 0, 1'b1);
+      run_mbist(1'b1, checkerboard);
+      check_cells_used(checkerboard);
+      note("stuck cells in the other half of the memories");
+      place_cells(~checkerboard, 0, 1'b0);
+      run_mbist(1'b1, ~checkerboard);
+      check_cells_used(~checkerboard);
+
+      // one stuck cell in all 48 memories at the second placement
+      note("stuck cells in all 48 memories at a second bit");
+      place_cells('1, 1, 1'b1);
+      run_mbist(1'b1, '1);
+      check_cells_used('1);
       gmtt_tb_fault_pkg::stuck_enable = 1'b0;
+      gmtt_tb_fault_pkg::clear_cells();
       run_mbist(1'b0, '0);
       send(make_request(2, key, 64'h200, 64));
       wait_quiet();

@@ -18,14 +18,16 @@ package gmtt_tb_fault_pkg;
   logic [255:0] flip_match_value = '0;
   int flip_count = 0;
 
-  // stuck-at cell, held while enabled; the bench counts each move in stuck_generation
+  // stuck-at cells, at most one per memory, held while enabled; the bench counts each move in stuck_generation
+  localparam int SLICE_COUNT = 8;
+  localparam int MEMORY_COUNT = 6;
   bit stuck_enable = 1'b0;
   int unsigned stuck_generation = 0;
-  string stuck_slice = "";
-  int stuck_kind = -1;
-  int stuck_word = 0;
-  int stuck_position = 0;
-  bit stuck_value = 1'b0;
+  bit cell_enable [SLICE_COUNT][MEMORY_COUNT];
+  int cell_word [SLICE_COUNT][MEMORY_COUNT];
+  int cell_position [SLICE_COUNT][MEMORY_COUNT];
+  bit cell_value [SLICE_COUNT][MEMORY_COUNT];
+  int cell_hits [SLICE_COUNT][MEMORY_COUNT];
   int stuck_count = 0;
 
   // find needle inside text
@@ -53,6 +55,52 @@ package gmtt_tb_fault_pkg;
       return contains(path, {"[", number, "].u_slice."}) || contains(path, {"__BRA__", number, "__KET__.u_slice."});
     end
     return 1'b0;
+  endfunction
+
+  // slice number of an instance path, or -1
+  function automatic int slice_of(string path);
+    for (int start = 0; start + 8 <= path.len(); start++) begin
+      if (path.substr(start, start + 6) == "u_slice" && path[start + 7] >= "0" && path[start + 7] <= "7") begin
+        return path[start + 7] - "0";
+      end
+    end
+    for (int number = 0; number < SLICE_COUNT; number++) begin
+      string digit;
+      digit.itoa(number);
+      if (contains(path, {"[", digit, "].u_slice."}) || contains(path, {"__BRA__", digit, "__KET__.u_slice."})) begin
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // memory number as MBIST_FAIL counts it: 0 context, 1 descriptor, 2 to 5 translation ways 0 to 3
+  function automatic int memory_of(string path, int kind);
+    if (kind == KIND_CONTEXT) begin
+      return 0;
+    end
+    if (kind == KIND_DESCRIPTOR) begin
+      return 1;
+    end
+    for (int way = 0; way < 4; way++) begin
+      string digit;
+      digit.itoa(way);
+      if (contains(path, {"g_way[", digit, "]"}) || contains(path, {"g_way__BRA__", digit, "__KET__"})) begin
+        return 2 + way;
+      end
+    end
+    return -1;
+  endfunction
+
+  // remove every stuck cell
+  function automatic void clear_cells();
+    for (int slice = 0; slice < SLICE_COUNT; slice++) begin
+      for (int memory = 0; memory < MEMORY_COUNT; memory++) begin
+        cell_enable[slice][memory] = 1'b0;
+        cell_hits[slice][memory] = 0;
+      end
+    end
+    stuck_generation++;
   endfunction
 
 endpackage

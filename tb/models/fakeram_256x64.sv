@@ -15,20 +15,22 @@ module fakeram_256x64 (
   string path = "";
   int unsigned flip_seen = 0;
   int unsigned stuck_seen = 0;
-  bit stuck_match = 1'b0;
+  int slice_number = -1;
+  int memory_number = -1;
 
   initial begin
     path = $sformatf("%m");
   end
 
-  // Report whether the stuck cell lies in this instance. The path match is redone only when the bench moves the
-  // cell, because a string search at every access slows the MBIST passes several times over.
+  // Report whether this instance holds a stuck cell. The path is parsed only when the bench moves the cells,
+  // because a string search at every access slows the MBIST passes several times over.
   function automatic bit stuck_here();
     if (stuck_generation != stuck_seen) begin
       stuck_seen = stuck_generation;
-      stuck_match = stuck_kind == KIND_TRANSLATION && in_slice(path, stuck_slice);
+      slice_number = slice_of(path);
+      memory_number = memory_of(path, KIND_TRANSLATION);
     end
-    return stuck_enable && stuck_match;
+    return stuck_enable && slice_number >= 0 && memory_number >= 0 && cell_enable[slice_number][memory_number];
   endfunction
 
   // Apply a requested burst upset to a word that matches as soon as it is asked for. The memory's clock is gated
@@ -53,15 +55,16 @@ module fakeram_256x64 (
     // write replaces the word, read returns the old word
     if (ce_in) begin
       word = mem[addr_in];
-      if (stuck_here() && int'(addr_in) == stuck_word) begin
-        word[stuck_position] = stuck_value;
+      if (stuck_here() && int'(addr_in) == cell_word[slice_number][memory_number]) begin
+        word[cell_position[slice_number][memory_number]] = cell_value[slice_number][memory_number];
+        cell_hits[slice_number][memory_number]++;
         stuck_count++;
       end
       rd_out <= word;
       if (we_in) begin
         word = wd_in;
-        if (stuck_here() && int'(addr_in) == stuck_word) begin
-          word[stuck_position] = stuck_value;
+        if (stuck_here() && int'(addr_in) == cell_word[slice_number][memory_number]) begin
+          word[cell_position[slice_number][memory_number]] = cell_value[slice_number][memory_number];
         end
         mem[addr_in] <= word;
       end
