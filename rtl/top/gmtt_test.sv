@@ -302,4 +302,106 @@ module gmtt_test (
     .Y(scan_phase_out)
   );
 
+  // Capture sequence checks. The counters below feed only the assertions, so synthesis removes them.
+  // Samples are taken on both scan_clk edges and see the values from before the edge, so a branch edge
+  // at one scan_clk edge shows in the count one sample later.
+  logic [9:0] branch;
+  bit shift_seen;
+
+  // The counts are read through module-level nets, because the bench simulator gives $past a single
+  // history for every copy of a generate loop.
+  wire [9:0][7:0] rises;
+  wire [9:0][7:0] shift_rises;
+  wire [9:0][7:0] rises_at_stop;
+
+  assign branch = {clk_ring, clk_core, clk_slice};
+
+  // note that scan_en_int has been high since the divider started
+  always_ff @(posedge scan_clk) begin
+    shift_seen <= divider_run & (shift_seen | scan_en_int);
+  end
+
+  for (genvar index = 0; index < 10; index++) begin : g_watch
+    localparam int GROUP = (index < 8) ? index % 4 : 0;
+    // Phases just before the group's own phase rises, in the order {phase 3, phase 2, phase 1, phase 0}
+    localparam logic [3:0] SHIFT_PHASE = (GROUP == 0) ? 4'b1100 : (GROUP == 1) ? 4'b1001 : (GROUP == 2) ? 4'b0011 : 4'b0110;
+
+    bit [7:0] total;
+    bit [7:0] since_capture;
+    bit [7:0] at_stop;
+
+    // count rising edges, in all and since the last capture pulse
+    always_ff @(posedge branch[index]) begin
+      total <= total + 8'd1;
+      since_capture <= scan_en_int ? since_capture + 8'd1 : 8'd0;
+    end
+
+    // hold the count from the fall of scan_en_int
+    always_ff @(posedge scan_clk) begin
+      if (scan_en_int) begin
+        at_stop <= total;
+      end
+    end
+
+    assign rises[index] = total;
+    assign shift_rises[index] = since_capture;
+    assign rises_at_stop[index] = at_stop;
+
+    // one capture pulse, at the same edge as slice 0
+    capture_once: assert property (@(edge scan_clk) disable iff (!divider_run)
+        $rose(scan_en_int) && shift_seen |-> rises[index] == rises_at_stop[index] + 8'd1)
+      else $error("branch %0d had %0d capture pulses", index, rises[index] - rises_at_stop[index]);
+
+    capture_together: assert property (@(edge scan_clk) disable iff (!divider_run)
+        !scan_en_int && shift_seen |-> rises[index] - rises_at_stop[index] == rises[0] - rises_at_stop[0])
+      else $error("branch %0d pulsed apart from slice 0 in capture", index);
+
+    // shift pulses on the group's own phase, capture pulses on phase 0
+    own_phase: assert property (@(posedge branch[index]) divider_run |-> phase == (scan_en_int ? SHIFT_PHASE : 4'b1100))
+      else $error("branch %0d rose on the wrong phase", index);
+
+    // as many shift pulses as the group's first branch
+    group_equal: assert property (@(edge scan_clk) disable iff (!divider_run)
+        scan_en_int |-> shift_rises[index] == shift_rises[GROUP])
+      else $error("branch %0d has %0d shift pulses, its group %0d", index, shift_rises[index], shift_rises[GROUP]);
+
+    // capture within eight scan_clk cycles of the fall of scan_en at the pin
+    capture_in_time: assert property (@(edge scan_clk) disable iff (!divider_run)
+        $past(scan_en, 17) && !$past(scan_en, 16) |-> !scan_en_int && rises[index] == rises_at_stop[index] + 8'd1)
+      else $error("branch %0d not captured eight scan_clk cycles after scan_en fell", index);
+
+    // shift enabled and phase 0 running within eight cycles of the rise of scan_en
+    shift_in_time: assert property (@(edge scan_clk) disable iff (!divider_run)
+        !$past(scan_en, 17) && $past(scan_en, 16) |-> scan_en_int && (GROUP != 0 || shift_rises[index] != 8'd0))
+      else $error("branch %0d not shifting eight scan_clk cycles after scan_en rose", index);
+  end
+
+  // The window runs from one scan_clk cycle before a change of scan_en_int to one cycle after it, both
+  // edges included. It is judged two samples after the change shows, against the counts five samples back.
+  enable_window: assert property (@(edge scan_clk) disable iff (!divider_run)
+      $past(scan_en_int, 2) != $past(scan_en_int, 3) |-> rises == $past(rises, 5))
+    else $error("a branch rose within a scan_clk cycle of a change of scan_en_int (counts %h)", rises);
+
+  // shift rounds finish before capture
+  shift_round: assert property (@(edge scan_clk) disable iff (!divider_run)
+      scan_en_int |-> shift_rises[0] - shift_rises[1] <= 8'd1 && shift_rises[1] - shift_rises[2] <= 8'd1 &&
+      shift_rises[2] - shift_rises[3] <= 8'd1 && shift_rises[0] - shift_rises[3] <= 8'd1)
+    else $error("phase groups out of order in shift");
+
+  shift_round_whole: assert property (@(edge scan_clk) disable iff (!divider_run)
+      $fell(scan_en_int) |-> shift_rises[0] == shift_rises[1] && shift_rises[1] == shift_rises[2] &&
+      shift_rises[2] == shift_rises[3])
+    else $error("phase groups stopped with %0d, %0d, %0d and %0d shift pulses", shift_rises[0], shift_rises[1],
+                shift_rises[2], shift_rises[3]);
+
+  // functional clocks
+  core_follows: assert property (@(edge core_clk) !test_mode |-> branch[8:0] == {9{core_clk}})
+    else $error("branches %b do not follow core_clk", branch[8:0] ^ {9{core_clk}});
+
+  ring_follows: assert property (@(edge ring_clk) !test_mode |-> clk_ring == ring_clk)
+    else $error("ring branch does not follow ring_clk");
+
+  function_enable: assert property (@(edge core_clk) !test_mode |-> !scan_en_int)
+    else $error("scan_en_int high with test_mode low");
+
 endmodule
