@@ -143,9 +143,12 @@ yet is marked as such.
        enable changes, switches the muxes, gives one aligned capture pulse
        and restarts the phases on return to shift, within 8 ``scan_clk``
        cycles.
-     - bench run scan (readies held and ``scan_phase_out`` steady through
-       eight ``scan_en`` changes). The chain contents need the shift
-       simulation, not run yet.
+     - bench run scan, with the test control's assertions (every branch
+       stopped while the internal scan enable changes, exactly one aligned
+       capture pulse, equal shift pulses per group, each sequence within 8
+       ``scan_clk`` cycles), which fail on copies with the stop gates removed
+       or the enable moved. The chain contents need the shift simulation, not
+       run yet.
    * - R2-2
      - A replay that resumed at piece k skipped and repeated bytes after its
        descriptor had changed, because the piece boundaries had moved.
