@@ -12,7 +12,7 @@ TOP := build/gmtt_top
 
 include tools/tools.mk
 
-.PHONY: all synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice abstract-slice synth-top floorplan-top place-top \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
@@ -72,6 +72,28 @@ $(SLICE)/3_place.odb $(SLICE)/3_place.def $(SLICE)/3_place.v &: $(SLICE)/3_place
 	@grep -h "^figure" $(SLICE)/3_place.log
 
 place-slice: $(SLICE)/3_place.odb
+
+# Slice: clock tree, and timing repair at both corners
+$(SLICE)/4_cts.inputs: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$(SLICE)/3_place.odb $(SLICE_FLOW) flow/gmtt_slice/cts.tcl tools/hooks/cts_tree.tcl)
+
+$(SLICE)/4_cts.odb $(SLICE)/4_cts.def $(SLICE)/4_cts.v &: $(SLICE)/4_cts.inputs
+	@echo "clock tree: gmtt_slice"
+	@$(call layout,flow/gmtt_slice/cts.tcl,$(SLICE)/4_cts.log,BUILD_DIR=$(SLICE))
+	@grep -h "^figure" $(SLICE)/4_cts.log
+
+cts-slice: $(SLICE)/4_cts.odb
+
+# Slice: global route, and timing repair on the routes
+$(SLICE)/5_groute.inputs: $(SLICE)/4_cts.odb FORCE
+	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_FLOW) flow/gmtt_slice/route.tcl tools/hooks/groute_repair.tcl tools/hooks/groute_overflow.tcl)
+
+$(SLICE)/5_groute.odb $(SLICE)/5_groute.def $(SLICE)/5_groute.v &: $(SLICE)/5_groute.inputs
+	@echo "global route: gmtt_slice"
+	@$(call layout,flow/gmtt_slice/route.tcl,$(SLICE)/5_groute.log,BUILD_DIR=$(SLICE))
+	@grep -h "^figure" $(SLICE)/5_groute.log
+
+groute-slice: $(SLICE)/5_groute.odb
 
 # Slice: abstract and timing views of the placed slice, one corner a session
 $(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(SLICE)/gmtt_slice_TT.lib $(SLICE)/gmtt_slice_FF.lib &: \
