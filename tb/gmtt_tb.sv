@@ -2106,6 +2106,107 @@ module gmtt_tb;
       wait_quiet();
       send(make_request(1, key, 0, 400));
       wait_quiet();
+
+      // offsets and pattern sizes over the full range
+      note("strided keys with region length 2^40 - 1 and pattern sizes from 1 to 131,068");
+      for (int round = 0; round < 3; round++) begin
+        for (int number = 0; number < 16; number++) begin
+          strided_full_range(16 * round + number);
+        end
+        wait_quiet();
+      end
+    endtask
+
+    // Map the pages that the first four pieces of a strided request touch, resolving each piece as the pattern does.
+    static function automatic void map_strided(logic [47:0] base, logic [511:0] value, request_t request);
+      int pattern_size;
+      int lengths [4];
+      longint unsigned targets [4];
+      int cursor;
+
+      pattern_size = int'(value[16:0]);
+      for (int index = 0; index < 4; index++) begin
+        lengths[index] = int'(value[64 + 16*index +: 15]);
+        targets[index] = 64'(value[128 + 32*index +: 32]);
+      end
+      cursor = 0;
+      for (int piece = 0; piece < MAX_PIECES && cursor < int'(request.length); piece++) begin
+        longint unsigned position;
+        longint unsigned quotient;
+        longint unsigned remainder;
+        logic [47:0] iova;
+        int start;
+        int entry;
+        int limit;
+
+        position = 64'(request.offset) + 64'(cursor);
+        quotient = position / 64'(pattern_size);
+        remainder = position % 64'(pattern_size);
+        start = 0;
+        entry = 0;
+        while (remainder >= 64'(start + lengths[entry])) begin
+          start += lengths[entry];
+          entry++;
+        end
+        iova = 48'(64'(base) + targets[entry] + quotient * 64'(lengths[entry]) + (remainder - 64'(start)));
+        limit = start + lengths[entry] - int'(remainder);
+        if (int'(request.length) - cursor < limit) begin
+          limit = int'(request.length) - cursor;
+        end
+        if (4096 - int'(iova[11:0]) < limit) begin
+          limit = 4096 - int'(iova[11:0]);
+        end
+        map_range(iova, 64'(limit));
+        cursor += limit;
+      end
+    endfunction
+
+    // One strided key with random entries, and requests at random, low and high offsets of a 2^40 - 1 byte region.
+    static task automatic strided_full_range(int number);
+      logic [31:0] key;
+      logic [47:0] base;
+      logic [511:0] value;
+      longint unsigned region_length;
+      int count;
+      int lengths [4];
+      longint unsigned targets [4];
+
+      key = key_of(number % SLICES, 500 + number);
+      base = 48'({$urandom_range(32'hFFFF, 32'h1000), 12'h000}) << 16;
+      region_length = 64'hFF_FFFF_FFFF;
+      count = 1 + (number % 4);
+      for (int index = 0; index < 4; index++) begin
+        case (number % 6)
+          0: lengths[index] = 32767;
+          1: lengths[index] = 1 + index;
+          2: lengths[index] = $urandom_range(32767, 32000);
+          default: lengths[index] = $urandom_range(32767, 1);
+        endcase
+        targets[index] = 64'($urandom());
+      end
+      if (number == 1) begin
+        count = 1;
+      end
+      value = pattern(count, lengths[0], count > 1 ? lengths[1] : 0, count > 2 ? lengths[2] : 0,
+                      count > 3 ? lengths[3] : 0, targets[0], targets[1], targets[2], targets[3]);
+      set_key(key, base, region_length, 4'hF, 1'b1, 200 + number);
+      set_descriptor(200 + number, value);
+
+      for (int choice = 0; choice < 6; choice++) begin
+        request_t request;
+        int length;
+        longint unsigned offset;
+        length = $urandom_range(2048, 1);
+        case (choice)
+          0: offset = region_length - 64'(length) - 64'($urandom_range(3, 0));
+          1: offset = 64'($urandom_range(65535, 0));
+          2: offset = {$urandom(), $urandom()} % (region_length - 64'(length));
+          default: offset = 64'hC0_0000_0000 | ({$urandom(), $urandom()} % 64'h3F_FFFF_F000);
+        endcase
+        request = make_request((number + choice) % ENGINES, key, offset, length);
+        map_strided(base, value, request);
+        send(request);
+      end
     endtask
 
     // ----------------------------------------------------------------
@@ -2120,56 +2221,98 @@ module gmtt_tb;
       longint completed;
       request_t older;
       request_t newer;
+      int near_bits [4] = '{3, 4, 5, 9};
 
       // DR-6 and the model case: invalidate K while its context read is held, with a waiter from another engine
-      note("invalidation of a key whose context read is held, with a later request from another engine");
-      key = key_of(7, 9);
-      base = 48'h6100_0000;
-      set_key(key, base, 64'h4000);
-      map_range(base, 64'h4000);
-      map_range(base + 48'h10_0000, 64'h4000);
-      line = context_address(key);
-      reads = line_reads(line);
-      older = make_request(0, key, 64'h10, 64);
-      newer = make_request(1, key, 64'h20, 64);
-      response_log.delete();
-      log_responses = 1'b1;
-      hold_line[line >> 6] = 1'b1;
-      send(older);
-      wait_host_reads(line, 1);
-      version = change_key(key, base + 48'h10_0000, 64'h4000);
-      completed = completions_total;
-      command(CMD_INV_KEY, key, 1'b0, version, version);
-      while (command_queue.size() != 0) begin
-        @(negedge core_clk);
-      end
-      send(newer);
-      wait_sent(1);
-      wait_cycles(40);
-      expect_true(completions_total == completed, "the key invalidation completed while the older request waited");
-      expect_true(response_log.size() == 0, "a request on the key was answered while its context read was held");
-      hold_line.delete(line >> 6);
-      wait_quiet();
-      log_responses = 1'b0;
-      expect_true(line_reads(line) == reads + 2,
-                  $sformatf("the context of key %h was read %0d times, expected the held read and exactly one more", key,
-                            line_reads(line) - reads));
-      for (int engine = 0; engine < 2; engine++) begin
-        piece_t expected;
-        expected = expect_piece(engine == 0 ? older : newer, 0, 0, version);
-        expect_true(responses_for(engine, key) == 1, $sformatf("engine %0d got %0d responses on key %h, expected one",
-                                                               engine, responses_for(engine, key), key));
-        foreach (response_log[index]) begin
-          if (response_log[index].engine == engine) begin
-            expect_true(!response_log[index].fault && response_log[index].addr == expected.addr,
-                        $sformatf("engine %0d was answered with address %h, the new context gives %h", engine,
-                                  response_log[index].addr, expected.addr));
-            if (engine == 0 && completions_total > completed) begin
-              expect_true(last_completion_cycle >= response_log[index].cycle,
-                          "the key invalidation completed before the older request's response");
+      for (int round = 0; round < 2; round++) begin
+        note($sformatf("invalidation of a key whose context read is held, with a request from another engine %0s",
+                       round == 0 ? "right after the command" : "once the key's steps are applied"));
+        key = key_of(7, 9 + 4 * round);
+        base = 48'h6100_0000 + 48'(round) * 48'h40_0000;
+        set_key(key, base, 64'h4000);
+        map_range(base, 64'h4000);
+        map_range(base + 48'h10_0000, 64'h4000);
+        line = context_address(key);
+        reads = line_reads(line);
+        older = make_request(0, key, 64'h10, 64);
+        newer = make_request(1, key, 64'h20, 64);
+        response_log.delete();
+        log_responses = 1'b1;
+        hold_line[line >> 6] = 1'b1;
+        send(older);
+        wait_host_reads(line, 1);
+        version = change_key(key, base + 48'h10_0000, 64'h4000);
+        completed = completions_total;
+        command(CMD_INV_KEY, key, 1'b0, version, version);
+        while (command_queue.size() != 0) begin
+          @(negedge core_clk);
+        end
+
+        // The later waiter misses after the pending register has cleared, so only the stale mark keeps the old fill out.
+        if (round == 1) begin
+          wait_cycles(24);
+        end
+        send(newer);
+        wait_sent(1);
+        wait_cycles(40);
+        expect_true(completions_total == completed, "the key invalidation completed while the older request waited");
+        expect_true(response_log.size() == 0, "a request on the key was answered while its context read was held");
+        hold_line.delete(line >> 6);
+        wait_quiet();
+        log_responses = 1'b0;
+        expect_true(line_reads(line) == reads + 2,
+                    $sformatf("the context of key %h was read %0d times, expected the held read and exactly one more", key,
+                              line_reads(line) - reads));
+        for (int engine = 0; engine < 2; engine++) begin
+          piece_t expected;
+          expected = expect_piece(engine == 0 ? older : newer, 0, 0, version);
+          expect_true(responses_for(engine, key) == 1, $sformatf("engine %0d got %0d responses on key %h, expected one",
+                                                                 engine, responses_for(engine, key), key));
+          foreach (response_log[index]) begin
+            if (response_log[index].engine == engine) begin
+              expect_true(!response_log[index].fault && response_log[index].addr == expected.addr,
+                          $sformatf("engine %0d was answered with address %h, the new context gives %h", engine,
+                                    response_log[index].addr, expected.addr));
+              if (engine == 0 && completions_total > completed) begin
+                expect_true(last_completion_cycle >= response_log[index].cycle,
+                            "the key invalidation completed before the older request's response");
+              end
             end
           end
         end
+      end
+
+      // stale fetches and neighbouring operands in every tracker entry
+      for (int entry = 0; entry < MISS_DEPTH; entry++) begin
+        note($sformatf("stale marks and neighbouring compares in tracker entry %0d", entry));
+        stale_at_entry(4 * entry, entry, -1, 1'b0);
+        stale_at_entry(4 * entry + 1, entry, 3 + entry, 1'b0);
+        stale_at_entry(4 * entry + 2, entry, -1, 1'b1);
+        stale_at_entry(4 * entry + 3, entry, entry % 2 == 0 ? 4 : entry, 1'b1);
+      end
+
+      // invalidate keys one bit away from a key whose context read is held, which must not refetch it
+      foreach (near_bits[index]) begin
+        note($sformatf("invalidation of a key that differs in bit %0d from a held context read", near_bits[index]));
+        key = key_of(6, 9 + 8 * index);
+        base = 48'h6180_0000 + 48'(index) * 48'h1_0000;
+        set_key(key, base, 64'h4000);
+        map_range(base, 64'h4000);
+        line = context_address(key);
+        reads = line_reads(line);
+        completed = completions_total;
+        hold_line[line >> 6] = 1'b1;
+        older = make_request(2, key, 64'h40, 64);
+        send(older);
+        wait_host_reads(line, 1);
+        command(CMD_INV_KEY, key ^ (32'd1 << near_bits[index]));
+        wait_cycles(30);
+        hold_line.delete(line >> 6);
+        wait_quiet();
+        expect_true(line_reads(line) == reads + 1,
+                    $sformatf("the context of key %h was read %0d times after an invalidation of key %h", key,
+                              line_reads(line) - reads, key ^ (32'd1 << near_bits[index])));
+        expect_true(completions_total == completed + 1, "the invalidation of the neighbouring key did not complete");
       end
 
       // DR-7: a 2 MiB page used at two 4 KiB offsets, moved, invalidated
@@ -2251,11 +2394,148 @@ module gmtt_tb;
         invalidate_under_traffic(slice);
       end
 
+      // page invalidations while the slice's egress is backed up
+      for (int delay = 0; delay < 16; delay++) begin
+        page_inval_behind_stall(delay % SLICES, delay);
+      end
+
       // invalidations racing random traffic and fills
       note("invalidations racing random traffic");
       build_pool();
       host_delay_max = 40;
       random_traffic(900, 40, 20);
+      wait_quiet();
+    endtask
+
+    // Occupy tracker entries 0 to entry - 1 with misses on one held context line, so that the miss on key K, or on
+    // the descriptor of strided key K, takes the given entry. Then invalidate that entry (near_bit < 0) or the one
+    // whose operand differs in near_bit while its read is held. A request on K that misses after the pending register
+    // has cleared waits on the old fetch, so only the stale mark keeps the old line out of it. An invalidation of the
+    // neighbouring operand must not cause a second read.
+    static task automatic stale_at_entry(int round, int entry, int near_bit, bit descriptor_kind);
+      logic [31:0] filler;
+      logic [31:0] key;
+      logic [47:0] base;
+      logic [511:0] first;
+      logic [511:0] second;
+      longint unsigned filler_line;
+      longint unsigned line;
+      longint unsigned operand;
+      int descriptor;
+      int reads;
+      int version;
+
+      filler = key_of(5, 300 + 2 * round);
+      key = key_of(5, 301 + 2 * round);
+      base = 48'h6400_0000 + 48'(round) * 48'h4_0000;
+      descriptor = 400 + (round % 100);
+      set_key(filler, base, 64'h4000);
+      map_range(base, 64'h4000);
+      if (descriptor_kind) begin
+        first = pattern(2, 200, 120, 0, 0, 64'h0, 64'h4000);
+        second = pattern(2, 120, 200, 0, 0, 64'h1_0000, 64'h1_4000);
+        set_key(key, base + 48'h1_0000, 64'h4000, 4'hF, 1'b1, descriptor);
+        set_descriptor(descriptor, first);
+        map_pattern(base + 48'h1_0000, first, 64'h4000);
+        map_pattern(base + 48'h1_0000, second, 64'h4000);
+        line = descriptor_address(9'(descriptor));
+        operand = descriptor;
+      end else begin
+        set_key(key, base + 48'h1_0000, 64'h4000);
+        map_range(base + 48'h1_0000, 64'h4000);
+        map_range(base + 48'h2_0000, 64'h4000);
+        line = context_address(key);
+        operand = key;
+      end
+      filler_line = context_address(filler);
+      reads = line_reads(line);
+
+      // fill the lower entries, one fetch and its waiters
+      if (entry > 0) begin
+        hold_line[filler_line >> 6] = 1'b1;
+        send(make_request(3, filler, 64'h0, 64));
+        wait_host_reads(filler_line, 1);
+        for (int count = 1; count < entry; count++) begin
+          send(make_request(3, filler, 64'h40 * count, 64));
+        end
+        wait_sent(3);
+        wait_cycles(12);
+      end
+
+      // miss into the chosen entry and hold its read
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 64'h10, 40));
+      wait_host_reads(line, 1);
+      if (near_bit >= 0) begin
+        command(descriptor_kind ? CMD_INV_DESC : CMD_INV_KEY, operand ^ (64'd1 << near_bit));
+      end else if (descriptor_kind) begin
+        version = change_bytes(descriptor_address(9'(descriptor)), 64, second);
+        command(CMD_INV_DESC, operand, 1'b0, version, version);
+      end else begin
+        version = change_key(key, base + 48'h2_0000, 64'h4000);
+        command(CMD_INV_KEY, operand, 1'b0, version, version);
+      end
+      while (command_queue.size() != 0) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(24);
+
+      // The waiter needs a free entry, because one that finds the tracker full may miss again after the fill.
+      if (entry < MISS_DEPTH - 1) begin
+        send(make_request(1, key, 64'h20, 40));
+        wait_sent(1);
+      end
+      wait_cycles(20);
+      hold_line.delete(line >> 6);
+      hold_line.delete(filler_line >> 6);
+      wait_quiet();
+      expect_true(line_reads(line) == reads + ((near_bit < 0) ? 2 : 1),
+                  $sformatf("%0s %h in tracker entry %0d was read %0d times after %0s", descriptor_kind ? "descriptor"
+                            : "key", operand, entry, line_reads(line) - reads, (near_bit < 0) ? "its invalidation, expected two"
+                            : $sformatf("an invalidation of %h, expected one", operand ^ (64'd1 << near_bit))));
+
+      // check that the cache holds no old line
+      send(make_request(2, key, 64'h30, 40));
+      wait_quiet();
+    endtask
+
+    // Back up the egress of one slice with four-piece requests whose responses all go to engine 0, then invalidate a
+    // changed page and let another engine send requests on it, each followed by one on the next page, from the cycle
+    // after the command.
+    static task automatic page_inval_behind_stall(int slice, int delay);
+      logic [31:0] key;
+      logic [47:0] base;
+      logic [47:0] page;
+      int version;
+
+      note($sformatf("page invalidation in slice %0d behind a back stall, %0d cycles in", slice, delay));
+      key = key_of(slice, 80 + delay);
+      base = 48'h5800_0000 + 48'(delay) * 48'h10_0000;
+      set_key(key, base, 64'h1_0000);
+      map_range(base, 64'h1_0000);
+      page = base + 48'h3000;
+      for (int count = 0; count < 4; count++) begin
+        send(make_request(count, key, 64'h3000 + 64'h40 * count, 64));
+        send(make_request(count, key, 64'h4000 + 64'h40 * count, 64));
+        send(make_request(count, key_of(slice, 72), 64'h800, 64'h3400));
+        send(make_request(count, key_of((slice + 1) % SLICES, 72), 64'h800, 64'h3400));
+      end
+      wait_quiet();
+
+      // backlog towards engine 0 from two slices
+      for (int count = 0; count < 12; count++) begin
+        send(make_request(0, key_of(count % 2 == 0 ? slice : (slice + 1) % SLICES, 72),
+                          64'h1000 * (count % 4) + 64'h800, 64'h3400));
+      end
+      wait_cycles(2 + delay);
+      version = change_bytes(entry_address_of(page, 3), 8, 512'(entry_bits(next_frame, 1'b1, 1'b0)));
+      next_frame += 4096;
+      command(CMD_INV_PAGE, page >> 12, 1'b0, version, version);
+      @(negedge core_clk);
+      for (int count = 0; count < 6; count++) begin
+        send(make_request(1, key, 64'h3000 + 64'h40 * count, 64));
+        send(make_request(1, key, 64'h4000 + 64'h40 * count, 64));
+      end
       wait_quiet();
     endtask
 

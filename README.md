@@ -21,15 +21,18 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed, with setup met at the slow corner at placement. No clock tree, routing
-or GDS exists yet, so the sign-off groups timing, layout and decks have not run.
-Every open item stands in [signoff/pending](signoff/pending).
+placed, with setup met at the slow corner at placement. The slice also has its
+clock tree, with setup and hold met at SS and FF, and a global route that still
+overflows (`runs/slice_groute_1`). No detailed routing or GDS exists yet, so the
+sign-off groups timing, layout and decks have not run. Every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` (93b487e) |
 | Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency` (93b487e) |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` (93b487e) |
+| Bench runs on RTL | all pass | 12 of 12 in about 28 s | `signoff --only bench` at both levels |
+| Mutants caught, general draw and control logic | 85% and 70% | slice and top pass both draws | `signoff --only mutants` at both levels |
 | Slice setup at SS after placement | WNS no worse than -50 ps | +31.4 ps, TNS 0 | `runs/slice_place_3` (f0362ec) |
 | Top setup at SS after placement | reported | +11.2 ps, TNS 0 | `runs/top_place_5` (f0362ec) |
 | Slice utilization | 54% | 54.0% at floorplan, 55.9% placed | `runs/slice_place_3` (f0362ec) |
@@ -40,7 +43,9 @@ Every open item stands in [signoff/pending](signoff/pending).
 | Core clock skew and insertion through the hierarchy | 100 ps, 595 ps | not built yet | |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop at 1.25 times the workload's power | 3% per rail | not measured | |
-| Hold at SS and FF, every mode | no violation | not measured (no clock tree) | |
+| Slice after its clock tree, SS and FF | no violation | setup +21.3 ps, hold +10.3 ps at FF (func) | `runs/slice_cts_1` (a8d2cbb) |
+| Slice insertion delay and skew at SS | 255 ps planned, 25 ps balanced | 192 to 245 ps, 41 ps | `runs/slice_cts_1` (a8d2cbb) |
+| Hold at SS and FF in every mode, both levels | no violation | not measured | |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
 count is above the specification's `cells` figure of 34,000, though within the
