@@ -112,7 +112,7 @@ var
   fetch_message: array [slice_t] of array [key_t] of array [page_t] of boolean;
   fill_message: array [slice_t] of array [key_t] of array [page_t] of fill_message_t;
 
--- Helpers
+-- Functions
 
 function home(k: key_t): slice_t;
 begin
