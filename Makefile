@@ -162,7 +162,7 @@ check-floorplan: $(SLICE)/3_place.def $(TOP)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE)/3_place.def --log $(SLICE)/3_place.log
 	$(PYTHON) scripts/check_floorplan.py top $(TOP)/3_place.def --log $(TOP)/3_place.log
 
-test-check-floorplan:
+test-check-floorplan: $(SLICE)/3_place.def
 	$(PYTHON) tests/test_check_floorplan.py
 
 # Equivalence of the slice's last flow netlist with its RTL, scan outputs off and scan_en at 0
