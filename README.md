@@ -29,17 +29,17 @@ sign-off groups timing, layout and decks have not run. Every open item stands in
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` (93b487e) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency` (93b487e) |
-| Bench runs on RTL | all pass | 12 of 12 in about 28 s | `signoff --only bench` at both levels |
-| Mutants caught, general draw and control logic | 85% and 70% | slice and top pass both draws | `signoff --only mutants` at both levels |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `signoff --only bench` (eaedf31) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `signoff --only bench` (eaedf31) |
+| Bench runs on RTL | all pass | 12 of 12 in about 28 s | `signoff --only bench` at both levels (eaedf31) |
+| Mutants caught, general draw and control logic | 85% and 70% | slice and top pass both draws | `signoff --only mutants` at both levels (eaedf31) |
 | Slice setup at SS after placement | WNS no worse than -50 ps | +31.4 ps, TNS 0 | `runs/slice_place_3` (f0362ec) |
 | Top setup at SS after placement | reported | +11.2 ps, TNS 0 | `runs/top_place_5` (f0362ec) |
 | Slice utilization | 54% | 54.0% at floorplan, 55.9% placed | `runs/slice_place_3` (f0362ec) |
 | Channels between slices | at most 12 um | 10 um | `runs/top_place_5` (f0362ec) |
-| SLVT share of cells | at most 28% | 7.3% slice, 8.4% top (placed) | `runs/slice_place_3`, `runs/top_place_5` |
-| Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 63,881 placed | `runs/first_synthesis`, `runs/slice_place_3` |
-| Top own cells | planned 17,000, limit 34,000 | 37,561 synthesized | `runs/top_place_5` |
+| SLVT share of cells | at most 28% | 7.3% slice, 8.4% top (placed) | `runs/slice_place_3`, `runs/top_place_5` (f0362ec) |
+| Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 63,881 placed | `runs/first_synthesis` (ae048db), `runs/slice_place_3` (f0362ec) |
+| Top own cells | planned 17,000, limit 34,000 | 37,561 synthesized | `runs/top_place_5` (f0362ec) |
 | Core clock skew and insertion through the hierarchy | 100 ps, 595 ps | not built yet | |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop at 1.25 times the workload's power | 3% per rail | not measured | |
