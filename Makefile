@@ -11,8 +11,11 @@ SLICE := build/gmtt_slice
 TOP := build/gmtt_top
 
 include tools/tools.mk
+-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+-include $(wildcard mk/*.mk)
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
+	cts-top groute-top final-top gds \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
@@ -88,16 +91,27 @@ cts-slice: $(SLICE)/4_cts.odb
 $(SLICE)/5_groute.inputs: $(SLICE)/4_cts.odb FORCE
 	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_FLOW) flow/gmtt_slice/route.tcl tools/hooks/groute_repair.tcl tools/hooks/groute_overflow.tcl)
 
-$(SLICE)/5_groute.odb $(SLICE)/5_groute.def $(SLICE)/5_groute.v &: $(SLICE)/5_groute.inputs
+$(SLICE)/5_groute.odb $(SLICE)/5_groute.def $(SLICE)/5_groute.v $(SLICE)/5_groute.guide &: $(SLICE)/5_groute.inputs
 	@echo "global route: gmtt_slice"
 	@$(call layout,flow/gmtt_slice/route.tcl,$(SLICE)/5_groute.log,BUILD_DIR=$(SLICE))
 	@grep -h "^figure" $(SLICE)/5_groute.log
 
 groute-slice: $(SLICE)/5_groute.odb
 
-# Slice: abstract and timing views of the placed slice, one corner a session
+# Slice: detailed route, timing repair on extracted wires, fill and layout stream
+$(SLICE)/6_final.inputs: $(SLICE)/5_groute.odb FORCE
+	$(call stamp,$(SLICE)/5_groute.odb $(SLICE)/5_groute.guide $(SLICE_FLOW) flow/gmtt_slice/final.tcl tools/hooks/route_finish.tcl tools/hooks/route_repair.tcl tools/hooks/final_gds.tcl)
+
+$(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.gds &: $(SLICE)/6_final.inputs
+	@echo "detailed route: gmtt_slice"
+	@$(call layout,flow/gmtt_slice/final.tcl,$(SLICE)/6_final.log,BUILD_DIR=$(SLICE))
+	@grep -h "^figure" $(SLICE)/6_final.log
+
+final-slice: $(SLICE)/6_final.odb
+
+# Slice: abstract and timing views of the routed slice, one corner a session
 $(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(SLICE)/gmtt_slice_TT.lib $(SLICE)/gmtt_slice_FF.lib &: \
-		$(SLICE)/3_place.inputs $(SLICE)/3_place.odb flow/gmtt_slice/abstract.tcl
+		$(SLICE)/6_final.inputs $(SLICE)/6_final.odb flow/gmtt_slice/abstract.tcl
 	@echo "abstract: gmtt_slice"
 	@for corner in SS TT FF; do \
 		$(call layout,flow/gmtt_slice/abstract.tcl,$(SLICE)/abstract_$$corner.log,BUILD_DIR=$(SLICE) VIEW_CORNER=$$corner) || exit 1; \
@@ -147,6 +161,44 @@ $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/3_place.inputs
 	@grep -h "^figure" $(TOP)/3_place.log
 
 place-top: $(TOP)/3_place.odb
+
+# Top: clock trees balanced to the slice views, and timing repair at both corners
+TOP_VIEWS := $(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(SLICE)/gmtt_slice_FF.lib
+
+$(TOP)/4_cts.inputs: $(TOP)/3_place.odb FORCE
+	$(call stamp,$(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_FLOW) flow/gmtt_top/cts.tcl tools/hooks/cts_tree.tcl)
+
+$(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.inputs
+	@echo "clock tree: gmtt_top"
+	@$(call layout,flow/gmtt_top/cts.tcl,$(TOP)/4_cts.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/4_cts.log
+
+cts-top: $(TOP)/4_cts.odb
+
+# Top: global route, and timing repair on the routes
+$(TOP)/5_groute.inputs: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_FLOW) flow/gmtt_top/route.tcl tools/hooks/groute_repair.tcl tools/hooks/groute_overflow.tcl)
+
+$(TOP)/5_groute.odb $(TOP)/5_groute.def $(TOP)/5_groute.v $(TOP)/5_groute.guide &: $(TOP)/5_groute.inputs
+	@echo "global route: gmtt_top"
+	@$(call layout,flow/gmtt_top/route.tcl,$(TOP)/5_groute.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/5_groute.log
+
+groute-top: $(TOP)/5_groute.odb
+
+# Top: detailed route, timing repair on extracted wires, fill and layout stream with the slice's layout
+$(TOP)/6_final.inputs: $(TOP)/5_groute.odb $(SLICE)/6_final.gds FORCE
+	$(call stamp,$(TOP)/5_groute.odb $(TOP)/5_groute.guide $(TOP_VIEWS) $(SLICE)/6_final.gds $(TOP_FLOW) flow/gmtt_top/final.tcl tools/hooks/route_finish.tcl tools/hooks/route_repair.tcl tools/hooks/final_gds.tcl)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.gds &: $(TOP)/6_final.inputs
+	@echo "detailed route: gmtt_top"
+	@$(call layout,flow/gmtt_top/final.tcl,$(TOP)/6_final.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/6_final.log
+
+final-top: $(TOP)/6_final.odb
+
+# Both levels to GDS
+gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 
 # Early sign-off checks on the placed layouts
 early-slice: $(SLICE)/3_place.def

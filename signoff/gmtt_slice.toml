@@ -4,7 +4,7 @@ design = "designs/gmtt_slice.json"
 
 [files]
 synth = "build/gmtt_slice/1_synth.v"
-def = "build/gmtt_slice/3_place.def"
+def = "build/gmtt_slice/6_final.def"
 gds = "build/gmtt_slice/6_final.gds"
 
 # Modes
@@ -66,3 +66,19 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "gmtt_slice_inval"
+text = ["default: begin"]
+reason = "The sequence register has seven states in three bits, and no input leads to the unused code 7."
+
+[[coverage.exclude]]
+module = "gmtt_slice_desc"
+text = ["end else if (stage10_taken) begin"]
+reason = "The split accepts only when neither its own pass nor the egress stall holds it, which are the terms of the registered front stall, so an accept at edge 10 always comes with advance."
+
+[[coverage.exclude]]
+module = "gmtt_slice_miss"
+text = ["end else if (active && !(|waiters)) begin"]
+reason = "A fill arrives only for a fetch that was sent, and the entry that sent it stays parked on it until the fill starts, so a started fill always has a waiter."

@@ -18,6 +18,7 @@ set sram_lefs [lmap master $sram_masters { set _ $platform_dir/lef/$master.lef }
 set sram_libs [lmap master $sram_masters { set _ $lib_dir/$master.lib }]
 set site asap7sc7p5t
 set set_rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Liberty of one corner (SS, TT or FF) in every threshold flavor, RVT first because the first file sets the units
 proc kit_libs {corner} {
@@ -40,8 +41,16 @@ set dont_use_cells {
   DFFHQx4_* DFFLQx4_* SDF* ICG* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
-# Tap and tie cells
+# Delay cells for hold repair alone
+# They have two pins, so they don't crowd M1, and each one gives about twice the delay of a BUFx2.
+set hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
+# Tap, filler and tie cells
 set tap_master TAPCELL_ASAP7_75t_R
+set fill_cells {}
+foreach flavor {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 

@@ -12,6 +12,26 @@ proc read_kit {corner {extra_lefs {}} {extra_libs {}}} {
   }
 }
 
+# Read the technology, the cells and the SRAMs, with the Liberty of several corners
+# extra_libs gives each corner's views of hard blocks, as a dictionary from corner to files.
+proc read_corners {corners {extra_lefs {}} {extra_libs {}}} {
+  global tech_lef cell_lefs sram_lefs sram_libs
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs $extra_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    set libs [concat [kit_libs $corner] $sram_libs]
+    if {[dict exists $extra_libs $corner]} {
+      lappend libs {*}[dict get $extra_libs $corner]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Run the tool layer's hook for a step, if it has one
 proc run_hook {step} {
   if {![info exists ::env(FLOW_HOOKS)]} {
@@ -36,7 +56,7 @@ proc cell_area {} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
   return $area

@@ -3,16 +3,18 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(VIEW_CORNER)
 
-# Read the placed slice at this corner
+# Read the routed slice at this corner
 read_kit $corner
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 
-# Views are written without the ports' driving cell, which would count into every arc
+# Views are written with the tree's latency and without the ports' driving cell, which would count into every
+# arc
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SDC_VIEWS) 1
+set ::clock_tree_built 1
 read_sdc $sdc_file
 source $set_rc_script
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $rcx_rules
 
 # Write the views
 write_timing_model -library_name gmtt_slice_$corner $build/gmtt_slice_$corner.lib

@@ -2,51 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Timing figures of each corner
-proc report_corners {stage} {
-  foreach corner {SS FF} {
-    foreach {kind delay} {setup max hold min} {
-      set worst {}
-      foreach path [find_timing_paths -path_delay $delay -corner $corner] {
-        lappend worst [get_property $path slack]
-      }
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $path slack]}]
-      }
-      report_figure ${stage}_${kind}_wns_${corner}_ps [format %.1f [tcl::mathfunc::min {*}$worst]]
-      report_figure ${stage}_${kind}_tns_${corner}_ps [format %.1f $total]
-    }
-  }
-}
-
-# Clock insertion and skew at SS, with derates and the common path credited
-proc report_clock_figures {stage} {
-  global build
-  file mkdir $build/reports
-  with_output_to_variable text { report_clock_latency -corner SS -digits 1 }
-  regexp {([-\d.]+)\s+([-\d.]+) latency} $text -> earliest latest
-  report_figure ${stage}_insertion_SS_ps $latest
-  report_figure ${stage}_earliest_SS_ps $earliest
-  report_figure ${stage}_mean_insertion_SS_ps [format %.1f [mean_clock_arrival core_clk SS]]
-
-  # Leave the root gate's enable check out of the skew, because that gate is clocked ahead of the tree
-  set gate [get_cells u_clock_gate.u_cell]
-  set_disable_timing -from CLK -to ENA $gate
-  set_disable_timing -from CLK -to SE $gate
-  with_output_to_variable skew { report_clock_skew -corner SS -digits 1 }
-  unset_disable_timing -from CLK -to ENA $gate
-  unset_disable_timing -from CLK -to SE $gate
-  regexp {([-\d.]+) source latency[^\n]*\n\s*([-\d.]+) target latency.*\n\s*([-\d.]+) CRPR} $skew -> source target crpr
-  report_figure ${stage}_skew_SS_ps [format %.1f [expr {$source + $target + $crpr}]]
-
-  set out [open $build/reports/$stage.clock.rpt w]
-  puts $out $text
-  puts $out $skew
-  close $out
-}
-
 # Read the placement at the slow and the fast corner
 define_corners SS FF
 read_lef $tech_lef
@@ -172,12 +127,14 @@ read_sdc $sdc_file
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners 4_cts_tree
-report_clock_figures 4_cts_tree
+report_clock_figures 4_cts_tree u_clock_gate.u_cell
 
 # Mend setup, then hold at both corners
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # Legalize
 detailed_placement
@@ -186,7 +143,7 @@ estimate_parasitics -placement
 
 run_hook cts_end
 report_corners 4_cts
-report_clock_figures 4_cts
+report_clock_figures 4_cts u_clock_gate.u_cell
 report_figure 4_cts_hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
 report_stage 4_cts
 check_stage $strict_checks

@@ -29,26 +29,49 @@ if {[llength $context] != 1 || [llength $descriptor] != 1 || [llength $ways] != 
   error "macros: expected 1, 1 and 4 SRAMs, found [llength $context], [llength $descriptor] and [llength $ways]"
 }
 
-# Share the free width among the three pin channels, so the last way ends flush with the east edge
+# Share the free width among the three pin channels by the pins that face each, so the last way ends flush
+# with the east edge
+# The context and descriptor SRAMs bring out 788 pins into the first channel, against 278 for each pair of
+# ways. Equal channels overflowed the first one in global routing.
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
 set core_right [expr {double([$core xMax]) / $dbu}]
 set srams_width 0.0
 foreach inst [concat $context $descriptor $ways] {
   set srams_width [expr {$srams_width + double([[$inst getMaster] getWidth]) / $dbu}]
 }
-set channel [expr {floor(($core_right - $core_left - $srams_width - 2 * $gap) / 3 / 0.054) * 0.054}]
-report_figure pin_channel_um [format %.2f $channel]
-if {$channel < $pin_channel} {
-  error "macros: pin channels of [format %.1f $channel] um are narrower than $pin_channel um"
+set facing [list \
+  [expr {[signal_pins [lindex $context 0]] + [signal_pins [lindex $descriptor 0]]}] \
+  [expr {[signal_pins [lindex $ways 0]] + [signal_pins [lindex $ways 1]]}] \
+  [expr {[signal_pins [lindex $ways 2]] + [signal_pins [lindex $ways 3]]}]]
+set free [expr {$core_right - $core_left - $srams_width - 2 * $gap}]
+set channels {}
+foreach pins $facing {
+  lappend channels [expr {floor($free * $pins / double([tcl::mathop::+ {*}$facing]) / 0.054) * 0.054}]
 }
+foreach channel $channels pins $facing {
+  report_figure pin_channel_um [format "%.2f (%d pins)" $channel $pins]
+  if {$channel < $pin_channel} {
+    error "macros: a pin channel of [format %.1f $channel] um is narrower than $pin_channel um"
+  }
+}
+lassign $channels first_channel second_channel third_channel
 
 # West to east: orientation and gap before each SRAM
 set order [list \
   [list [lindex $context 0] MY 0] \
-  [list [lindex $descriptor 0] R0 $channel] \
+  [list [lindex $descriptor 0] R0 $first_channel] \
   [list [lindex $ways 0] MY $gap] \
-  [list [lindex $ways 1] R0 $channel] \
+  [list [lindex $ways 1] R0 $second_channel] \
   [list [lindex $ways 2] MY $gap] \
-  [list [lindex $ways 3] R0 $channel]]
+  [list [lindex $ways 3] R0 $third_channel]]
 
 # Put each one flush with the north edge of the core, its origin on the M4 pitch so that the pins meet tracks
 set x $core_left

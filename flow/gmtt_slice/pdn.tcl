@@ -7,10 +7,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps and the M6 straps that are the slice's supply pins
+# The M5 straps share the M6 pitch. At 2.16 um they and the via stacks down to the rails took a fifth of M3 and
+# M5, the two layers that overflowed in global routing.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

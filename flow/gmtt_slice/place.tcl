@@ -21,7 +21,7 @@ set_io_pin_constraint -region bottom:* -pin_names $ports
 place_pins -hor_layers M4 -ver_layers $pin_layer
 
 # Place for timing with the chains in
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer the ports and mend slew, load and fan-out, which builds the scan enable tree
 estimate_parasitics -placement

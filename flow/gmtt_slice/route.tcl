@@ -2,25 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Timing figures of each corner
-proc report_corners {stage} {
-  foreach corner {SS FF} {
-    foreach {kind delay} {setup max hold min} {
-      set worst {}
-      foreach path [find_timing_paths -path_delay $delay -corner $corner] {
-        lappend worst [get_property $path slack]
-      }
-      set total 0.0
-      foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0 -group_path_count 100000 \
-          -endpoint_path_count 1] {
-        set total [expr {$total + [get_property $path slack]}]
-      }
-      report_figure ${stage}_${kind}_wns_${corner}_ps [format %.1f [tcl::mathfunc::min {*}$worst]]
-      report_figure ${stage}_${kind}_tns_${corner}_ps [format %.1f $total]
-    }
-  }
-}
-
 # Total overflow of a route, from its congestion report
 proc total_overflow {text} {
   set overflow ""
@@ -72,7 +53,9 @@ set setup_repair_options {}
 run_hook groute_repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 with_output_to_variable route_log { global_route -end_incremental }
 puts $route_log

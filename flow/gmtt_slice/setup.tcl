@@ -21,7 +21,9 @@ set ::env(SIGNOFF_ROLE) slow
 set ::env(SCAN_FREE) 1
 
 # Floorplan
-set utilization 0.54
+# The core is sized at 51.5% for the netlist and the scan swap, since the clock tree and hold repair have added
+# about three points by the routed layout, which must come out at 54%.
+set utilization 0.515
 set aspect_ratio 2.0
 set core_margin 1.08
 set macro_halo 2.0
@@ -36,7 +38,9 @@ set max_layer M6
 set clock_min_layer M4
 
 # Placement
-set place_density 0.62
+# The cells fill 43% of the rows, and a target density close to that keeps the SRAM pin channels routable.
+# At 0.62 the placer packed the channel in front of the descriptor SRAM, and global routing overflowed there.
+set place_density 0.50
 set max_fanout 24
 set setup_margin 0
 
