@@ -69,11 +69,6 @@ load_ff = 10
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "gmtt_slice_inval"
-text = ["default: begin"]
-reason = "The sequence register has seven states in three bits, and no input leads to the unused code 7."
-
-[[coverage.exclude]]
 module = "gmtt_slice_desc"
 text = ["end else if (stage10_taken) begin"]
 reason = "The split accepts only when neither its own pass nor the egress stall holds it, which are the terms of the registered front stall, so an accept at edge 10 always comes with advance."

@@ -2399,6 +2399,11 @@ module gmtt_tb;
         page_inval_behind_stall(delay % SLICES, delay);
       end
 
+      // invalidate keys while the split holds the front stages
+      for (int delay = 0; delay < 8; delay++) begin
+        key_inval_behind_split(delay, delay);
+      end
+
       // invalidations racing random traffic and fills
       note("invalidations racing random traffic");
       build_pool();
@@ -2537,6 +2542,61 @@ module gmtt_tb;
         send(make_request(1, key, 64'h4000 + 64'h40 * count, 64));
       end
       wait_quiet();
+    endtask
+
+    // Keep the split of one slice busy with four-piece requests from every engine, then invalidate a cached key that
+    // was moved to another base. The split's registered stall then holds the front stages in the cycles after the
+    // key's probe and its write. Requests on the key sent from the cycle after the command must see the new base.
+    static task automatic key_inval_behind_split(int slice, int delay);
+      logic [31:0] key;
+      logic [47:0] base;
+      longint unsigned line;
+      longint reads_before;
+      int reads;
+      int version;
+
+      note($sformatf("key invalidation in slice %0d behind the split's stall, %0d cycles in", slice, delay));
+      key = key_of(slice, 96 + delay);
+      base = 48'h5A00_0000 + 48'(delay) * 48'h10_0000;
+      set_key(key, base, 64'h1_0000);
+      map_range(base, 64'h1_0000);
+      map_range(base + 48'h8_0000, 64'h1_0000);
+      line = context_address(key);
+
+      // warm the key and the four-piece requests
+      for (int count = 0; count < ENGINES; count++) begin
+        send(make_request(count, key, 64'h40 * count, 64));
+        send(make_request(count, key_of(slice, 72), 64'h1000 * count + 64'h800, 64'h3400));
+      end
+      wait_quiet();
+      reads = line_reads(line);
+
+      // queue four-piece requests, then offer the command among them
+      for (int count = 0; count < 16; count++) begin
+        send(make_request(count % ENGINES, key_of(slice, 72), 64'h1000 * (count % 4) + 64'h800, 64'h3400));
+      end
+      wait_cycles(2 + delay);
+      version = change_key(key, base + 48'h8_0000, 64'h1_0000);
+      command(CMD_INV_KEY, key, 1'b0, version, version);
+      @(negedge core_clk);
+      for (int count = 0; count < 4; count++) begin
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          send(make_request(engine, key, 64'h100 + 64'h40 * (4 * count + engine), 64));
+          send(make_request(engine, key_of(slice, 72), 64'h1000 * ((count + engine) % 4) + 64'h800, 64'h3400));
+        end
+      end
+      wait_quiet();
+      expect_true(line_reads(line) > reads,
+                  $sformatf("the context of key %h was not read again after its invalidation in slice %0d", key, slice));
+
+      // check that the refetched context stays cached
+      reads_before = host_read_total;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        send(make_request(engine, key, 64'h800 + 64'h40 * engine, 64));
+      end
+      wait_quiet();
+      expect_true(host_read_total == reads_before,
+                  $sformatf("hits on key %h after its invalidation made %0d host reads", key, host_read_total - reads_before));
     endtask
 
     // Offer the command, then from the next cycle on let every engine send requests on the invalidated entry between
