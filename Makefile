@@ -10,12 +10,15 @@ TOP_JSON ?= design.json
 SLICE := build/gmtt_slice
 TOP := build/gmtt_top
 
+# The fragments below define targets of their own, so the default goal is named here
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include $(wildcard mk/*.mk)
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
-	cts-top groute-top final-top gds \
+	cts-top groute-top final-top gds check-final signoff \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
@@ -200,6 +203,26 @@ final-top: $(TOP)/6_final.odb
 # Both levels to GDS
 gds: $(SLICE)/6_final.gds $(TOP)/6_final.gds
 
+# Floorplan, utilization, SLVT, channel and chain targets of both routed levels
+check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py slice $(SLICE)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py top $(TOP)/6_final.def
+
+# Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
+# Every part runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum shift-slice shift-top
+
+signoff: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef $(TOP)/6_final.gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_slice || failed="$$failed gmtt_slice"; \
+	$(SIGNOFF) run signoff/gmtt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_top || failed="$$failed gmtt_top"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
+
 # Early sign-off checks on the placed layouts
 early-slice: $(SLICE)/3_place.def
 	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --early $(SLICE)/3_place.def
@@ -221,20 +244,20 @@ test-check-floorplan: $(SLICE)/3_place.def
 equiv-slice: $(SLICE)/3_place.v $(SLICE)/files.f
 	@$(call prove,gmtt_slice,$(SLICE)/files.f,$(SLICE)/3_place.v,$(SLICE)/stages,$(SLICE)/equiv,clk,scan_out,scan_en)
 
-# Layout pictures
+# Pictures of the routed layouts
 images: doc/images/gmtt_slice.png doc/images/gmtt_top.png
 
-doc/images/gmtt_slice.png: $(SLICE)/3_place.def flow/common/image.tcl scripts/shrink_png.py
+doc/images/gmtt_slice.png: $(SLICE)/6_final.def flow/common/image.tcl scripts/shrink_png.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(SLICE)/3_place_full.png IMAGE_WIDTH=2400 IMAGE_LEFS="" \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(SLICE)/6_final_full.png IMAGE_WIDTH=2400 IMAGE_LEFS="" \
 		$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(SLICE)/image.log 2>&1 || (tail $(SLICE)/image.log; false)
-	$(PYTHON) scripts/shrink_png.py $(SLICE)/3_place_full.png $@ --factor 3
+	$(PYTHON) scripts/shrink_png.py $(SLICE)/6_final_full.png $@ --factor 3
 
-doc/images/gmtt_top.png: $(TOP)/3_place.def $(SLICE)/gmtt_slice.lef flow/common/image.tcl scripts/shrink_png.py
+doc/images/gmtt_top.png: $(TOP)/6_final.def $(SLICE)/gmtt_slice.lef flow/common/image.tcl scripts/shrink_png.py
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TOP)/3_place_full.png IMAGE_WIDTH=4800 IMAGE_LEFS="$(CURDIR)/$(SLICE)/gmtt_slice.lef" \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TOP)/6_final_full.png IMAGE_WIDTH=4800 IMAGE_LEFS="$(CURDIR)/$(SLICE)/gmtt_slice.lef" \
 		$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TOP)/image.log 2>&1 || (tail $(TOP)/image.log; false)
-	$(PYTHON) scripts/shrink_png.py $(TOP)/3_place_full.png $@ --factor 6
+	$(PYTHON) scripts/shrink_png.py $(TOP)/6_final_full.png $@ --factor 6
 
 # Bump points of the top's sign-off configuration, from the placed die
 bumps: $(TOP)/3_place.def
@@ -252,13 +275,17 @@ bench:
 signoff-ci: signoff-ci-top signoff-ci-slice
 
 signoff-ci-top:
-	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/gmtt_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
 
 signoff-ci-slice:
-	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slice
+	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
-ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan
+ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
+	test-ir-sum test-shift-sim
+
+# The shift simulation's own failing cases break copies of the placed slice
+test-shift-sim: $(SLICE)/3_place.v
 
 clean-slice:
 	rm -rf $(SLICE)
