@@ -101,9 +101,10 @@ yet is marked as such.
      - medium
      - A 400 MHz ``scan_clk`` is divided on both edges into four phases 1.25
        ns apart at every corner, with a glitch-free mux on phases 1 to 3.
-     - bench run scan (``scan_phase_out`` period at the ports). The shift
-       simulation on the final netlist and shift timing at SS and FF have
-       not run yet.
+     - bench run scan (``scan_phase_out`` period at the ports), and the shift
+       simulation of the routed netlists (``make shift-top``: 36 of 36 chains
+       shift through the divider and copy muxes). Shift timing at SS and FF
+       ran in signoff_top_1 and flat timing, and misses (signoff/pending).
    * - DR-10
      - The clock budgets left out the derates. 330 + 230 ps of insertion
        became 588 ps, and the skew grew by about 38 ps.
@@ -111,7 +112,10 @@ yet is marked as such.
      - 300 ps top and 255 ps slice with about 30 ps of derate. Skew balanced
        to 25 + 25 ps with about 45 ps of derate. Boundary registers on the
        slice's branch.
-     - hierarchy clock script, not run yet (no clock tree built)
+     - ``make hier-clock`` on the routed layouts of slice_route_1 and
+       top_route_1: 152.1 ps of skew and 608.0 ps of insertion at SS, both
+       over the limits (signoff/pending). The top takes 358 to 365 ps to the
+       slice pins, against 300 ps planned.
    * - DR-11
      - A data buffer for each of 64 host read tags needed 32,768 flops
        against a top of 17,000 cells.
@@ -133,8 +137,9 @@ yet is marked as such.
      - low
      - The spine starts at 80 um with part of the wires on M2, and its height
        is set from the congestion map.
-     - top global route, not run yet (global placement overflow 0.100 in
-       top_place_4)
+     - top_route_1: the global route's tightest gcell, in the spine under the
+       requester pins, is at 100% of what detailed routing can fill, and the
+       detailed route is clean on the 80 um spine.
    * - R2-1
      - The phase clocks kept running while the capture muxes switched, so
        the capture patterns were destroyed.
@@ -147,8 +152,8 @@ yet is marked as such.
        stopped while the internal scan enable changes, exactly one aligned
        capture pulse, equal shift pulses per group, each sequence within 8
        ``scan_clk`` cycles), which fail on copies with the stop gates removed
-       or the enable moved. The chain contents need the shift simulation, not
-       run yet.
+       or the enable moved. The shift simulation of the routed top carries a
+       marked pattern through all 36 chains (``make shift-top``).
    * - R2-2
      - A replay that resumed at piece k skipped and repeated bytes after its
        descriptor had changed, because the piece boundaries had moved.
@@ -180,7 +185,8 @@ yet is marked as such.
      - Lane and response registers follow their slice's phase, and top chain
        c holds only flops of phase c.
      - top_place_4 (every chain in one phase group, checked by the floorplan
-       check). The shift simulation has not run yet.
+       check), and the shift simulation of the routed top, in which each
+       chain is driven and strobed against its own phase (``make shift-top``).
    * - R2-6
      - The tester could not tell which ``scan_clk`` edge shifts the chains.
      - medium

@@ -110,10 +110,11 @@ applied as follows:
    the last flop of its chain.
 
 The specification, section Capture sequencing, gives the edge of every step.
-The shift simulation on the final netlist, which is still to be run, will
-confirm them at the ports.
+The shift simulation (``make shift-top``) drives and strobes each chain
+against its own phase in the routed netlist, in zero delay, so it confirms
+the order of the steps at the ports but not their timing.
 
-The slice chains hold 2,955 or 2,956 flops each (run slice_place_3). The top's
+The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
 chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
 top flop outside the slices' lane and response registers is on phase 0. A
 pattern therefore takes about 7,417 × 5 ns = 37 us. The reset synchronizers,

@@ -1038,51 +1038,57 @@ The slice's SRAMs take 4 × 702.2 (256x64) + 1,404.5 (256x128) + 1,556.1
 (64x256) = 5,770 um\ :sup:`2`. The plan estimated 26,000 cells in 3,900
 um\ :sup:`2` and an outline of 190 × 95 um. The first synthesis gave more than
 twice the cells (section Miss tracker). Most of them are registers and their
-hold multiplexers, because ASAP7 has no flop with an enable. Run
-slice_place_3 sized the slice from its netlist of 57,738 cells in 8,285
-um\ :sup:`2`, the growth of the scan swap (862 um\ :sup:`2`) and the SRAMs:
+hold multiplexers, because ASAP7 has no flop with an enable.
 
-    (5,770 + 8,285 + 862) / 0.54 = 27,620 um\ :sup:`2`
+The outline is derived from the routed slice of run slice_route_1, whose
+standard cells, taps, clock tree and hold cells take 9,998.5 um\ :sup:`2`
+without fill. At 54% utilization:
 
-A 2:1 rectangle of that area has a height of sqrt(27,620 / 2) = 117.5 um, so
-the core is 235.0 × 117.5 um and the slice die 237.2 × 119.6 um with its
-margins.
+    (5,769.5 + 9,998.5) / 0.54 = 29,200 um\ :sup:`2`
+
+A 2:1 rectangle of that area has a height of sqrt(29,200 / 2) = 120.8 um, so
+the core is 241.7 × 120.8 um. On the placement grid (0.054 um sites, 0.27 um
+rows) the core is 241.056 × 120.420 um, and with 1.08 um margins the slice
+outline is 243.216 × 122.580 um. The routed slice fills 54.3% of that core.
 
 The ports stand on the long edge toward the spine. The macros stand along the
-far long edge and one short end with their pins toward the logic, and the
-three pin channels in front of them are 36.7 um wide. The standard cells fill
-the half next to the ports. The slice has 573 signal pins on its 237 um port
-edge, one for every 0.41 um, on the vertical layers.
+far long edge and one short end with their pins toward the logic. The free
+width is shared among the three pin channels by the signal pins that face
+each one, so the channel between the context and descriptor SRAMs, which
+faces 786 pins, is 68.26 um wide, and the two channels between the ways,
+which face 276 pins each, are 23.92 um wide. The standard cells fill the half
+next to the ports.
 
 Die and spine
 ~~~~~~~~~~~~~
 
 A row is four slices and three channels. With channels of 12 um, the largest
-allowed, a row is 4 × 237.2 + 3 × 12 = 984.8 um. The flow uses 10 um channels
-and 4 um at each edge, so the die is 4 + 4 × 237.2 + 3 × 10 + 4 = 986.7 um
-wide on the placement grid (run top_place_3).
+allowed, a row is 4 × 243.216 + 3 × 12 = 1,008.9 um. The flow uses 10 um
+channels and 4 um at each edge, so the die is 4 + 4 × 243.216 + 3 × 10 + 4 =
+1,010.9 um wide, 1,010.880 um on the placement grid.
 
 The spine is sized by its east-west wires rather than by its cells. About
 1,900 wires cross its centre. On the horizontal layers M4 (48 nm pitch) and
 M6 (64 nm pitch) an 80 um spine has 80 / 0.048 + 80 / 0.064 = 1,667 + 1,250 =
 2,917 tracks, so the wires take 65% of the raw tracks. Vias down to the slice
 pins and the turns into them take more, so part of the wires run on M2. The
-spine is 80 um, to be confirmed from the global-route congestion map. The die
-is then 4 + 2 × 119.6 + 80 + 4 = 327.2 um high.
+spine is 80 um. The die is then 4 + 2 × 122.580 + 80 + 4 = 333.16 um high,
+333.180 um on the placement grid. The top's detailed route of run
+top_route_1 finished with no markers on this spine.
 
 =================== ==================== =============================== ============================
 Item                Planned              Measured                        Run
 =================== ==================== =============================== ============================
-Slice cells         26,000               57,738 synthesized, 63,865      first synthesis,
-                                         placed                          slice_place_3
-Slice cell area     3,900 um\ :sup:`2`   8,285 um\ :sup:`2`              slice_place_3
-Slice outline       190 × 95 um          237.2 × 119.6 um                slice_place_3
-Slice utilization   54%                  54.0% sized, 56.1% placed       slice_place_3
-Top cells           17,000               37,450 synthesized, 52,112      top_place_4
-                                         placed
-Channels            at most 12 um        10 um                           top_place_3
-Spine height        80 um                80 um, not yet routed           top_place_3
-Die                 820 × 300 um         986.7 × 327.2 um                top_place_3
+Slice cells         26,000               58,018 synthesized, 67,914      slice_route_1
+                                         routed
+Slice cell area     3,900 um\ :sup:`2`   9,998.5 um\ :sup:`2` routed      slice_route_1
+Slice outline       190 × 95 um          243.216 × 122.580 um            slice_route_1
+Slice utilization   54%                  54.3% routed                    slice_route_1
+Top cells           17,000               37,406 synthesized, 64,238      top_route_1
+                                         routed
+Channels            at most 12 um        10 um                           top_route_1
+Spine height        80 um                80 um                           top_route_1
+Die                 820 × 300 um         1,010.880 × 333.180 um          top_route_1
 =================== ==================== =============================== ============================
 
 Pin sides and layers
@@ -1145,6 +1151,16 @@ was cut or padded to reach a size.
 Idle power is held down by the clock gates at the root of every slice and top
 unit. With no requests only the ungated branches, the gate enables, the credit
 counters and the clock-domain handshakes toggle.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b8eb108, the last commit that changed ``rtl/``. The
+slice outline of 243.216 × 122.580 um and the die of 1,010.880 × 333.180 um,
+derived in section Floorplan, are frozen with it. A later change to ``rtl/``
+needs a reason from a sign-off report, a review finding or a failing test,
+and the commit that makes it must quote that reason.
 
 
 Protocol models
