@@ -5,9 +5,10 @@ Each row is a run of the flow that decided something. Slack is setup at SS with 
 derate, 30 ps of setup uncertainty, scan flops and the RTL's clock gates in. Through placement it is on ideal
 clocks and placement parasitics, hold is at SS, and overflow is the last global placement's. From the clock
 tree on, clocks are propagated and hold is the worse of SS and FF. At global route the parasitics come from
-the routes, and overflow is the tracks over the global router's adjusted capacity. No run has been routed in
-detail yet, so there is no DRC count. Area is standard cells, taps and SRAMs over the core (slice) or
-standard cells alone (top).
+the routes, and overflow is the tracks over the global router's adjusted capacity, which holds half of each
+layer back. After detailed routing the parasitics are extracted, and DRC is the router's marker count.
+Sign-off and flat timing rows give the worst setup and hold over every mode and corner that finished. Area is
+standard cells, taps and SRAMs over the core (slice) or standard cells alone (top).
 
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Area
@@ -23,6 +24,12 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_place_3`_               placement     -121.3     -1829       +20.5      0.099     --     7,405 um2, 48,923 cells
 `top_place_4`_               placement     -95.2      -1921       +20.5      0.100     --     7,828 um2, 52,112 cells
 `top_place_5`_               placement     +11.2      0           +20.4      0.099     --     7,850 um2, 52,139 cells
+`slice_groute_2`_            global route  +11.2      0           +11.5      10630     --     54.3%, 67,914 cells
+`slice_route_1`_             routed        +31.6      0           +11.7      --        0      54.3%, 67,914 cells
+`top_route_1`_               routed        -99.0      -869        +14.1      --        0      8,793 um2, 64,238 cells
+`signoff_slice_1`_           sign-off      -144.8     --          -0.5       --        0      54.3%, 67,914 cells
+`signoff_top_1`_             sign-off      -1667.2    --          -382.8     --        --     8,793 um2, 64,238 cells
+`flat_1`_                    flat timing   -1725.8    --          -393.3     --        --     whole hierarchy
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -36,3 +43,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_place_3: top_place_3.rst
 .. _top_place_4: top_place_4.rst
 .. _top_place_5: top_place_5.rst
+.. _slice_groute_2: slice_groute_2.rst
+.. _slice_route_1: slice_route_1.rst
+.. _top_route_1: top_route_1.rst
+.. _signoff_slice_1: signoff_slice_1.rst
+.. _signoff_top_1: signoff_top_1.rst
+.. _flat_1: flat_1.rst

@@ -11,7 +11,7 @@ tracker. The top holds the request crossbar, the page-walking fetch engine, the
 invalidation sequencer, a configuration ring on its own clock and the scan and
 MBIST control.
 
-![Placed top level: two mirrored rows of four slices about the spine](doc/images/gmtt_top.png)
+![Routed top level: two mirrored rows of four slices about the spine](doc/images/gmtt_top.png)
 
 The specification, interface, integration notes and design review are in
 [doc/](doc/index.rst). The flow's tools, their versions and which one runs each
@@ -20,37 +20,43 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed, with setup met at the slow corner at placement. The slice also has its
-clock tree, with setup and hold met at SS and FF, and a global route that still
-overflows (`runs/slice_groute_1`). No detailed routing or GDS exists yet, so the
-sign-off groups timing, layout and decks have not run. Every open item stands in
+The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
+`runs/top_route_1`) and the RTL is frozen at b8eb108 (specification, section RTL
+freeze). The first whole sign-off of the slice failed on gate-level simulation, on
+timing and port buffering in mbist mode, and on 12 unread inputs
+(`runs/signoff_slice_1`). The top's first whole sign-off is described in
+`runs/signoff_top_1`. Its layout misses setup by 99 ps at SS on paths from the
+command and request ports into the root clock gates of two units. The clock
+through the hierarchy is over both of its limits. Every open item stands in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `signoff --only bench` (eaedf31) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `signoff --only bench` (eaedf31) |
-| Bench runs on RTL | all pass | 12 of 12 in about 28 s | `signoff --only bench` at both levels (eaedf31) |
-| Mutants caught, general draw and control logic | 85% and 70% | slice and top pass both draws | `signoff --only mutants` at both levels (eaedf31) |
-| Slice setup at SS after placement | WNS no worse than -50 ps | +31.4 ps, TNS 0 | `runs/slice_place_3` (f0362ec) |
-| Top setup at SS after placement | reported | +11.2 ps, TNS 0 | `runs/top_place_5` (f0362ec) |
-| Slice utilization | 54% | 54.0% at floorplan, 55.9% placed | `runs/slice_place_3` (f0362ec) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_place_5` (f0362ec) |
-| SLVT share of cells | at most 28% | 7.3% slice, 8.4% top (placed) | `runs/slice_place_3`, `runs/top_place_5` (f0362ec) |
-| Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 63,881 placed | `runs/first_synthesis` (ae048db), `runs/slice_place_3` (f0362ec) |
-| Top own cells | planned 17,000, limit 34,000 | 37,561 synthesized | `runs/top_place_5` (f0362ec) |
-| Core clock skew and insertion through the hierarchy | 100 ps, 595 ps | not built yet | |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_1` (0202aa5) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_1` (0202aa5) |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels (b45d00c) |
+| Bench runs on the netlists (gatesim) | all pass | 0 of 24 at each level | `runs/signoff_slice_1` (0202aa5), `runs/signoff_top_1` (89bf890) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` (b45d00c) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 29 and 18, top 27 and 17 | `signoff --only mutants` (b45d00c) |
+| Slice setup and hold, func, after routing | no violation | setup +40.1 ps at SS, hold +11.3 ps at FF | `runs/signoff_slice_1` (0202aa5) |
+| Slice setup and hold, every mode | no violation | mbist: setup -144.8 ps at SS, hold -0.5 ps at FF | `runs/signoff_slice_1` (0202aa5) |
+| Top setup at SS after routing | no violation | -99.0 ps, TNS -869 ps (flow) | `runs/top_route_1` (0202aa5) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -159.0 ps (func SS) and -1,725.8 ps (capture SS), worst hold -16.1 ps (func FF) and -393.3 ps (capture SS) | `make flat-timing`, `runs/flat_1` (3730a3b) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 152.1 ps, 608.0 ps | `make hier-clock`, `runs/flat_1` (3730a3b) |
+| Slice utilization | 54% | 54.3% routed | `runs/slice_route_1`, `make check-final` (0202aa5) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_1`, `make check-final` (0202aa5) |
+| SLVT share of cells | at most 28% | 9.5% slice, 6.6% top (routed) | `runs/slice_route_1`, `runs/top_route_1` (0202aa5) |
+| Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 67,914 routed | `runs/slice_route_1` (0202aa5) |
+| Top own cells | planned 17,000, limit 34,000 | 37,406 synthesized, 64,238 routed | `runs/top_route_1` (0202aa5) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | not measured at the top yet: its first IR run found the bump points off the mesh straps (`runs/signoff_top_1`); slice alone 0.35% VDD, 0.36% VSS at the workload's power | `runs/signoff_slice_1` (0202aa5) |
+| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (d8208b8) |
 | Idle power | at most 15% of full load | not measured | |
-| Static IR drop at 1.25 times the workload's power | 3% per rail | not measured | |
-| Slice after its clock tree, SS and FF | no violation | setup +21.3 ps, hold +10.3 ps at FF (func) | `runs/slice_cts_1` (a8d2cbb) |
-| Slice insertion delay and skew at SS | 255 ps planned, 25 ps balanced | 192 to 245 ps, 41 ps | `runs/slice_cts_1` (a8d2cbb) |
-| Hold at SS and FF in every mode, both levels | no violation | not measured | |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
 count is above the specification's `cells` figure of 34,000, though within the
 1.5 times that the sign-off's size check allows. `runs/first_synthesis.rst`
-explains where the cells go.
+explains where the cells go. Figures marked "flow" come from the flow's own
+timing on extracted wires, not from the sign-off.
 
 ## Using the repository
 
@@ -60,12 +66,24 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, and the floorplan check with its own failing cases |
+| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, and the failing cases of the IR sum and the shift simulation |
 | `make bench` | The top-level testbench's twelve runs in Verilator |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, scan and placement of one level |
+| `make final-slice`, `make final-top`, `make gds` | Clock tree, global and detailed routing, repair on extracted wires, fill and GDS |
+| `make abstract-slice` | The slice's LEF abstract and its SS, TT and FF timing views, each corner in a session of its own |
+| `make signoff` | Both levels to GDS, `signoff run` on the slice and then on the top, and the project's own checks below. It fails if any part fails |
+| `make check-final` | Utilization, SLVT share, channels, pin sides and chains of both routed layouts |
+| `make flat-timing`, `make hier-clock` | Flat timing of the whole hierarchy in every mode at SS and FF, and the core clock's skew and insertion through it, from the sign-off's netlists and parasitics |
+| `make ir-sum` | Static IR drop of slice and top at 1.25 times the workload's power, summed, from the sign-off reports |
+| `make shift-slice`, `make shift-top` | Scan shift simulation through every chain of the latest netlist |
 | `make early` | `signoff run --early` on both levels |
 | `make equiv-slice` | Equivalence of the placed slice netlist with the RTL |
+| `make images` | Pictures of the routed layouts |
 | `make model` | The Murphi models (needs the Debian package rumur; not in CI) |
+
+A whole `signoff run` takes about 40 minutes for the slice and more than two
+hours for the top, most of it in the top's DRC windows, so `make signoff` runs
+outside CI.
 
 Build output goes to `build/`, which may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
