@@ -63,8 +63,14 @@ counted at the 68.58 mW of its own run), and stopped in IR::
 
 The M8 and M9 straps lie on x and y = 49.2 + 50k um for VDD and 24.2 + 50k um for VSS, not on the grid
 from (25, 25) that ``scripts/bumps.py`` had assumed. The script now reads each net's strap crossings from the
-DEF and puts a bump on each (120 VDD and 140 VSS points). The IR run with those points had not ended when
-this record was written, so the summed IR drop is not measured yet.
+DEF and puts a bump on each (120 VDD and 140 VSS points). With those points the IR group fails::
+
+    FAIL  ir    drop/VDD: 7.2563 % (at most 1.8), 50.8 mV at u_slice4 (125.64, 65.7)
+                drop/VSS: 5.1477 % (at most 1.8), 36 mV at u_slice7 (885.24, 66.084)
+
+``make ir-sum`` adds the slice's drop and scales both to 1.25 times the workload's power: 9.51% on VDD and
+6.88% on VSS against 3%. The worst points lie inside slices, under the M9 mesh, so the feed from the mesh
+down to the slices' M6 pins is the first thing to examine.
 
 Not run on this layout: DRC past window 288, parasitics, slack, corners, clocks, electrical, sdc,
 constrained, exceptions, placement, routing and record. The next whole run should leave out drc with

@@ -48,7 +48,7 @@ through the hierarchy is over both of its limits. Every open item stands in
 | SLVT share of cells | at most 28% | 9.5% slice, 6.6% top (routed) | `runs/slice_route_1`, `runs/top_route_1` (0202aa5) |
 | Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 67,914 routed | `runs/slice_route_1` (0202aa5) |
 | Top own cells | planned 17,000, limit 34,000 | 37,406 synthesized, 64,238 routed | `runs/top_route_1` (0202aa5) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | not measured at the top yet: its first IR run found the bump points off the mesh straps (`runs/signoff_top_1`); slice alone 0.35% VDD, 0.36% VSS at the workload's power | `runs/signoff_slice_1` (0202aa5) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 9.51% VDD, 6.88% VSS (top 7.26% and 5.15% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `build/signoff/gmtt_top_ir2` and `runs/signoff_slice_1` (5a950bc) |
 | Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (d8208b8) |
 | Idle power | at most 15% of full load | not measured | |
 
