@@ -762,7 +762,12 @@ Clock gating and budgets
 Each slice's tree and each top unit's tree starts at a clock gate that is
 enabled while the unit has work or is in reset. The test enable of these
 gates is ``scan_en_int``. The credit counters and input queues that must see
-every pulse from across the boundary run on the ungated branch.
+every pulse from across the boundary run on the ungated branch. So do the
+port registers of ``u_xbar`` (its request queues) and ``u_inval`` (its
+command register and ``cmd_ready``), because a gate at the head of a tree is
+clocked about 230 ps before the registers, and a port's budget leaves no room
+for that. The gates of these two units therefore open from their own
+registers, the edge after a request or command is taken.
 
 Insertion delay and skew are measured over every core-clock sink through the
 hierarchy, SRAM clock pins included, at SS with the 5% derates and with the
@@ -1161,6 +1166,12 @@ slice outline of 243.216 × 122.580 um and the die of 1,010.880 × 333.180 um,
 derived in section Floorplan, are frozen with it. A later change to ``rtl/``
 needs a reason from a sign-off report, a review finding or a failing test,
 and the commit that makes it must quote that reason.
+
+One change followed the freeze. The top's first sign-off timed the command
+port into ``u_inval``'s root clock gate at -121.0 ps (setup, func, SS:
+``u_test.u_inval_gate.u_cell/ENA`` from ``cmd_valid``) and the request ports
+into ``u_xbar``'s at -54.9 ps, so the port registers of both units were moved
+onto the ungated core branch (section Clock gating and budgets).
 
 
 Protocol models

@@ -4,6 +4,7 @@ module gmtt_inval
   import gmtt_pkg::*;
 (
   input  logic clk,
+  input  logic clk_port,
   input  logic rst_n,
   output logic active,
   input  logic slices_ready,
@@ -58,23 +59,29 @@ module gmtt_inval
 
   // Take the command into a register before decoding it, because the port's input delay leaves
   // little of the cycle. The port is not ready in the cycle after an acceptance.
+  // The port registers run on the free core clock, so that cmd_valid never reaches the unit's clock
+  // gate. The gate opens from command_valid on, one edge before the sequencer first needs it.
   assign accept = cmd_valid && cmd_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
+      cmd_ready <= 1'b0;
     end else begin
       command_valid <= accept;
+      cmd_ready <= ready_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load whenever the port is ready, so that cmd_valid drives one register only. The copy is read only
+  // while command_valid is set, which needs an acceptance.
+  always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       opcode <= '0;
       command_tag <= '0;
       page_2m <= 1'b0;
       operand <= '0;
-    end else if (accept) begin
+    end else if (cmd_ready) begin
       opcode <= cmd_data[63:60];
       command_tag <= cmd_data[59:52];
       page_2m <= cmd_data[48];
@@ -163,13 +170,11 @@ module gmtt_inval
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      cmd_ready <= 1'b0;
       request_mark <= 1'b0;
       response_mark <= 1'b0;
       inv_sync <= 1'b0;
     end else begin
       state <= state_next;
-      cmd_ready <= ready_next;
       request_mark <= start;
       response_mark <= state == APPLYING && all_done;
       inv_sync <= state == DRAINING && requests_drained;
@@ -199,7 +204,6 @@ module gmtt_inval
   assign busy = state != IDLE;
 
   // unit clock gate enable
-  assign active = cmd_valid || command_valid || busy || cmd_cpl_valid || inv_valid || inv_sync || request_mark
-    || cmd_ready != ready_next;
+  assign active = command_valid || busy || cmd_cpl_valid || inv_valid || inv_sync || request_mark;
 
 endmodule

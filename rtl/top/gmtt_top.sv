@@ -298,6 +298,7 @@ module gmtt_top
   // crossbar
   gmtt_xbar u_xbar (
     .clk(clk_xbar),
+    .clk_port(clk_core),
     .clk_slice(clk_slice),
     .rst_n(core_reset_n),
     .active(xbar_active),
@@ -378,6 +379,7 @@ module gmtt_top
   // invalidation sequencer
   gmtt_inval u_inval (
     .clk(clk_inval),
+    .clk_port(clk_core),
     .rst_n(core_reset_n),
     .active(inval_active),
     .slices_ready(slices_ready),

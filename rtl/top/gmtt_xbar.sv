@@ -4,6 +4,7 @@ module gmtt_xbar
   import gmtt_pkg::*;
 (
   input  logic clk,
+  input  logic clk_port,
   input  logic [SLICES-1:0] clk_slice,
   input  logic rst_n,
   output logic active,
@@ -101,6 +102,8 @@ module gmtt_xbar
   logic [ENGINES-1:0][2:0] last_slice;
 
   // port queues
+  // The queues run on the free core clock, so that no requester's valid reaches the unit's clock gate.
+  // The gate opens once a queue holds a request, which is the first edge at which the arbiters need it.
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_port
     request_t incoming;
     logic [SLICES-1:0] incoming_target;
@@ -123,7 +126,7 @@ module gmtt_xbar
     // Ready is registered, so it only promises room for one more request beyond what stays queued.
     assign ready_next[engine] = enable && slices_ready && count_next <= 3'd1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_port) begin
       if (!rst_n) begin
         port_valid[engine] <= '0;
         port_older[engine] <= '0;
@@ -140,7 +143,7 @@ module gmtt_xbar
     end
 
     // shift on pop, write the new request into the first free place
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_port) begin
       if (!rst_n) begin
         port_entry[engine] <= '0;
         port_target[engine] <= '0;
@@ -390,7 +393,7 @@ module gmtt_xbar
   end
 
   // unit clock gate enable
-  assign active = |req_valid || |port_valid || |credit_pulse || |buffer_nonempty || |rsp_valid || req_ready != ready_next
+  assign active = |port_valid || |credit_pulse || |buffer_nonempty || |rsp_valid
     || request_mark || response_mark;
 
 endmodule
