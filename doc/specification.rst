@@ -703,9 +703,10 @@ output ``scan_phase_out`` is phase 0 ANDed with ``test_mode``.
 
 The divider and the capture sequencer are held at zero while ``test_mode`` is
 0 or the ``core_rst_n`` pin is low. In test mode the tester starts them by
-raising ``test_mode`` with ``core_rst_n`` high, or by releasing ``core_rst_n``
-with ``scan_clk`` running, and shifting starts 6 to 8 ``scan_clk`` cycles
-later. ``core_rst_n`` must then stay high for the whole test session, because
+raising ``test_mode`` with ``core_rst_n`` high, and shifting starts 6 to 8
+``scan_clk`` cycles later. They can also be started by releasing
+``core_rst_n`` with ``scan_clk`` running, which takes one cycle more, because
+the pin is registered on ``scan_clk`` before it reaches them. ``core_rst_n`` must then stay high for the whole test session, because
 it stops the divider. ``core_clk`` and ``ring_clk`` must be low or running in
 test mode and never held high, because the branch select would turn a high
 core or ring clock into an edge when ``test_mode`` changes.
@@ -1171,7 +1172,11 @@ One change followed the freeze. The top's first sign-off timed the command
 port into ``u_inval``'s root clock gate at -121.0 ps (setup, func, SS:
 ``u_test.u_inval_gate.u_cell/ENA`` from ``cmd_valid``) and the request ports
 into ``u_xbar``'s at -54.9 ps, so the port registers of both units were moved
-onto the ungated core branch (section Clock gating and budgets).
+onto the ungated core branch (section Clock gating and budgets). The same sign-off
+timed ``core_rst_n`` into the phase divider at -1,667.2 ps (setup, shift, SS:
+``u_test.divider_b$_SDFF_NP0_/D``), because the divider is clocked at the
+root of ``scan_clk``'s tree, so the pin is now registered on ``scan_clk``
+before it starts the divider and the sequencer (section Phase divider).
 
 
 Protocol models

@@ -48,7 +48,15 @@ module gmtt_test (
   // The divider and the sequencer are held at zero while test_mode is 0 or core_rst_n is low, so in test
   // mode the tester starts them by releasing core_rst_n with scan_clk running. These flops and the select
   // synchronizers of the clock muxes steer the test clocks, so they stay off the scan chains.
-  assign divider_run = test_mode & core_rst_n;
+  // core_rst_n is registered first, because the divider is clocked at the root of scan_clk's tree, some
+  // 650 ps ahead of the registers that the port's budget counts from.
+  logic divider_start;
+
+  always_ff @(posedge scan_clk) begin
+    divider_start <= core_rst_n;
+  end
+
+  assign divider_run = test_mode & divider_start;
 
   // divide scan_clk on both edges
   always_ff @(posedge scan_clk) begin
