@@ -1176,7 +1176,10 @@ onto the ungated core branch (section Clock gating and budgets). The same sign-o
 timed ``core_rst_n`` into the phase divider at -1,667.2 ps (setup, shift, SS:
 ``u_test.divider_b$_SDFF_NP0_/D``), because the divider is clocked at the
 root of ``scan_clk``'s tree, so the pin is now registered on ``scan_clk``
-before it starts the divider and the sequencer (section Phase divider).
+before it starts the divider and the sequencer (section Phase divider). The
+sequencer also keeps its own copy of the divider's first stage, because it
+read that stage at -382.8 ps of hold (shift, SS: ``u_test.run[3]`` from
+``u_test.divider_a``), being clocked with the phase registers.
 
 
 Protocol models

@@ -216,7 +216,23 @@ module gmtt_test (
     .clk_gated(clk_inval)
   );
 
-  // Capture sequence, one step per scan_clk rising edge. divider_a high means that phase 0 falls at this
+  // The sequencer keeps its own copy of divider_a, which toggles with it from the same reset. The tree
+  // builder balances the sequencer with the phase registers, some 650 ps after the divider, so reading
+  // divider_a itself would break hold.
+  logic half;
+
+  always_ff @(posedge scan_clk) begin
+    if (!divider_run) begin
+      half <= 1'b0;
+    end else begin
+      half <= ~half;
+    end
+  end
+
+  half_equal: assert property (@(posedge scan_clk) disable iff (!divider_run) half == divider_a)
+    else $error("the sequencer's copy of the divider differs from it");
+
+  // Capture sequence, one step per scan_clk rising edge. half high means that phase 0 falls at this
   // edge and phase 2 rises. A group's gate enable changes only where its clock falls or is half a
   // scan_clk period from its edges: groups 0 and 1 at edges where phase 0 falls, groups 2 and 3 at the
   // next edge, so every group gets the same number of shift pulses. The mux synchronizers take two phase
@@ -238,7 +254,7 @@ module gmtt_test (
           if (!scan_en) begin
             capture_select <= 1'b1;
             count <= 3'd1;
-            if (divider_a) begin
+            if (half) begin
               run[1:0] <= 2'b00;
               state <= STOP_LATE;
             end else begin
@@ -261,14 +277,14 @@ module gmtt_test (
           if (count >= 3'd3) begin
             shift_enable <= 1'b0;
           end
-          if (divider_a && count >= 3'd5) begin
+          if (half && count >= 3'd5) begin
             run <= 4'b1111;
             state <= PULSE;
           end
         end
 
         PULSE: begin
-          if (divider_a) begin
+          if (half) begin
             run <= 4'b0000;
             state <= CAPTURED;
           end
@@ -286,7 +302,7 @@ module gmtt_test (
           if (count != 3'd0) begin
             shift_enable <= 1'b1;
           end
-          if (divider_a && count >= 3'd5) begin
+          if (half && count >= 3'd5) begin
             run[1:0] <= 2'b11;
             state <= START_LATE;
           end
