@@ -23,8 +23,11 @@ module gmtt_tb;
   logic ring_sample = 1'b0;
   logic scan_clk = 1'b0;
   bit scan_running = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // Both resets start high and are asserted at time 0, so the falling edge reaches the asynchronous clear of the
+  // reset synchronizers. A pin that is low from the start gives no edge, and the synchronizers would keep their
+  // start state until the first clock edge.
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   longint cycle = 0;
   longint ring_cycle = 0;
   int core_reset_edges = 0;
@@ -98,14 +101,14 @@ module gmtt_tb;
   logic pin_host_rd_rsp_error = 1'b0;
   logic pin_cmd_valid = 1'b0;
   logic [63:0] pin_cmd_data = '0;
-  logic pin_ring_rst_n = 1'b0;
+  logic pin_ring_rst_n = 1'b1;
   logic pin_ring_in_valid = 1'b0;
   logic [7:0] pin_ring_in_data = '0;
   logic pin_scan_en = 1'b0;
   logic pin_test_mode = 1'b0;
   logic [35:0] pin_scan_in = '0;
   logic pin_mbist_en = 1'b0;
-  logic pin_core_rst_n = 1'b0;
+  logic pin_core_rst_n = 1'b1;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : g_request_pins
     always begin
@@ -279,6 +282,18 @@ module gmtt_tb;
       ring_sample = 1'b1;
       #2.5;
     end
+  end
+
+  // Hold the design's assertions off until the first reset has been low for its minimum length. From a random
+  // start the internal resets and clock gates are unknown until then, so a check in those cycles judges state that
+  // no reset has cleared yet.
+  bit assertions_on = 1'b0;
+
+  initial begin
+    $assertoff;
+    wait (core_reset_edges >= CORE_RESET_CYCLES && ring_reset_edges >= RING_RESET_CYCLES);
+    $asserton;
+    assertions_on = 1'b1;
   end
 
   // shift clock at 2.5 ns while running, stopped low
@@ -1356,6 +1371,9 @@ module gmtt_tb;
       core_rst_n = 1'b0;
       ring_rst_n = 1'b0;
       repeat (RING_RESET_CYCLES + 2) @(negedge ring_clk);
+      if (!assertions_on) begin
+        fail("first reset released before its minimum length, so the design's assertions are still off");
+      end
       ring_reset_end();
       core_reset_end();
       configure();
