@@ -35,7 +35,8 @@ if {!$scan_free} {
   # scan_en is 1 only while the chains shift
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
-if {$mode ne "mbist"} {
+# The flow leaves mbist_en free too, so that its paths get buffered and repaired like any input.
+if {$mode ne "mbist" && !$scan_free} {
   # MBIST runs only in its own mode
   set_case_analysis 0 [get_ports mbist_en]
 }

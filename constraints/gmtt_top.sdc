@@ -69,7 +69,8 @@ if {!$scan_free} {
   # scan_en is 1 only while the chains shift
   set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 }
-if {$mode ne "mbist"} {
+# The flow leaves mbist_en free too, so that its paths get buffered and repaired like any input.
+if {$mode ne "mbist" && !$scan_free} {
   # MBIST runs only in its own mode
   set_case_analysis 0 [get_ports mbist_en]
 }
@@ -107,6 +108,9 @@ if {$functional} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # stop enables into the core branches keep only their bound
   set_false_path -hold -from $scan_clocks -to [get_clocks core_clk]
+  # The divider's start register samples core_rst_n on scan_clk, and its one reader is ANDed with test_mode,
+  # which is 0 in these modes, so nothing that it holds is used.
+  set_false_path -to [cell_pins u_test.divider_start* D]
 }
 
 # Inputs or outputs whose names match one of the patterns
@@ -156,19 +160,19 @@ if {$functional} {
 }
 
 # Port budgets, shift and capture: 40% of the phase that clocks each port's registers
-# Chain 4 + 4s + c runs through slice s, which is on phase s mod 4, and every other port meets phase 0,
-# core_clk and ring_clk among them, since they are no clocks in these modes.
+# Top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. Every other
+# port meets phase 0, core_clk and ring_clk among them, since they are no clocks in these modes.
 if {!$functional} {
   set phase_ports {{} {} {} {}}
-  for {set chain 4} {$chain < 36} {incr chain} {
-    set phase [expr {(($chain - 4) / 4) % 4}]
+  for {set chain 0} {$chain < 36} {incr chain} {
+    set phase [expr {$chain < 4 ? $chain : (($chain - 4) / 4) % 4}]
     lset phase_ports $phase [concat [lindex $phase_ports $phase] [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]]
   }
   set others {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_name $port]
     if {$name in {scan_clk scan_phase_out}} continue
-    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> side chain] && $chain >= 4} continue
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name]} continue
     lappend others $port
   }
   lset phase_ports 0 [concat [lindex $phase_ports 0] $others]
@@ -199,7 +203,15 @@ if {$mode eq "shift"} {
   for {set to 0} {$to < 4} {incr to} {
     set data_pins {}
     foreach cell [all_registers -clock scan_ph$to -edge_triggered -cells] {
-      foreach pin [get_pins -of_objects $cell] {
+      set pins [get_pins -of_objects $cell]
+      set scan_flop 0
+      foreach pin $pins {
+        if {[get_property $pin lib_pin_name] eq "SE"} {
+          set scan_flop 1
+        }
+      }
+      if {!$scan_flop} continue
+      foreach pin $pins {
         if {[get_property $pin lib_pin_name] eq "D"} {
           lappend data_pins $pin
         }
