@@ -149,9 +149,10 @@ Power
 
 The block takes its supply from bumps on a 50 um pitch over the whole block,
 which feed the M8 and M9 meshes. VDD bumps stand on the grid from (25, 25) um
-and VSS bumps on the same grid shifted by half a pitch, 20 × 6 and 19 × 6
-sites on 986.7 × 327.2 um. The chip's bump
-array must land on those meshes. Below them the block has M7 straps, and each
+and VSS bumps on the same grid from (50, 50) um, 20 × 7 and 20 × 6 sites on
+1,010.880 × 333.180 um. Each site lies on a 2 um M9 strap of its own rail, and
+the sign-off feeds each bump along that strap under a pad of 16 um. The chip's
+bump array must land on those straps with pads of at least that size. Below them the block has M7 straps, and each
 slice connects through its M6 straps. The block uses no layer above M9, and
 the chip may route over it only on layers that the block leaves free.
 

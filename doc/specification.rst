@@ -1116,9 +1116,12 @@ Power
 A slice's grid has M1 and M2 rails and M5 and M6 straps, and ends in M6
 straps that are its supply pins. The top adds M7 straps over the whole block
 and M8 and M9 meshes fed from a bump array at a 50 um pitch. VDD bumps stand
-on the 50 um grid from (25, 25) um and VSS bumps on the same grid shifted by
-half a pitch, which gives 20 × 6 VDD and 19 × 6 VSS sites over 986.7 × 327.2
-um.
+on the 50 um grid from (25, 25) um and VSS bumps on the same grid from (50,
+50) um, which gives 20 × 7 VDD and 20 × 6 VSS sites on the die of 1,010.880 ×
+333.180 um. On M8 and M9, VDD and VSS straps 2 um wide (the layers' widest)
+alternate every 5 um, so each bump site lies on a strap of its own rail, and
+each rail has a 2 um strap every 10 um in both directions. A bump's pad of 16
+um feeds the M9 strap of its rail that passes under it.
 
 Each SRAM counts at its full-access power: 5 mW for a 256x64 and 8 mW for a
 256x128 or 64x256. A slice draws 4 × 5 + 8 + 8 = 36 mW in its SRAMs, about

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Write the top's bump array into the [power] table of its sign-off configuration.
 
-Each bump stands on a crossing of its net's M8 and M9 mesh straps, read from the DEF, so every source point
-lies on a wire of its net. The mesh is built on a 50 um pitch (flow/gmtt_top/pdn.tcl), which gives one bump
-of each rail in every 50 um cell of the array.
+VDD bumps stand on the 50 um grid from (25, 25) um and VSS bumps on the same grid from (50, 50) um. Each bump
+lands a square pad on the M9 mesh, and feeds the M9 straps of its own rail under that pad. The feed points are
+laid along those straps, read from the DEF, so every point lies on a wire of its net.
 """
 import argparse
 import re
@@ -15,49 +15,87 @@ END = "# End of bumps"
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("def_file")
 parser.add_argument("config")
-parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+parser.add_argument("--pitch", type=float, default=50.0)
+parser.add_argument("--first", nargs=2, action="append", metavar=("NET", "UM"),
+                    help="a rail and the x and y of its first bump site, in um")
+parser.add_argument("--pad", type=float, default=16.0, help="side of a bump's pad, in um")
+parser.add_argument("--step", type=float, default=2.0, help="distance between feed points along a strap, in um")
 args = parser.parse_args()
+firsts = {net: float(um) for net, um in (args.first or [["VDD", "25"], ["VSS", "50"]])}
 
 text = open(args.def_file).read()
 dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)
+if not die:
+    sys.exit(f"bumps: no DIEAREA in {args.def_file}")
+die_x0, die_y0, die_x1, die_y1 = (float(value) / dbu for value in die.groups())
 start = text.find("\nSPECIALNETS")
 end = text.find("END SPECIALNETS", start)
 if start < 0 or end < 0:
     sys.exit(f"bumps: no SPECIALNETS section in {args.def_file}")
 section = text[start:end]
-stripe = re.compile(r"(?:ROUTED|NEW) (M8|M9) \d+ \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)")
+stripe = re.compile(r"(?:ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)")
 
 
-# Straps of one net: horizontal M8 as (y, x0, x1), vertical M9 as (x, y0, y1)
+# Vertical M9 straps of one net as (x, half width, y0, y1)
 def straps(net):
     match = re.search(r"\n\s*- " + re.escape(net) + r"\b(.*?)(?=\n\s*- |\Z)", section, re.S)
     if not match:
         sys.exit(f"bumps: no special net {net}")
-    horizontal, vertical = [], []
-    for layer, xa, ya, xb, yb in stripe.findall(match.group(1)):
+    found = []
+    for width, xa, ya, xb, yb in stripe.findall(match.group(1)):
         xb = xa if xb == "*" else xb
         yb = ya if yb == "*" else yb
         xa, ya, xb, yb = (float(value) / dbu for value in (xa, ya, xb, yb))
-        if layer == "M8" and ya == yb:
-            horizontal.append((ya, min(xa, xb), max(xa, xb)))
-        elif layer == "M9" and xa == xb:
-            vertical.append((xa, min(ya, yb), max(ya, yb)))
-    return horizontal, vertical
+        if xa == xb:
+            found.append((xa, float(width) / dbu / 2, min(ya, yb), max(ya, yb)))
+    if not found:
+        sys.exit(f"bumps: {net} has no vertical M9 strap")
+    return found
 
 
-# Put a bump on every crossing of the net's own straps
+# Sites whose pad fits on the die
+def sites(first):
+    half = args.pad / 2
+    xs, ys = [], []
+    x = first
+    while x + half <= die_x1:
+        if x - half >= die_x0:
+            xs.append(x)
+        x += args.pitch
+    y = first
+    while y + half <= die_y1:
+        if y - half >= die_y0:
+            ys.append(y)
+        y += args.pitch
+    return [(x, y) for y in ys for x in xs]
+
+
+# Feed points along the rail's own straps under each pad
 sources = {}
-for net in args.nets:
-    horizontal, vertical = straps(net)
-    points = sorted({(x, y) for y, hx0, hx1 in horizontal for x, vy0, vy1 in vertical
-                     if hx0 <= x <= hx1 and vy0 <= y <= vy1}, key=lambda point: (point[1], point[0]))
-    if not points:
-        sys.exit(f"bumps: the M8 and M9 straps of {net} do not cross")
+counts = {}
+half = args.pad / 2
+for net, first in firsts.items():
+    own = straps(net)
+    points = []
+    bumps = sites(first)
+    for x, y in bumps:
+        under = [strap for strap in own if x - half <= strap[0] - strap[1] and strap[0] + strap[1] <= x + half
+                 and strap[2] < y + half and y - half < strap[3]]
+        if not under:
+            sys.exit(f"bumps: the {net} bump at ({x:.1f}, {y:.1f}) covers the full width of no M9 strap of {net}")
+        steps = int(round(args.pad / args.step))
+        for strap_x, _, strap_y0, strap_y1 in under:
+            for index in range(steps):
+                point = y - half + args.step * (index + 0.5)
+                if strap_y0 <= point <= strap_y1:
+                    points.append((strap_x, point))
     sources[net] = points
+    counts[net] = len(bumps)
 
 lines = [BEGIN, "[power]"]
 for net, points in sources.items():
-    entries = ", ".join(f'["M9", {x:.1f}, {y:.1f}]' for x, y in points)
+    entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points)
     lines.append(f"sources.{net} = [{entries}]")
 lines.append(END)
 block = "\n".join(lines)
@@ -68,5 +106,5 @@ if BEGIN in config:
 else:
     config = config.rstrip("\n") + "\n\n" + block + "\n"
 open(args.config, "w").write(config)
-counts = " and ".join(f"{len(points)} {net}" for net, points in sources.items())
-print(f"bumps: {counts} points on the mesh crossings of {args.def_file} into {args.config}")
+summary = " and ".join(f"{counts[net]} {net} bumps ({len(points)} points)" for net, points in sources.items())
+print(f"bumps: {summary} from {args.def_file} into {args.config}")

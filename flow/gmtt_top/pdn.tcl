@@ -6,18 +6,23 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps for the spine's cells, M7 straps over the whole block, and the M8 and M9 meshes whose
-# crossings lie under the bumps: VDD on the 50 um grid and VSS on the same grid shifted by half a pitch.
+# Rails and straps for the spine's cells, M7 straps over the whole block, and the M8 and M9 meshes under the bumps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 4.352 -offset 1.088
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
-set mesh_offset [expr {$bump_offset - $core_margin - $mesh_width / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $mesh_offset
+
+# VDD and VSS straps alternate on M8 and M9 every half mesh pitch, so that each bump site (VDD from 25 um, VSS
+# from 50 um on the 50 um grid) lies on a strap of its own rail. M8 and M9 allow no wider strap than 2 um.
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+# The offset counts from the core's corner to the first strap's centre line.
+set mesh_offset [expr {fmod($bump_offset, $mesh_pitch) - $core_margin}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset \
+  -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

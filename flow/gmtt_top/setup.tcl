@@ -47,7 +47,8 @@ set clock_min_layer M4
 # Power: M7 straps, and M8 and M9 meshes under a bump array of 50 um pitch
 set bump_pitch 50.0
 set bump_offset 25.0
-set mesh_width 1.6
+set mesh_pitch 10.0
+set mesh_width 2.0
 
 # Placement
 set place_density 0.45
