@@ -44,6 +44,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into four chains after the first global placement"
 
+# Inputs that the slice reads nowhere
+[[allow]]
+what = "unread_input"
+names = ["fill_data[247]", "fill_data[248]", "fill_data[249]", "fill_data[250]", "fill_data[251]", "fill_data[252]", "fill_data[253]", "fill_data[254]", "fill_data[255]"]
+reason = "the widest fill, a descriptor, ends at bit 246 (T(3) at [215:246]), and the bits above each kind's payload are undefined and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_id[3]", "fill_id[4]"]
+reason = "the miss tracker has eight entries and issues fetch ids 0 to 7, so a fill for this slice carries 0 in both upper bits, which only the bench's assertion reads"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top steers the slice's test clocks, so the slice reads test_mode only through its constraints, which hold it in each mode"
+
 # Port budgets
 # The top's lane and response registers for a slice sit on that slice's clock branch, so a crossing is
 # register to register. The top keeps 300 ps of the core clock on each side of a slice port: its register's

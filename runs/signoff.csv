@@ -1,0 +1,20 @@
+name,figure,value
+gmtt_slice,bench_cycles,7045
+gmtt_slice,bench_hit_latency_max_cycles,19
+gmtt_slice,bench_idle_end_ns,7045.5
+gmtt_slice,bench_idle_start_ns,6045.5
+gmtt_slice,bench_translations_per_kcycle,4000
+gmtt_slice,bench_workload_end_ns,5528.5
+gmtt_slice,bench_workload_start_ns,3528.5
+gmtt_slice,cell_area_um2,10032
+gmtt_slice,core_area_um2,29028
+gmtt_slice,die_area_um2,29813.4
+gmtt_slice,excepted_endpoints,0
+gmtt_slice,exceptions,3
+gmtt_slice,hold_slack_ns,0.012001
+gmtt_slice,period_ns,1
+gmtt_slice,power_mw,68.2964
+gmtt_slice,setup_slack_ns,0.037718
+gmtt_slice,synth_cells,58023
+gmtt_slice,timed_endpoints,97917
+gmtt_slice,wire_length_um,616880
