@@ -109,8 +109,11 @@ if {$functional} {
   # stop enables into the core branches keep only their bound
   set_false_path -hold -from $scan_clocks -to [get_clocks core_clk]
   # The divider's start register samples core_rst_n on scan_clk, and its one reader is ANDed with test_mode,
-  # which is 0 in these modes, so nothing that it holds is used.
-  set_false_path -to [cell_pins u_test.divider_start* D]
+  # which is 0 in these modes, so nothing that it holds is used. It keeps one core period as its bound.
+  set start_pin [cell_pins u_test.divider_start* D]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
+  # divider start keeps only its bound
+  set_false_path -hold -to $start_pin
 }
 
 # Inputs or outputs whose names match one of the patterns
@@ -160,12 +163,16 @@ if {$functional} {
 }
 
 # Port budgets, shift and capture: 40% of the phase that clocks each port's registers
-# Top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. Every other
-# port meets phase 0, core_clk and ring_clk among them, since they are no clocks in these modes.
+# In shift, top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. In
+# capture every branch runs on phase 0. Every other port meets phase 0, core_clk and ring_clk among them, since
+# they are no clocks in these modes.
 if {!$functional} {
   set phase_ports {{} {} {} {}}
   for {set chain 0} {$chain < 36} {incr chain} {
     set phase [expr {$chain < 4 ? $chain : (($chain - 4) / 4) % 4}]
+    if {$mode eq "capture"} {
+      set phase 0
+    }
     lset phase_ports $phase [concat [lindex $phase_ports $phase] [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]]
   }
   set others {}
