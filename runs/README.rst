@@ -30,6 +30,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_slice_1`_           sign-off      -144.8     --          -0.5       --        0      54.3%, 67,914 cells
 `signoff_top_1`_             sign-off      -1667.2    --          -382.8     --        --     8,793 um2, 64,238 cells
 `flat_1`_                    flat timing   -1725.8    --          -393.3     --        --     whole hierarchy
+`signoff_slice_2`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
+`top_route_2`_               routed        +0.5       0           +10.1      --        0      8,788 um2, 63,091 cells
+`signoff_top_2`_             sign-off      -1193.6    --          -20.1      --        0      8,788 um2, 63,091 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -49,3 +52,6 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_slice_1: signoff_slice_1.rst
 .. _signoff_top_1: signoff_top_1.rst
 .. _flat_1: flat_1.rst
+.. _signoff_slice_2: signoff_slice_2.rst
+.. _top_route_2: top_route_2.rst
+.. _signoff_top_2: signoff_top_2.rst

@@ -21,35 +21,37 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
-`runs/top_route_1`) and the RTL is frozen at b8eb108 (specification, section RTL
-freeze). The first whole sign-off of the slice failed on gate-level simulation, on
-timing and port buffering in mbist mode, and on 12 unread inputs
-(`runs/signoff_slice_1`). The top's first whole sign-off is described in
-`runs/signoff_top_1`. Its layout misses setup by 99 ps at SS on paths from the
-command and request ports into the root clock gates of two units. The clock
-through the hierarchy is over both of its limits. Every open item stands in
-[signoff/pending](signoff/pending).
+`runs/top_route_2`) and the RTL was frozen at b8eb108 (specification, section RTL
+freeze). Three RTL changes followed, each quoting the report line that called for
+it. The slice's second whole sign-off meets timing in every mode and corner and
+fails only the scan test of its gate-level runs (`runs/signoff_slice_2`). The top's
+second whole sign-off ran to its end in every mode (`runs/signoff_top_2`). It misses
+setup by 18.5 ps at SS on request ports, by 540 ps in shift through the scan enable
+tree, and by up to 20 ps of hold on scan hops between clock branches, and fails the
+same scan test. The clock through the hierarchy is over both of its limits. Every
+open item stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_1` (0202aa5) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_1` (0202aa5) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_2` (db0fd7a) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_2` (db0fd7a) |
 | Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels (b45d00c) |
-| Bench runs on the netlists (gatesim) | all pass | 0 of 24 at each level | `runs/signoff_slice_1` (0202aa5), `runs/signoff_top_1` (89bf890) |
+| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_2` (faab6c7), `runs/signoff_top_2` (a77963c's parent, e48e4d4) |
 | Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` (b45d00c) |
 | Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 29 and 18, top 27 and 17 | `signoff --only mutants` (b45d00c) |
-| Slice setup and hold, func, after routing | no violation | setup +40.1 ps at SS, hold +11.3 ps at FF | `runs/signoff_slice_1` (0202aa5) |
-| Slice setup and hold, every mode | no violation | mbist: setup -144.8 ps at SS, hold -0.5 ps at FF | `runs/signoff_slice_1` (0202aa5) |
-| Top setup at SS after routing | no violation | -99.0 ps, TNS -869 ps (flow) | `runs/top_route_1` (0202aa5) |
+| Slice setup and hold, func, after routing | no violation | setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_2` (db0fd7a) |
+| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps, hold +12.0 ps | `runs/signoff_slice_2` (db0fd7a) |
+| Top setup and hold, func, after routing | no violation | setup -18.5 ps at SS (8 paths), hold +9.3 ps at FF | `runs/signoff_top_2` (e48e4d4) |
+| Top setup and hold, shift and capture | no violation | shift setup -540.0 ps at SS, hold -20.1 ps at FF; capture -1,193.6 ps at SS on a constraint since fixed | `runs/signoff_top_2` (e48e4d4) |
 | Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -159.0 ps (func SS) and -1,725.8 ps (capture SS), worst hold -16.1 ps (func FF) and -393.3 ps (capture SS) | `make flat-timing`, `runs/flat_1` (3730a3b) |
 | Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 152.1 ps, 608.0 ps | `make hier-clock`, `runs/flat_1` (3730a3b) |
-| Slice utilization | 54% | 54.3% routed | `runs/slice_route_1`, `make check-final` (0202aa5) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_1`, `make check-final` (0202aa5) |
-| SLVT share of cells | at most 28% | 9.5% slice, 6.6% top (routed) | `runs/slice_route_1`, `runs/top_route_1` (0202aa5) |
-| Slice cells | planned 26,000, limit 52,000 | 58,018 synthesized, 67,914 routed | `runs/slice_route_1` (0202aa5) |
-| Top own cells | planned 17,000, limit 34,000 | 37,406 synthesized, 64,238 routed | `runs/top_route_1` (0202aa5) |
+| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_2`, `make check-final` (db0fd7a) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_2`, `make check-final` (e48e4d4) |
+| SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (e48e4d4) |
+| Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_2` (db0fd7a) |
+| Top own cells | planned 17,000, limit 34,000 | 37,541 synthesized, 63,091 routed | `runs/top_route_2` (e48e4d4) |
 | Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 9.51% VDD, 6.88% VSS (top 7.26% and 5.15% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `build/signoff/gmtt_top_ir2` and `runs/signoff_slice_1` (5a950bc) |
-| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (d8208b8) |
+| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (e48e4d4) |
 | Idle power | at most 15% of full load | not measured | |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
