@@ -103,8 +103,11 @@ yet is marked as such.
        ns apart at every corner, with a glitch-free mux on phases 1 to 3.
      - bench run scan (``scan_phase_out`` period at the ports), and the shift
        simulation of the routed netlists (``make shift-top``: 36 of 36 chains
-       shift through the divider and copy muxes). Shift timing at SS and FF
-       ran in signoff_top_1 and flat timing, and misses (signoff/pending).
+       shift through the divider and copy muxes). Shift timing at SS, TT
+       and FF ran in signoff_top_2 and misses (signoff/pending): setup
+       -540.0 ps at SS on the scan enable tree, hold -20.1 ps at FF on scan
+       hops between branches. The divider's own misses of signoff_top_1 are
+       gone.
    * - DR-10
      - The clock budgets left out the derates. 330 + 230 ps of insertion
        became 588 ps, and the skew grew by about 38 ps.
