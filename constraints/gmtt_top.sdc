@@ -109,9 +109,10 @@ if {$functional} {
   # stop enables into the core branches keep only their bound
   set_false_path -hold -from $scan_clocks -to [get_clocks core_clk]
   # The divider's start register samples core_rst_n on scan_clk, and its one reader is ANDed with test_mode,
-  # which is 0 in these modes, so nothing that it holds is used. It keeps one core period as its bound.
+  # which is 0 in these modes, so nothing that it holds is used. Its bound of two core periods covers the port's
+  # budget, which counts from the registers' mean clock arrival, and the way to u_test.
   set start_pin [cell_pins u_test.divider_start* D]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
+  set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
   # divider start keeps only its bound
   set_false_path -hold -to $start_pin
 }
