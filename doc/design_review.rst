@@ -115,10 +115,10 @@ yet is marked as such.
      - 300 ps top and 255 ps slice with about 30 ps of derate. Skew balanced
        to 25 + 25 ps with about 45 ps of derate. Boundary registers on the
        slice's branch.
-     - ``make hier-clock`` on the routed layouts of slice_route_1 and
-       top_route_1: 152.1 ps of skew and 608.0 ps of insertion at SS, both
-       over the limits (signoff/pending). The top takes 358 to 365 ps to the
-       slice pins, against 300 ps planned.
+     - ``make hier-clock`` on the routed layouts of signoff_slice_2 and
+       top_route_2 (runs/flat_2): 197.7 ps of skew and 737.4 ps of
+       insertion at SS, both over the limits (signoff/pending). The top
+       takes 400 to 504 ps to the slice pins, against 300 ps planned.
    * - DR-11
      - A data buffer for each of 64 host read tags needed 32,768 flops
        against a top of 17,000 cells.

@@ -33,6 +33,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_slice_2`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
 `top_route_2`_               routed        +0.5       0           +10.1      --        0      8,788 um2, 63,091 cells
 `signoff_top_2`_             sign-off      -1193.6    --          -20.1      --        0      8,788 um2, 63,091 cells
+`flat_2`_                    flat timing   -545.7     --          -19.3      --        --     whole hierarchy
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -55,3 +56,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_slice_2: signoff_slice_2.rst
 .. _top_route_2: top_route_2.rst
 .. _signoff_top_2: signoff_top_2.rst
+.. _flat_2: flat_2.rst

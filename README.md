@@ -43,8 +43,8 @@ open item stands in [signoff/pending](signoff/pending).
 | Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps, hold +12.0 ps | `runs/signoff_slice_2` (db0fd7a) |
 | Top setup and hold, func, after routing | no violation | setup -18.5 ps at SS (8 paths), hold +9.3 ps at FF | `runs/signoff_top_2` (e48e4d4) |
 | Top setup and hold, shift and capture | no violation | shift setup -540.0 ps at SS, hold -20.1 ps at FF; capture -1,193.6 ps at SS on a constraint since fixed | `runs/signoff_top_2` (e48e4d4) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -159.0 ps (func SS) and -1,725.8 ps (capture SS), worst hold -16.1 ps (func FF) and -393.3 ps (capture SS) | `make flat-timing`, `runs/flat_1` (3730a3b) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 152.1 ps, 608.0 ps | `make hier-clock`, `runs/flat_1` (3730a3b) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -77.5 ps (func SS) and -545.7 ps (shift SS), worst hold -10.0 ps (func FF) and -19.3 ps (shift FF) | `make flat-timing`, `runs/flat_2` (a77963c, func SS at ec584a0) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 197.7 ps, 737.4 ps | `make hier-clock`, `runs/flat_2` (a77963c) |
 | Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_2`, `make check-final` (db0fd7a) |
 | Channels between slices | at most 12 um | 10 um | `runs/top_route_2`, `make check-final` (e48e4d4) |
 | SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (e48e4d4) |
