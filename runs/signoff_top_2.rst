@@ -56,4 +56,15 @@ Against `signoff_top_1 <signoff_top_1.rst>`_ the unit gate misses (-121.0 ps), t
 - The new mutant survivor 24 (``u_test.divider_start`` stuck at 1) lives because no bench run starts the test
   clocks by releasing ``core_rst_n``; the runs raise ``test_mode`` with the reset high.
 
-Power, IR drop, routing and capture at FF were left without a verdict by this run.
+Power, IR drop, routing and capture at FF were left without a verdict by this run. A separate
+``signoff run signoff/gmtt_top.toml -j 2 --only power,ir`` on the same layout took 32 minutes::
+
+    PASS  power        4 of 4 items passed, 667 s
+    OPEN  ir           0 of 2 items passed, 1943 s
+          fail drop/VDD: 2.5301 % (at most 1.8), 17.7 mV at u_slice7 (885.24, 65.7)
+          fail drop/VSS: 3.2734 % (at most 1.8), 22.9 mV at u_slice5 (378.84, 66.084)
+
+The power is 567.7 mW. The denser meshes and the feed along each bump's strap took the drop from 7.26% and
+5.15% down to 2.53% and 3.27%. ``make ir-sum`` on that run and signoff_slice_2 gives 3.60% on VDD and 4.54%
+on VSS at 1.25 times the workload's power, against 3%. The worst points still lie at the slices' centres,
+between the top's straps and the slices' M6 pins.

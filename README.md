@@ -50,7 +50,7 @@ open item stands in [signoff/pending](signoff/pending).
 | SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (e48e4d4) |
 | Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_2` (db0fd7a) |
 | Top own cells | planned 17,000, limit 34,000 | 37,541 synthesized, 63,091 routed | `runs/top_route_2` (e48e4d4) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 9.51% VDD, 6.88% VSS (top 7.26% and 5.15% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `build/signoff/gmtt_top_ir2` and `runs/signoff_slice_1` (5a950bc) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the top and `runs/signoff_slice_2` (e48e4d4) |
 | Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (e48e4d4) |
 | Idle power | at most 15% of full load | not measured | |
 
