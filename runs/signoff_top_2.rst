@@ -66,5 +66,5 @@ Power, IR drop, routing and capture at FF were left without a verdict by this ru
 
 The power is 567.7 mW. The denser meshes and the feed along each bump's strap took the drop from 7.26% and
 5.15% down to 2.53% and 3.27%. ``make ir-sum`` on that run and signoff_slice_2 gives 3.60% on VDD and 4.54%
-on VSS at 1.25 times the workload's power, against 3%. The worst points still lie at the slices' centres,
-between the top's straps and the slices' M6 pins.
+on VSS at 1.25 times the workload's power, against 3%. The worst points lie at the supply pins of slices in
+the lower row (u_slice7 and u_slice5), about 66 um from the die's bottom edge.
