@@ -2,8 +2,8 @@ Slice sign-off 2: whole run after the mbist constraint fix
 =========================================================
 
 ``signoff run signoff/gmtt_slice.toml -j 4 --record`` on the slice rebuilt by ``make final-slice
-abstract-slice`` from commit db0fd7a's flow with ``mbist_en`` left free (commit c52481c), in all four modes
-at SS, TT and FF. It took 48 minutes and wrote the slice's row of ``runs/signoff.csv``. The verdict::
+abstract-slice`` with ``mbist_en`` left free in the flow (the slice SDC of commit c52481c), in all four modes
+at SS, TT and FF. The top RTL around it in the bench was that of db0fd7a. It took 48 minutes and wrote the slice's row of ``runs/signoff.csv``. The verdict::
 
     SIGNOFF FAIL gmtt_slice (not signed off): 23 passed; failed: slack, electrical, record;
     open: gatesim, structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -1,8 +1,8 @@
 Top sign-off 2: second whole run, killed before power and IR
 =============================================================
 
-``signoff run signoff/gmtt_top.toml -j 8 --record`` on the layout of `top_route_2 <top_route_2.rst>`_ at
-commit e48e4d4's parent (c52481c's flow, with the ``[[allow]]`` list and bumps of 0df1799). After 172
+``signoff run signoff/gmtt_top.toml -j 8 --record`` at commit 0df1799 (the ``[[allow]]`` list and bumps) on
+the layout of `top_route_2 <top_route_2.rst>`_, built with the flow of c7eccee. After 172
 minutes the kernel's out-of-memory killer ended it (26.8 GB resident), when a parasitics run of the slice and
 a CI run in a clean clone had been started beside it. It wrote no report.json and no row of
 ``runs/signoff.csv``. These checks had finished and printed their verdicts::

@@ -33,25 +33,25 @@ open item stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_2` (db0fd7a) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_2` (db0fd7a) |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels (b45d00c) |
-| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_2` (faab6c7), `runs/signoff_top_2` (a77963c's parent, e48e4d4) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` (b45d00c) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 29 and 18, top 27 and 17 | `signoff --only mutants` (b45d00c) |
-| Slice setup and hold, func, after routing | no violation | setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_2` (db0fd7a) |
-| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps, hold +12.0 ps | `runs/signoff_slice_2` (db0fd7a) |
-| Top setup and hold, func, after routing | no violation | setup -18.5 ps at SS (8 paths), hold +9.3 ps at FF | `runs/signoff_top_2` (e48e4d4) |
-| Top setup and hold, shift and capture | no violation | shift setup -540.0 ps at SS, hold -20.1 ps at FF; capture -1,193.6 ps at SS on a constraint since fixed | `runs/signoff_top_2` (e48e4d4) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_2` (c52481c) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_2` (c52481c) |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (ec584a0) |
+| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_2` (faab6c7), `runs/signoff_top_2` (0df1799) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (ec584a0) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 29 and 18, top 26 and 17 | `signoff --only mutants` in CI (ec584a0) |
+| Slice setup and hold, func, after routing | no violation | setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_2` (c52481c) |
+| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps, hold +12.0 ps | `runs/signoff_slice_2` (c52481c) |
+| Top setup and hold, func, after routing | no violation | setup -18.5 ps at SS (8 paths), hold +9.3 ps at FF | `runs/signoff_top_2` (0df1799) |
+| Top setup and hold, shift and capture | no violation | shift setup -540.0 ps at SS, hold -20.1 ps at FF; capture -1,193.6 ps at SS on a constraint since fixed | `runs/signoff_top_2` (0df1799) |
 | Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -77.5 ps (func SS) and -545.7 ps (shift SS), worst hold -10.0 ps (func FF) and -19.3 ps (shift FF) | `make flat-timing`, `runs/flat_2` (a77963c, func SS at ec584a0) |
 | Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 197.7 ps, 737.4 ps | `make hier-clock`, `runs/flat_2` (a77963c) |
-| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_2`, `make check-final` (db0fd7a) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_2`, `make check-final` (e48e4d4) |
-| SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (e48e4d4) |
-| Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_2` (db0fd7a) |
-| Top own cells | planned 17,000, limit 34,000 | 37,541 synthesized, 63,091 routed | `runs/top_route_2` (e48e4d4) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the top and `runs/signoff_slice_2` (e48e4d4) |
-| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (e48e4d4) |
+| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_2`, `make check-final` (c52481c) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_2`, `make check-final` (c7eccee) |
+| SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (c7eccee) |
+| Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_2` (c52481c) |
+| Top own cells | planned 17,000, limit 34,000 | 37,541 synthesized, 63,091 routed | `runs/top_route_2` (c7eccee) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the top (a77963c), `runs/signoff_top_2` and `runs/signoff_slice_2` |
+| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (c7eccee) |
 | Idle power | at most 15% of full load | not measured | |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
