@@ -109,10 +109,33 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Put count cells of master between a net and a load pin (a dbITerm), at the load's place. The repairs keep them.
+proc scan_hop_delay {net load master count prefix} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set location [[$load getInst] getLocation]
+  $load disconnect
+  set from $net
+  for {set k 0} {$k < $count} {incr k} {
+    set cell [odb::dbInst_create $block [$db findMaster $master] "${prefix}_$k"]
+    [$cell findITerm A] connect $from
+    set to [odb::dbNet_create $block "${prefix}_net_$k"]
+    [$cell findITerm Y] connect $to
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    set from $to
+  }
+  $load connect $from
+}
+
 # Stitch the scan flops of each clock group into chains by place. groups is a list of
 # {root_patterns first_chain chain_count}; chain c runs from scan_in[c] to scan_out[c].
+# A group whose flops sit behind several clock roots is ordered root by root, in the order of the roots'
+# names, and by place within each, so that its chains cross from one branch to the next as seldom as they
+# can. Where a chain does cross, hop_count cells of hop_master go in front of the next flop's SI.
 # SDFH has only QN, so each stage inverts: a chain of odd length gets an inverter before its scan output.
-proc scan_stitch {groups in_port out_port inverter} {
+proc scan_stitch {groups in_port out_port inverter {hop_master ""} {hop_count 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set report {}
@@ -120,17 +143,25 @@ proc scan_stitch {groups in_port out_port inverter} {
     lassign $group root_patterns first count
 
     # Collect the group's scan flops by their clock root
-    set flops {}
+    set by_root [dict create]
     foreach inst [$block getInsts] {
       if {![string match SDF* [[$inst getMaster] getName]]} continue
-      if {[name_matches [clock_root [$inst findITerm CLK]] $root_patterns]} {
-        lappend flops $inst
+      set root [clock_root [$inst findITerm CLK]]
+      if {[name_matches $root $root_patterns]} {
+        dict lappend by_root $root $inst
       }
     }
-    if {![llength $flops]} {
+    if {![dict size $by_root]} {
       error "scan: no scan flop behind clock roots $root_patterns"
     }
-    set ordered [scan_order $flops [expr {2 * $count}]]
+    set ordered {}
+    set root_of [dict create]
+    foreach root [lsort [dict keys $by_root]] {
+      foreach inst [scan_order [dict get $by_root $root] [expr {2 * $count}]] {
+        lappend ordered $inst
+        dict set root_of $inst $root
+      }
+    }
     set total [llength $ordered]
 
     for {set c 0} {$c < $count} {incr c} {
@@ -143,15 +174,23 @@ proc scan_stitch {groups in_port out_port inverter} {
       set in_net [[$block findBTerm "$in_port\[$chain\]"] getNet]
       [[lindex $members 0] findITerm SI] connect $in_net
 
-      # Link each flop to the next
+      # Link each flop to the next, through the hop cells where the clock root changes
+      set crossings 0
       for {set i 1} {$i < [llength $members]} {incr i} {
         set previous [lindex $members [expr {$i - 1}]]
+        set current [lindex $members $i]
         set net [[$previous findITerm QN] getNet]
         if {$net eq "NULL"} {
           set net [odb::dbNet_create $block "scan_link_${chain}_$i"]
           [$previous findITerm QN] connect $net
         }
-        [[lindex $members $i] findITerm SI] connect $net
+        [$current findITerm SI] connect $net
+        if {[dict get $root_of $previous] ne [dict get $root_of $current]} {
+          incr crossings
+          if {$hop_count > 0} {
+            scan_hop_delay $net [$current findITerm SI] $hop_master $hop_count "scan_hop_${chain}_$i"
+          }
+        }
       }
 
       # Free the scan output from its tie and drive it from the last flop
@@ -187,7 +226,7 @@ proc scan_stitch {groups in_port out_port inverter} {
         $out_term connect $last_net
       }
       lappend report [list $chain [llength $members]]
-      puts "scan: chain $chain has [llength $members] flops"
+      puts "scan: chain $chain has [llength $members] flops and crosses $crossings times between clock roots"
     }
   }
   return $report

@@ -13,7 +13,7 @@ run_hook place_start
 
 # Spread the cells once, stitch the chains by place, then place the pins by their cells on their sides
 global_placement -skip_io -density $place_density
-scan_stitch $scan_groups scan_in scan_out $scan_inverter
+scan_stitch $scan_groups scan_in scan_out $scan_inverter $scan_hop_master $scan_hop_count
 source [file join [file dirname [info script]] pins.tcl]
 
 # Place for timing with the chains in

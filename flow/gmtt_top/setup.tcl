@@ -68,4 +68,10 @@ set scan_groups {
   {{u_test.g_branch?2?.* u_test.g_branch?6?.*} 2 1}
   {{u_test.g_branch?3?.* u_test.g_branch?7?.*} 3 1}
 }
+# In shift the branches of a group run on one phase through different trees, and the ring's tree is built
+# apart from the core's. Stitched by place alone, the chains crossed between branches hundreds of times, and
+# 441 of those hops missed hold at FF by up to 20.1 ps in shift (runs/signoff_top_2). The chains now visit
+# the branches one after another, and each crossing gets two of the longest hold cells, about 70 ps at FF.
+set scan_hop_master HB4xp67_ASAP7_75t_R
+set scan_hop_count 2
 set scan_inverter INVx2_ASAP7_75t_R
