@@ -53,7 +53,9 @@ set mesh_width 2.0
 # Placement
 set place_density 0.45
 set max_fanout 24
-set setup_margin 0
+# Sign-off read the request-port paths 19 ps worse than the routed flow did (-18.5 against +0.5 ps at SS,
+# runs/signoff_top_2), so setup is repaired to a margin of 20 ps
+set setup_margin 20
 
 # Checks: the stage fails on any unconstrained or unclocked endpoint
 set strict_checks 1
