@@ -203,6 +203,17 @@ if {!$functional} {
   }
 }
 
+# Scan enable in shift and capture
+# u_test.shift_enable changes on a rising edge of scan_clk, and no branch clock rises from one scan_clk cycle
+# before that edge to one cycle after it, both edges included (the RTL's enable_window assertion, which the
+# shift simulations and the gate-level scan test run). The first branch edge that can load its value thus
+# comes one and a half scan_clk periods after the launch, not at the next phase edge, a quarter phase period
+# later, which the default check picks. The bound keeps both clock latencies and the uncertainty.
+if {!$functional} {
+  # scan enable to every branch, bounded by the window that enable_window proves, as explained above
+  set_max_delay 3750 -from [cell_pins u_test.shift_enable* CLK]
+}
+
 # Functional paths between phase groups in shift
 # While scan_en is 1 every scan flop loads SI, but ASAP7's scan flops still time D against their clock, so
 # a path from one phase group into the D pin of another group's flop is checked at the quarter-period offset.
