@@ -3652,9 +3652,50 @@ module gmtt_tb;
                                                       phase_unknown_edges));
     endtask
 
+    // Leave test mode into both resets with scan_clk still running. The ports are not judged until the resets are
+    // released, because the flops hold shifted data until the reset has reached them.
+    static task automatic leave_test_mode();
+      note("test mode off, both resets");
+      @(negedge core_clk);
+      ports_ignored = 1'b1;
+      test_mode = 1'b0;
+      scan_en = 1'b0;
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      drop_outstanding();
+      completion_queue.delete();
+      cmd_taken = 1'b0;
+      fork
+        begin
+          fork
+            begin
+              repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+              core_reset_end();
+            end
+            begin
+              repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+              ring_reset_end();
+            end
+          join
+          ports_ignored = 1'b0;
+        end
+        begin
+          repeat (8) @(posedge scan_clk);
+          watch_phase();
+          repeat (40) @(posedge scan_clk);
+          phase_watch = 1'b0;
+          expect_true(phase_rises.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
+                      $sformatf("scan_phase_out moved after test_mode fell (%0d rises, now %b)", phase_rises.size(),
+                                scan_phase_out));
+        end
+      join
+      scan_running = 1'b0;
+    endtask
+
     static task automatic test_scan();
       realtime offsets [6];
       realtime start_time;
+      int waited;
       logic [47:0] base;
       longint unsigned line;
 
@@ -3749,45 +3790,55 @@ module gmtt_tb;
         end
       end
 
-      // Leave test mode into both resets with scan_clk still running. The ports are not judged until the resets
-      // are released, because the flops hold shifted data until the reset has reached them.
-      note("test mode off, both resets");
-      @(negedge core_clk);
-      ports_ignored = 1'b1;
-      test_mode = 1'b0;
-      scan_en = 1'b0;
-      core_rst_n = 1'b0;
-      ring_rst_n = 1'b0;
-      drop_outstanding();
-      completion_queue.delete();
-      cmd_taken = 1'b0;
-      fork
-        begin
-          fork
-            begin
-              repeat (CORE_RESET_CYCLES) @(negedge core_clk);
-              core_reset_end();
-            end
-            begin
-              repeat (RING_RESET_CYCLES) @(negedge ring_clk);
-              ring_reset_end();
-            end
-          join
-          ports_ignored = 1'b0;
-        end
-        begin
-          repeat (8) @(posedge scan_clk);
-          watch_phase();
-          repeat (40) @(posedge scan_clk);
-          phase_watch = 1'b0;
-          expect_true(phase_rises.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
-                      $sformatf("scan_phase_out moved after test_mode fell (%0d rises, now %b)", phase_rises.size(),
-                                scan_phase_out));
-        end
-      join
-      scan_running = 1'b0;
+      leave_test_mode();
 
       // the requests offered in test mode are taken once the block is configured again
+      configure();
+      wait_quiet();
+
+      // Enter test mode again with core_rst_n low. The divider must stay stopped while the pin is low, and the
+      // tester then starts it by releasing the pin with scan_clk running.
+      note("test mode with core_rst_n low");
+      scan_running = 1'b1;
+      core_reset_begin();
+      repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      foreach (test_ready_cycles[port]) begin
+        test_ready_cycles[port] = 0;
+      end
+      test_ports_checked = 1'b1;
+      watch_phase();
+      repeat (40) @(posedge scan_clk);
+      phase_watch = 1'b0;
+      expect_true(phase_rises.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
+                  $sformatf("scan_phase_out moved in test mode with core_rst_n low (%0d rises, now %b)",
+                            phase_rises.size(), scan_phase_out));
+
+      // Phase 0 must run before shifting can start, which is at most 8 scan_clk cycles after the start, and one
+      // more when the start is the release of core_rst_n.
+      core_reset_end();
+      waited = 0;
+      while (scan_phase_out !== 1'b1 && waited < 9) begin
+        @(posedge scan_clk);
+        #0.1;
+        waited++;
+      end
+      expect_true(scan_phase_out === 1'b1,
+                  $sformatf("scan_phase_out did not rise within %0d scan_clk cycles of the release of core_rst_n in test mode",
+                            waited));
+      note($sformatf("scan_phase_out rose %0d scan_clk cycles after the release of core_rst_n", waited));
+      watch_phase();
+      start_time = $realtime;
+      repeat (24) @(posedge scan_clk);
+      check_phase_period(start_time, "started by core_rst_n");
+      test_ports_checked = 1'b0;
+      for (int port = 0; port < ENGINES + 2; port++) begin
+        if (test_ready_cycles[port] > 0) begin
+          note($sformatf("port %0d was ready in %0d sampled cycles of test mode", port, test_ready_cycles[port]));
+        end
+      end
+      leave_test_mode();
       configure();
       wait_quiet();
     endtask
