@@ -3174,6 +3174,7 @@ module gmtt_tb;
       for (int round = 0; round < 4; round++) begin
         ring_reset_under_misses(round);
       end
+      ring_resets_in_handshake();
 
       // STATUS shows an invalidation in progress
       note("invalidation busy");
@@ -3251,6 +3252,83 @@ module gmtt_tb;
 
       // configured again, the waiting requests are accepted and answered from the configured tables
       configure();
+      wait_quiet();
+    endtask
+
+    // Write the configuration again after reset number of the sweep below, where 0 is the reset that aligns the
+    // loop. No request may be taken before CONTROL is written.
+    static task automatic configure_after_ring_reset(longint accepted_before, int number);
+      ring_write(0, 1, PT_ROOT_ADDRESS);
+      ring_write(0, 2, CTX_BASE_ADDRESS);
+      ring_write(0, 3, DESC_BASE_ADDRESS);
+      expect_true(accepted_total == accepted_before,
+                  $sformatf("%0d requests were accepted after ring reset %0d of the sweep before CONTROL was written",
+                            accepted_total - accepted_before, number));
+      ring_write(0, 0, 64'd1);
+      wait_status_ready();
+      wait_ready();
+    endtask
+
+    // The core's copy of the configuration is refreshed by a handshake loop that restarts when a ring reset is
+    // released, and a write reaches the core within about 8 ring cycles. A ring reset is asserted at each of 8
+    // consecutive ring cycles of that loop, counted from the release of the previous reset, while context misses
+    // stream in from every engine. Whatever the loop was carrying, the core must fall back to the reset values, so
+    // the misses that the reset reaches fetch from address 0 and any other read fails the run.
+    static task automatic ring_resets_in_handshake();
+      localparam int LOOP_CYCLES = 8;
+      localparam int START_CYCLES = 150;
+      logic [31:0] keys [2 * SLICES];
+      longint target;
+      longint accepted_before;
+      int turn;
+      int waited;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          keys[2 * slice + copy] = key_of(slice, 40 + 256 * copy);
+        end
+      end
+
+      // align the loop with a reset of its own
+      note("ring resets in each cycle of the configuration loop");
+      ring_reset(RING_RESET_CYCLES);
+      wait_not_ready(1000);
+      accepted_before = accepted_total;
+      turn = 0;
+      for (int offset = 0; offset < LOOP_CYCLES; offset++) begin
+        target = ring_release_cycle + START_CYCLES + offset;
+        configure_after_ring_reset(accepted_before, offset);
+        note($sformatf("configured at ring cycle %0d of %0d", ring_cycle - ring_release_cycle, START_CYCLES + offset));
+        expect_true(ring_cycle < target - 10, $sformatf("configuration ended at ring cycle %0d, too late for %0d",
+                                                       ring_cycle - ring_release_cycle, START_CYCLES + offset));
+
+        // Send context misses from every engine from 4 ring cycles before the reset, with gaps, so that requests
+        // are still being taken when the reset values reach the core.
+        while (ring_cycle < target - 4) begin
+          @(posedge ring_clk);
+        end
+        engine_gap_percent = 70;
+        for (int count = 0; count < 25; count++) begin
+          for (int engine = 0; engine < ENGINES; engine++) begin
+            send(make_request(engine, keys[turn % (2 * SLICES)], 64'h40 * (turn % 100), 64));
+            turn += 5;
+          end
+        end
+        while (ring_cycle < target) begin
+          @(posedge ring_clk);
+        end
+        ring_reset(RING_RESET_CYCLES);
+
+        // let the requests taken before CONTROL fell drain before the bases are written again
+        wait_not_ready(1000);
+        accepted_before = accepted_total;
+        waited = 0;
+        while (active_count != 0 && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+      end
+      engine_gap_percent = 0;
+      configure_after_ring_reset(accepted_before, LOOP_CYCLES);
       wait_quiet();
     endtask
 
