@@ -1900,6 +1900,7 @@ module gmtt_tb;
       wait_quiet();
       expect_true(line_reads(line) == reads + 1, $sformatf("page %h was walked %0d times for two waiting misses",
                                                            base + 48'h3000, line_reads(line) - reads));
+      second_miss_at_fill();
 
       // sixteen walks outstanding at once, answered slowly and in random order
       walks_at_once();
@@ -1910,6 +1911,107 @@ module gmtt_tb;
       host_delay_max = 60;
       random_traffic(500, 0, 30);
       wait_quiet();
+    endtask
+
+    // Two misses on one context line, with the read of the first held. The second request is taken, the read is
+    // released the given number of cycles later, and both requests must be answered. Returns how often the line
+    // was read.
+    static task automatic miss_pair(logic [31:0] key, int delay, output int reads);
+      longint unsigned line;
+      int outstanding;
+      int waited;
+      line = context_address(key);
+      reads = line_reads(line);
+      outstanding = active_count;
+      hold_line[line >> 6] = 1'b1;
+      send(make_request(0, key, 64'h10, 16));
+      wait_host_reads(line, 1);
+      send(make_request(1, key, 64'h800, 16));
+      wait_sent(1);
+      wait_cycles(delay);
+      hold_line.delete(line >> 6);
+      waited = 0;
+      while (active_count > outstanding && waited < 1000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      expect_true(active_count == outstanding, $sformatf("two misses on key %h with the read released %0d cycles after the second were not answered",
+                                                         key, delay));
+      reads = line_reads(line) - reads;
+    endtask
+
+    // A second miss on a line waits on the first miss's fetch while it is sent, and fetches again once the fill has
+    // reached the slice. Release delays from 3 to 12 cycles are swept in slice 0 first, and the last delay at which
+    // the line is still read twice puts the second miss at the cycle in which the fill has just arrived. That case
+    // is then repeated in every slice with 0 to M - 2 other misses held in the tracker, so that the first miss
+    // takes a different entry each time, and must read the line twice each time.
+    static task automatic second_miss_at_fill();
+      logic [47:0] base;
+      logic [31:0] key;
+      int reads;
+      int arrival;
+      string counts;
+      int saved_min;
+      int saved_max;
+      note("second miss in the cycle in which the first miss's fill arrives");
+      saved_min = host_delay_min;
+      saved_max = host_delay_max;
+      host_delay_min = 2;
+      host_delay_max = 2;
+      base = 48'h36_0000_0000;
+      map_range(base, 64'h1000);
+
+      // warm every slice's translation, which all keys below share
+      for (int slice = 0; slice < SLICES; slice++) begin
+        set_key(key_of(slice, 120), base, 64'h1000);
+        send(make_request(slice % ENGINES, key_of(slice, 120), 0, 16));
+      end
+      wait_quiet();
+
+      // find the arrival cycle in slice 0
+      counts = "";
+      arrival = -1;
+      for (int delay = 3; delay <= 12; delay++) begin
+        key = key_of(0, 118 + delay);
+        set_key(key, base, 64'h1000);
+        miss_pair(key, delay, reads);
+        counts = {counts, $sformatf(" %0d", reads)};
+        expect_true(reads == 1 || reads == 2, $sformatf("key %h: context read %0d times for two misses", key, reads));
+        if (reads == 2 && arrival == delay - 1) begin
+          arrival = delay;
+        end else if (reads == 2 && delay == 3) begin
+          arrival = 3;
+        end
+      end
+      note($sformatf("context reads for release 3 to 12 cycles after the second request:%s", counts));
+      expect_true(arrival >= 3 && arrival < 12, "no release delay separates a second fetch from a wait on the first");
+
+      // every slice at that cycle, with one more miss held each time
+      for (int slice = 0; slice < SLICES && arrival >= 3; slice++) begin
+        counts = "";
+        for (int held = 0; held < MISS_DEPTH - 1; held++) begin
+          key = key_of(slice, 131 + held);
+          set_key(key, base, 64'h1000);
+          miss_pair(key, arrival, reads);
+          counts = {counts, $sformatf(" %0d", reads)};
+          expect_true(reads == 2, $sformatf("slice %0d: a miss in the cycle of the fill's arrival, with %0d other misses held, read the line %0d times, expected 2",
+                                            slice, held, reads));
+
+          // hold one more miss for the next case
+          key = key_of(slice, 140 + held);
+          set_key(key, base, 64'h1000);
+          hold_line[context_address(key) >> 6] = 1'b1;
+          send(make_request(2, key, 0, 16));
+          wait_host_reads(context_address(key), 1);
+        end
+        note($sformatf("slice %0d, context reads with 0 to %0d other misses held:%s", slice, MISS_DEPTH - 2, counts));
+        for (int held = 0; held < MISS_DEPTH - 1; held++) begin
+          hold_line.delete(context_address(key_of(slice, 140 + held)) >> 6);
+        end
+        wait_quiet();
+      end
+      host_delay_min = saved_min;
+      host_delay_max = saved_max;
     endtask
 
     // Two keys per slice miss their translation together, so the fetch engine holds a walk on each of its 16 tags.
