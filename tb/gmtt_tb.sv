@@ -3450,6 +3450,11 @@ module gmtt_tb;
       end
       expect_true(mbist_done === 1'b1, "mbist_done did not rise");
       note($sformatf("MBIST done after %0d cycles", waited));
+
+      // March C- makes 10 operations on each of 256 words, and the registers between the pins and the slices add a
+      // few cycles, so the specification plans 2,570 cycles.
+      expect_true(waited >= 2560 && waited <= 2570, $sformatf("MBIST took %0d cycles, not the 2,560 of 10 operations on 256 words plus at most 10",
+                                                              waited));
       expect_true(mbist_fail === expect_fail, $sformatf("mbist_fail is %b", mbist_fail));
       ring_wait_fresh();
       ring_read_good(1, 0, value);
