@@ -830,10 +830,12 @@ phase 0.
 
 The capture sequencer samples ``scan_en`` on ``scan_clk`` without a
 synchronizer, so ``scan_en`` is a timed input. The path from the sequencer's
-flop to ``scan_en_int`` at every scan flop is checked against the next phase
-edge, 1.25 ns later. Because ``scan_en_int`` changes only while every phase is
-stopped, the path may carry a multicycle exception with that reason. The
-constraints do not carry one yet.
+flop to ``scan_en_int`` at every scan flop would be checked against the next
+phase edge, 1.25 ns later. No branch clock rises from one ``scan_clk`` cycle
+before a change of ``scan_en_int`` to one cycle after it, which the RTL's
+``enable_window`` assertion checks, so the first edge that can load the new
+value comes 3.75 ns after the launch. The shift and capture constraints
+bound the path by that figure, with both clock latencies counted.
 
 Slice ports
 ~~~~~~~~~~~
@@ -1012,6 +1014,14 @@ Phase   Top chain         Slice chains              Top ports
 
 Top chain 0 is the longest, because every top flop outside the slices' lane
 and response registers is on phase 0.
+
+A top chain visits its clock branches one after another: chain 0 takes the
+lane and response registers of slices 0 and 4, then the core branch and
+then the ring's, and chains 1 to 3 take their two slice branches. Within a
+branch the flops follow their placement. The branches of a phase group
+reach their flops through different trees in shift, so each of the six
+crossings between branches has two HB4xp67 hold cells in front of the next
+flop's scan input, about 70 ps at FF.
 
 Each slice's MBIST engine runs March C- on its six SRAMs in parallel at the
 core clock, started by the rising edge of ``mbist_en``. The test has 10
