@@ -34,6 +34,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_2`_               routed        +0.5       0           +10.1      --        0      8,788 um2, 63,091 cells
 `signoff_top_2`_             sign-off      -1193.6    --          -20.1      --        0      8,788 um2, 63,091 cells
 `flat_2`_                    flat timing   -545.7     --          -19.3      --        --     whole hierarchy
+`top_route_3`_               routed        +0.2       0           +12.4      --        0      8,452 um2, 58,672 cells
+`top_clock_1`_               clock trials  --         --          --         --        --     tree builder trials
+`signoff_slice_3`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -57,3 +60,6 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_2: top_route_2.rst
 .. _signoff_top_2: signoff_top_2.rst
 .. _flat_2: flat_2.rst
+.. _top_route_3: top_route_3.rst
+.. _top_clock_1: top_clock_1.rst
+.. _signoff_slice_3: signoff_slice_3.rst
