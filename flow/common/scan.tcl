@@ -131,8 +131,8 @@ proc scan_hop_delay {net load master count prefix} {
 
 # Stitch the scan flops of each clock group into chains by place. groups is a list of
 # {root_patterns first_chain chain_count}; chain c runs from scan_in[c] to scan_out[c].
-# A group whose flops sit behind several clock roots is ordered root by root, in the order of the roots'
-# names, and by place within each, so that its chains cross from one branch to the next as seldom as they
+# A group whose flops sit behind several clock roots is ordered root by root, in the order of root_patterns,
+# and by place within each, so that its chains cross from one branch to the next as seldom as they
 # can. Where a chain does cross, hop_count cells of hop_master go in front of the next flop's SI.
 # SDFH has only QN, so each stage inverts: a chain of odd length gets an inverter before its scan output.
 proc scan_stitch {groups in_port out_port inverter {hop_master ""} {hop_count 0}} {
@@ -154,9 +154,19 @@ proc scan_stitch {groups in_port out_port inverter {hop_master ""} {hop_count 0}
     if {![dict size $by_root]} {
       error "scan: no scan flop behind clock roots $root_patterns"
     }
+    # Order the roots by the first pattern that each matches, then by name
+    set keyed {}
+    foreach root [dict keys $by_root] {
+      set index 0
+      foreach pattern $root_patterns {
+        if {[name_matches $root [list $pattern]]} break
+        incr index
+      }
+      lappend keyed [list $index $root]
+    }
     set ordered {}
     set root_of [dict create]
-    foreach root [lsort [dict keys $by_root]] {
+    foreach root [lmap item [lsort -index 0 -integer [lsort -index 1 $keyed]] { lindex $item 1 }] {
       foreach inst [scan_order [dict get $by_root $root] [expr {2 * $count}]] {
         lappend ordered $inst
         dict set root_of $inst $root

@@ -73,7 +73,9 @@ set scan_groups {
 # In shift the branches of a group run on one phase through different trees, and the ring's tree is built
 # apart from the core's. Stitched by place alone, the chains crossed between branches hundreds of times, and
 # 441 of those hops missed hold at FF by up to 20.1 ps in shift (runs/signoff_top_2). The chains now visit
-# the branches one after another, and each crossing gets two of the longest hold cells, about 70 ps at FF.
+# the branches one after another, in the order of their patterns, and each crossing gets two of the longest
+# hold cells, about 70 ps at FF. Chain 0 keeps the ring's flops inside, because its scan ports are timed on the
+# core clock in func.
 set scan_hop_master HB4xp67_ASAP7_75t_R
 set scan_hop_count 2
 set scan_inverter INVx2_ASAP7_75t_R
