@@ -221,10 +221,20 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+# An input port that drives no pin is listed as an endpoint in the test modes, where it has a delay but no path
+proc unread_input {name} {
+  set port [get_ports -quiet $name]
+  if {![llength $port] || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  return [expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]}]
+}
 with_output_to_variable check { check_setup -unconstrained_endpoints -no_clock -verbose }
 set unconstrained 0
 set unread 0
 set clock_outputs {}
+set unread_inputs {}
 set section ""
 foreach line [split $check \n] {
   if {[regexp {^Warning: There (?:is|are) (\d+) (.*)$} $line -> count section]} {
@@ -235,10 +245,17 @@ foreach line [split $check \n] {
       $name in $clock_sources} {
     lappend clock_outputs $name
     incr unconstrained -1
+  } elseif {[regexp {^  (\S+)$} $line -> name] && [string match "unconstrained endpoint*" $section] &&
+      [unread_input $name]} {
+    lappend unread_inputs $name
+    incr unconstrained -1
   }
 }
 if {[llength $clock_outputs]} {
   puts "flat: clock outputs, not data endpoints: [join $clock_outputs {, }]"
+}
+if {[llength $unread_inputs]} {
+  puts "flat: [llength $unread_inputs] inputs that nothing reads, not data endpoints: [join $unread_inputs {, }]"
 }
 if {$unconstrained || $unread} {
   set listing $out/${mode}_$corner.unconstrained.txt
