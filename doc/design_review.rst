@@ -104,10 +104,11 @@ yet is marked as such.
      - bench run scan (``scan_phase_out`` period at the ports), and the shift
        simulation of the routed netlists (``make shift-top``: 36 of 36 chains
        shift through the divider and copy muxes). Shift timing at SS, TT
-       and FF ran in signoff_top_2 and misses (signoff/pending): setup
-       -540.0 ps at SS on the scan enable tree, hold -20.1 ps at FF on scan
-       hops between branches. The divider's own misses of signoff_top_1 are
-       gone.
+       and FF ran in signoff_top_4: the scan enable and the scan hops between
+       branches meet, and the misses left are the divider's start register
+       against phase 0 (-124.5 ps at SS) and 92 functional paths from the
+       ring's branch into the core branch at FF (-22.4 ps), both in
+       signoff/pending.
    * - DR-10
      - The clock budgets left out the derates. 330 + 230 ps of insertion
        became 588 ps, and the skew grew by about 38 ps.
@@ -115,10 +116,11 @@ yet is marked as such.
      - 300 ps top and 255 ps slice with about 30 ps of derate. Skew balanced
        to 25 + 25 ps with about 45 ps of derate. Boundary registers on the
        slice's branch.
-     - ``make hier-clock`` on the routed layouts of signoff_slice_2 and
-       top_route_2 (runs/flat_2): 197.7 ps of skew and 737.4 ps of
-       insertion at SS, both over the limits (signoff/pending). The top
-       takes 400 to 504 ps to the slice pins, against 300 ps planned.
+     - ``make hier-clock`` on the routed layouts of signoff_slice_3 and
+       signoff_top_4 (runs/flat_3): 171.1 ps of skew and 705.5 ps of
+       insertion at SS, both over the limits (signoff/pending). The tree
+       builder pads the root of the top's tree to line up its branches
+       (runs/top_clock_1).
    * - DR-11
      - A data buffer for each of 64 host read tags needed 32,768 flops
        against a top of 17,000 cells.

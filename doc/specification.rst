@@ -1036,7 +1036,7 @@ Figure                         Planned    Measured                     Run
 Longest slice chain (flops)    1,600      2,956                        slice_place_3
 Longest top chain (flops)      not        7,417 (chains 1 to 3: 960)   top_place_4
                                planned
-MBIST duration (cycles)        2,570      not yet                      none yet
+MBIST duration (cycles)        2,570      2,565                        bench run mbist
 ============================== ========== ============================ ============================
 
 

@@ -37,6 +37,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_3`_               routed        +0.2       0           +12.4      --        0      8,452 um2, 58,672 cells
 `top_clock_1`_               clock trials  --         --          --         --        --     tree builder trials
 `signoff_slice_3`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
+`signoff_top_3`_             sign-off      -- (stopped) --         +5.9       --        --     8,452 um2, 58,672 cells
+`signoff_top_4`_             sign-off      -124.5     --          -22.4      --        0      8,467 um2, 59,534 cells
+`flat_3`_                    flat timing   -193.6     --          -32.7      --        --     whole hierarchy
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -63,3 +66,6 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_3: top_route_3.rst
 .. _top_clock_1: top_clock_1.rst
 .. _signoff_slice_3: signoff_slice_3.rst
+.. _signoff_top_3: signoff_top_3.rst
+.. _signoff_top_4: signoff_top_4.rst
+.. _flat_3: flat_3.rst

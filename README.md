@@ -21,44 +21,48 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
-`runs/top_route_2`) and the RTL was frozen at b8eb108 (specification, section RTL
+`runs/top_route_3`) and the RTL was frozen at b8eb108 (specification, section RTL
 freeze). Three RTL changes followed, each quoting the report line that called for
-it. The slice's second whole sign-off meets timing in every mode and corner and
-fails only the scan test of its gate-level runs (`runs/signoff_slice_2`). The top's
-second whole sign-off ran to its end in every mode (`runs/signoff_top_2`). It misses
-setup by 18.5 ps at SS on request ports, by 540 ps in shift through the scan enable
-tree, and by up to 20 ps of hold on scan hops between clock branches, and fails the
-same scan test. The clock through the hierarchy is over both of its limits. Every
-open item stands in [signoff/pending](signoff/pending).
+it. The slice's third whole sign-off meets timing in every mode and corner and
+fails only the scan test of its gate-level runs (`runs/signoff_slice_3`). The top's
+fourth whole sign-off timed every mode at every corner but was stopped in its
+constraint audits, so clocks, sdc, exceptions, constrained, routing and record
+have no verdict (`runs/signoff_top_4`). It misses setup by 2.7 ps at SS on one
+host read path and by 124 ps in shift and capture on the divider's start register,
+misses hold by up to 22.4 ps in shift and capture on functional paths from the
+ring's branch into the core branch, fails the static IR limit and the same scan
+test, and has 22 pins over the slew limit and two ports without a buffer. The
+clock through the hierarchy is over both of its limits. Every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_2` (c52481c) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_2` (c52481c) |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (ec584a0) |
-| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_2` (faab6c7), `runs/signoff_top_2` (0df1799) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (ec584a0) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 29 and 18, top 26 and 17 | `signoff --only mutants` in CI (ec584a0) |
-| Slice setup and hold, func, after routing | no violation | setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_2` (c52481c) |
-| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps, hold +12.0 ps | `runs/signoff_slice_2` (c52481c) |
-| Top setup and hold, func, after routing | no violation | setup -18.5 ps at SS (8 paths), hold +9.3 ps at FF | `runs/signoff_top_2` (0df1799) |
-| Top setup and hold, shift and capture | no violation | shift setup -540.0 ps at SS, hold -20.1 ps at FF; capture -1,193.6 ps at SS on a constraint since fixed | `runs/signoff_top_2` (0df1799) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -77.5 ps (func SS) and -545.7 ps (shift SS), worst hold -10.0 ps (func FF) and -19.3 ps (shift FF) | `make flat-timing`, `runs/flat_2` (a77963c, func SS at ec584a0) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 197.7 ps, 737.4 ps | `make hier-clock`, `runs/flat_2` (a77963c) |
-| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_2`, `make check-final` (c52481c) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_2`, `make check-final` (c7eccee) |
-| SLVT share of cells | at most 28% | 8.2% slice, 10.7% top (routed) | `make check-final`, `runs/top_route_2` (c7eccee) |
-| Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_2` (c52481c) |
-| Top own cells | planned 17,000, limit 34,000 | 37,541 synthesized, 63,091 routed | `runs/top_route_2` (c7eccee) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the top (a77963c), `runs/signoff_top_2` and `runs/signoff_slice_2` |
-| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (c7eccee) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_3` (64ccafd) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_3` (64ccafd) |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (8626631) |
+| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_3` (64ccafd), `runs/signoff_top_4` (7151433) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (8626631) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `signoff --only mutants` in CI (8626631) |
+| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_3` (64ccafd) |
+| Top setup and hold, func and mbist | no violation | setup -2.7 ps at SS (1 path), hold +12.4 ps at FF | `runs/signoff_top_4` (7151433) |
+| Top setup and hold, shift and capture | no violation | setup -124.5 ps at SS (1 path), hold -22.4 ps at FF (92 paths) | `runs/signoff_top_4` (7151433) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -56.8 ps (func SS) and -193.6 ps (capture SS), worst hold -19.4 ps (func FF) and -32.7 ps (capture SS) | `make flat-timing`, `runs/flat_3` (7151433) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 171.1 ps, 705.5 ps | `make hier-clock`, `runs/flat_3` (7151433) |
+| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_3`, `make check-final` (64ccafd) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_3`, `make check-final` (7151433) |
+| SLVT share of cells | at most 28% | 8.2% slice, 9.3% top (routed) | `make check-final`, `runs/top_route_3` (7151433) |
+| Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_3` (64ccafd) |
+| Top own cells | planned 17,000, limit 34,000 | 37,400 synthesized, 59,534 routed | `runs/top_route_3` (7151433) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the second route, `runs/signoff_top_2` (a77963c); `runs/signoff_top_4` read the same top drop |
+| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (7151433) |
 | Idle power | at most 15% of full load | not measured | |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
 count is above the specification's `cells` figure of 34,000, though within the
 1.5 times that the sign-off's size check allows. `runs/first_synthesis.rst`
-explains where the cells go. Figures marked "flow" come from the flow's own
-timing on extracted wires, not from the sign-off.
+explains where the cells go. The flat timing script counts an input that drives
+no pin apart from the endpoints, since the test modes give the 37 unread inputs
+a delay and no path.
 
 ## Using the repository
 
@@ -83,9 +87,9 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `make images` | Pictures of the routed layouts |
 | `make model` | The Murphi models (needs the Debian package rumur; not in CI) |
 
-A whole `signoff run` takes about 40 minutes for the slice and more than two
-hours for the top, most of it in the top's DRC windows, so `make signoff` runs
-outside CI.
+A whole `signoff run` takes about 30 minutes for the slice at eight jobs and
+about three and a half hours for the top, 90 minutes of it in the top's DRC
+windows, so `make signoff` runs outside CI.
 
 Build output goes to `build/`, which may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
