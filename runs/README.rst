@@ -38,6 +38,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_clock_1`_               clock trials  --         --          --         --        --     tree builder trials
 `signoff_slice_3`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
 `signoff_top_3`_             sign-off      -- (stopped) --         +5.9       --        --     8,452 um2, 58,672 cells
+`top_route_4`_               routed        +1.5       0           +12.6      --        0      8,467 um2, 59,534 cells
 `signoff_top_4`_             sign-off      -124.5     --          -22.4      --        0      8,467 um2, 59,534 cells
 `flat_3`_                    flat timing   -193.6     --          -32.7      --        --     whole hierarchy
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
@@ -67,5 +68,6 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_clock_1: top_clock_1.rst
 .. _signoff_slice_3: signoff_slice_3.rst
 .. _signoff_top_3: signoff_top_3.rst
+.. _top_route_4: top_route_4.rst
 .. _signoff_top_4: signoff_top_4.rst
 .. _flat_3: flat_3.rst

@@ -1,9 +1,8 @@
-Top sign-off 4: whole run on the third route
-============================================
+Top sign-off 4: whole run on the fourth route
+=============================================
 
-``signoff run signoff/gmtt_top.toml -j 8 --record`` at commit 7151433, on the top rebuilt with the chain
-order of that commit (the layout of `top_route_3 <top_route_3.rst>`_ otherwise, +1.5 ps at SS and 59,534
-cells in the flow) and the slice of `signoff_slice_3 <signoff_slice_3.rst>`_. Nothing else ran beside it
+``signoff run signoff/gmtt_top.toml -j 8 --record`` at commit 7151433, on the layout of `top_route_4
+<top_route_4.rst>`_ (+1.5 ps at SS and 59,534 cells in the flow) and the slice of `signoff_slice_3 <signoff_slice_3.rst>`_. Nothing else ran beside it
 but short jobs. The bench, coverage, mutants and gate-level runs used the bench of that commit.
 
 It timed every mode at SS, TT and FF, and was stopped by hand after 3 hours 35 minutes, so that the work

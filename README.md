@@ -21,7 +21,7 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
-`runs/top_route_3`) and the RTL was frozen at b8eb108 (specification, section RTL
+`runs/top_route_4`) and the RTL was frozen at b8eb108 (specification, section RTL
 freeze). Three RTL changes followed, each quoting the report line that called for
 it. The slice's third whole sign-off meets timing in every mode and corner and
 fails only the scan test of its gate-level runs (`runs/signoff_slice_3`). The top's
@@ -49,10 +49,10 @@ clock through the hierarchy is over both of its limits. Every open item stands i
 | Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -56.8 ps (func SS) and -193.6 ps (capture SS), worst hold -19.4 ps (func FF) and -32.7 ps (capture SS) | `make flat-timing`, `runs/flat_3` (7151433) |
 | Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 171.1 ps, 705.5 ps | `make hier-clock`, `runs/flat_3` (7151433) |
 | Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_3`, `make check-final` (64ccafd) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_3`, `make check-final` (7151433) |
-| SLVT share of cells | at most 28% | 8.2% slice, 9.3% top (routed) | `make check-final`, `runs/top_route_3` (7151433) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_4`, `make check-final` (7151433) |
+| SLVT share of cells | at most 28% | 8.2% slice, 9.3% top (routed) | `make check-final`, `runs/top_route_4` (7151433) |
 | Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_3` (64ccafd) |
-| Top own cells | planned 17,000, limit 34,000 | 37,400 synthesized, 59,534 routed | `runs/top_route_3` (7151433) |
+| Top own cells | planned 17,000, limit 34,000 | 37,400 synthesized, 59,534 routed | `runs/top_route_4` (7151433) |
 | Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the second route, `runs/signoff_top_2` (a77963c); `runs/signoff_top_4` read the same top drop |
 | Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (7151433) |
 | Idle power | at most 15% of full load | not measured | |
