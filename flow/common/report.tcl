@@ -51,7 +51,7 @@ proc report_stage {stage {timing 1}} {
   set scan 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} continue
     incr cells
     if {[string match *_SL $master]} { incr slvt }
     if {[string match DFF* $master] || [string match SDF* $master]} { incr flops }

@@ -29,8 +29,15 @@ set hold_margin 10
 run_hook route_repair
 report_figure 6_route_markers $markers
 
-# Fill the rows
-filler_placement $fill_cells
+# Fill the rows, widest decaps first
+# With two-site fillers alone the top took 2.1 million fill instances, and its DEF grew to 295 MB.
+set decap_cells {}
+foreach flavor {R L SL} {
+  foreach width {10 6 4 2 1} {
+    lappend decap_cells DECAPx${width}_ASAP7_75t_$flavor
+  }
+}
+filler_placement [concat $decap_cells $fill_cells]
 global_connect
 check_placement -verbose
 
@@ -42,7 +49,7 @@ report_stage 6_final
 check_stage $strict_checks
 report_figure 6_final_hold_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
 save_stage 6_final 1
-write_verilog -remove_cells [concat [list $tap_master] $fill_cells] $build/6_final.v
+write_verilog -remove_cells [concat [list $tap_master] $decap_cells $fill_cells] $build/6_final.v
 
 # Stream out the layout
 set gds_file $build/6_final.gds
