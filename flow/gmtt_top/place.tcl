@@ -20,10 +20,29 @@ source [file join [file dirname [info script]] pins.tcl]
 global_placement -timing_driven -density $place_density
 
 # Buffer the ports and mend slew, load and fan-out, which builds the scan enable tree
+# test_mode is freed meanwhile, because repair skips nets that case analysis holds constant, and its inverted
+# copy drives the stop gates across the die. buffer_ports leaves scan_phase_out, whose driver is kept, so it
+# gets its buffer by hand. The port buffers are then kept from later repair, which removed one.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports test_mode]
 buffer_ports
+unset_dont_touch [get_cells u_test.u_phase_out]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_phase_out] -buffer_name output_phase
+set_dont_touch [get_cells u_test.u_phase_out]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+set port_buffers {}
+foreach port [get_ports *] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match {input*} [get_name $cell]] || [string match {output*} [get_name $cell]]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+report_figure 3_place_port_buffers [llength $port_buffers]
 repair_tie_fanout -separation 1.0 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 1.0 [get_lib_pins */[join $tie_high /]]
 detailed_placement
