@@ -169,12 +169,15 @@ place-top: $(TOP)/3_place.odb
 TOP_VIEWS := $(SLICE)/gmtt_slice.lef $(SLICE)/gmtt_slice_SS.lib $(SLICE)/gmtt_slice_FF.lib
 
 $(TOP)/4_cts.inputs: $(TOP)/3_place.odb FORCE
-	$(call stamp,$(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_FLOW) flow/gmtt_top/cts.tcl tools/hooks/cts_tree.tcl)
+	$(call stamp,$(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_FLOW) flow/gmtt_top/cts.tcl flow/gmtt_top/cts_capture.tcl tools/hooks/cts_tree.tcl)
 
 $(TOP)/4_cts.odb $(TOP)/4_cts.def $(TOP)/4_cts.v &: $(TOP)/4_cts.inputs
 	@echo "clock tree: gmtt_top"
 	@$(call layout,flow/gmtt_top/cts.tcl,$(TOP)/4_cts.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
 	@grep -h "^figure" $(TOP)/4_cts.log
+	@echo "capture hold: gmtt_top"
+	@$(call layout,flow/gmtt_top/cts_capture.tcl,$(TOP)/4_cts_capture.log,BUILD_DIR=$(TOP) SLICE_DIR=$(SLICE))
+	@grep -h "^figure" $(TOP)/4_cts_capture.log
 
 cts-top: $(TOP)/4_cts.odb
 

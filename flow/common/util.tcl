@@ -157,17 +157,29 @@ proc check_stage {strict} {
   }
 
   # Endpoints without a constraint
-  with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock }
+  # An input that drives no pin is listed as an endpoint once a test mode's delays have been read, and is
+  # counted apart.
+  with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
   set unconstrained 0
+  set unread 0
+  set section ""
   foreach line [split $text \n] {
-    if {[regexp {There (?:is|are) (\d+) (?:unconstrained endpoints?|unclocked register)} $line -> count]} {
+    if {[regexp {There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register)} $line -> count section]} {
       incr unconstrained $count
+    } elseif {[regexp {^  (\S+)$} $line -> name] && [string match unconstrained* $section]} {
+      set port [$block findBTerm $name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" ||
+          ![llength [[$port getNet] getITerms]])} {
+        incr unconstrained -1
+        incr unread
+      }
     }
   }
 
   report_figure open_supply_pins $open
   report_figure illegal_macros $illegal
   report_figure unconstrained_or_unclocked $unconstrained
+  report_figure unread_inputs_listed $unread
   if {$open || $illegal || ($strict && $unconstrained)} {
     error "check: $open open supply pins, $illegal illegal macros, $unconstrained unconstrained or unclocked endpoints"
   }

@@ -1,0 +1,51 @@
+# Gainsboro-MTT top hold repair in capture
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the clock tree at the fast corner alone
+# With both corners loaded, a divided clock takes the slow corner's latency up to its divider at the fast one
+# too, and hold repair then buffered about 2,000 paths that sign-off, one corner at a time, finds met.
+read_kit FF [list $slice_lef] [list $slice_build/gmtt_slice_FF.lib]
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) capture
+set ::env(SIGNOFF_CORNER) FF
+set ::env(SIGNOFF_ROLE) fast
+set ::env(SCAN_FREE) 0
+read_sdc $sdc_file
+source $set_rc_script
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Leave ports and scan inputs to func's repair
+# In capture scan_en holds every SI pin unused, and the ports' hold is met there. A margin on them as well took
+# 2,100 buffers, some on the command inputs, which func's setup then missed by 33 ps.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+set scan_inputs {}
+foreach cell [all_registers -edge_triggered -cells] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend scan_inputs $pin
+    }
+  }
+}
+set_false_path -hold -to $scan_inputs
+
+# Mend hold in capture
+# There the ring's and the core's branches both run on phase 0, so the ring's handshakes into the core's
+# registers, which func treats as crossings, are timed paths. Sign-off found 92 of them up to 22 ps short at
+# FF (runs/signoff_top_4), so the margin is wider than func's.
+set capture_hold_margin 20
+report_figure 4_cts_capture_start_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $capture_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_figure 4_cts_capture_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_figure 4_cts_capture_hold_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
+save_stage 4_cts 1
+write_verilog -remove_cells [list $tap_master] $build/4_cts.v
