@@ -108,14 +108,26 @@ if {$functional} {
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # stop enables into the core branches keep only their bound
   set_false_path -hold -from $scan_clocks -to [get_clocks core_clk]
-  # The divider's start register samples core_rst_n on scan_clk, and its one reader is ANDed with test_mode,
-  # which is 0 in these modes, so nothing that it holds is used. Its bound of two core periods covers the port's
-  # budget, which counts from the registers' mean clock arrival, and the way to u_test.
-  set start_pin [cell_pins u_test.divider_start* D]
-  set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
-  # divider start keeps only its bound
-  set_false_path -hold -to $start_pin
 }
+
+# Divider start
+# The divider's start register samples core_rst_n on scan_clk, and its one reader is ANDed with test_mode. In
+# func and mbist test_mode is 0, so nothing that it holds is used, and its bound of two core periods covers the
+# port's budget, which counts from the registers' mean clock arrival, and the way to u_test. In shift and
+# capture the phases start from this register, so no phase edge runs while the tester releases core_rst_n. The
+# release is asynchronous to scan_clk there, and the divider starts on whichever scan_clk edge first samples it,
+# which the tester finds from scan_phase_out (the scan test measures that delay). Its bound is four fifths of a
+# phase period, and holds the port's budget of 40% of one.
+set start_pin [cell_pins u_test.divider_start* D]
+if {$functional} {
+  # divider start bounded by two core periods, as explained above
+  set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
+} else {
+  # divider start bounded by four fifths of a phase period, as explained above
+  set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_ph0] -to $start_pin
+}
+# divider start keeps only its bound
+set_false_path -hold -to $start_pin
 
 # Inputs or outputs whose names match one of the patterns
 proc ports_like {direction patterns} {

@@ -69,7 +69,9 @@ into four 200 MHz phases 1.25 ns apart, and each chain shifts on the rising
 edge of its own phase. The divider starts when ``test_mode`` rises with
 ``core_rst_n`` high, or when ``core_rst_n`` is released with ``scan_clk``
 running and ``test_mode`` at 1, and shifting can start 6 to 8 ``scan_clk``
-cycles later.
+cycles later. The release need not be timed to ``scan_clk``, because no phase
+runs before it. The divider starts on the first ``scan_clk`` edge that samples
+it, and ``scan_phase_out`` shows which edge that was.
 
 ``scan_phase_out`` is phase 0 at the divider. It keeps toggling while the
 chains' clocks are stopped, so it tells you which ``scan_clk`` edge belongs to
