@@ -20,12 +20,13 @@ source [file join [file dirname [info script]] pins.tcl]
 global_placement -timing_driven -density $place_density
 
 # Buffer the ports and mend slew, load and fan-out, which builds the scan enable tree
-# test_mode is freed meanwhile, because repair skips nets that case analysis holds constant, and its inverted
-# copy drives the stop gates across the die. buffer_ports leaves scan_phase_out, whose driver is kept, so it
-# gets its buffer by hand. The port buffers are then kept from later repair, which removed one.
+# test_mode is freed meanwhile, ahead of the wire estimates, because estimates and repair skip nets that case
+# analysis holds constant, and its inverted copy drives the stop gates across the die. buffer_ports leaves
+# scan_phase_out, whose driver is kept, so it gets its buffer by hand. The port buffers are then kept from
+# later repair, which removed one.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-unset_case_analysis [get_ports test_mode]
 buffer_ports
 unset_dont_touch [get_cells u_test.u_phase_out]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_phase_out] -buffer_name output_phase
