@@ -1,0 +1,7 @@
+# Gainsboro-MTT top power with no requests
+include = "signoff/gmtt_top.toml"
+
+# Idle window of the workload run
+[power]
+from_ns = "idle_start_ns"
+to_ns = "idle_end_ns"
