@@ -55,7 +55,7 @@ clock through the hierarchy is over both of its limits. Every open item stands i
 | Top own cells | planned 17,000, limit 34,000 | 37,400 synthesized, 59,534 routed | `runs/top_route_4` (7151433) |
 | Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the second route, `runs/signoff_top_2` (a77963c); `runs/signoff_top_4` read the same top drop |
 | Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (7151433) |
-| Idle power | at most 15% of full load | not measured | |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.6% for the block (slice 17.8%, top's own cells 76.4%); 16.9% against the sustained stretch alone | `make idle-power` on `signoff --only power` over the workload run's idle window, `runs/idle_power_1` (55f7e13, layouts of e877a4d) |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
 count is above the specification's `cells` figure of 34,000, though within the
@@ -72,7 +72,7 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, and the failing cases of the IR sum and the shift simulation |
+| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, and the failing cases of the IR sum, the idle power check and the shift simulation |
 | `make bench` | The top-level testbench's twelve runs in Verilator |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, scan and placement of one level |
 | `make final-slice`, `make final-top`, `make gds` | Clock tree, global and detailed routing, repair on extracted wires, fill and GDS |
@@ -81,6 +81,7 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `make check-final` | Utilization, SLVT share, channels, pin sides and chains of both routed layouts |
 | `make flat-timing`, `make hier-clock` | Flat timing of the whole hierarchy in every mode at SS and FF, and the core clock's skew and insertion through it, from the sign-off's netlists and parasitics |
 | `make ir-sum` | Static IR drop of slice and top at 1.25 times the workload's power, summed, from the sign-off reports |
+| `make idle-slice`, `make idle-top`, `make idle-power` | The power check alone over the workload run's idle window at each level, then the idle standard-cell power of slice, top and block against 15% of the sign-off's full load |
 | `make shift-slice`, `make shift-top` | Scan shift simulation through every chain of the latest netlist |
 | `make early` | `signoff run --early` on both levels |
 | `make equiv-slice` | Equivalence of the placed slice netlist with the RTL |
