@@ -214,7 +214,7 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 # Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum shift-slice shift-top
+OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top
 
 signoff: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef $(TOP)/6_final.gds
 	@failed=""; \
@@ -285,7 +285,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-shift-sim
+	test-ir-sum test-idle-power test-shift-sim
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v
