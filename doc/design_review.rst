@@ -104,11 +104,11 @@ yet is marked as such.
      - bench run scan (``scan_phase_out`` period at the ports), and the shift
        simulation of the routed netlists (``make shift-top``: 36 of 36 chains
        shift through the divider and copy muxes). Shift timing at SS, TT
-       and FF ran in signoff_top_4: the scan enable and the scan hops between
-       branches meet, and the misses left are the divider's start register
-       against phase 0 (-124.5 ps at SS) and 92 functional paths from the
-       ring's branch into the core branch at FF (-22.4 ps), both in
-       signoff/pending.
+       and FF ran in signoff_top_5 and met in shift and capture at every
+       corner (setup +303.2 ps at SS, hold +4.3 ps at FF in capture). The
+       divider's start register is bounded as an asynchronous release, and the
+       ring's handshake paths into the core branch get hold cells from a
+       capture-mode repair at FF (runs/top_route_5).
    * - DR-10
      - The clock budgets left out the derates. 330 + 230 ps of insertion
        became 588 ps, and the skew grew by about 38 ps.
@@ -117,7 +117,7 @@ yet is marked as such.
        to 25 + 25 ps with about 45 ps of derate. Boundary registers on the
        slice's branch.
      - ``make hier-clock`` on the routed layouts of signoff_slice_3 and
-       signoff_top_4 (runs/flat_3): 171.1 ps of skew and 705.5 ps of
+       signoff_top_5 (runs/flat_4): 172.7 ps of skew and 703.9 ps of
        insertion at SS, both over the limits (signoff/pending). The tree
        builder pads the root of the top's tree to line up its branches
        (runs/top_clock_1).

@@ -41,6 +41,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_4`_               routed        +1.5       0           +12.6      --        0      8,467 um2, 59,534 cells
 `signoff_top_4`_             sign-off      -124.5     --          -22.4      --        0      8,467 um2, 59,534 cells
 `flat_3`_                    flat timing   -193.6     --          -32.7      --        --     whole hierarchy
+`top_route_5`_               routed        +12.1      0           +10.1      --        0      8,940 um2, 59,933 cells
+`signoff_top_5`_             sign-off      +22.4      --          +4.3       --        0      8,777 um2, 59,933 cells
+`flat_4`_                    flat timing   -27.8      --          -28.1      --        --     whole hierarchy
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
@@ -72,4 +75,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_4: top_route_4.rst
 .. _signoff_top_4: signoff_top_4.rst
 .. _flat_3: flat_3.rst
+.. _top_route_5: top_route_5.rst
+.. _signoff_top_5: signoff_top_5.rst
+.. _flat_4: flat_4.rst
 .. _idle_power_1: idle_power_1.rst

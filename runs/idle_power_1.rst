@@ -80,8 +80,9 @@ Not checked
 
 - The idle and full-load figures are at TT in func, as the power check gives them, and rest on typical-only
   SRAM models, so they are estimates. The standard-cell figures do not depend on the SRAMs' own power.
-- The top's full-load figure comes from a run of the power check alone, not from the whole top sign-off.
-  ``make idle-power`` reads ``build/signoff/gmtt_top`` once that run has written its report.
+- The top's full-load figure came first from a run of the power check alone. The whole top sign-off,
+  `signoff_top_5 <signoff_top_5.rst>`_, later gave the same 567.09 mW, and ``make idle-power`` with its
+  defaults, on that report and copies of the two idle reports in ``build/idle``, printed the same table.
 - That run holds no bench figures, so the script compared the top's idle window with the bench's only
   through the configuration. The slice's was compared with the figures of signoff_slice_3.
 - The idle stretch is 1,000 cycles of one workload run. No other idle state (after MBIST, after a ring

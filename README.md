@@ -21,40 +21,38 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
-`runs/top_route_4`) and the RTL was frozen at b8eb108 (specification, section RTL
+`runs/top_route_5`) and the RTL was frozen at b8eb108 (specification, section RTL
 freeze). Three RTL changes followed, each quoting the report line that called for
 it. The slice's third whole sign-off meets timing in every mode and corner and
 fails only the scan test of its gate-level runs (`runs/signoff_slice_3`). The top's
-fourth whole sign-off timed every mode at every corner but was stopped in its
-constraint audits, so clocks, sdc, exceptions, constrained, routing and record
-have no verdict (`runs/signoff_top_4`). It misses setup by 2.7 ps at SS on one
-host read path and by 124 ps in shift and capture on the divider's start register,
-misses hold by up to 22.4 ps in shift and capture on functional paths from the
-ring's branch into the core branch, fails the static IR limit and the same scan
-test, and has 22 pins over the slew limit and two ports without a buffer. The
-clock through the hierarchy is over both of its limits. Every open item stands in
-[signoff/pending](signoff/pending).
+fifth whole sign-off ran every check to its end and is OPEN with 26 checks passed
+(`runs/signoff_top_5`). It meets setup and hold in all four modes at SS, TT and FF,
+and its slew, clock, constraint, routing, DRC and LVS checks pass. It fails the
+static IR limit and the same scan test, and its `levels` check is open because the
+slice's verdict is. Flat timing misses on port paths only, the clock through the
+hierarchy is over both of its limits, and the idle power is over its limit at both
+levels. Every open item stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_3` (64ccafd) |
 | Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_3` (64ccafd) |
 | Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (8626631) |
-| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_3` (64ccafd), `runs/signoff_top_4` (7151433) |
+| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_3` (64ccafd), `runs/signoff_top_5` (71af1b8) |
 | Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (8626631) |
 | Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `signoff --only mutants` in CI (8626631) |
 | Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_3` (64ccafd) |
-| Top setup and hold, func and mbist | no violation | setup -2.7 ps at SS (1 path), hold +12.4 ps at FF | `runs/signoff_top_4` (7151433) |
-| Top setup and hold, shift and capture | no violation | setup -124.5 ps at SS (1 path), hold -22.4 ps at FF (92 paths) | `runs/signoff_top_4` (7151433) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -56.8 ps (func SS) and -193.6 ps (capture SS), worst hold -19.4 ps (func FF) and -32.7 ps (capture SS) | `make flat-timing`, `runs/flat_3` (7151433) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 171.1 ps, 705.5 ps | `make hier-clock`, `runs/flat_3` (7151433) |
+| Top setup and hold, func and mbist | no violation | setup +22.4 ps at SS, hold +5.5 ps at FF | `runs/signoff_top_5` (71af1b8) |
+| Top setup and hold, shift and capture | no violation | setup +303.2 ps at SS, hold +4.3 ps at FF (capture) | `runs/signoff_top_5` (71af1b8) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -27.8 ps (func SS, host read inputs), worst hold -17.5 ps (func FF) and -28.1 ps (capture FF), both on completion outputs; shift and capture setup met | `make flat-timing`, `runs/flat_4` (a7ee748) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 172.7 ps, 703.9 ps | `make hier-clock`, `runs/flat_4` (a7ee748) |
 | Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_3`, `make check-final` (64ccafd) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_4`, `make check-final` (7151433) |
-| SLVT share of cells | at most 28% | 8.2% slice, 9.3% top (routed) | `make check-final`, `runs/top_route_4` (7151433) |
+| Channels between slices | at most 12 um | 10 um | `runs/top_route_5`, `make check-final` (e877a4d) |
+| SLVT share of cells | at most 28% | 8.2% slice, 14.4% top (routed) | `make check-final`, `runs/top_route_5` (e877a4d) |
 | Slice cells | planned 26,000, limit 52,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_3` (64ccafd) |
-| Top own cells | planned 17,000, limit 34,000 | 37,400 synthesized, 59,534 routed | `runs/top_route_4` (7151433) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `signoff --only power,ir` of the second route, `runs/signoff_top_2` (a77963c); `runs/signoff_top_4` read the same top drop |
-| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice`, `make shift-top` on the routed netlists (7151433) |
+| Top own cells | planned 17,000, limit 34,000 | 37,392 synthesized, 59,933 routed | `runs/top_route_5` (e877a4d) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `runs/signoff_slice_3` and `runs/signoff_top_5` (71af1b8) |
+| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice` (7151433), `make shift-top` on the routed netlist of `runs/top_route_5` (e877a4d) |
 | Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.6% for the block (slice 17.8%, top's own cells 76.4%); 16.9% against the sustained stretch alone | `make idle-power` on `signoff --only power` over the workload run's idle window, `runs/idle_power_1` (55f7e13, layouts of e877a4d) |
 
 Both cell counts are above the plan's estimates, and the top's synthesized
