@@ -37,10 +37,10 @@ levels. Every open item stands in [signoff/pending](signoff/pending).
 |---|---|---|---|
 | Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_3` (64ccafd) |
 | Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_3` (64ccafd) |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (8626631) |
+| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (ed08467) |
 | Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_3` (64ccafd), `runs/signoff_top_5` (71af1b8) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (8626631) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `signoff --only mutants` in CI (8626631) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (ed08467) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `signoff --only mutants` in CI (ed08467) |
 | Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_3` (64ccafd) |
 | Top setup and hold, func and mbist | no violation | setup +22.4 ps at SS, hold +5.5 ps at FF | `runs/signoff_top_5` (71af1b8) |
 | Top setup and hold, shift and capture | no violation | setup +303.2 ps at SS, hold +4.3 ps at FF (capture) | `runs/signoff_top_5` (71af1b8) |
