@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size, a ceiling of twice the slice's estimate of 26,000 cells
-cells = 52000
+# Planned size, a ceiling of twice the slice's corrected estimate of 58,000 cells
+# (first synthesis at the smallest accepted miss tracker depth; the first plan said 26,000)
+cells = 116000
 
 # Core clock in functional and memory BIST modes
 [[timing.clock]]
@@ -33,3 +34,8 @@ top_layer = "M6"
 # Full-access SRAM power, estimates
 [power]
 macro_mw = { fakeram_256x64 = 5.0, fakeram_256x128 = 8.0, fakeram7_64x256 = 8.0 }
+
+# Outline frozen at RTL freeze: 243.216 x 122.580 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29900

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic, a ceiling of twice its estimate of 17,000 cells
-cells = 34000
+# Planned size of the top's own logic, a ceiling of twice its corrected estimate of 37,500 cells
+# (first synthesis; the first plan said 17,000)
+cells = 75000
 
 # Core clock in functional and memory BIST modes
 [[timing.clock]]
@@ -82,3 +83,9 @@ min = 4000
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 22
+
+# Die frozen at RTL freeze: 1,010.880 x 333.180 um, with room for the channels
+# between slices to reach their 12 um limit
+[[goal]]
+figure = "die_area_um2"
+max = 343000
