@@ -664,15 +664,20 @@ cells in this order:
    core and ring branches.
 #. For groups 1 to 3, a copy mux that selects phase 0 in capture.
 #. An AND with ``test_mode``, so the group clock is low in func and mbist.
-#. The branch select: ``core_clk`` (or ``ring_clk``) ANDed with the inverted
-   ``test_mode`` and ORed with the group clock (``u_function_gate`` and
-   ``u_join``).
+#. The branch select: ``core_clk`` (or ``ring_clk``) through a clock gate
+   enabled by the inverted ``test_mode`` (``u_function_gate``), ORed with the
+   group clock (``u_join``).
 #. A stop gate, a clock gate whose enable comes from the capture sequencer
    and whose test enable is the inverted ``test_mode``, so it always passes in
    func and mbist.
 
-``test_mode`` is static, so a plain gate pair selects the clock of each
-branch, and case analysis on ``test_mode`` leaves no register without a clock.
+The functional side of each branch is a clock gate on its source clock, so a
+change of ``test_mode`` while ``core_clk`` or ``ring_clk`` is high takes
+effect only after that clock falls, and no pulse is shortened. The test side
+is a plain AND, because a stopped divider leaves phases 2 and 3 high, and a
+clock gate on a clock that sits high would hold its last enable. So
+``scan_clk`` must be stopped before ``test_mode`` falls. Case analysis on
+``test_mode`` leaves no register without a clock.
 A mux with synchronizers would have left the synchronizers of its stopped side
 unclocked in every mode. ``gmtt_clock_mux`` is used only for the three
 phase-copy muxes. Each side of a copy mux switches on its own synchronized
@@ -708,8 +713,8 @@ raising ``test_mode`` with ``core_rst_n`` high, and shifting starts 6 to 8
 ``core_rst_n`` with ``scan_clk`` running, which takes one cycle more, because
 the pin is registered on ``scan_clk`` before it reaches them. ``core_rst_n`` must then stay high for the whole test session, because
 it stops the divider. ``core_clk`` and ``ring_clk`` must be low or running in
-test mode and never held high, because the branch select would turn a high
-core or ring clock into an edge when ``test_mode`` changes.
+test mode and never held high, because a clock gate whose clock is held high
+keeps its latch closed and would hold the branch high.
 
 Capture sequencing
 ~~~~~~~~~~~~~~~~~~

@@ -121,8 +121,11 @@ module gmtt_test (
     );
   end
 
-  // Branch selects. test_mode is static, so a plain gate pair picks the clock and case analysis on
-  // test_mode leaves no register without a clock. group_clk is already low in functional mode.
+  // Branch selects. The functional side of each branch is a clock gate on its own source clock, so a
+  // change of test_mode while core_clk or ring_clk is high takes effect only after that clock falls and
+  // never shortens its pulse. The test side is a plain gate, because a stopped divider output can sit
+  // high; scan_clk must be stopped before test_mode falls. Case analysis on test_mode still leaves no
+  // register without a clock. group_clk is already low in functional mode.
   logic function_mode;
 
   INVx2_ASAP7_75t_R u_function_select (
@@ -135,10 +138,11 @@ module gmtt_test (
     logic core_side;
     logic branch_clk;
 
-    AND2x2_ASAP7_75t_R u_function_gate (
-      .A(core_clk),
-      .B(function_mode),
-      .Y(core_side)
+    gmtt_clock_gate u_function_gate (
+      .clk(core_clk),
+      .enable(function_mode),
+      .test_enable(1'b0),
+      .clk_gated(core_side)
     );
 
     OR2x2_ASAP7_75t_R u_join (
@@ -159,10 +163,11 @@ module gmtt_test (
   logic core_side;
   logic core_branch_clk;
 
-  AND2x2_ASAP7_75t_R u_core_function_gate (
-    .A(core_clk),
-    .B(function_mode),
-    .Y(core_side)
+  gmtt_clock_gate u_core_function_gate (
+    .clk(core_clk),
+    .enable(function_mode),
+    .test_enable(1'b0),
+    .clk_gated(core_side)
   );
 
   OR2x2_ASAP7_75t_R u_core_join (
@@ -182,10 +187,11 @@ module gmtt_test (
   logic ring_side;
   logic ring_branch_clk;
 
-  AND2x2_ASAP7_75t_R u_ring_function_gate (
-    .A(ring_clk),
-    .B(function_mode),
-    .Y(ring_side)
+  gmtt_clock_gate u_ring_function_gate (
+    .clk(ring_clk),
+    .enable(function_mode),
+    .test_enable(1'b0),
+    .clk_gated(ring_side)
   );
 
   OR2x2_ASAP7_75t_R u_ring_join (
