@@ -3,9 +3,28 @@
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(VIEW_CORNER)
 
+# Hand-off views go to a folder of their own
+set view_dir $build
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir [file normalize $::env(VIEW_DIR)]
+  file mkdir $view_dir
+}
+
 # Read the routed slice at this corner
 read_kit $corner
 read_db $build/6_final.odb
+source $set_rc_script
+extract_parasitics -ext_model_file $rcx_rules
+
+# Give the timer the extracted wires in hand-off views
+# The timer takes extracted wires only from a SPEF file. The views in the slice's build folder, which the top
+# was built and signed off against, are still written without them, so that the top's stages don't rerun. At
+# SS they give rsp_valid 283 ps from the clock against 447 ps with wires, and the tree 154 ps against 220 ps.
+if {$view_dir ne $build} {
+  write_spef $view_dir/gmtt_slice_$corner.spef
+  puts "flow: wrote $view_dir/gmtt_slice_$corner.spef"
+  read_spef $view_dir/gmtt_slice_$corner.spef
+}
 
 # Views are written with the tree's latency and without the ports' driving cell, which would count into every
 # arc
@@ -13,13 +32,11 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::env(SDC_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
-source $set_rc_script
-extract_parasitics -ext_model_file $rcx_rules
 
 # Write the views
-write_timing_model -library_name gmtt_slice_$corner $build/gmtt_slice_$corner.lib
-puts "flow: wrote $build/gmtt_slice_$corner.lib"
+write_timing_model -library_name gmtt_slice_$corner $view_dir/gmtt_slice_$corner.lib
+puts "flow: wrote $view_dir/gmtt_slice_$corner.lib"
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/gmtt_slice.lef
-  puts "flow: wrote $build/gmtt_slice.lef"
+  write_abstract_lef -bloat_occupied_layers $view_dir/gmtt_slice.lef
+  puts "flow: wrote $view_dir/gmtt_slice.lef"
 }
