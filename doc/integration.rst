@@ -1,62 +1,196 @@
 Integration notes
 =================
 
-Gainsboro-MTT is delivered as one hard block, ``gmtt_top``, of 986.7 × 327.2
-um as placed in run top_place_3, which contains eight placed instances of the
-hardened slice ``gmtt_slice`` of 237.2 × 119.6 um. These notes tell you what the block needs from the chip and
-how to test it. The sign-off status of each level, and every figure that is
-not yet met, is listed in the README.
+Gainsboro-MTT is delivered as one hard block, ``gmtt_top``, of 1,010.880 ×
+333.180 um. It contains eight instances of the hardened slice ``gmtt_slice``
+of 243.216 × 122.580 um, in two mirrored rows of four about a central spine,
+and 48 SRAMs inside the slices. The block runs on three asynchronous clocks
+and needs nothing from the chip but its ports, its supply bumps and a place
+in the chip's configuration ring. These notes give what you need to place,
+time, power and test it. The block is not signed off yet, and the release
+notes list every open item with its figure.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout of the repository.
+``make handoff`` writes every view from the routed databases of both levels
+into ``build/handoff/gmtt_top`` and ``build/handoff/gmtt_slice``, and then
+checks them (``make check-handoff``): every file is there and not empty, the
+LEF has a pin and the Liberty a pin with timing arcs for every port of the
+netlist, each mode's constraints create its clocks, and the GDS holds the
+level's structures.
 
-=================== ============================================================
-View                Content
-=================== ============================================================
-GDS                 Merged layout of the top, with the slices and SRAMs
-LEF                 Abstract of the top, and of the slice for the top's own flow
-Liberty             Timing model of the top at SS (0.63 V, 100 C), TT and FF
-Netlist             Gate-level Verilog of the top and the slice, with scan
-SPEF                Extracted parasitics of each level at each corner
-SDC                 Constraints for each mode: func, mbist, shift and capture
-=================== ============================================================
+========================================= ==================================================
+File                                      Content
+========================================= ==================================================
+``gmtt_top.gds``                          Layout of the block, the slices' layouts merged in
+``gmtt_top.v``                            Final netlist, without taps, decaps and fillers
+``gmtt_top.lef``                          Abstract: outline, pins, and every used layer
+                                          blocked
+``gmtt_top_SS.lib``, ``_TT``, ``_FF``     Timing views at SS (0.63 V, 100 C), TT and FF
+``gmtt_top_SS.spef``, ``_TT``, ``_FF``    Extracted parasitics of the top's own nets
+``gmtt_top_MODE.sdc``                     Constraints of func, mbist, shift and capture
+``gmtt_slice.*``                          The same views of the slice, without constraints
+========================================= ==================================================
 
-The SRAM models of the kit are typical only. Timing that rests on them carries
-a 10% derate and is an estimate.
+Each timing view is written in a session of its own at one corner, from the
+functional constraints without the ports' driving cell, and with the
+extracted wires. The top's views read the slice's hand-off views. Use the
+slice views of ``build/handoff``, because those in ``build/gmtt_slice`` serve
+the top's own flow and were written without wire delays (run handoff_1). The
+mode constraints are the project's SDC as the sign-off reads it, resolved on
+the routed layout at SS, so they name the clock pin that each port budget
+counts from. The kit has one set of extraction rules, so the three SPEF files
+hold the same values.
+
+The SRAMs are the kit's abstract macros. The GDS leaves them empty, and the
+timing views of the kit are typical only, so every figure that rests on them
+carries a 10% derate and is an estimate.
 
 
-Clocks and resets
------------------
+Pins
+----
 
-============== ============ ================================================================
-Port           Provide      Notes
-============== ============ ================================================================
-``core_clk``   1.0 GHz      Enters at the centre of the south edge. Runs in func and mbist.
-``ring_clk``   100 MHz      Asynchronous to the core clock.
-``scan_clk``   400 MHz      50% duty cycle. Runs in shift and capture only.
-``core_rst_n`` low ≥ 8      Asserted asynchronously, released through a synchronizer. The
-               ``core_clk`` clock must run while it is low.
-               cycles
-``ring_rst_n`` low ≥ 4      As ``core_rst_n``. Send no frame until four ``ring_clk``
-               ``ring_clk`` cycles after it rises.
-               cycles
-============== ============ ================================================================
+Every functional port has a register on the block side, placed at its pin.
+Each port budget is the external delay that the block allows, for inputs and
+outputs alike, and counts from the mean arrival of its clock at the block's
+registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10
+fF. The pin sides below are those of the routed layout of run top_route_5.
 
-The three clocks are asynchronous to each other. After ``core_rst_n`` rises,
-the block clears its SRAMs and raises ``te<r>_req_ready`` and ``cmd_ready`` at
-the 262nd core edge. The reset run of the bench accepted the first request at
-the 263rd edge after the release. The host must drop every outstanding read
-when ``core_rst_n`` is asserted. In test mode both reset synchronizers are
-bypassed, so the reset pins act directly on the flops, but ``core_rst_n``
-also holds the shift phase divider and must stay high for the whole test
-session.
+======= ==================================================== ===== ============= =====================
+Edge    Ports                                                Pins  Clock         Budget in func, mbist
+======= ==================================================== ===== ============= =====================
+North   ``te<r>_req_*``, ``te<r>_rsp_*``, r = 0 to 3         812   ``core_clk``  400 ps
+North   ``test_mode``, at x = 447.0 um                       1     static        400 ps
+West    ``host_rd_*``, ``cmd_*``                             668   ``core_clk``  550 ps
+South   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``        19    ``ring_clk``  5 ns
+South   ``scan_in``, ``scan_out``, ``scan_en``,              77    ``core_clk``  400 ps
+        ``scan_phase_out``, ``mbist_*``
+South   ``core_rst_n``, at x = 485.6 um                      1     ``core_clk``  400 ps
+South   ``core_clk`` at x = 485.5 um, ``ring_clk``,          3     clocks
+        ``scan_clk``
+======= ==================================================== ===== ============= =====================
 
-Every input port expects a driver as strong as a ``BUFx4_ASAP7_75t_R``, and
-every output drives up to 10 fF. The port budgets are given in the
-specification, section Timing budgets.
+North and south pins are on M7, west pins on M4 and M6. The specification
+puts ``test_mode`` on the south edge. The placed pin stands on the north
+edge among the requester pins, which the release notes list as open.
+
+In shift and capture every port has 40% of the 5 ns phase period, 2.0 ns.
+In shift ``scan_in[c]`` and ``scan_out[c]`` are timed against the phase of
+chain c, which is given under Scan test. Every other port, and in capture
+every port, is timed against phase 0.
+
+The timing views carry the block's clock latency from its pins to the
+registers, slices included, so time the block in the chip with these views
+and propagated clocks. The latency over all registers of the views of run
+handoff_1, for a rising edge with no transition time at the pin:
+
+============ ================= ================= =================
+Clock        SS, min to max    TT, min to max    FF, min to max
+============ ================= ================= =================
+``core_clk`` 503 to 636 ps     395 to 495 ps     335 to 424 ps
+``ring_clk`` 245 to 263 ps     180 to 194 ps     146 to 157 ps
+============ ================= ================= =================
+
+
+Clocks
+------
+
+================ ========== ===================================================
+Port             Provide    Notes
+================ ========== ===================================================
+``core_clk``     1.0 GHz    func and mbist. Low or running in test mode, never
+                            held high.
+``ring_clk``     100 MHz    func and mbist. Low or running in test mode, never
+                            held high.
+``scan_clk``     400 MHz    shift and capture, with a 50% duty cycle.
+================ ========== ===================================================
+
+The three clocks are asynchronous to each other, and you need not align
+them. Data crosses between the core and ring clocks only through handshakes
+inside the block. The block divides ``scan_clk`` on both edges into four
+200 MHz phases, ``scan_ph0`` to ``scan_ph3``, exactly 1.25 ns apart at every
+corner. ``scan_phase_out`` is phase 0 at the divider, forwarded to the
+tester, and is 0 while ``test_mode`` is 0.
+
+
+Reset and SRAM clear
+--------------------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a three-stage synchronizer in the
+block, so you can release them on any edge. Hold ``core_rst_n`` low for at
+least 8 ``core_clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
+cycles, with the clock running.
+
+The SRAMs keep their contents through a reset. After every core reset, and
+after every MBIST run, each slice walks the addresses of its six SRAMs from 0
+to 255 in 256 cycles and writes zeros with good parity, so every entry is
+invalid afterwards. The 64x256 descriptor memory takes the first 64 of those
+cycles. The requester and command ports stay not ready during the walk.
+
+================================================ ====================
+Event                                            ``core_clk`` edges
+                                                 after the release
+================================================ ====================
+Synchronizer output rises                        3
+Slice reset released                             4
+SRAM clear ends in every slice                   260
+``te<r>_req_ready`` and ``cmd_ready`` rise       262
+First request accepted (reset run of the bench)  263
+================================================ ====================
+
+The requester ports also wait for ``CONTROL.enable`` from the ring, which
+returns to 0 after a ring reset. The host must drop every read that is
+outstanding when ``core_rst_n`` is asserted, because the block forgets its
+tags. After ``ring_rst_n`` rises you must wait four ``ring_clk`` cycles
+before the first byte on ``ring_in``. The Interface document, section Timing
+of ready after reset, gives the ports' behaviour in each of these cycles.
+
+
+Configuration ring
+------------------
+
+The block holds two nodes of the chip's configuration ring, numbered 0 and
+1 in its RTL, so no other node of the ring may use these numbers. Connect
+``ring_in_valid`` and ``ring_in_data`` to the previous node of the ring and
+``ring_out_valid`` and ``ring_out_data`` to the next. A frame is 11 bytes,
+one a ``ring_clk`` cycle. The block passes every frame on two ring cycles
+after it enters, and a frame for another node passes unchanged. The frame
+format and the registers are given in the Interface document, section
+Configuration ring.
+
+After a ring reset you must write ``PT_ROOT``, ``CTX_BASE`` and ``DESC_BASE``,
+then set ``CONTROL.enable``. After a core reset alone the ring delivers the
+configuration again by itself. Change the bases only with ``CONTROL.enable`` at 0 and
+no request outstanding. ``STATUS`` and ``MBIST_FAIL`` on node 1 report the
+SRAM clear and the MBIST results.
+
+
+Power and bumps
+---------------
+
+The block takes its supply from bumps on a 50 um pitch over its whole area,
+which feed its M8 and M9 meshes. Below them it has M7 straps, and each slice
+joins the grid through its M6 straps. The block uses no layer above M9.
+
+.. admonition:: Placeholder: bump map
+
+   The bump map is being redesigned. The sites of the VDD and VSS bumps, the
+   pad size that the chip's bumps must have and the straps that they land on
+   will be given here from the run that lays out the new grid.
+
+The limit is 3% static drop per rail at 1.25 times the power of the
+sustained all-hit workload, inside the block alone. It is shared as 0.6%
+inside a slice and 1.8% at the top, and holds again in shift with every chain
+toggling.
+
+.. admonition:: Placeholder: IR figures
+
+   The static drop of each level and rail, its worst spot, and the workload
+   power that it rests on will be given here from the sign-off runs of the
+   new grid.
 
 
 Scan test
@@ -64,22 +198,32 @@ Scan test
 
 Set ``test_mode`` to 1 with ``core_rst_n`` high and keep both there for the
 whole session. Drive ``scan_clk`` at 400 MHz, and keep ``core_clk`` and
-``ring_clk`` low or running, never held high. The block divides ``scan_clk``
-into four 200 MHz phases 1.25 ns apart, and each chain shifts on the rising
-edge of its own phase. The divider starts when ``test_mode`` rises with
+``ring_clk`` low or running. The divider starts when ``test_mode`` rises with
 ``core_rst_n`` high, or when ``core_rst_n`` is released with ``scan_clk``
 running and ``test_mode`` at 1, and shifting can start 6 to 8 ``scan_clk``
 cycles later. The release need not be timed to ``scan_clk``, because no phase
-runs before it. The divider starts on the first ``scan_clk`` edge that samples
-it, and ``scan_phase_out`` shows which edge that was.
+runs before it. ``scan_phase_out`` shows which ``scan_clk`` edge the divider
+started on, and it keeps toggling while the chains' clocks are stopped.
 
-``scan_phase_out`` is phase 0 at the divider. It keeps toggling while the
-chains' clocks are stopped, so it tells you which ``scan_clk`` edge belongs to
-which phase. Phase k rises k × 1.25 ns after each rising edge of
-``scan_phase_out``, which is k half-periods of ``scan_clk`` later. Chains 0,
-4 to 7 and 20 to 23 are on phase 0, chains 1, 8 to 11 and 24 to 27 on phase
-1, chains 2, 12 to 15 and 28 to 31 on phase 2, and chains 3, 16 to 19 and 32
-to 35 on phase 3.
+There are 36 chains: chains 0 to 3 of the top and chain c of slice s on
+``scan_in[4 + 4s + c]`` and ``scan_out[4 + 4s + c]``. Phase k rises k × 1.25
+ns after each rising edge of ``scan_phase_out``.
+
+======= ======================= ========================================
+Phase   Chains                  Flops in each chain
+======= ======================= ========================================
+0       0, 4 to 7, 20 to 23     top chain 0: 7,417; slice chains: 2,955
+                                or 2,956
+1       1, 8 to 11, 24 to 27    top chain 1: 960; slice chains as above
+2       2, 12 to 15, 28 to 31   top chain 2: 960; slice chains as above
+3       3, 16 to 19, 32 to 35   top chain 3: 960; slice chains as above
+======= ======================= ========================================
+
+The chain lengths come from runs top_place_4 and slice_route_1. Top chain 0
+is the longest, because every top flop outside the slices' lane and response
+registers is on phase 0, so a pattern takes about 7,417 × 5 ns = 37 us. The
+reset synchronizers, the phase divider, the capture sequencer and the select
+synchronizers of the phase-copy muxes are not on the chains.
 
 For a chain on phase k:
 
@@ -88,13 +232,14 @@ For a chain on phase k:
 * Strobe ``scan_out`` from 3.0 ns after a rising edge of phase k until the
   next one. It does not change before the edge.
 
-``scan_en`` is sampled on the rising edges of ``scan_clk`` without a
-synchronizer, so change it only within the input budget of 40% of the phase
-period after a rising edge of ``scan_phase_out``. After each change you must
-wait 8 ``scan_clk`` cycles (20 ns) before the next change. Change it at the
-same point after a rising edge of ``scan_phase_out`` every time, so that the
-sequence below falls on the same edges in every pattern. One pattern is
-applied as follows:
+Capture
+~~~~~~~
+
+``scan_en`` is sampled on rising edges of ``scan_clk`` without a
+synchronizer. Change it only within 2.0 ns after a rising edge of
+``scan_phase_out``, at the same point in every pattern, and wait 8
+``scan_clk`` cycles (20 ns) after each change before the next. One pattern
+is applied as follows:
 
 #. Shift the pattern in with ``scan_en`` at 1, one ``scan_phase_out`` period
    for each bit of the longest chain.
@@ -112,61 +257,27 @@ applied as follows:
    the last flop of its chain.
 
 The specification, section Capture sequencing, gives the edge of every step.
-The shift simulation (``make shift-top``) drives and strobes each chain
-against its own phase in the routed netlist, in zero delay, so it confirms
-the order of the steps at the ports but not their timing.
-
-The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
-chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
-top flop outside the slices' lane and response registers is on phase 0. A
-pattern therefore takes about 7,417 × 5 ns = 37 us. The reset synchronizers,
-the phase divider, the capture sequencer and the select synchronizers of the
-phase-copy muxes are not on the chains.
-
+The shift simulation (``make shift-top``) shifted through all 36 chains of
+the routed netlist of run top_route_5 in zero delay. It confirms the order of
+the steps at the ports, not their timing.
 
 Memory BIST
------------
+~~~~~~~~~~~
 
-MBIST runs in func clocking, with ``test_mode`` at 0, ``core_clk`` and
-``ring_clk`` running and the block out of reset. Stop the requests and let
-them drain, then:
+MBIST runs on the functional clocks, with ``test_mode`` at 0, ``core_clk``
+and ``ring_clk`` running and the block out of reset. Stop the requests and
+let them drain, then:
 
-#. Raise ``mbist_en``, synchronously to ``core_clk``, because each slice's
-   branch samples it with a single register. Every slice runs March C- on its
-   six SRAMs in parallel, and no request is accepted.
-#. Wait for ``mbist_done``, planned at about 2,570 ``core_clk`` cycles and
-   not yet measured.
+#. Raise ``mbist_en`` synchronously to ``core_clk``. Every slice runs March
+   C- on its six SRAMs in parallel, and no request is accepted.
+#. Wait for ``mbist_done``.
 #. Read ``mbist_fail``. The ring register ``MBIST_FAIL`` names each memory
    that failed.
-#. Lower ``mbist_en``. Each slice clears its SRAMs in 256 cycles, and
-   ``STATUS.ready`` rises again.
+#. Lower ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall within 20
+   cycles, each slice clears its SRAMs in 256 cycles, and ``STATUS.ready``
+   rises again.
 
-``mbist_done`` and ``mbist_fail`` hold their values until ``mbist_en`` falls,
-and fall within 20 cycles after it. Requests that the crossbar had already
-sent to a slice wait there until the clear ends.
+.. admonition:: Placeholder: MBIST duration
 
-
-Power
------
-
-The block takes its supply from bumps on a 50 um pitch over the whole block,
-which feed the M8 and M9 meshes. VDD bumps stand on the grid from (25, 25) um
-and VSS bumps on the same grid from (50, 50) um, 20 × 7 and 20 × 6 sites on
-1,010.880 × 333.180 um. Each site lies on a 2 um M9 strap of its own rail, and
-the sign-off feeds each bump along that strap under a pad of 16 um. The chip's
-bump array must land on those straps with pads of at least that size. Below them the block has M7 straps, and each
-slice connects through its M6 straps. The block uses no layer above M9, and
-the chip may route over it only on layers that the block leaves free.
-
-The block's static IR limit is 3% per rail at 1.25 times the power of the
-sustained all-hit workload, which includes no drop outside the block. The
-SRAMs draw an estimated 288 mW at full access. The workload's total power is
-planned to be measured by the workload run and stated in the README.
-
-
-Not signed off yet
-------------------
-
-The README lists the sign-off status of the slice and the top in each mode,
-every figure that is still open and its best value, and the run that gave
-it.
+   The number of ``core_clk`` cycles from the rise of ``mbist_en`` to
+   ``mbist_done`` is being measured and will be given here with its run.
