@@ -16,15 +16,13 @@ read_db $build/6_final.odb
 source $set_rc_script
 extract_parasitics -ext_model_file $rcx_rules
 
-# Give the timer the extracted wires in hand-off views
-# The timer takes extracted wires only from a SPEF file. The views in the slice's build folder, which the top
-# was built and signed off against, are still written without them, so that the top's stages don't rerun. At
-# SS they give rsp_valid 283 ps from the clock against 447 ps with wires, and the tree 154 ps against 220 ps.
-if {$view_dir ne $build} {
-  write_spef $view_dir/gmtt_slice_$corner.spef
-  puts "flow: wrote $view_dir/gmtt_slice_$corner.spef"
-  read_spef $view_dir/gmtt_slice_$corner.spef
-}
+# Give the timer the extracted wires through a SPEF file, the only way it takes them
+# Views written straight after extraction had no wire delays: at SS rsp_valid came 283 ps after the clock
+# against 447 ps with wires, and the clock tree 154 ps against 220 ps, so the top was balanced and timed
+# against slices that were faster than built.
+write_spef $view_dir/gmtt_slice_$corner.spef
+puts "flow: wrote $view_dir/gmtt_slice_$corner.spef"
+read_spef $view_dir/gmtt_slice_$corner.spef
 
 # Views are written with the tree's latency and without the ports' driving cell, which would count into every
 # arc
