@@ -42,7 +42,13 @@ global_connect
 check_placement -verbose
 
 # Time the final layout at both corners on extracted wires
+# The timer takes extracted wires only from a SPEF file, so the extraction is written and read back at each
+# corner. Without that the figures below were those of the estimated wires.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/6_final.spef
+}
 report_corners 6_final
 report_clock_figures 6_final {u_test.g_branch*.u_stop_gate.u_cell u_test.u_core_stop_gate.u_cell}
 report_stage 6_final
