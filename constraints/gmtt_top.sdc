@@ -144,9 +144,58 @@ proc ports_like {direction patterns} {
   return $found
 }
 
+# Reference of the functional port budgets: the register of the core branch nearest the mean arrival there
+# The functional ports reach only registers of the core branch (clk_core and the unit gates below it), while the
+# lane, response and boundary registers on the slice branches follow the slices' own latency, which differs
+# from the core branch's by corner. A mean over all of them put the reference on a slice branch, whose
+# latency at FF fell some 100 ps short of the port registers', and hold repair then filled the requester
+# inputs with buffers that broke their setup (-24.0 ps at SS, te2_req_offset). The same registers are counted
+# in the top's own runs and in the flat run, where the slices' registers are left out by the same names.
+set slice_branch_registers {u_slice* g_boundary* u_xbar.g_buffer* u_xbar.g_arbiter*}
+proc at_branch_mean {clock excluded} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set kept {}
+  set sums {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    set skip 0
+    foreach pattern $excluded {
+      if {[string match $pattern $label]} {
+        set skip 1
+        break
+      }
+    }
+    if {$skip} continue
+    dict set kept $pin $corners
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  if {![dict size $kept]} {
+    error "gmtt_top.sdc: no register of $name is left to take the port reference from"
+  }
+  set branch_means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $kept {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $branch_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::port_reference($name) $label
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Port budgets, functional modes
 if {$functional} {
-  set core [at_mean_arrival core_clk]
+  set core [at_branch_mean core_clk $slice_branch_registers]
   set ring [at_mean_arrival ring_clk]
 
   # requesters, 400 ps

@@ -303,9 +303,7 @@ if {$no_spef} {
   append summary "  (no parasitics)"
 }
 
-# Mean clock arrival at the registers, which the port delays count from
-# Here the mean runs over every register of the flat design, the blocks' included, while a level's own sign-off
-# counts only that level's registers, so port paths can differ from it by the difference of the means.
+# Mean clock arrival at the registers of each clock, and the port reference that the constraints chose
 set means {}
 foreach clock [all_clocks] {
   if {[llength [all_registers -clock $clock]]} {
@@ -345,9 +343,15 @@ if {$extra_sdc ne ""} {
 if {[llength $clock_outputs]} {
   puts $file "Clock outputs   [join $clock_outputs {, }], not counted as data endpoints"
 }
-puts $file "Port reference  mean clock arrival over every register of the flat design:"
+puts $file "Mean arrival    over every register of the flat design:"
 dict for {name mean} $means {
   puts $file [format "                  %-10s %8.1f ps" $name $mean]
+}
+if {[array exists ::port_reference]} {
+  puts $file "Port reference  the register nearest the mean of the top's core branch:"
+  foreach name [lsort [array names ::port_reference]] {
+    puts $file [format "                  %-10s %s" $name $::port_reference($name)]
+  }
 }
 puts $file ""
 puts $file "Setup           WNS [format %.1f $setup_wns] ps, TNS [format %.1f $setup_tns] ps"
