@@ -6,9 +6,7 @@ module gmtt_slice
 (
   input  logic clk,
   input  logic rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic test_mode,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0] scan_in,
@@ -68,6 +66,22 @@ module gmtt_slice
 
   // Scan chains are stitched after placement, so the outputs are tied here.
   assign scan_out = 4'd0;
+
+  // Assertion qualifier. In test mode the top's chains shift into every input of the slice, and what they leave
+  // stays until a reset reaches it, so the protocol checks rest from test_mode until the next reset. Only the
+  // assertions read this register, so synthesis removes it.
+  logic scan_residue;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (test_mode) begin
+      scan_residue <= 1'b1;
+    end else if (!rst_n) begin
+      scan_residue <= 1'b0;
+    end
+  end
+
+  assign checks_off = test_mode || scan_residue;
 
   // root clock gate
   logic has_work;
@@ -177,6 +191,7 @@ module gmtt_slice
   gmtt_slice_inval u_inval (
     .clk(clk),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .inv_valid(inv_valid),
     .inv_kind(inv_kind),
     .inv_page_2m(inv_page_2m),
@@ -217,6 +232,7 @@ module gmtt_slice
     .clk(clk),
     .clk_gated(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .open(ready && !mbist_en),
     .stall_front(stall_front),
     .req_valid(req_valid),
@@ -260,6 +276,7 @@ module gmtt_slice
   gmtt_slice_ctx u_ctx (
     .clk(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .advance(advance),
     .maint(maint),
     .stage2(stage2),
@@ -296,6 +313,7 @@ module gmtt_slice
   gmtt_slice_desc u_desc (
     .clk(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .advance(advance),
     .maint(maint),
     .checked_slot(checked_slot),
@@ -332,6 +350,7 @@ module gmtt_slice
   gmtt_slice_divide u_divide (
     .clk(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .hold(stall_front),
     .in_valid(divide_valid),
     .in_strided(divide_strided),
@@ -357,6 +376,7 @@ module gmtt_slice
   gmtt_slice_split u_split (
     .clk(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .hold(stall_back),
     .accept(split_accept),
     .busy(split_busy),
@@ -441,6 +461,7 @@ module gmtt_slice
     .clk(clk),
     .clk_gated(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .divert(divert),
     .divert_miss(divert_miss),
     .divert_to_tracker(divert_to_tracker),
@@ -485,6 +506,7 @@ module gmtt_slice
     .clk(clk),
     .clk_gated(clk_gated),
     .rst_n(rst_n),
+    .checks_off(checks_off),
     .push(respond),
     .response(response),
     .nearly_full(egress_nearly_full),
@@ -546,7 +568,7 @@ module gmtt_slice
 
   // slice checks
   always_ff @(posedge clk_gated) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(respond && stall_back))
         else $error("response pushed while the stall holds edge 14");
       assert (!(divide_out_valid != stage10_slot.valid && !split_accept && advance))

@@ -6,6 +6,7 @@ module gmtt_slice_ctx
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_off,
   input  logic advance,
   input  maint_t maint,
 
@@ -210,7 +211,7 @@ module gmtt_slice_ctx
                      && stage4_entry.valid && (stage4_entry.tag == pending_operand[31:11]);
 
   always_ff @(posedge clk) begin
-    if (rst_n && stage2.valid && (stage2.step == STEP_KEY_WRITE)) begin
+    if (rst_n && !checks_off && stage2.valid && (stage2.step == STEP_KEY_WRITE)) begin
       assert (stage4_slot.valid && (stage4_slot.step == STEP_KEY_PROBE))
         else $error("key invalidation write without its probe two slots ahead");
     end

@@ -6,6 +6,7 @@ module gmtt_slice_desc
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_off,
   input  logic advance,
   input  maint_t maint,
 
@@ -269,7 +270,7 @@ module gmtt_slice_desc
 
   // The split takes every slot that edge 10 offers, so moving on never overwrites one.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(advance && carry_slot[10].valid && !stage10_taken))
         else $error("edge-10 slot overwritten before the split took it");
     end

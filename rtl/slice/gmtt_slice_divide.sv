@@ -3,6 +3,7 @@
 module gmtt_slice_divide (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_off,
   input  logic hold,
   input  logic in_valid,
   input  logic in_strided,
@@ -295,7 +296,7 @@ module gmtt_slice_divide (
 
   // arithmetic checks
   always_ff @(posedge clk) begin
-    if (rst_n && stage10_load) begin
+    if (rst_n && !checks_off && stage10_load) begin
       assert (stage9_remainder < 18'({stage9_pattern_size, 1'b0}))
         else $error("remainder estimate beyond two pattern sizes");
     end

@@ -7,6 +7,7 @@ module gmtt_slice_egress
   input  logic clk,
   input  logic clk_gated,
   input  logic rst_n,
+  input  logic checks_off,
 
   input  logic push,
   input  response_t response,
@@ -114,7 +115,7 @@ module gmtt_slice_egress
 
   // queue checks
   always_ff @(posedge clk_gated) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(enqueue && (count == 4'(DEPTH))))
         else $error("egress queue overflow");
       assert (credits <= 3'(RSP_CREDITS))

@@ -7,6 +7,7 @@ module gmtt_slice_ingress
   input  logic clk,
   input  logic clk_gated,
   input  logic rst_n,
+  input  logic checks_off,
   input  logic open,
   input  logic stall_front,
 
@@ -175,7 +176,7 @@ module gmtt_slice_ingress
 
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(enqueue && (queue_count == 4'(INPUT_DEPTH))))
         else $error("input queue overflow");
       assert (!(return_push && (return_count == 5'(RETURN_DEPTH))))

@@ -6,6 +6,7 @@ module gmtt_slice_inval
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_off,
 
   input  logic inv_valid,
   input  logic [1:0] inv_kind,
@@ -212,7 +213,7 @@ module gmtt_slice_inval
 
   // protocol checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(inv_valid && (state != SEQ_IDLE)))
         else $error("invalidation arrived while another is pending");
       assert (!(inv_sync && sync_seen))

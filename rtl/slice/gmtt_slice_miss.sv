@@ -7,6 +7,7 @@ module gmtt_slice_miss
   input  logic clk,
   input  logic clk_gated,
   input  logic rst_n,
+  input  logic checks_off,
 
   input  logic divert,
   input  miss_t divert_miss,
@@ -467,7 +468,7 @@ module gmtt_slice_miss
 
   // tracker checks
   always_ff @(posedge clk_gated) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(divert && divert_to_tracker && !divert_miss.replay && tracker_full))
         else $error("tracker overflow");
       assert (!(divert && divert_miss.replay && !busy[divert_miss.entry]))
@@ -480,7 +481,7 @@ module gmtt_slice_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !checks_off) begin
       assert (!(accept_fill && (&buffer_valid)))
         else $error("fill buffer overflow");
       assert (!(accept_fill && ((fill_id >= 5'(DEPTH)) || (fetch_state[fill_id[ENTRY_W-1:0]] != FETCH_SENT))))

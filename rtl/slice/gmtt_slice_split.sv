@@ -3,6 +3,7 @@
 module gmtt_slice_split (
   input  logic clk,
   input  logic rst_n,
+  input  logic checks_off,
   input  logic hold,
   output logic accept,
   output logic busy,
@@ -263,7 +264,7 @@ module gmtt_slice_split (
 
   // input checks
   always_ff @(posedge clk) begin
-    if (rst_n && accept && in_split) begin
+    if (rst_n && !checks_off && accept && in_split) begin
       assert (in_piece_budget >= 3'd1 && in_piece_budget <= 3'd4)
         else $error("piece budget out of range");
       assert (in_length != 16'd0)
