@@ -4,6 +4,7 @@ module gmtt_fetch (
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
+  input  logic test_mode,
   input  logic [29:0] pt_root,
   input  logic [29:0] ctx_base,
   input  logic [29:0] desc_base,
@@ -63,6 +64,7 @@ module gmtt_fetch (
     gmtt_fetch_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .push(fetch_valid[slice]),
       .push_kind(fetch_kind[slice]),
       .push_operand(fetch_operand[slice]),
@@ -242,6 +244,7 @@ module gmtt_fetch (
     gmtt_fetch_slot u_slot (
       .clk(clk_work),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .allocate(pick & free_slot[slot]),
       .start(start_valid & start_slot[slot]),
       .start_kind(start_kind),
@@ -304,6 +307,7 @@ module gmtt_fetch (
   gmtt_fetch_request u_request (
     .clk(clk_work),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(issue),
     .push_tag(issue_tag),
     .push_line(issue_line),
@@ -362,6 +366,7 @@ module gmtt_fetch (
   gmtt_fetch_divide u_divide (
     .clk(clk_work),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .offer_line(capture_line),
     .start(divide_start),
     .start_slice(select_slice),
@@ -489,10 +494,12 @@ module gmtt_fetch (
       end
     end
 
-    credit_available: assert property (@(posedge clk) disable iff (!rst_n) credit_take[slice] |-> credit[slice] != '0)
+    // The checks rest in test mode, because the slices' chains then shift into the credit and fetch inputs.
+    credit_available: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+        credit_take[slice] |-> credit[slice] != '0)
       else $error("fill without a credit");
 
-    credit_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_bounded: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         3'(credit[slice]) + 3'(fill_credit[slice]) - 3'(credit_take[slice]) <= 3'(FILL_CREDITS))
       else $error("more fill credits than the slice has");
   end
@@ -564,19 +571,21 @@ module gmtt_fetch (
   end
 
   // The capture register loads in every cycle, so a response taken under ready always has room.
-  response_outstanding: assert property (@(posedge clk_work) disable iff (!rst_n)
+  response_outstanding: assert property (@(posedge clk_work) disable iff (!rst_n || test_mode)
       taking |-> slot_waiting[host_rd_rsp_tag] && !(capture_valid && capture_tag == host_rd_rsp_tag) &&
       !(select_valid && select_slot[host_rd_rsp_tag]))
     else $error("host read response for a tag with no read outstanding");
 
-  descriptor_idle: assert property (@(posedge clk_work) disable iff (!rst_n)
+  descriptor_idle: assert property (@(posedge clk_work) disable iff (!rst_n || test_mode)
       capture_valid && capture_kind == FETCH_DESCRIPTOR |-> !divide_busy && !divide_start)
     else $error("descriptor captured while the divider was claimed");
 
-  descriptor_held: assert property (@(posedge clk_work) disable iff (!rst_n) fill_valid && fill_kind == FETCH_DESCRIPTOR |-> !divide_busy)
+  descriptor_held: assert property (@(posedge clk_work) disable iff (!rst_n || test_mode)
+      fill_valid && fill_kind == FETCH_DESCRIPTOR |-> !divide_busy)
     else $error("descriptor fields changed under their fill");
 
-  fill_one_source: assert property (@(posedge clk_work) disable iff (!rst_n) !(response_fill && divide_grant))
+  fill_one_source: assert property (@(posedge clk_work) disable iff (!rst_n || test_mode)
+      !(response_fill && divide_grant))
     else $error("two fills in one cycle");
 
 endmodule

@@ -3,6 +3,7 @@
 module gmtt_fetch_queue (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic push,
   input  logic [1:0] push_kind,
   input  logic [35:0] push_operand,
@@ -63,10 +64,10 @@ module gmtt_fetch_queue (
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !entry_valid[1])
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) push |-> !entry_valid[1])
     else $error("fetch queue overflow");
 
-  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n) pop |-> entry_valid[0])
+  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n || test_mode) pop |-> entry_valid[0])
     else $error("fetch queue popped while empty");
 
 endmodule

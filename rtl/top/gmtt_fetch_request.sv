@@ -3,6 +3,7 @@
 module gmtt_fetch_request (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic push,
   input  logic [3:0] push_tag,
   input  logic [36:0] push_line,
@@ -69,7 +70,7 @@ module gmtt_fetch_request (
   assign full = entry_valid[1];
   assign host_valid = entry_valid[0];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> !full)
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode) push |-> !full)
     else $error("host read request buffer overflow");
 
 endmodule

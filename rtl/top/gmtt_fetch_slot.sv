@@ -3,6 +3,7 @@
 module gmtt_fetch_slot (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic allocate,
   input  logic start,
   input  logic [1:0] start_kind,
@@ -71,19 +72,20 @@ module gmtt_fetch_slot (
 
   assign next_index = operand[26:18];
 
-  allocate_free: assert property (@(posedge clk) disable iff (!rst_n) allocate |-> !busy)
+  allocate_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode) allocate |-> !busy)
     else $error("walk slot allocated twice");
 
-  start_allocated: assert property (@(posedge clk) disable iff (!rst_n) start |-> busy && !want && !waiting)
+  start_allocated: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      start |-> busy && !want && !waiting)
     else $error("walk slot started without allocation");
 
-  issue_once: assert property (@(posedge clk) disable iff (!rst_n) issue |-> want && !waiting)
+  issue_once: assert property (@(posedge clk) disable iff (!rst_n || test_mode) issue |-> want && !waiting)
     else $error("host read tag issued while outstanding");
 
-  answer_outstanding: assert property (@(posedge clk) disable iff (!rst_n) answer |-> waiting)
+  answer_outstanding: assert property (@(posedge clk) disable iff (!rst_n || test_mode) answer |-> waiting)
     else $error("walk slot answered without a read");
 
-  answer_decided: assert property (@(posedge clk) disable iff (!rst_n) answer |-> advance ^ finish)
+  answer_decided: assert property (@(posedge clk) disable iff (!rst_n || test_mode) answer |-> advance ^ finish)
     else $error("walk slot answer neither advanced nor finished");
 
 endmodule

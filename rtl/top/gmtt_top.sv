@@ -347,6 +347,7 @@ module gmtt_top
     .clk(clk_core),
     .rst_n(core_reset_n),
     .test_enable(scan_en_int),
+    .test_mode(test_mode),
     .pt_root(pt_root),
     .ctx_base(ctx_base),
     .desc_base(desc_base),
