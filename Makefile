@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
 	cts-top groute-top final-top gds check-final signoff \
-	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench \
+	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench bench-clock-switch \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -270,9 +270,17 @@ bumps: $(TOP)/3_place.def
 model:
 	models/run.sh
 
-# Testbench in Verilator, file list from the design description
+# Testbench in Verilator, file list from the design description; RUN="+test=NAME" makes one run of your choice
 bench:
-	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench
+	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench $(if $(RUN),--run "$(RUN)")
+
+# Branch clock runs, with the pulse checker bound into the test clock control. The sign-off's bench must not
+# reach inside the design, so the checker is built in here alone.
+CLOCK_RUNS ?= clock_switch_ring clock_switch_core
+
+bench-clock-switch:
+	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench_clock \
+		--extra tb/gmtt_tb_clock_check.sv $(foreach run,$(CLOCK_RUNS),--run "+test=$(run) +seed=1")
 
 # Sign-off groups that CI runs
 signoff-ci: signoff-ci-top signoff-ci-slice

@@ -71,6 +71,7 @@
     "files": [
       "tb/gmtt_tb_fault_pkg.sv",
       "tb/gmtt_ref_pkg.sv",
+      "tb/gmtt_tb_clock_pkg.sv",
       "tb/gmtt_tb.sv"
     ],
     "inc": [],

@@ -75,6 +75,7 @@
       "rtl/top/gmtt_top.sv",
       "tb/gmtt_tb_fault_pkg.sv",
       "tb/gmtt_ref_pkg.sv",
+      "tb/gmtt_tb_clock_pkg.sv",
       "tb/gmtt_tb.sv"
     ],
     "inc": [],

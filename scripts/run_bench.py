@@ -12,6 +12,10 @@ parser.add_argument("design", help="design JSON with a bench section")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", default="build/gmtt_top/bench")
 parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
+parser.add_argument("--run", action="append", default=[],
+                    help="plusargs of a run to make instead of the design's runs; may be given more than once")
+parser.add_argument("--extra", action="append", default=[],
+                    help="bench file to build in ahead of the bench's last file; may be given more than once")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -20,8 +24,9 @@ top = bench["top"]
 # RTL, bench packages, the simulation models of macros and kit cells, then the bench
 models = sorted(glob.glob("tb/models/*.sv"))
 packages = [name for name in bench["files"] if name.endswith("_pkg.sv")]
+bench_files = bench["files"][:-1] + args.extra + bench["files"][-1:]
 files = []
-for name in design["files"] + packages + models + bench["files"]:
+for name in design["files"] + packages + models + bench_files:
     if name not in files:
         files.append(name)
 includes = [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
@@ -43,7 +48,7 @@ if result.returncode:
 
 # Run
 passed = failed = 0
-for plusargs in bench["plusargs"]:
+for plusargs in args.run or bench["plusargs"]:
     if args.only and args.only not in plusargs:
         continue
     command = [os.path.join(objects, "V" + top)] + plusargs.split() + [f"+period_ns={period}"]
@@ -55,6 +60,10 @@ for plusargs in bench["plusargs"]:
             print(f"  {plusargs}: {line}")
     ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     print(f"{'pass' if ok else 'FAIL'} {plusargs}: {lines[-1] if lines else 'no output'}")
+    # name the first error of a failed run
+    if not ok:
+        errors = [line for line in lines + run.stderr.splitlines() if "ERROR" in line or "%Error" in line]
+        print(f"  first error: {errors[0] if errors else 'none printed'}")
     passed += ok
     failed += not ok
 print(f"{passed} passed, {failed} failed")

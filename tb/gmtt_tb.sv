@@ -4029,6 +4029,76 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Branch clocks at the entry to test mode
+
+    // requests on every engine, each to its own slice
+    static task automatic branch_traffic(int index);
+      logic [47:0] base;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        base = 48'hB000_0000 + 48'(engine) * 48'h10_0000;
+        set_key(key_of(2 * engine + 1, index), base, 64'h4000);
+        map_range(base, 64'h4000);
+        send(make_request(engine, key_of(2 * engine + 1, index), 64'h100, 64));
+      end
+      wait_quiet();
+    endtask
+
+    // Raise test_mode inside a high phase of ring_clk, or of core_clk, with the other source low, and judge every
+    // pulse of the ten branch clocks of the test clock control against half the period of its source.
+    static task automatic test_clock_switch(bit ring_high);
+      realtime rise;
+
+      gmtt_tb_clock_pkg::clear_pulses();
+      gmtt_tb_clock_pkg::pulse_check = 1'b1;
+      note("branch clock pulses judged");
+      branch_traffic(32);
+      scan_running = 1'b1;
+      repeat (8) @(posedge scan_clk);
+
+      // enter test mode in the middle of a high phase
+      if (ring_high) begin
+        @(posedge ring_clk);
+        rise = $realtime;
+        #1.0;
+        @(negedge core_clk);
+        #0.1;
+      end else begin
+        @(negedge ring_clk);
+        #1.0;
+        @(posedge core_clk);
+        rise = $realtime;
+        #(core_period / 4.0);
+      end
+      note($sformatf("test_mode rises %0.3f ns after a rise of %s", $realtime - rise, ring_high ? "ring_clk" : "core_clk"));
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+
+      // shift, one capture and shift again, each change followed by the tester's wait
+      repeat (40) @(posedge scan_clk);
+      scan_en = 1'b0;
+      repeat (16) @(posedge scan_clk);
+      scan_en = 1'b1;
+      repeat (24) @(posedge scan_clk);
+      leave_test_mode();
+      configure();
+      branch_traffic(33);
+      gmtt_tb_clock_pkg::pulse_check = 1'b0;
+
+      // shortest pulses, and proof that the checker saw every branch
+      for (int index = 0; index < gmtt_tb_clock_pkg::BRANCHES; index++) begin
+        note($sformatf("%s: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns",
+                       gmtt_tb_clock_pkg::branch_name(index), gmtt_tb_clock_pkg::pulse_edges[index],
+                       gmtt_tb_clock_pkg::shortest_high[index], gmtt_tb_clock_pkg::shortest_low[index]));
+        expect_true(gmtt_tb_clock_pkg::pulse_edges[index] > 0,
+                    $sformatf("no edge of %s was judged, so the pulse checker is not in place",
+                              gmtt_tb_clock_pkg::branch_name(index)));
+      end
+      expect_true(gmtt_tb_clock_pkg::pulse_errors == 0,
+                  $sformatf("%0d branch clock pulses shorter than half their source's period",
+                            gmtt_tb_clock_pkg::pulse_errors));
+    endtask
+
+    // ----------------------------------------------------------------
     // Main sequence
 
     static task automatic main();
@@ -4058,6 +4128,8 @@ module gmtt_tb;
         "reset": test_reset();
         "random": test_random();
         "scan": test_scan();
+        "clock_switch_ring": test_clock_switch(1'b1);
+        "clock_switch_core": test_clock_switch(1'b0);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet(20000, "final drain");
