@@ -20,6 +20,7 @@ include tools/tools.mk
 .PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
 	cts-top groute-top final-top gds check-final signoff \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench bench-clock-switch \
+	test-planted-faults \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -282,6 +283,10 @@ bench-clock-switch:
 	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench_clock \
 		--extra tb/gmtt_tb_clock_check.sv $(foreach run,$(CLOCK_RUNS),--run "+test=$(run) +seed=1")
 
+# Planted faults that the design's assertions must catch in a functional run
+test-planted-faults:
+	THREADS=$(THREADS) $(PYTHON) tests/test_planted_faults.py
+
 # Sign-off groups that CI runs
 signoff-ci: signoff-ci-top signoff-ci-slice
 
@@ -293,7 +298,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-idle-power test-shift-sim
+	test-ir-sum test-idle-power test-shift-sim test-planted-faults
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v

@@ -4099,10 +4099,52 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Planted faults
+
+    // Flip the top byte of a cached reciprocal in slice 5. Eight adjacent bits flip two bits of every parity group,
+    // so the entry still reads as good, and only the divider's check on its remainder estimate can see the fault.
+    static task automatic plant_fault(string name);
+      logic [31:0] key;
+      logic [47:0] base;
+      logic [255:0] mask;
+      logic [255:0] value;
+      int descriptor;
+      longint unsigned offsets [4];
+
+      if (name != "reciprocal") begin
+        fail($sformatf("unknown planted fault %s", name));
+        return;
+      end
+      descriptor = 72;
+      key = key_of(5, 40);
+      base = 48'hC000_0000;
+      set_key(key, base, 64'h8000, 4'hF, 1'b1, descriptor);
+      set_descriptor(descriptor, pattern(2, 700, 300, 0, 0, 64'h0, 64'h3_0000));
+      map_pattern(base, pattern(2, 700, 300, 0, 0, 64'h0, 64'h3_0000), 64'h8000);
+      send(make_request(0, key, 100, 64));
+      wait_quiet();
+
+      // match the entry by its tag and valid bit, then use it at offsets well past the first pattern
+      note($sformatf("planted fault: top byte of the reciprocal of descriptor %0d flipped in u_slice5", descriptor));
+      mask = '0;
+      mask[3:0] = '1;
+      value = '0;
+      value[2:0] = 3'(descriptor >> 6);
+      value[3] = 1'b1;
+      inject_flip("u_slice5", gmtt_tb_fault_pkg::KIND_DESCRIPTOR, descriptor % 64, 38, 8, mask, value);
+      offsets = '{3000, 7001, 12345, 20000};
+      foreach (offsets[index]) begin
+        send(make_request(1, key, offsets[index], 64));
+      end
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
     // Main sequence
 
     static task automatic main();
       int unsigned seed;
+      string plant_name;
       seed = 1;
       if ($value$plusargs("seed=%d", seed)) begin
       end
@@ -4132,6 +4174,9 @@ module gmtt_tb;
         "clock_switch_core": test_clock_switch(1'b0);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
+      if ($value$plusargs("plant=%s", plant_name)) begin
+        plant_fault(plant_name);
+      end
       wait_quiet(20000, "final drain");
       if (host_pending.size() != 0 && !host_hold_all) begin
         fail($sformatf("%0d host reads left without a response", host_pending.size()));
