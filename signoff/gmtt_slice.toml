@@ -58,7 +58,7 @@ reason = "the miss tracker has eight entries and issues fetch ids 0 to 7, so a f
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the top steers the slice's test clocks, so the slice reads test_mode only through its constraints, which hold it in each mode"
+reason = "the top steers the slice's test clocks, so the slice reads test_mode only through its constraints, which hold it in each mode, and through its assertions, which synthesis drops"
 
 # Port budgets
 # The top's lane and response registers for a slice sit on that slice's clock branch, so a crossing is
