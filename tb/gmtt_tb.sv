@@ -4029,7 +4029,7 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
-    // Branch clocks at the entry to test mode
+    // Branch clock runs
 
     // requests on every engine, each to its own slice
     static task automatic branch_traffic(int index);
@@ -4069,7 +4069,8 @@ module gmtt_tb;
         rise = $realtime;
         #(core_period / 4.0);
       end
-      note($sformatf("test_mode rises %0.3f ns after a rise of %s", $realtime - rise, ring_high ? "ring_clk" : "core_clk"));
+      note($sformatf("test_mode rises %0.3f ns after a rise of %s", $realtime - rise,
+                     ring_high ? "ring_clk" : "core_clk"));
       test_mode = 1'b1;
       scan_en = 1'b1;
 

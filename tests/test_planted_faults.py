@@ -39,8 +39,9 @@ def main():
             print(f"pass {case['name']}: {lines[index + 1].strip() if status else lines[index]}")
             passed += 1
         else:
+            seen = "seen" if case["text"] in text else "not seen"
             print(f"FAIL {case['name']}: run {'failed' if status else 'passed'} (expected "
-                  f"{'a failure' if case['expect'] else 'a pass'}), '{case['text']}' {'seen' if case['text'] in text else 'not seen'}")
+                  f"{'a failure' if case['expect'] else 'a pass'}), '{case['text']}' {seen}")
             print(text)
             failed += 1
     if result.returncode and not lines:
