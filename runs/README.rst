@@ -46,6 +46,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `flat_4`_                    flat timing   -27.8      --          -28.1      --        --     whole hierarchy
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
 `handoff_1`_                 hand-off      --         --          --         --        --     both levels' views
+`gatesim_scan_1`_            gate-level    --         --          --         --        --     slice and top
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -81,3 +82,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _flat_4: flat_4.rst
 .. _idle_power_1: idle_power_1.rst
 .. _handoff_1: handoff_1.rst
+.. _gatesim_scan_1: gatesim_scan_1.rst
