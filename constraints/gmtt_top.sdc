@@ -153,14 +153,26 @@ proc ports_like {direction patterns} {
 # in the top's own runs and in the flat run, where the slices' registers are left out by the same names.
 set slice_branch_registers {u_slice* g_boundary* u_xbar.g_buffer* u_xbar.g_arbiter*}
 proc at_branch_mean {clock excluded} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  if {![dict size $means]} {
-    return [list -clock $name]
+  # latency of every rising-edge register at each corner, as the helper measures it for at_mean_arrival
+  set latencies {}
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      dict for {pin time} $pins {
+        dict set latencies $pin $corner $time
+      }
+    }
+  } else {
+    lassign [::clock_arrival::measure $clock] name latencies means
   }
+  if {![dict size $latencies]} {
+    return [list -clock $clock]
+  }
+
+  # keep the core branch's registers
   set kept {}
   set sums {}
-  dict for {pin corners} $pins {
-    set label [sta::get_full_name $pin]
+  dict for {pin corners} $latencies {
+    set label [get_full_name $pin]
     set skip 0
     foreach pattern $excluded {
       if {[string match $pattern $label]} {
@@ -175,22 +187,22 @@ proc at_branch_mean {clock excluded} {
     }
   }
   if {![dict size $kept]} {
-    error "gmtt_top.sdc: no register of $name is left to take the port reference from"
+    error "gmtt_top.sdc: no register of $clock is left to take the port reference from"
   }
-  set branch_means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+
+  # take the register nearest the mean at every corner
+  set means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
   set ranked {}
   dict for {pin corners} $kept {
-    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $rising $name]} continue
     set off 0
-    dict for {corner time} [dict get $rising $name] {
-      set off [expr {max($off, abs($time - [dict get $branch_means $corner]))}]
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
     }
-    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    lappend ranked [list $off [get_full_name $pin] $pin]
   }
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
-  set ::port_reference($name) $label
-  return [list -clock $name -reference_pin $pin]
+  set ::port_reference($clock) $label
+  return [list -clock $clock -reference_pin $pin]
 }
 
 # Port budgets, functional modes
