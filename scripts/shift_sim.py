@@ -11,6 +11,8 @@ import threading
 import time
 import tomllib
 
+import capture_model
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Pin levels of shift mode, from the mode table of the specification
@@ -34,6 +36,23 @@ STROBE_AFTER_EDGE_NS = 4.0
 MARKER_AT = 8
 MARKER_HEAD = "11110"
 WINDOW = 64
+
+# Capture sequence in rounds of scan_phase_out, from the capture sequencing section of the specification.
+# scan_en falls in the round after the last load edge, the capture pulse comes four rounds later, scan_en
+# rises in that round, and the first unload edge comes four rounds after that.
+SCAN_EN_AFTER_EDGE_NS = 1.0
+CAPTURE_ROUND = 4
+RESTART_ROUND = 8
+SNAPSHOT_AFTER_EDGE_NS = 4.5
+START_ROUNDS = 10
+
+# Reset release of each alignment: on scan_clk low, so that the divider starts on an odd scan_clk edge, or on
+# scan_clk high, so that it starts on an even one. The clock rises at 1.25 ns and every 2.5 ns after.
+RELEASE_NS = {0: 20.4, 1: 22.0}
+SCAN_CLK_FIRST_RISE_NS = 1.25
+
+# A tester that ignores scan_phase_out takes phase 0 to rise at every second scan_clk edge from this one
+FIXED_FIRST_EDGE = 40
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 BUFFER = re.compile(r"(BUF|HB|CKBUF)")
@@ -68,6 +87,19 @@ class Module:
         return [name]
 
 
+def constant_bits(token):
+    """Bits of a literal, most significant first, with unknown digits as const."""
+    if "'" not in token:
+        return [f"const{bit}" for bit in format(int(token), "032b")]
+    size, value = token.split("'")
+    width = int(size) if size else 32
+    base = {"b": 2, "o": 8, "d": 10, "h": 16}[value.lstrip("sS")[0].lower()]
+    digits = value.lstrip("sS")[1:].replace("_", "")
+    if re.search(r"[xXzZ?]", digits):
+        return ["const"] * width
+    return [f"const{bit}" for bit in format(int(digits, base), f"0{width}b")[-width:]]
+
+
 def read_netlist(path):
     text = open(path).read()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -98,7 +130,7 @@ def read_netlist(path):
             return bits
         if re.match(r"\d", token):
             position += 1
-            return ["const"] * max(1, int(token.split("'")[0]) if "'" in token else 1)
+            return constant_bits(token)
         position += 1
         name = token
         if tokens[position] == "[":
@@ -210,7 +242,7 @@ class Chains:
 
     def attach(self, nets, load):
         net = single(nets)
-        if net is not None and net != "const":
+        if net is not None and not net.startswith("const"):
             self.loads.setdefault(net, []).append(load)
 
     def sinks(self, net):
@@ -237,6 +269,7 @@ class Chains:
         length = 0
         inverted = 0
         members = []
+        cells = []
         on_chain = set()
         crossings = []
         while True:
@@ -252,11 +285,12 @@ class Chains:
                 if name != f"scan_out[{chain}]":
                     raise Failure(f"chain {chain} ends at {name} after {length} flops")
                 return {"chain": chain, "length": length, "inverted": inverted, "members": members,
-                        "crossings": crossings}
+                        "crossings": crossings, "cells": cells}
             if kind == "flop":
                 if name in on_chain:
                     raise Failure(f"chain {chain} loops back to {name} after {length} flops")
                 members.append(name)
+                cells.append((name, inverted))
                 on_chain.add(name)
                 length += 1
                 inverted ^= 1
@@ -268,6 +302,7 @@ class Chains:
                 raise Failure(f"chain {chain} loops back into {name} chain {bit}")
             cell, pins = self.instance[name]
             block = self.blocks[cell][bit]
+            cells += [(f"{name}/{member}", inverted ^ parity) for member, parity in block["cells"]]
             length += block["length"]
             inverted ^= block["inverted"]
             crossings.append((name, bit))
@@ -343,6 +378,66 @@ def pattern(chain, cycles):
 
 def invert(bits):
     return bits.translate(str.maketrans("01", "10"))
+
+
+def unload_pattern(chain, cycles):
+    """Second pattern, 0110 repeated with its own marker, shifted in while the captured bits come out."""
+    marker = "0" + MARKER_HEAD + format(chain, "06b")
+    bits = ["0110"[(cycle + chain) % 4] for cycle in range(cycles)]
+    bits[MARKER_AT:MARKER_AT + len(marker)] = marker
+    return "".join(bits)
+
+
+class Session:
+    """Rounds of one load, capture and unload on every chain."""
+
+    def __init__(self, chains):
+        self.longest = max(chain["length"] for chain in chains)
+        self.load = self.longest + WINDOW
+        self.unload = self.longest + WINDOW
+        self.capture = self.load + CAPTURE_ROUND
+        self.restart = self.load + RESTART_ROUND
+        self.rounds = self.restart + self.unload
+        self.load_bits = {chain["chain"]: pattern(chain["chain"], self.load + 1)[0] for chain in chains}
+        self.unload_bits = {chain["chain"]: unload_pattern(chain["chain"], self.unload + 1) for chain in chains}
+
+    def drive(self, chain, round_number):
+        """Bit on scan_in after the edges of a round."""
+        if round_number < self.load:
+            return self.load_bits[chain][round_number + 1]
+        if round_number < self.restart:
+            return self.unload_bits[chain][0]
+        return self.unload_bits[chain][round_number - self.restart + 1]
+
+    def loaded(self, chain):
+        """Value of each flop's Q after the load, from scan_in to scan_out."""
+        bits = self.load_bits[chain["chain"]]
+        return {path: int(bits[self.load - index]) ^ parity for index, (path, parity) in enumerate(chain["cells"])}
+
+    def expected(self, chain, captured):
+        """Expected scan_out in every round, None where it is not predicted."""
+        length = chain["length"]
+        inverted = chain["inverted"]
+        load_bits = self.load_bits[chain["chain"]]
+        unload_bits = self.unload_bits[chain["chain"]]
+        shifted = []
+        for path, parity in chain["cells"]:
+            value = captured[path]
+            shifted.append(None if value not in (0, 1) else value ^ parity)
+        stream = []
+        for round_number in range(self.rounds):
+            if round_number <= self.load:
+                source = round_number - (length - 1)
+                bit = int(load_bits[source]) if source >= 0 else None
+            elif round_number < self.capture:
+                bit = int(load_bits[self.load - (length - 1)])
+            elif round_number < self.restart:
+                bit = shifted[length - 1]
+            else:
+                shifts = round_number - self.restart + 1
+                bit = shifted[length - 1 - shifts] if shifts <= length - 1 else int(unload_bits[shifts - length])
+            stream.append(None if bit is None else bit ^ inverted)
+        return stream
 
 
 # Top chain k shifts on phase k, and slice s on phase s mod 4
@@ -539,12 +634,214 @@ def testbench(level, module, levels, chains, cycles, timeout_ns):
     return "\n".join(lines)
 
 
+def hierarchical(path, pin):
+    parts = [part + " " if part.startswith("\\") else part for part in path.split("/")]
+    return "dut." + ".".join(parts) + "." + pin
+
+
+def session_testbench(module, levels, chains, session, alignment, tester, flat):
+    """Testbench of the top for one load, capture and unload, timed as the tester sees the block."""
+    count = len(chains)
+    driven = {"scan_clk": "scan_clk", "core_rst_n": "core_rst_n", "ring_rst_n": "core_rst_n", "core_clk": "1'b0",
+              "ring_clk": "1'b0", "scan_phase_out": "scan_phase_out", "scan_in": "scan_in", "scan_out": "scan_out"}
+    for name in driven:
+        if name not in module.ports:
+            raise Failure(f"{module.name} has no port {name}")
+    for name, value in levels.items():
+        driven[name] = f"1'b{value}"
+    driven["scan_en"] = "scan_en"
+
+    def vector(bits):
+        return f"{len(bits)}'h{int(bits[::-1], 2):0{(len(bits) + 3) // 4}x}"
+
+    lines = [
+        "// Scan load, capture and unload testbench, written by scripts/shift_sim.py",
+        "",
+        "`timescale 1ns/1ps",
+        "",
+        "module shift_tb;",
+        "",
+        f"  localparam int CHAINS = {count};",
+        f"  localparam int LOAD = {session.load};",
+        f"  localparam int UNLOAD = {session.unload};",
+        f"  localparam int RESTART = {session.restart};",
+        f"  localparam int ROUNDS = {session.rounds};",
+        "  localparam int PHASES [CHAINS] = '{" + ", ".join(str(chain_phase("top", chain)) for chain in range(count)) + "};",
+        "",
+        "  logic scan_clk = 1'b0;",
+        "  logic core_rst_n = 1'b0;",
+        "  logic scan_en = 1'b1;",
+        "  wire scan_phase_out;",
+        f"  always #{PHASE_PERIOD_NS / 4} scan_clk = ~scan_clk;",
+        "",
+        "  logic [CHAINS-1:0] scan_in;",
+        "  wire [CHAINS-1:0] scan_out;",
+        "  logic [LOAD:0] load_bits [CHAINS];",
+        "  logic [UNLOAD:0] unload_bits [CHAINS];",
+        "  logic [ROUNDS-1:0] seen [CHAINS];",
+        "  int finished = 0;",
+        "  realtime first_phase = 0.0;",
+        "",
+        f"  {module.name} dut (",
+        "    " + port_list(module, driven),
+        "  );",
+        "",
+        "  // bit on scan_in after the edges of a round",
+        "  function automatic logic drive_bit(int chain, int round);",
+        "    if (round < LOAD) begin",
+        "      return load_bits[chain][round + 1];",
+        "    end else if (round < RESTART) begin",
+        "      return unload_bits[chain][0];",
+        "    end",
+        "    return unload_bits[chain][round - RESTART + 1];",
+        "  endfunction",
+        "",
+        "  // Drive and strobe the chains of one phase in one round, timed from the round's rise of phase 0.",
+        "  task automatic phase_round(int phase, int round);",
+        f"    #({PHASE_STEP_NS} * phase + {DRIVE_AFTER_EDGE_NS});",
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      if (PHASES[chain] == phase) begin",
+        "        scan_in[chain] = drive_bit(chain, round);",
+        "      end",
+        "    end",
+        f"    #{STROBE_AFTER_EDGE_NS - DRIVE_AFTER_EDGE_NS};",
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      if (PHASES[chain] == phase) begin",
+        "        seen[chain][round] = scan_out[chain];",
+        "      end",
+        "    end",
+        "    finished++;",
+        "  endtask",
+        "",
+    ]
+
+    # snapshot of the state that no chain loads
+    plain = sorted(flat.plain_flops)
+    srams = sorted(flat.srams)
+    lines += ["  // state outside the chains, just before the capture pulse", "  task automatic snapshot();"]
+    for index, path in enumerate(plain):
+        pin = "QN" if flat.plain_flops[path]["inverted"] else "Q"
+        lines.append(f"    $display(\"state {index} %b\", {hierarchical(path, pin)});")
+    for index, path in enumerate(srams):
+        lines.append(f"    $display(\"sram {index} %b\", {hierarchical(path, 'rd_out')});")
+    lines += ["  endtask", ""]
+
+    # the tester's rounds
+    if tester == "phase-out":
+        lines += [
+            "  // A round starts at each rise of scan_phase_out.",
+            "  task automatic first_round();",
+            f"    repeat ({START_ROUNDS}) @(posedge scan_phase_out);",
+            "  endtask",
+            "",
+            "  task automatic next_round();",
+            "    @(posedge scan_phase_out);",
+            "  endtask",
+        ]
+    else:
+        first = SCAN_CLK_FIRST_RISE_NS + FIXED_FIRST_EDGE * PHASE_PERIOD_NS / 2
+        lines += [
+            "  // This tester ignores scan_phase_out and starts a round at every second scan_clk rise.",
+            "  task automatic first_round();",
+            f"    #({first} - $realtime);",
+            "  endtask",
+            "",
+            "  task automatic next_round();",
+            f"    #{PHASE_PERIOD_NS};",
+            "  endtask",
+        ]
+
+    lines += [
+        "",
+        "  always @(posedge scan_phase_out) begin",
+        "    if (first_phase == 0.0) begin",
+        "      first_phase = $realtime;",
+        "      $display(\"shift: scan_phase_out first rose at %0.2f ns\", first_phase);",
+        "    end",
+        "  end",
+        "",
+        "  initial begin",
+    ]
+    for chain in chains:
+        number = chain["chain"]
+        lines.append(f"    load_bits[{number}] = {vector(session.load_bits[number])};")
+        lines.append(f"    unload_bits[{number}] = {vector(session.unload_bits[number])};")
+    release = RELEASE_NS[alignment]
+    lines += [
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      scan_in[chain] = load_bits[chain][0];",
+        "    end",
+        "",
+        "    // release core_rst_n, which starts the divider",
+        f"    #{release};",
+        "    core_rst_n = 1'b1;",
+        f"    $display(\"shift: core_rst_n released at %0.2f ns with scan_clk %b, alignment {alignment}, tester {tester}\",",
+        "             $realtime, scan_clk);",
+        "",
+        "    first_round();",
+        "    $display(\"shift: %0d rounds from %0.2f ns\", ROUNDS, $realtime);",
+        "    for (int round = 0; round < ROUNDS; round++) begin",
+        "      if (round > 0) begin",
+        "        next_round();",
+        "      end",
+        "      for (int phase = 0; phase < 4; phase++) begin",
+        "        fork",
+        "          automatic int phase_number = phase;",
+        "          automatic int round_number = round;",
+        "          phase_round(phase_number, round_number);",
+        "        join_none",
+        "      end",
+        "      if (round == LOAD) begin",
+        "        fork",
+        f"          #{SCAN_EN_AFTER_EDGE_NS} scan_en = 1'b0;",
+        "        join_none",
+        "        $display(\"shift: load done, scan_en falls at %0.2f ns\", $realtime + " + f"{SCAN_EN_AFTER_EDGE_NS});",
+        "      end",
+        f"      if (round == LOAD + {CAPTURE_ROUND - 1}) begin",
+        "        fork",
+        f"          #{SNAPSHOT_AFTER_EDGE_NS} snapshot();",
+        "        join_none",
+        "      end",
+        f"      if (round == LOAD + {CAPTURE_ROUND}) begin",
+        "        fork",
+        f"          #{SCAN_EN_AFTER_EDGE_NS} scan_en = 1'b1;",
+        "        join_none",
+        "        $display(\"shift: scan_en rises at %0.2f ns\", $realtime + " + f"{SCAN_EN_AFTER_EDGE_NS});",
+        "      end",
+        "      if (round % (ROUNDS / 10) == 0 && round > 0) begin",
+        "        $display(\"shift: round %0d of %0d at %0.1f ns\", round, ROUNDS, $realtime);",
+        "      end",
+        "    end",
+        "",
+        "    // print each stream, last round first",
+        "    wait (finished == 4 * ROUNDS);",
+        "    for (int chain = 0; chain < CHAINS; chain++) begin",
+        "      $display(\"stream %0d %b\", chain, seen[chain]);",
+        "    end",
+        "    $display(\"shift: done at %0.1f ns\", $realtime);",
+        "    $finish;",
+        "  end",
+        "",
+        "  // watchdog",
+        "  initial begin",
+        f"    #{(session.rounds + START_ROUNDS + 100) * PHASE_PERIOD_NS:.0f};",
+        "    $display(\"shift: watchdog at %0.1f ns with %0d of %0d phase rounds finished\", $realtime, finished, 4 * ROUNDS);",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines), plain, srams
+
+
 # Simulation
 
 def simulate(command, log_path, timeout_s):
     say(f"running {command}")
     started = time.monotonic()
     streams = {}
+    records = {}
     done = False
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -566,6 +863,10 @@ def simulate(command, log_path, timeout_s):
                     _, chain, bits = line.split()
                     streams[int(chain)] = bits[::-1].lower()
                     continue
+                if line.startswith(("state ", "sram ")):
+                    kind, index, bits = line.split()
+                    records[(kind, int(index))] = bits.lower()
+                    continue
                 if line.startswith("shift: done"):
                     done = True
                 if line.startswith("shift:") or re.search(r"\berror\b|\bfatal\b", line, re.I):
@@ -580,7 +881,7 @@ def simulate(command, log_path, timeout_s):
         raise Failure(f"the simulator ended with status {status} after {seconds:.0f} s; log {log_path}")
     if not done:
         raise Failure(f"the testbench did not finish; log {log_path}")
-    return streams, seconds
+    return streams, records, seconds
 
 
 def judge(chains, streams, cycles):
@@ -607,6 +908,81 @@ def judge(chains, streams, cycles):
     return results
 
 
+def judge_session(chains, streams, session, captured, label):
+    results = []
+    for chain in chains:
+        number = chain["chain"]
+        length = chain["length"]
+        bits = streams.get(number)
+        if bits is None or len(bits) != session.rounds:
+            results.append((number, False, f"{label}: no stream of {session.rounds} bits from the simulation"))
+            continue
+        expected = session.expected(chain, captured)
+        segments = {
+            "load": range(length - 1, session.load + 1),
+            "captured": [session.restart - 1] + list(range(session.restart, session.restart + length - 1)),
+            "next": range(session.restart + length - 1, session.rounds),
+        }
+        texts = []
+        passed = True
+        for name, rounds in segments.items():
+            compared = wrong = unknown = unpredicted = 0
+            for round_number in rounds:
+                want = expected[round_number]
+                if want is None:
+                    unpredicted += 1
+                    continue
+                compared += 1
+                bit = bits[round_number]
+                if bit not in "01":
+                    unknown += 1
+                elif int(bit) != want:
+                    wrong += 1
+            text = f"{name} {compared} bits, {wrong} wrong"
+            if unknown:
+                text += f", {unknown} unknown"
+            if unpredicted:
+                text += f", {unpredicted} not predicted"
+            texts.append(text)
+            passed &= wrong == 0 and unknown == 0
+            if name in ("load", "next"):
+                passed &= compared >= WINDOW and unpredicted == 0
+        results.append((number, passed, f"{label}: {length} flops; " + "; ".join(texts)))
+    return results
+
+
+def port_values(module, levels, session, chains):
+    """Input levels at the capture pulse, as the session testbench drives them."""
+    values = {}
+    next_bits = {chain["chain"]: int(session.unload_bits[chain["chain"]][0]) for chain in chains}
+    for name in module.ports:
+        if module.direction.get(name) != "input":
+            continue
+        bits = module.bits(name)
+        if name == "scan_in":
+            values[name] = [next_bits[int(re.search(r"\[(\d+)\]", bit).group(1))] for bit in bits]
+        elif name == "scan_en":
+            values[name] = [0]
+        elif name in levels:
+            values[name] = [levels[name]]
+        elif name in ("core_rst_n", "ring_rst_n"):
+            values[name] = [1]
+        elif name == "scan_clk":
+            values[name] = [capture_model.UNKNOWN]
+        else:
+            values[name] = [0] * len(bits)
+    return values
+
+
+def snapshot_values(records, plain, srams):
+    levels = {"0": 0, "1": 1}
+    snapshot = {}
+    for (kind, index), bits in records.items():
+        path = (plain if kind == "state" else srams)[index]
+        snapshot[path] = [levels.get(bit, capture_model.UNKNOWN) for bit in bits]
+    return snapshot
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -621,6 +997,12 @@ def main():
     parser.add_argument("--simulate", help="simulator command with {files}, {top} and {seed}")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=3600, help="seconds")
+    parser.add_argument("--alignments", default="0,1",
+                        help="top: reset alignments to run, 0 releasing core_rst_n on scan_clk low, 1 on scan_clk high")
+    parser.add_argument("--tester", choices=("phase-out", "fixed"), default="phase-out",
+                        help="top: time each round from scan_phase_out, or from a fixed count of scan_clk edges")
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib",
+                                                          "NLDM"), help="top: folder of the kit's Liberty files")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -721,27 +1103,85 @@ def main():
 
         # Testbench and file list
         longest = max(chain["length"] for chain in chains)
-        cycles = longest + WINDOW
-        timeout_ns = (cycles + 100) * PHASE_PERIOD_NS * 2
-        bench = os.path.join(args.out, "shift_tb.sv")
-        with open(bench, "w") as handle:
-            handle.write(testbench(args.level, module, levels, chains, cycles, timeout_ns))
-        files = os.path.join(args.out, "files.f")
         netlists = [copies["slice"], copies["netlist"]] if args.level == "top" else [copies["netlist"]]
-        with open(files, "w") as handle:
-            for path in model_files + [wrapper_file] + packages + sram_files + netlists + [bench]:
-                absolute = os.path.abspath(path)
-                inside = absolute.startswith(ROOT + os.sep)
-                handle.write((os.path.relpath(absolute, ROOT) if inside else absolute) + "\n")
-        say(f"wrote {bench} for {cycles} shift cycles and {files}")
 
-        # Run and judge
-        command = args.simulate.format(files=os.path.relpath(os.path.abspath(files), ROOT), top="shift_tb",
-                                       seed=args.seed)
-        streams, seconds = simulate(command, os.path.join(args.out, "sim.log"), args.timeout)
-        results = judge(chains, streams, cycles)
+        def file_list(bench, name):
+            files = os.path.join(args.out, name)
+            with open(files, "w") as handle:
+                for path in model_files + [wrapper_file] + packages + sram_files + netlists + [bench]:
+                    absolute = os.path.abspath(path)
+                    inside = absolute.startswith(ROOT + os.sep)
+                    handle.write((os.path.relpath(absolute, ROOT) if inside else absolute) + "\n")
+            return args.simulate.format(files=os.path.relpath(os.path.abspath(files), ROOT), top="shift_tb",
+                                        seed=args.seed)
+
+        seconds = 0.0
+        if args.level == "slice":
+            cycles = longest + WINDOW
+            timeout_ns = (cycles + 100) * PHASE_PERIOD_NS * 2
+            bench = os.path.join(args.out, "shift_tb.sv")
+            with open(bench, "w") as handle:
+                handle.write(testbench(args.level, module, levels, chains, cycles, timeout_ns))
+            command = file_list(bench, "files.f")
+            say(f"wrote {bench} for {cycles} shift cycles")
+            streams, _, seconds = simulate(command, os.path.join(args.out, "sim.log"), args.timeout)
+            results = judge(chains, streams, cycles)
+        else:
+            # Flatten the netlists for the capture prediction
+            say(f"reading the cell functions in {args.liberty}")
+            liberty = capture_model.read_liberty(args.liberty)
+            flat = capture_model.Flat({**slice_modules, **modules}, LEVELS["top"]["module"], liberty)
+            flat.finish()
+            say(f"flattened {len(flat.gates)} cell outputs, {len(flat.scan_flops)} scan flops, "
+                f"{len(flat.plain_flops)} other flops, {len(flat.clock_gates)} clock gates, {len(flat.srams)} SRAMs")
+            on_chains = {path for chain in chains for path, _ in chain["cells"]}
+            if on_chains != set(flat.scan_flops):
+                raise Failure(f"{len(set(flat.scan_flops) - on_chains)} scan flops of the flat netlist are on no chain")
+            session = Session(chains)
+            loaded = {}
+            for chain in chains:
+                loaded.update(session.loaded(chain))
+            inputs = port_values(module, levels, session, chains)
+
+            results = []
+            alignments = [int(value) for value in args.alignments.split(",")]
+            for alignment in alignments:
+                if alignment not in RELEASE_NS:
+                    raise Failure(f"no reset alignment {alignment}")
+                label = f"alignment {alignment}"
+                folder = os.path.join(args.out, f"alignment{alignment}")
+                os.makedirs(folder, exist_ok=True)
+                text, plain, srams = session_testbench(module, levels, chains, session, alignment, args.tester, flat)
+                bench = os.path.join(folder, "shift_tb.sv")
+                with open(bench, "w") as handle:
+                    handle.write(text)
+                command = file_list(bench, f"alignment{alignment}/files.f")
+                say(f"{label}: wrote {bench} for {session.load + 1} load, {session.unload} unload and "
+                    f"{session.rounds} tester rounds")
+                log_path = os.path.join(folder, "sim.log")
+                streams, records, run_seconds = simulate(command, log_path, args.timeout)
+                seconds += run_seconds
+                first = re.search(r"scan_phase_out first rose at ([\d.]+) ns", open(log_path).read())
+                if first:
+                    edge = (float(first.group(1)) - SCAN_CLK_FIRST_RISE_NS) / (PHASE_PERIOD_NS / 2)
+                    say(f"{label}: phase 0 first rose on scan_clk edge {edge:.0f}, an "
+                        f"{'even' if round(edge) % 2 == 0 else 'odd'} one")
+                missing = len(plain) + len(srams) - len(records)
+                if missing:
+                    raise Failure(f"{label}: the simulation printed no state for {missing} flops and SRAMs")
+                captured, held, roots = capture_model.predict(flat, loaded, inputs,
+                                                              snapshot_values(records, plain, srams))
+                changed = sum(1 for path, value in captured.items() if value != loaded[path])
+                unknown = sum(1 for value in captured.values() if value not in (0, 1))
+                say(f"{label}: capture predicted for {len(captured)} flops under {len(roots)} stop gates: "
+                    f"{changed} change, {held} held by a closed clock gate, {unknown} not predicted")
+                results += judge_session(chains, streams, session, captured, label)
     except Failure as problem:
         say(f"error: {problem}")
+        print(f"SHIFT FAIL {args.level}: {problem}")
+        return 1
+    except capture_model.ModelError as problem:
+        say(f"error: capture model: {problem}")
         print(f"SHIFT FAIL {args.level}: {problem}")
         return 1
     except (OSError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as problem:
@@ -755,8 +1195,13 @@ def main():
         failed += not passed
     total = time.monotonic() - started
     verdict = "PASS" if failed == 0 else "FAIL"
-    print(f"SHIFT {verdict} {args.level}: {len(results) - failed} of {len(results)} chains shift through, longest "
-          f"{longest} flops, simulation {seconds:.0f} s, total {total:.0f} s")
+    if args.level == "slice":
+        summary = f"{len(results) - failed} of {len(results)} chains shift through"
+    else:
+        summary = (f"{len(results) - failed} of {len(results)} chain runs loaded, captured and unloaded "
+                   f"({count} chains, alignments {args.alignments}, tester {args.tester})")
+    print(f"SHIFT {verdict} {args.level}: {summary}, longest {longest} flops, simulation {seconds:.0f} s, "
+          f"total {total:.0f} s")
     return 0 if failed == 0 else 1
 
 
