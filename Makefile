@@ -214,7 +214,7 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 # Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top
+OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top xcheck
 
 signoff: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef $(TOP)/6_final.gds
 	@failed=""; \

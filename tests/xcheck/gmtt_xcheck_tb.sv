@@ -47,6 +47,24 @@ module gmtt_xcheck_tb;
     .core_clk(core_clk), .core_rst_n(core_rst_n)
   );
 
+  // Control outputs of every slice, read at its ports, which the RTL and the netlists both have
+  wire [16:0] slice_control [8];
+
+`define SLICE_CONTROL(index) \
+  assign slice_control[index] = {dut.u_slice``index.ready, dut.u_slice``index.req_credit, dut.u_slice``index.rsp_valid, \
+                                 dut.u_slice``index.fetch_valid, dut.u_slice``index.fill_credit, dut.u_slice``index.inv_done, \
+                                 dut.u_slice``index.mbist_done, dut.u_slice``index.mbist_fail, dut.u_slice``index.mbist_mem_fail, \
+                                 dut.u_slice``index.event_fault, dut.u_slice``index.event_fetch, dut.u_slice``index.event_parity};
+
+  `SLICE_CONTROL(0)
+  `SLICE_CONTROL(1)
+  `SLICE_CONTROL(2)
+  `SLICE_CONTROL(3)
+  `SLICE_CONTROL(4)
+  `SLICE_CONTROL(5)
+  `SLICE_CONTROL(6)
+  `SLICE_CONTROL(7)
+
   // count unknown control outputs
   always @(negedge core_clk) begin
     if (checking) begin
@@ -60,12 +78,40 @@ module gmtt_xcheck_tb;
                    ring_out_valid, mbist_done, mbist_fail, scan_phase_out);
         end
       end
+      for (int slice = 0; slice < 8; slice++) begin
+        if ($isunknown(slice_control[slice])) begin
+          unknown_count++;
+          if (unknown_count <= 5) begin
+            $display("XCHECK unknown at %0t: slice %0d ready, credits, valids, done, MBIST and events %b", $time,
+                     slice, slice_control[slice]);
+          end
+        end
+      end
     end
   end
+
+  // number of unknown control bits, top and slices
+  function automatic int unknown_bits();
+    logic [15:0] top_control;
+    int count = 0;
+    top_control = {req_ready, rsp_valid, host_rd_req_valid, host_rd_rsp_ready, cmd_ready, cmd_cpl_valid, ring_out_valid,
+                   mbist_done, mbist_fail, scan_phase_out};
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      count += $isunknown(top_control[bit_index]);
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int bit_index = 0; bit_index < 17; bit_index++) begin
+        count += $isunknown(slice_control[slice][bit_index]);
+      end
+    end
+    return count;
+  endfunction
 
   // apply both resets, then watch the idle block through its SRAM clear
   initial begin
     $display("XCHECK resets asserted");
+    #0.25;
+    $display("XCHECK %0d of 152 control bits unknown before the first clock edge", unknown_bits());
     repeat (40) @(posedge core_clk);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
