@@ -270,9 +270,12 @@ bumps: $(TOP)/3_place.def
 model:
 	models/run.sh
 
-# Testbench in Verilator, file list from the design description
+# Testbench in Verilator, file list from the design description, with the checkers that bind into the slice.
+# The sign-off's bench may not reach inside the design, so it runs without them.
+BENCH_CHECKERS ?= tb/gmtt_inval_check.sv
+
 bench:
-	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench
+	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench $(addprefix --bind ,$(BENCH_CHECKERS))
 
 # Sign-off groups that CI runs
 signoff-ci: signoff-ci-top signoff-ci-slice

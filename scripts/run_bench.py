@@ -12,6 +12,8 @@ parser.add_argument("design", help="design JSON with a bench section")
 parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--out", default="build/gmtt_top/bench")
 parser.add_argument("--only", help="run only the runs whose plusargs contain this text")
+parser.add_argument("--bind", action="append", default=[],
+                    help="checker file bound into the design, built with the bench; its CHECK lines are printed")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -21,7 +23,7 @@ top = bench["top"]
 models = sorted(glob.glob("tb/models/*.sv"))
 packages = [name for name in bench["files"] if name.endswith("_pkg.sv")]
 files = []
-for name in design["files"] + packages + models + bench["files"]:
+for name in design["files"] + packages + models + bench["files"] + args.bind:
     if name not in files:
         files.append(name)
 includes = [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
@@ -48,11 +50,12 @@ for plusargs in bench["plusargs"]:
         continue
     command = [os.path.join(objects, "V" + top)] + plusargs.split() + [f"+period_ns={period}"]
     run = subprocess.run(command, capture_output=True, text=True, timeout=600)
-    # Leave out the simulator's own closing report
+    # Leave out the simulator's own closing report and the checkers' totals, which follow the verdict
     lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     for line in lines:
-        if line.startswith("FIGURE"):
+        if line.startswith(("FIGURE", "CHECK ")):
             print(f"  {plusargs}: {line}")
+    lines = [line for line in lines if not line.startswith("CHECK ")]
     ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     print(f"{'pass' if ok else 'FAIL'} {plusargs}: {lines[-1] if lines else 'no output'}")
     passed += ok
