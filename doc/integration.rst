@@ -112,9 +112,15 @@ applied as follows:
    the last flop of its chain.
 
 The specification, section Capture sequencing, gives the edge of every step.
-The shift simulation (``make shift-top``) drives and strobes each chain
-against its own phase in the routed netlist, in zero delay, so it confirms
-the order of the steps at the ports but not their timing.
+The shift simulation (``make shift-top``) applies one pattern in this way to
+the routed netlists, with every round timed from ``scan_phase_out``. It
+starts the divider once with ``core_rst_n`` released while ``scan_clk`` is
+low and once while it is high, which puts phase 0 on odd and on even
+``scan_clk`` edges. In both runs every chain loaded, captured once and
+unloaded without a wrong bit (run shift_top_1). A tester that counts
+``scan_clk`` edges instead of following ``scan_phase_out`` failed every chain
+in the alignment that it did not expect. The simulation has no delays, so it
+confirms the order of the steps at the ports but not their timing.
 
 The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
 chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
@@ -134,16 +140,28 @@ them drain, then:
 #. Raise ``mbist_en``, synchronously to ``core_clk``, because each slice's
    branch samples it with a single register. Every slice runs March C- on its
    six SRAMs in parallel, and no request is accepted.
-#. Wait for ``mbist_done``, planned at about 2,570 ``core_clk`` cycles and
-   not yet measured.
-#. Read ``mbist_fail``. The ring register ``MBIST_FAIL`` names each memory
-   that failed.
+#. Wait for ``mbist_done``. It rises 2,565 ``core_clk`` cycles after
+   ``mbist_en`` rises, because March C- makes 10 operations on each of 256
+   words and the registers between the pins and the slices add 5. The slices
+   test their memories in parallel, so this is the time for all 48 SRAMs.
+#. Read ``mbist_fail``. It is 0 when every memory passed and 1 when any
+   failed, and the ring register ``MBIST_FAIL`` names each memory that
+   failed.
 #. Lower ``mbist_en``. Each slice clears its SRAMs in 256 cycles, and
    ``STATUS.ready`` rises again.
 
 ``mbist_done`` and ``mbist_fail`` hold their values until ``mbist_en`` falls,
 and fall within 20 cycles after it. Requests that the crossbar had already
 sent to a slice wait there until the clear ends.
+
+The bench's mbist run applies five passes: a clean one, stuck cells in half
+of the memories, in the other half, in all 48, and a clean one again. Each
+pass took 2,565 cycles on the RTL (``make bench`` at commit dcf3949) and on
+the synthesized and final netlists of both levels, from three random starts
+and from all ones (gate-level runs of signoff_slice_3 and signoff_top_5). In
+every pass ``mbist_done`` read 1 and stayed 1 until ``mbist_en`` fell,
+``mbist_fail`` read 0 after the clean passes and 1 after the others, and
+``MBIST_FAIL`` named exactly the memories that held a stuck cell.
 
 
 Power
