@@ -93,7 +93,9 @@ yet is marked as such.
        sent on the ring until four ring cycles after its reset.
      - bench runs reset (the first request after a core reset fetches its
        context) and mbist (the first access after MBIST misses), and the
-       four-state reset check (no unknown control output after reset)
+       four-state reset check (``make xcheck``: no unknown control output of
+       the top or a slice after reset, on the RTL and on both levels' final
+       netlists)
    * - DR-9
      - A delay-line stagger was a quarter period only at SS. The buffer delay
        of 78, 54 and 41 ps at SS, TT and FF turned 1.25 ns steps into 0.87 ns
@@ -103,7 +105,8 @@ yet is marked as such.
        ns apart at every corner, with a glitch-free mux on phases 1 to 3.
      - bench run scan (``scan_phase_out`` period at the ports), and the shift
        simulation of the routed netlists (``make shift-top``: 36 of 36 chains
-       shift through the divider and copy muxes). Shift timing at SS, TT
+       loaded, captured once through the copy muxes and unloaded, from both
+       reset alignments, runs/shift_top_1). Shift timing at SS, TT
        and FF ran in signoff_top_5 and met in shift and capture at every
        corner (setup +303.2 ps at SS, hold +4.3 ps at FF in capture). The
        divider's start register is bounded as an asynchronous release, and the

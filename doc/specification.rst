@@ -100,6 +100,18 @@ The latency run of the bench measured a worst hit latency of 19 cycles. A
 hit's check against pending invalidations is made at edge 14, in the tag
 compare cycle, from compares registered at edges 2, 4 and 11.
 
+A checker that ``make bench`` binds into each slice's ``u_xlate`` asserts
+this in every run. It repeats the page compare of edge 11 from this
+section's rules and carries it to edge 14 with the back stall. At edge 14
+every request must be answered or sent to the tracker in that cycle, no
+translation under a pending page or full invalidation may be answered from
+the SRAM, and no slot that the key or descriptor compare marked may be
+answered. In the 12 runs of commit dcf3949, 32,498 hits were answered at
+edge 14, 955 of them while an invalidation was pending, and 37 SRAM hits
+under a pending page invalidation became misses there. No assertion failed.
+The sign-off's bench may not reach inside the design, so it runs without the
+checker.
+
 Every request flows to edge 14 with a miss flag and the kind of miss, set at
 edge 4 (context), edge 6 (descriptor) or edge 14 (translation). Edge 14 is the
 only place that decides between a response, the miss tracker and the return
@@ -965,6 +977,14 @@ The requester ports also wait for ``CONTROL.enable``, which the ring's
 handshake delivers well within this time after a core reset alone. The plan
 estimated 266 edges for the same event.
 
+A four-state simulation that starts with every flop and SRAM word unknown
+(``make xcheck``) holds both resets for 40 core cycles and then watches the
+idle block for 2,000 cycles. No control output of the top or of any slice
+was unknown in any of them, on the RTL, with the slice's final netlist in
+the top's RTL, and with both final netlists (commit 2d51f12, layouts of
+signoff_slice_3 and signoff_top_5). Before the first edge 151 of the 152
+control bits are unknown.
+
 MBIST runs from ``mbist_en``, which the top copies on each slice's branch.
 While it is high the slice's ``ready`` is low and the top accepts no request.
 Requests that the crossbar had already sent wait in the slice's input queue.
@@ -1036,7 +1056,12 @@ Figure                         Planned    Measured                     Run
 Longest slice chain (flops)    1,600      2,956                        slice_place_3
 Longest top chain (flops)      not        7,417 (chains 1 to 3: 960)   top_place_4
                                planned
-MBIST duration (cycles)        2,570      2,565                        bench run mbist
+Pattern through every chain    36 of 36   36 of 36 loaded, captured    shift_top_1
+                                          and unloaded, both reset
+                                          alignments
+MBIST duration (cycles)        2,570      2,565 on the RTL and on      bench run mbist,
+                                          both levels' netlists        signoff_slice_3,
+                                                                       signoff_top_5
 ============================== ========== ============================ ============================
 
 
