@@ -45,6 +45,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_top_5`_             sign-off      +22.4      --          +4.3       --        0      8,777 um2, 59,933 cells
 `flat_4`_                    flat timing   -27.8      --          -28.1      --        --     whole hierarchy
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
+`shift_top_1`_               scan pattern  --         --          --         --        --     top and 8 slices
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -79,3 +80,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_top_5: signoff_top_5.rst
 .. _flat_4: flat_4.rst
 .. _idle_power_1: idle_power_1.rst
+.. _shift_top_1: shift_top_1.rst
