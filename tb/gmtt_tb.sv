@@ -296,6 +296,18 @@ module gmtt_tb;
     assertions_on = 1'b1;
   end
 
+  // The shift power case holds the design's assertions off from here, because the class may not.
+  bit assertions_held = 1'b0;
+
+  initial begin
+    forever begin
+      wait (assertions_held);
+      $assertoff;
+      wait (!assertions_held);
+      $asserton;
+    end
+  end
+
   // shift clock at 2.5 ns while running, stopped low
   initial begin
     forever begin
@@ -4029,6 +4041,59 @@ module gmtt_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // Shift with every chain toggling, for the power of test mode. It is not one of the listed runs: the shift
+    // power configurations in signoff/ select it by its plusargs.
+
+    static task automatic test_shift_power();
+      localparam int FILL_ROUNDS = 7600;
+      localparam int WINDOW_ROUNDS = 400;
+
+      // The chains overwrite the functional state that the design's assertions judge, so they stay off until
+      // the resets that end test mode.
+      assertions_held = 1'b1;
+      note("test mode, shift with every chain toggling");
+      scan_running = 1'b1;
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (10) @(posedge scan_phase_out);
+
+      // Each chain's bit changes 1 ns after its phase rises, every round, so every flop toggles once the
+      // alternating bits have filled the longest chain.
+      for (int round = 0; round < FILL_ROUNDS + WINDOW_ROUNDS; round++) begin
+        if (round > 0) begin
+          @(posedge scan_phase_out);
+        end
+        if (round == FILL_ROUNDS) begin
+          $display("FIGURE shift_start_ns %0.1f", $realtime);
+        end
+        for (int phase = 0; phase < 4; phase++) begin
+          fork
+            automatic int phase_number = phase;
+            automatic int round_number = round;
+            begin
+              #(1.25 * phase_number + 1.0);
+              for (int chain = 0; chain < 36; chain++) begin
+                if ((chain < 4 ? chain : ((chain - 4) / 4) % 4) == phase_number) begin
+                  scan_in[chain] = round_number[0];
+                end
+              end
+            end
+          join_none
+        end
+      end
+      @(posedge scan_phase_out);
+      $display("FIGURE shift_end_ns %0.1f", $realtime);
+      repeat (4) @(posedge scan_phase_out);
+      scan_in = '0;
+
+      leave_test_mode();
+      assertions_held = 1'b0;
+      configure();
+      wait_quiet();
+    endtask
+
+    // ----------------------------------------------------------------
     // Main sequence
 
     static task automatic main();
@@ -4058,6 +4123,7 @@ module gmtt_tb;
         "reset": test_reset();
         "random": test_random();
         "scan": test_scan();
+        "shift_power": test_shift_power();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet(20000, "final drain");
