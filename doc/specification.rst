@@ -1064,6 +1064,48 @@ MBIST duration (cycles)        2,570      2,565 on the RTL and on      bench run
                                                                        signoff_top_5
 ============================== ========== ============================ ============================
 
+Shift power
+~~~~~~~~~~~
+
+The phase stagger spreads the shift current over the period. Each group's
+flops, their logic and its clock branch switch in the quarter after the
+group's edge, and only the falling half of each branch's clock lands in the
+quarter two later. The bench's ``+test=shift_power`` case gives the activity:
+it shifts alternating bits into every chain, timed from ``scan_phase_out``,
+and its 2 us window starts once the longest chain has filled, so every flop
+toggles in every round. The sign-off's power and IR checks run over that
+window in shift mode (``make shift-power-slice`` and ``make shift-power-top``,
+with ``signoff/gmtt_slice_shift.toml`` and ``signoff/gmtt_top_shift.toml``).
+
+``make shift-charge`` then places each cell of the per-instance power in the
+group whose edge switches it: a slice as a whole in group s mod 4, clock
+cells by their stop gate, flops by their clock and logic by the flops that
+feed it. A group's energy per period divided by the supply is the charge
+that it draws in its quarter of 1.25 ns. The figures are at TT, 0.7 V, the
+sign-off's power corner, and rest on typical SRAM models, so they are
+estimates. They were taken on the layouts of signoff_slice_3 and
+signoff_top_5 and will be taken again on the final layouts.
+
+==================================== ================ =====================
+Charge in a quarter period (pC)      Standard cells   With SRAMs at their
+                                                      full-access power
+==================================== ================ =====================
+Group 0 (slices 0 and 4, top logic)  422.0            995.0
+Group 1 (slices 1 and 5)             314.7            887.7
+Group 2 (slices 2 and 6)             316.2            889.2
+Group 3 (slices 3 and 7)             321.0            894.0
+Peak quarter, staggered              434.3            1,007.3
+Peak quarter, every chain at once    1,375.2          3,667.1
+==================================== ================ =====================
+
+With the stagger the worst quarter draws 434 pC, about 0.35 A over its
+1.25 ns, against 1,375 pC when every chain is clocked on one edge, which is
+less than a third. In shift a slice takes 58.07 mW (22.07 mW of it in standard cells) and
+the block 487.8 mW, against 567.1 mW in the workload. The static drop in
+shift is 0.297% on VDD and 0.304% on VSS in the slice, within its 0.6%, and
+2.151% and 2.790% at the top, over its 1.8% as in the workload (run
+shift_power_1).
+
 
 Floorplan
 ---------
@@ -1179,7 +1221,8 @@ Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
 Static IR, slice, workload  0.6%         0.6%         not yet          sign-off of the slice
 Static IR, top, workload    1.8%         1.8%         not yet          sign-off of the top
-Static IR, shift            as above     as above     not yet          sign-off, shift activity
+Static IR, shift            as above     as above     slice 0.30%,     shift_power_1
+                                                      top 2.79% (VSS)
 Idle standard-cell power    15% of full  under 15%    not yet          workload, idle activity
                             load
 SLVT cells, slice           28%          under 28%    8.0% placed      slice_place_3

@@ -46,6 +46,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `flat_4`_                    flat timing   -27.8      --          -28.1      --        --     whole hierarchy
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
 `shift_top_1`_               scan pattern  --         --          --         --        --     top and 8 slices
+`shift_power_1`_             shift power   --         --          --         --        --     slice and top
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -81,3 +82,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _flat_4: flat_4.rst
 .. _idle_power_1: idle_power_1.rst
 .. _shift_top_1: shift_top_1.rst
+.. _shift_power_1: shift_power_1.rst
