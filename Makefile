@@ -288,7 +288,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-idle-power test-shift-sim
+	test-ir-sum test-idle-power test-shift-sim test-shift-charge
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v
