@@ -215,7 +215,7 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 # Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top
+OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top xcheck
 
 signoff: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef $(TOP)/6_final.gds
 	@failed=""; \
@@ -271,9 +271,14 @@ bumps: $(TOP)/3_place.def
 model:
 	models/run.sh
 
-# Testbench in Verilator, file list from the design description; RUN="+test=NAME" makes one run of your choice
+# Testbench in Verilator, file list from the design description, with the checkers that bind into the slice;
+# RUN="+test=NAME" makes one run of your choice. The sign-off's bench may not reach inside the design, so it
+# runs without the checkers.
+BENCH_CHECKERS ?= tb/gmtt_inval_check.sv
+
 bench:
-	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench $(if $(RUN),--run "$(RUN)")
+	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench $(addprefix --bind ,$(BENCH_CHECKERS)) \
+		$(if $(RUN),--run "$(RUN)")
 
 # Branch clock runs, with the pulse checker bound into the test clock control. The sign-off's bench must not
 # reach inside the design, so the checker is built in here alone.
@@ -298,7 +303,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-idle-power test-shift-sim test-planted-faults
+	test-ir-sum test-idle-power test-shift-sim test-planted-faults test-shift-charge
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v

@@ -100,6 +100,18 @@ The latency run of the bench measured a worst hit latency of 19 cycles. A
 hit's check against pending invalidations is made at edge 14, in the tag
 compare cycle, from compares registered at edges 2, 4 and 11.
 
+A checker that ``make bench`` binds into each slice's ``u_xlate`` asserts
+this in every run. It repeats the page compare of edge 11 from this
+section's rules and carries it to edge 14 with the back stall. At edge 14
+every request must be answered or sent to the tracker in that cycle, no
+translation under a pending page or full invalidation may be answered from
+the SRAM, and no slot that the key or descriptor compare marked may be
+answered. In the 12 runs of commit dcf3949, 32,498 hits were answered at
+edge 14, 955 of them while an invalidation was pending, and 37 SRAM hits
+under a pending page invalidation became misses there. No assertion failed.
+The sign-off's bench may not reach inside the design, so it runs without the
+checker.
+
 Every request flows to edge 14 with a miss flag and the kind of miss, set at
 edge 4 (context), edge 6 (descriptor) or edge 14 (translation). Edge 14 is the
 only place that decides between a response, the miss tracker and the return
@@ -970,6 +982,14 @@ The requester ports also wait for ``CONTROL.enable``, which the ring's
 handshake delivers well within this time after a core reset alone. The plan
 estimated 266 edges for the same event.
 
+A four-state simulation that starts with every flop and SRAM word unknown
+(``make xcheck``) holds both resets for 40 core cycles and then watches the
+idle block for 2,000 cycles. No control output of the top or of any slice
+was unknown in any of them, on the RTL, with the slice's final netlist in
+the top's RTL, and with both final netlists (commit 2d51f12, layouts of
+signoff_slice_3 and signoff_top_5). Before the first edge 151 of the 152
+control bits are unknown.
+
 MBIST runs from ``mbist_en``, which the top copies on each slice's branch.
 While it is high the slice's ``ready`` is low and the top accepts no request.
 Requests that the crossbar had already sent wait in the slice's input queue.
@@ -1041,8 +1061,55 @@ Figure                         Planned    Measured                     Run
 Longest slice chain (flops)    1,600      2,956                        slice_place_3
 Longest top chain (flops)      not        7,417 (chains 1 to 3: 960)   top_place_4
                                planned
-MBIST duration (cycles)        2,570      2,565                        bench run mbist
+Pattern through every chain    36 of 36   36 of 36 loaded, captured    shift_top_1
+                                          and unloaded, both reset
+                                          alignments
+MBIST duration (cycles)        2,570      2,565 on the RTL and on      bench run mbist,
+                                          both levels' netlists        signoff_slice_3,
+                                                                       signoff_top_5
 ============================== ========== ============================ ============================
+
+Shift power
+~~~~~~~~~~~
+
+The phase stagger spreads the shift current over the period. Each group's
+flops, their logic and its clock branch switch in the quarter after the
+group's edge, and only the falling half of each branch's clock lands in the
+quarter two later. The bench's ``+test=shift_power`` case gives the activity:
+it shifts alternating bits into every chain, timed from ``scan_phase_out``,
+and its 2 us window starts once the longest chain has filled, so every flop
+toggles in every round. The sign-off's power and IR checks run over that
+window in shift mode (``make shift-power-slice`` and ``make shift-power-top``,
+with ``signoff/gmtt_slice_shift.toml`` and ``signoff/gmtt_top_shift.toml``).
+
+``make shift-charge`` then places each cell of the per-instance power in the
+group whose edge switches it: a slice as a whole in group s mod 4, clock
+cells by their stop gate, flops by their clock and logic by the flops that
+feed it. A group's energy per period divided by the supply is the charge
+that it draws in its quarter of 1.25 ns. The figures are at TT, 0.7 V, the
+sign-off's power corner, and rest on typical SRAM models, so they are
+estimates. They were taken on the layouts of signoff_slice_3 and
+signoff_top_5 and will be taken again on the final layouts.
+
+==================================== ================ =====================
+Charge in a quarter period (pC)      Standard cells   With SRAMs at their
+                                                      full-access power
+==================================== ================ =====================
+Group 0 (slices 0 and 4, top logic)  422.0            995.0
+Group 1 (slices 1 and 5)             314.7            887.7
+Group 2 (slices 2 and 6)             316.2            889.2
+Group 3 (slices 3 and 7)             321.0            894.0
+Peak quarter, staggered              434.3            1,007.3
+Peak quarter, every chain at once    1,375.2          3,667.1
+==================================== ================ =====================
+
+With the stagger the worst quarter draws 434 pC, about 0.35 A over its
+1.25 ns, against 1,375 pC when every chain is clocked on one edge, which is
+less than a third. In shift a slice takes 58.07 mW (22.07 mW of it in standard cells) and
+the block 487.8 mW, against 567.1 mW in the workload. The static drop in
+shift is 0.297% on VDD and 0.304% on VSS in the slice, within its 0.6%, and
+2.151% and 2.790% at the top, over its 1.8% as in the workload (run
+shift_power_1).
 
 
 Floorplan
@@ -1159,7 +1226,8 @@ Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
 Static IR, slice, workload  0.6%         0.6%         not yet          sign-off of the slice
 Static IR, top, workload    1.8%         1.8%         not yet          sign-off of the top
-Static IR, shift            as above     as above     not yet          sign-off, shift activity
+Static IR, shift            as above     as above     slice 0.30%,     shift_power_1
+                                                      top 2.79% (VSS)
 Idle standard-cell power    15% of full  under 15%    not yet          workload, idle activity
                             load
 SLVT cells, slice           28%          under 28%    8.0% placed      slice_place_3

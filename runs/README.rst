@@ -47,6 +47,8 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
 `handoff_1`_                 hand-off      --         --          --         --        --     both levels' views
 `gatesim_scan_1`_            gate-level    --         --          --         --        --     slice and top
+`shift_top_1`_               scan pattern  --         --          --         --        --     top and 8 slices
+`shift_power_1`_             shift power   --         --          --         --        --     slice and top
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -83,3 +85,5 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _idle_power_1: idle_power_1.rst
 .. _handoff_1: handoff_1.rst
 .. _gatesim_scan_1: gatesim_scan_1.rst
+.. _shift_top_1: shift_top_1.rst
+.. _shift_power_1: shift_power_1.rst

@@ -16,6 +16,8 @@ parser.add_argument("--run", action="append", default=[],
                     help="plusargs of a run to make instead of the design's runs; may be given more than once")
 parser.add_argument("--extra", action="append", default=[],
                     help="bench file to build in ahead of the bench's last file; may be given more than once")
+parser.add_argument("--bind", action="append", default=[],
+                    help="checker file bound into the design, built with the bench; its CHECK lines are printed")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -26,7 +28,7 @@ models = sorted(glob.glob("tb/models/*.sv"))
 packages = [name for name in bench["files"] if name.endswith("_pkg.sv")]
 bench_files = bench["files"][:-1] + args.extra + bench["files"][-1:]
 files = []
-for name in design["files"] + packages + models + bench_files:
+for name in design["files"] + packages + models + bench_files + args.bind:
     if name not in files:
         files.append(name)
 includes = [f"-I{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
@@ -53,11 +55,12 @@ for plusargs in args.run or bench["plusargs"]:
         continue
     command = [os.path.join(objects, "V" + top)] + plusargs.split() + [f"+period_ns={period}"]
     run = subprocess.run(command, capture_output=True, text=True, timeout=600)
-    # Leave out the simulator's own closing report
+    # Leave out the simulator's own closing report and the checkers' totals, which follow the verdict
     lines = [line for line in run.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     for line in lines:
-        if line.startswith("FIGURE"):
+        if line.startswith(("FIGURE", "CHECK ")):
             print(f"  {plusargs}: {line}")
+    lines = [line for line in lines if not line.startswith("CHECK ")]
     ok = run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in run.stdout
     print(f"{'pass' if ok else 'FAIL'} {plusargs}: {lines[-1] if lines else 'no output'}")
     # name the first error of a failed run
