@@ -36,8 +36,10 @@ set_false_path -hold -to $scan_inputs
 # Mend hold in capture
 # There the ring's and the core's branches both run on phase 0, so the ring's handshakes into the core's
 # registers, which func treats as crossings, are timed paths. Sign-off found 92 of them up to 22 ps short at
-# FF (runs/signoff_top_4), so the margin is wider than func's.
-set capture_hold_margin 20
+# FF (runs/signoff_top_4), so the margin is wider than func's. Routing then took up to 23 ps from paths
+# inside the ring's own tree, which missed by 3.1 ps at FF in shift and capture (runs/top_route_6), so the
+# margin is 30 ps.
+set capture_hold_margin 30
 report_figure 4_cts_capture_start_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $capture_hold_margin
