@@ -4149,6 +4149,9 @@ module gmtt_tb;
       foreach (offsets[index]) begin
         send(make_request(1, key, offsets[index], 64));
       end
+      wait_quiet();
+    endtask
+
     // Shift with every chain toggling, for the power of test mode. It is not one of the listed runs: the shift
     // power configurations in signoff/ select it by its plusargs.
 
