@@ -44,10 +44,10 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 
-# Power: M7 straps, and M8 and M9 meshes under a bump array of 50 um pitch
+# Power: M7 straps, and M8 and M9 meshes under a checkerboard of bumps at a 50 um pitch
 set bump_pitch 50.0
 set bump_offset 25.0
-set mesh_pitch 10.0
+set mesh_pitch 6.25
 set mesh_width 2.0
 
 # Placement
