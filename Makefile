@@ -235,12 +235,12 @@ early-top: $(TOP)/3_place.def
 
 early: early-slice early-top
 
-# Floorplan and scan targets of both levels, and the check's own failing case
+# Floorplan, bump and scan targets of both levels, and the check's own failing cases
 check-floorplan: $(SLICE)/3_place.def $(TOP)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py slice $(SLICE)/3_place.def --log $(SLICE)/3_place.log
 	$(PYTHON) scripts/check_floorplan.py top $(TOP)/3_place.def --log $(TOP)/3_place.log
 
-test-check-floorplan: $(SLICE)/3_place.def
+test-check-floorplan: $(SLICE)/3_place.def $(TOP)/3_place.def
 	$(PYTHON) tests/test_check_floorplan.py
 
 # Equivalence of the slice's last flow netlist with its RTL, scan outputs off and scan_en at 0
@@ -262,9 +262,9 @@ doc/images/gmtt_top.png: $(TOP)/6_final.def $(SLICE)/gmtt_slice.lef flow/common/
 		$(OPENROAD) -no_init -no_splash -exit flow/common/image.tcl > $(TOP)/image.log 2>&1 || (tail $(TOP)/image.log; false)
 	$(PYTHON) scripts/shrink_png.py $(TOP)/6_final_full.png $@ --factor 6
 
-# Bump points of the top's sign-off configuration, from the placed die
+# Bump map of the top and the feed points of its sign-off configuration, from the placed die
 bumps: $(TOP)/3_place.def
-	$(PYTHON) scripts/bumps.py $< signoff/gmtt_top.toml
+	$(PYTHON) scripts/bumps.py $< signoff/gmtt_top.toml --map flow/gmtt_top/bumps.csv
 
 # Protocol models, outside CI
 model:

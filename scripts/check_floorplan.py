@@ -2,9 +2,11 @@
 """Hold a placed level and its flow settings to the floorplan and scan targets."""
 import argparse
 import glob
+import math
 import os
 import re
 import sys
+import tomllib
 
 # Targets
 SLICE_UTILIZATION_PCT = 54.0
@@ -20,6 +22,9 @@ SLVT_MAX_PCT = 28.0
 CHAINS_PER_SLICE = 4
 TOP_CHAINS = 4
 SLICES = 8
+BUMP_PITCH_UM = 50.0
+BUMP_PAD_UM = 16.0
+RAILS = ("VDD", "VSS")
 LAYERS = {"slice": ("M1", "M6", "M6"), "top": ("M1", "M7", "M9")}
 SRAM_MASTERS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x256")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
@@ -79,8 +84,24 @@ class Def:
             name, body = match.groups()
             self.nets[unescape(name)] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)]
         section = self.section(text, "SPECIALNETS")
+        self.special = section
         self.supply_layers = set(re.findall(r"(?:\+ (?:ROUTED|SHAPE \S+)|NEW) (M\d+|Pad) ", section))
         self.supply_layers |= set(re.findall(r"\+ ROUTED (M\d+)", section))
+
+    def vertical_straps(self, net, layer):
+        """Vertical straps of a supply net on one layer as (x0, y0, x1, y1)."""
+        match = re.search(r"^\s*- " + re.escape(net) + r"\b(.*?)(?=^\s*- |\Z)", self.special, re.M | re.S)
+        found = []
+        if not match:
+            return found
+        shape = re.compile(r"(?:ROUTED|NEW) " + layer + r" (\d+) \+ SHAPE STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)")
+        for width, xa, ya, xb, yb in shape.findall(match.group(1)):
+            if xb == "*" or xb == xa:
+                half = float(width) / self.dbu / 2
+                x = float(xa) / self.dbu
+                ya, yb = float(ya) / self.dbu, float(yb) / self.dbu
+                found.append((x - half, min(ya, yb), x + half, max(ya, yb)))
+        return found
 
     @staticmethod
     def section(text, name):
@@ -300,6 +321,7 @@ def check_top(design, lef, args):
               f"top: {name} at the centre of the south edge")
 
     check_layers("top", design, args.setup or "flow/gmtt_top/setup.tcl")
+    check_bumps(design, args.bumps, args.config)
     check_chains("top", design, [(f"scan_in[{c}]", f"scan_out[{c}]") for c in range(TOP_CHAINS)], top_phase_group)
 
     # Slice chains reach their own top ports
@@ -314,6 +336,65 @@ def check_top(design, lef, args):
                     if not reaches(design, port, name, pin):
                         misrouted += 1
     check(misrouted == 0, f"top: slice chains joined to scan_in and scan_out 4 + 4s + c ({misrouted} not)")
+
+
+def check_bumps(design, map_path, config_path):
+    # Bump map
+    sites = []
+    try:
+        with open(map_path) as stream:
+            header = stream.readline().strip().split(",")
+            for line in stream:
+                row = dict(zip(header, line.strip().split(",")))
+                sites.append((row["bump"], row["net"], float(row["x_um"]), float(row["y_um"])))
+    except (OSError, KeyError, ValueError) as error:
+        fail(f"top: bump map {map_path} can't be read ({error})")
+        return
+    counts = {net: sum(1 for site in sites if site[1] == net) for net in RAILS}
+    if not check(all(counts.values()) and len(sites) == sum(counts.values()),
+                 f"top: bump map holds {counts['VDD']} VDD and {counts['VSS']} VSS bumps and no other net"):
+        return
+
+    # No two bumps of either rail closer than the pitch
+    closest = (math.inf, None, None)
+    for index, first in enumerate(sites):
+        for second in sites[index + 1:]:
+            distance = math.hypot(first[2] - second[2], first[3] - second[3])
+            if distance < closest[0]:
+                closest = (distance, first, second)
+    distance, first, second = closest
+    check(distance >= BUMP_PITCH_UM - 1e-6, f"top: bump pitch {distance:.1f} um between {first[0]} ({first[1]}) and "
+          f"{second[0]} ({second[1]}), at least {BUMP_PITCH_UM:g}")
+
+    # Pads on the die, each over a strap of its own rail
+    x0, y0, x1, y1 = design.die
+    half = BUMP_PAD_UM / 2
+    outside = [site[0] for site in sites if site[2] - half < x0 or site[2] + half > x1 or site[3] - half < y0 or site[3] + half > y1]
+    check(not outside, f"top: every bump's {BUMP_PAD_UM:g} um pad on the die ({len(outside)} off, such as {outside[:3]})")
+    straps = {net: design.vertical_straps(net, "M9") for net in RAILS}
+    bare = [site[0] for site in sites if not any(site[2] - half <= sx0 and sx1 <= site[2] + half and sy0 < site[3] + half
+                                                 and site[3] - half < sy1 for sx0, sy0, sx1, sy1 in straps[site[1]])]
+    check(not bare, f"top: every bump covers an M9 strap of its own rail ({len(bare)} do not, such as {bare[:3]})")
+
+    # Sign-off feed points only under the pads of their own rail, and under every pad
+    try:
+        with open(config_path, "rb") as stream:
+            sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"top: sign-off configuration {config_path} can't be read ({error})")
+        return
+    stray = []
+    fed = set()
+    for net in RAILS:
+        for _, px, py in sources.get(net, []):
+            pads = [site[0] for site in sites if site[1] == net and abs(px - site[2]) <= half and abs(py - site[3]) <= half]
+            if pads:
+                fed.update(pads)
+            else:
+                stray.append(f"{net} ({px:g}, {py:g})")
+    unfed = [site[0] for site in sites if site[0] not in fed]
+    check(not stray and not unfed, f"top: sign-off feed points lie under the bumps of their own rail ({len(stray)} elsewhere, "
+          f"such as {stray[:2]}, and {len(unfed)} bumps unfed, such as {unfed[:3]})")
 
 
 def reaches(design, port, inst, pin):
@@ -437,6 +518,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as the slice abstract")
     parser.add_argument("--setup", help="the level's flow settings, by default flow/LEVEL/setup.tcl")
+    parser.add_argument("--bumps", default="flow/gmtt_top/bumps.csv", help="the top's bump map")
+    parser.add_argument("--config", default="signoff/gmtt_top.toml", help="the top's sign-off configuration, for its feed points")
     parser.add_argument("--log", help="unused; kept for the Makefile's record")
     args = parser.parse_args()
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check passes the placed slice and fails each broken copy of it."""
+"""The floorplan check passes the placed levels and fails each broken copy of them."""
 import json
 import os
 import re
@@ -8,13 +8,16 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLACED = os.path.join(ROOT, "build", "gmtt_slice", "3_place.def")
+TOP_PLACED = os.path.join(ROOT, "build", "gmtt_top", "3_place.def")
+BUMPS = os.path.join(ROOT, "flow", "gmtt_top", "bumps.csv")
+CONFIG = os.path.join(ROOT, "signoff", "gmtt_top.toml")
 WORK = os.path.join(ROOT, "build", "gmtt_slice", "check_tests")
 CASES = os.path.join(ROOT, "tests", "cases", "check_floorplan_faults.json")
 
 
-def run_check(def_file):
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "slice", def_file],
-                            capture_output=True, text=True)
+def run_check(level, def_file, extra=()):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), level, def_file, *extra],
+                            capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout
 
 
@@ -37,33 +40,65 @@ def break_def(text, case):
     raise ValueError(case["edit"])
 
 
+# Break a copy of the bump map or of the feed points; returns the check's extra arguments
+def break_bumps(case):
+    bumps = open(BUMPS).read()
+    config = open(CONFIG).read()
+    if case["edit"] == "offset_bumps":
+        lines = bumps.splitlines()
+        for index, line in enumerate(lines[1:], 1):
+            name, net, x, y = line.split(",")
+            if net == case["net"]:
+                lines[index] = f"{name},{net},{float(x) + case['dx']:.3f},{float(y) + case['dy']:.3f}"
+        bumps = "\n".join(lines) + "\n"
+    elif case["edit"] == "stray_feed":
+        other = "VDD" if case["net"] == "VSS" else "VSS"
+        point = re.search(r"^sources\." + other + r" = \[(\[[^]]*\])", config, re.M).group(1)
+        config = re.sub(r"^(sources\." + case["net"] + r" = \[)\[[^]]*\]", lambda m: m.group(1) + point, config, count=1, flags=re.M)
+    else:
+        raise ValueError(case["edit"])
+    bumps_path = os.path.join(WORK, case["edit"] + ".csv")
+    config_path = os.path.join(WORK, case["edit"] + ".toml")
+    open(bumps_path, "w").write(bumps)
+    open(config_path, "w").write(config)
+    return ["--bumps", bumps_path, "--config", config_path]
+
+
 def main():
     passed = failed = 0
-    if not os.path.exists(PLACED):
-        print(f"FAIL {PLACED} is missing: run make place-slice first")
-        print("0 passed, 1 failed")
+    missing = [path for path in (PLACED, TOP_PLACED) if not os.path.exists(path)]
+    if missing:
+        for path in missing:
+            print(f"FAIL {path} is missing: run make place-slice place-top first")
+        print(f"0 passed, {len(missing)} failed")
         return 1
     os.makedirs(WORK, exist_ok=True)
 
-    status, output = run_check(PLACED)
-    if status == 0:
-        print("pass the placed slice meets every target")
-        passed += 1
-    else:
-        print("FAIL the placed slice does not meet its targets:")
-        print("\n".join(line for line in output.splitlines() if line.startswith("FAIL")))
-        failed += 1
+    # Placed levels as built
+    for level, placed in (("slice", PLACED), ("top", TOP_PLACED)):
+        status, output = run_check(level, placed)
+        if status == 0:
+            print(f"pass the placed {level} meets every target")
+            passed += 1
+        else:
+            print(f"FAIL the placed {level} does not meet its targets:")
+            print("\n".join(line for line in output.splitlines() if line.startswith("FAIL")))
+            failed += 1
 
+    # Broken copies
     text = open(PLACED).read()
     for case in json.load(open(CASES)):
-        broken = break_def(text, case)
-        if broken == text:
-            print(f"FAIL {case['name']}: the edit changed nothing")
-            failed += 1
-            continue
-        path = os.path.join(WORK, case["edit"] + ".def")
-        open(path, "w").write(broken)
-        status, output = run_check(path)
+        if case.get("level", "slice") == "top":
+            status, output = run_check("top", TOP_PLACED, break_bumps(case))
+        else:
+            broken = break_def(text, case)
+            if broken == text:
+                print(f"FAIL {case['name']}: the edit changed nothing")
+                failed += 1
+                continue
+            path = os.path.join(WORK, case["edit"] + ".def")
+            open(path, "w").write(broken)
+            status, output = run_check("slice", path)
         hits = [line for line in output.splitlines() if line.startswith("FAIL") and case["expect"] in line]
         if status != 0 and hits:
             print(f"pass {case['name']}: {hits[0]}")
