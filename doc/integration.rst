@@ -150,13 +150,16 @@ Power
 -----
 
 The block takes its supply from bumps on a 50 um pitch over the whole block,
-which feed the M8 and M9 meshes. VDD bumps stand on the grid from (25, 25) um
-and VSS bumps on the same grid from (50, 50) um, 20 × 7 and 20 × 6 sites on
-1,010.880 × 333.180 um. Each site lies on a 2 um M9 strap of its own rail, and
-the sign-off feeds each bump along that strap under a pad of 16 um. The chip's
-bump array must land on those straps with pads of at least that size. Below them the block has M7 straps, and each
-slice connects through its M6 straps. The block uses no layer above M9, and
-the chip may route over it only on layers that the block leaves free.
+which feed the M8 and M9 meshes. The bumps stand on one grid from (25, 25) um,
+20 × 7 sites on 1,010.880 × 333.180 um, and VDD and VSS alternate in both
+directions as a checkerboard with VDD at (25, 25) um. ``flow/gmtt_top/bumps.csv``
+lists each site with its rail. A VDD site has three 2 um VDD straps of M9 under
+a pad of 16 um and a VSS site two VSS straps, and the sign-off feeds each bump
+along those straps. The chip's bumps must land on these sites with pads of at
+least that size and connect only to the straps of their own rail. Below them
+the block has M7 straps, and each slice connects through its M6 straps. The
+block uses no layer above M9, and the chip may route over it only on layers
+that the block leaves free.
 
 The block's static IR limit is 3% per rail at 1.25 times the power of the
 sustained all-hit workload, which includes no drop outside the block. The

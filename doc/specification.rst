@@ -1123,15 +1123,43 @@ north row on M7, and test and ring wires cross the south row on M7.
 Power
 -----
 
-A slice's grid has M1 and M2 rails and M5 and M6 straps, and ends in M6
-straps that are its supply pins. The top adds M7 straps over the whole block
-and M8 and M9 meshes fed from a bump array at a 50 um pitch. VDD bumps stand
-on the 50 um grid from (25, 25) um and VSS bumps on the same grid from (50,
-50) um, which gives 20 × 7 VDD and 20 × 6 VSS sites on the die of 1,010.880 ×
-333.180 um. On M8 and M9, VDD and VSS straps 2 um wide (the layers' widest)
-alternate every 5 um, so each bump site lies on a strap of its own rail, and
-each rail has a 2 um strap every 10 um in both directions. A bump's pad of 16
-um feeds the M9 strap of its rail that passes under it.
+A slice's grid has M1 and M2 rails and M5 and M6 straps, and ends in 28 M6
+straps of each rail that are its supply pins. The top adds M7 straps over the
+whole block and M8 and M9 meshes under a bump array at a 50 um pitch. The
+bumps stand on one 50 um grid from (25, 25) um, and VDD and VSS alternate in
+both directions as a checkerboard, with VDD at (25, 25) um. No two bumps of
+either rail stand closer than 50 um, and the nearest bumps of one rail are
+70.7 um apart on the diagonal. The die of 1,010.880 × 333.180 um holds 20 × 7
+sites, 70 of each rail, which ``flow/gmtt_top/bumps.csv`` lists. Rails on
+alternate rows or columns would leave points 55.9 um from the nearest bump of
+a rail, where the checkerboard leaves none farther than 50 um, and every slice
+has bumps of both rails above it.
+
+======= ============ ========== ============== ================ ====================
+Layer   Direction    Width      Pitch per rail Metal per rail   Cuts to the layer
+                                                                below
+======= ============ ========== ============== ================ ====================
+M9      vertical     2 um       6.25 um        32%              17 × 18 (V8)
+M8      horizontal   2 um       6.25 um        32%              26 × 7 (V7)
+M7      vertical     0.544 um   2.176 um       25%              3 × 7 (V6)
+                                over slices,   over slices,
+                                4.352 um       12.5% elsewhere
+                                elsewhere
+M6      horizontal   0.288 um   4.32 um        6.7%             slice pins
+======= ============ ========== ============== ================ ====================
+
+On M8 and M9, VDD and VSS straps alternate with gaps of 1.125 um, which keeps
+the deck's 1 um between wide straps, and 2 um is the widest strap the layers
+allow. Eight mesh pitches make one bump pitch, so every bump sees the straps
+alike: a VDD strap runs through each bump centre and VSS straps pass 3.125 um
+either side. A bump's pad of 16 um therefore covers three VDD straps at a VDD
+site and two VSS straps at a VSS site, and the sign-off feeds each bump at
+points 2 um apart along those straps under its pad (``make bumps``). Over the
+slices, where the top routes on M7 alone, M7 gives half its tracks to supply.
+Over the spine and the channels it gives a quarter, because the top's vertical
+wires there would otherwise crowd onto M3 and M5. The floorplan check fails on
+a bump map that breaks the 50 um pitch, a pad off the die or over no strap of
+its rail, and a feed point outside its rail's pads.
 
 Each SRAM counts at its full-access power: 5 mW for a 256x64 and 8 mW for a
 256x128 or 64x256. A slice draws 4 × 5 + 8 + 8 = 36 mW in its SRAMs, about
@@ -1149,11 +1177,61 @@ is shared as 0.6% inside a slice and 1.8% at the top (0.6 + 1.8 = 2.4). At
 chain toggling, where the worst spot moves with the phase group that
 switches.
 
+The top's grid is sized for the workload's power in the top's sign-off, 567.1
+mW at TT: 8 × 68.3 mW in the slices and 20.7 mW in the top's own cells. That
+is 810 mA in each rail, or 11.6 mA for each of a rail's 70 bumps. The slices
+draw 68.3 mW / 0.7 V over 243.2 × 122.6 um, which is 3.27 uA/um\ :sup:`2`, and
+a bump of one rail serves 50 × 100 = 5,000 um\ :sup:`2`, so a bump above the
+slices carries I = 16.4 mA. The sign-off uses these resistances:
+
+=============== ==================
+Layer           Resistance
+=============== ==================
+M6              0.38 Ω/sq
+M7, M8, M9      0.401 Ω/sq
+V6, V7          8.2 Ω a cut
+V8              6.3 Ω a cut
+=============== ==================
+
+The drop from a bump to the slice pins below it is taken segment by segment:
+
+#. M8 and M9. A rail's 2 um straps every 6.25 um give each layer 0.401 × 6.25
+   / 2 = 1.25 Ω/sq along its straps, and the two layers together act as a sheet
+   of R\ :sub:`s` = 1.25 Ω/sq. A bump feeds its 5,000 um\ :sup:`2`, taken as a
+   disc of radius R = 39.9 um, from its pad, taken as a disc of r = 9.0 um:
+   I × R\ :sub:`s` / 2π × (ln(R / r) − (1 − r\ :sup:`2` / R\ :sup:`2`) / 2) =
+   16.4 mA × 1.25 Ω / 2π × 1.02 = 3.3 mV.
+#. V8. A crossing of a rail's M8 and M9 straps holds 306 cuts, 0.021 Ω, and
+   serves 6.25 × 6.25 = 39 um\ :sup:`2`, 0.13 mA: 3 uV.
+#. V7. A crossing of a rail's M7 and M8 straps holds 182 cuts, 0.045 Ω, and
+   serves 2.176 × 6.25 = 13.6 um\ :sup:`2`, 45 uA: 2 uV.
+#. M7. A strap has 0.401 / 0.544 = 0.74 Ω/um. Between two M8 straps of its
+   rail, 6.25 um apart, it feeds the slice pins it crosses, 3.27 × 2.176 × 4.32
+   = 31 uA at each. A crossing at the strap's midpoint takes half of that from
+   each end over 3.1 um: 15.5 uA × 3.1 × 0.74 Ω = 0.04 mV.
+#. V6. A crossing with a slice pin holds 21 cuts, 0.39 Ω, at 31 uA: 0.01 mV.
+
+The sum is about 3.4 mV, 0.5% of 0.7 V, against the top's 1.8%.
+
+The sign-off's analysis draws the current of a hardened block elsewhere. It
+joins each slice into one node, which connects to the centre of each of the
+slice's pin shapes. A slice's pins are straps that span its width, so all of
+its 97.6 mA per rail is drawn at 28 points on its centre line, and the grid
+must bring about 0.8 mA per um of that line down through the V6 crossings
+next to it and along the M6 pins from those crossings to the centre. That
+path, not the mesh, sets the measured drop. It is the reason for the dense M7
+straps and the full 3 × 7 V6 arrays: the nearest crossing of each rail then
+stands at most 1.1 um from a slice's centre and holds 21 cuts, where the first
+grid had 6 cuts up to 2.1 um away. The sign-off measures 8.5 mV (1.21%) on VDD
+and 11.5 mV (1.65%) on VSS, both at the centre line of ``u_slice7``, and slice
+and top together reach 1.95% and 2.51% at 1.25 times the workload's power,
+against 3% (run top_ir_1).
+
 =========================== ============ ============ ================ ============================
 Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
-Static IR, slice, workload  0.6%         0.6%         not yet          sign-off of the slice
-Static IR, top, workload    1.8%         1.8%         not yet          sign-off of the top
+Static IR, slice, workload  0.6%         0.6%         0.36% VSS        signoff_slice_3
+Static IR, top, workload    1.8%         0.5%         1.65% VSS        top_ir_1
 Static IR, shift            as above     as above     not yet          sign-off, shift activity
 Idle standard-cell power    15% of full  under 15%    not yet          workload, idle activity
                             load
