@@ -45,6 +45,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_top_5`_             sign-off      +22.4      --          +4.3       --        0      8,777 um2, 59,933 cells
 `flat_4`_                    flat timing   -27.8      --          -28.1      --        --     whole hierarchy
 `idle_power_1`_              idle power    --         --          --         --        --     slice and top
+`top_ir_1`_                  routed, IR    +0.7       0           +13.5      --        0      8,530 um2, 60,191 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -79,3 +80,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_top_5: signoff_top_5.rst
 .. _flat_4: flat_4.rst
 .. _idle_power_1: idle_power_1.rst
+.. _top_ir_1: top_ir_1.rst
