@@ -49,6 +49,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `gatesim_scan_1`_            gate-level    --         --          --         --        --     slice and top
 `shift_top_1`_               scan pattern  --         --          --         --        --     top and 8 slices
 `shift_power_1`_             shift power   --         --          --         --        --     slice and top
+`top_ir_1`_                  routed, IR    +0.7       0           +13.5      --        0      8,530 um2, 60,191 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -87,3 +88,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _gatesim_scan_1: gatesim_scan_1.rst
 .. _shift_top_1: shift_top_1.rst
 .. _shift_power_1: shift_power_1.rst
+.. _top_ir_1: top_ir_1.rst
