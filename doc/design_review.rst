@@ -4,7 +4,10 @@ Design review
 Each row names the test or run that covers the fix. Rows DR-1 to DR-13 come
 from the review of the first design and rows R2-1 to R2-6 from the review of
 the revised design. Rows R3-1 to R3-5 are the architecture changes made after
-the first synthesis and placement, each with the case that forced it. Bench
+the first synthesis and placement, each with the case that forced it. Rows
+R4-1 to R4-9 come from the review of the routed and signed-off design, and
+rows R5-1 to R5-12 from the review of the plan for a clock trunk and clock
+gating, held before either was built. Bench
 runs are named by their ``+test`` value, flow runs by their record in the runs
 table, and ``make model`` runs the Murphi models. A cover that has not run
 yet is marked as such.
@@ -252,3 +255,157 @@ yet is marked as such.
        the command may see either state.
      - top_place_4 (the failure), bench run inval. No placement of the
        registered port has run yet.
+   * - R4-1
+     - VDD bumps on the 50 um grid from (25, 25) um and VSS bumps from (50,
+       50) um stood 35.4 um apart, denser than a 50 um bump pitch, and gave
+       each rail twice the bumps of a 50 um array.
+     - high
+     - Every site on one 50 um grid, the rails alternating, and the M8 and
+       M9 meshes rebuilt to it.
+     - top_ir_1 (bumps 50 um apart); ``make check-floorplan`` and its failing cases (a bump map at 35.4 um fails)
+   * - R4-2
+     - Static IR at the top was 2.53% on VDD and 3.27% on VSS against 1.8%,
+       and the summed drop 3.60% and 4.54% against 3% (signoff_top_5).
+     - high
+     - The grid is derived for the figure, layer by layer, in the
+       specification's section Power.
+     - top_ir_1 (1.21% and 1.65% at the top, 1.95% and 2.51% summed); signoff_top_6. The drop in shift on this grid is not run yet (``ir_shift`` in signoff/pending)
+   * - R4-3
+     - The core clock reached the hierarchy's sinks with 172.7 ps of skew
+       and 703.9 ps of insertion against 100 and 595 ps (flat_4).
+     - high
+     - The slice's timing views are written from a read-back SPEF, so the
+       top balances its registers against the slice as built (154 against
+       220 ps of clock latency at SS). Two trunks of the project's own were
+       tried and not kept (top_clock_2).
+     - ``make hier-clock``: 134.2 ps and 626.2 ps on the views with wires (top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
+   * - R4-4
+     - With no requests the block drew 24.6% of its full-load standard-cell
+       power against 15% (idle_power_1).
+     - medium
+     - Not made. The plan of register-group gates and stopped slice
+       branches was reviewed first (rows R5-1 to R5-12), and its faults
+       must be answered before it is built.
+     - ``make idle-power`` (open, idle_power_1)
+   * - R4-5
+     - The gate-level scan test failed at both levels, because the other
+       level's RTL assertions judged the data that the chains shifted into
+       it while ``test_mode`` was 1.
+     - high
+     - The functional assertions rest while ``test_mode`` is 1 and until the
+       next reset; the test controller's own assertions stay on in every
+       mode. tb/README.rst lists both sets.
+     - gatesim_scan_1; ``make test-planted-faults`` (an upset that parity cannot see stops the run on the divider's assertion); gatesim 24 of 24 in signoff_slice_4
+   * - R4-6
+     - Flat timing missed by -27.8 ps setup and -17.5 and -28.1 ps hold,
+       because the top was timed against slice views without wire delays
+       and the flat run used another clock reference.
+     - high
+     - The slice's views carry the extracted wires (row R4-3).
+     - ``make flat-timing`` (flat_5)
+   * - R4-7
+     - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
+       the ring branch. The core and slice branches had the same select.
+     - medium
+     - The functional side of every branch is a clock gate on its source
+       clock, enabled by the inverted ``test_mode``.
+     - ``make bench-clock-switch`` (runs clock_switch_ring and clock_switch_core): the entry now passes in both. Leaving test mode with ``scan_clk`` running still cuts a phase pulse, a listed miss (``branch_switch_exit`` in signoff/pending)
+   * - R4-8
+     - Mutants survived at both levels: slice 25, 95 and 100, top 22, 29,
+       30, 94, 96 and 97.
+     - medium
+     - Each survivor has a better test or a written argument in
+       tb/README.rst.
+     - tb/README.rst, section on mutants; ``make shift-top`` on a netlist with top mutant 30's fault fails 9 chains
+   * - R4-9
+     - The top's global route ended with 4,563 tracks of overflow that the
+       detailed route cleared. The synthesis note on the phase divider's
+       same-edge reads was not settled. The top had 5,593 hold cells.
+     - low
+     - The crossbar region that holds the overflow is named, and a routability-driven placement was tried without effect; the overflow is not cleared. SV-258 was settled by reading the capture sequence. The hold cells were counted by class, and the class from the port reference on a slice branch (2,668 cells) was removed.
+     - top_route_6
+   * - R5-1
+     - In the gating plan a request leaves the crossbar's queue and takes
+       its credit at the same edge at which the lane register of a stopped
+       slice branch would load it, one edge before a registered enable can
+       open the branch.
+     - high
+     - Open. The enable must come from the requester pins within their
+       budget, or the send waits one cycle and the hit latency and the
+       invalidation window are derived again.
+     - not built; a bench run that starts with every branch stopped
+   * - R5-2
+     - A fixed hold-off of 16 cycles after the last response can stop a
+       branch with responses still buffered for the merge, which then
+       repeats a response, and can freeze a credit pulse register at 1.
+     - high
+     - Open. A branch may stop only on state: credits full, buffers empty
+       and every pulse register at 0.
+     - not built; all slices answering one engine at once, then idle
+   * - R5-3
+     - MBIST and reset reach a slice only through registers on its own
+       branch, so a stopped branch could never start them.
+     - high
+     - Open. The branch enable takes ``mbist_en`` and the reset directly and
+       holds through the SRAM clear.
+     - not built; MBIST after 100 idle cycles, reset from a stopped state
+   * - R5-4
+     - ORing a busy term into the stop gates' enable, or tying their test
+       enable to the scan enable, would pass the clock while a copy mux
+       switches.
+     - high
+     - Open. The enable must be ``run`` in test mode and busy otherwise,
+       with the ``u_test`` gates left out of any test-enable tie.
+     - not built; shift simulation and the capture assertions
+   * - R5-5
+     - The planned trunk centre at x = 505 um is not the middle of the slice
+       pins (532.2 um), so the west and east legs differ by 54 um.
+     - medium
+     - The trials of top_clock_2 centre the branches at 532.2 um.
+     - top_clock_2
+   * - R5-6
+     - The planned insertion ignored the project's own measurements (17 ps a
+       buffer, 99 ps for the three branch cells, 200 ps to a far column), so
+       its margin is about 28 ps, not 143.
+     - medium
+     - The budget is taken from measured stages (top_clock_2).
+     - top_clock_2 (measured stages); hierarchy clock script
+   * - R5-7
+     - The plan took the skew derate on the whole insertion. The derate
+       applies to the part that two sinks do not share.
+     - medium
+     - Open. The skew budget is to be derived per pair of sinks.
+     - hierarchy clock script
+   * - R5-8
+     - Nothing in the plan balanced the top's own registers against the
+       slices, and delay cells speed up 1.9 times from SS to FF.
+     - medium
+     - Trial B of top_clock_2 balances every branch with trunk buffers, not
+       delay cells.
+     - top_clock_2
+   * - R5-9
+     - The capture clocks of the four groups were left to hold repair.
+     - medium
+     - Open. A capture skew budget and balanced group nets are needed.
+     - flat timing in capture at FF
+   * - R5-10
+     - Gates inferred by synthesis would bypass the clock gate wrapper that
+       the requirements ask for, and no run shows the equivalence proof of
+       latch-based gates against hold multiplexers.
+     - medium
+     - Open. Gates are to be written in RTL through ``gmtt_clock_gate``.
+     - eqcheck proof of both levels in CI
+   * - R5-11
+     - About 2,760 registers stay on the free core branch, which alone
+       would draw about 3.4 mW against the top's idle limit of 3.1 mW.
+     - medium
+     - Open. The registers that must clock every cycle are to be listed and
+       the rest gated.
+     - ``make idle-power`` split by branch
+   * - R5-12
+     - Gate enables of the input queue and miss tracker fed from the slice's
+       ports may miss setup into a gate clocked ahead of its registers.
+     - low
+     - Open. Each such path is to be stated, or the first register kept on
+       the ungated clock.
+     - slice sign-off setup on the gate-enable pins
