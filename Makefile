@@ -17,7 +17,7 @@ include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 -include $(wildcard mk/*.mk)
 
-.PHONY: all synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
+.PHONY: all signoff-slice-level signoff-top-level synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
 	cts-top groute-top final-top gds check-final signoff \
 	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench bench-clock-switch \
 	test-planted-faults \
@@ -215,12 +215,26 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 # Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-slice shift-top xcheck
+OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-power-slice shift-power-top ir-sum-shift shift-charge shift-slice shift-top xcheck
 
-signoff: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef $(TOP)/6_final.gds
+# The slice's sign-off starts once the slice is built and runs beside the top's layout; the top's starts once the top
+# is built, and its levels check, which reads the slice's report, comes last in it. Each records its exit status.
+signoff-slice-level: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef
+	@mkdir -p build/signoff
+	@rm -f build/signoff/gmtt_slice.status
+	@$(SIGNOFF) run signoff/gmtt_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_slice; echo $$? > build/signoff/gmtt_slice.status
+
+signoff-top-level: $(TOP)/6_final.gds
+	@mkdir -p build/signoff
+	@rm -f build/signoff/gmtt_top.status
+	@$(SIGNOFF) run signoff/gmtt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_top; echo $$? > build/signoff/gmtt_top.status
+
+signoff:
 	@failed=""; \
-	$(SIGNOFF) run signoff/gmtt_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_slice || failed="$$failed gmtt_slice"; \
-	$(SIGNOFF) run signoff/gmtt_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/gmtt_top || failed="$$failed gmtt_top"; \
+	$(MAKE) --no-print-directory -j2 signoff-slice-level signoff-top-level || failed="$$failed layout"; \
+	for level in gmtt_slice gmtt_top; do \
+		[ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
+	done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Static IR drop of slice and top added up at 1.25 times the workload's power."""
+"""Static IR drop of slice and top added up at 1.25 times the power of one run: the workload, or shift with every chain
+toggling."""
 import argparse
 import json
 import math
@@ -11,6 +12,7 @@ import sys
 POWER_SCALE = 1.25
 LIMIT_PCT = 3.0
 WORKLOAD_RUN = "test=workload"
+SHIFT_RUN = "test=shift_power"
 RAILS = ("VDD", "VSS")
 SLICE_TOP = "gmtt_slice"
 TOP_TOP = "gmtt_top"
@@ -71,7 +73,7 @@ def item(result, name, check, path):
     return found[0]
 
 
-def read_level(location, expected_top):
+def read_level(location, expected_top, expected_run):
     path = location if location.endswith(".json") else os.path.join(location, "report.json")
     if not os.path.isfile(path):
         raise Unusable(f"{path} is missing")
@@ -91,7 +93,7 @@ def read_level(location, expected_top):
     # Power that the IR check drew its currents from
     power = section(report, "power", path)
     if power.get("status") != "pass":
-        raise Unusable(f"{path}: the power check's status is {power.get('status')!r}, so the workload's power is not known")
+        raise Unusable(f"{path}: the power check's status is {power.get('status')!r}, so the run's power is not known")
     total = item(power, "total", "power", path)
     match = TOTAL_TEXT.match(str(total.get("text", "")))
     if total.get("status") != "pass" or not match:
@@ -100,8 +102,8 @@ def read_level(location, expected_top):
     level["run"], level["mode"], level["corner"] = match["run"], match["mode"], match["corner"]
     if not close(number(match["mw"], "the total power"), level["power_mw"], POWER_TOLERANCE):
         raise Unusable(f"{path}: the power check's total ({match['mw']} mW) and power_mw ({level['power_mw']:.5g}) disagree")
-    if level["run"] != WORKLOAD_RUN:
-        raise Unusable(f"{path}: power was taken on the run {level['run']}, not on the workload run {WORKLOAD_RUN}")
+    if level["run"] != expected_run:
+        raise Unusable(f"{path}: power was taken on the run {level['run']}, not on the run {expected_run}")
     level["blocks"] = {}
     for note in power.get("notes") or []:
         if found := BLOCK_NOTE.match(str(note)):
@@ -150,6 +152,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slice", default="build/signoff/gmtt_slice", help="sign-off folder or report.json of the slice")
     parser.add_argument("--top", default="build/signoff/gmtt_top", help="sign-off folder or report.json of the top")
+    parser.add_argument("--run", default=WORKLOAD_RUN, choices=(WORKLOAD_RUN, SHIFT_RUN),
+                        help="the run whose power both reports must have taken")
     parser.add_argument("--summary", help="JSON file for the figures")
     arguments = parser.parse_args()
 
@@ -157,7 +161,7 @@ def main():
     for name, location, expected in (("slice", arguments.slice, SLICE_TOP), ("top", arguments.top, TOP_TOP)):
         print(f"reading {name}: {location}")
         try:
-            levels[name] = read_level(location, expected)
+            levels[name] = read_level(location, expected, arguments.run)
         except Unusable as error:
             problems.append(str(error))
             print(f"FAIL {error}")
@@ -178,9 +182,9 @@ def main():
             print(f"{name}: note: {note}")
 
     # Drops scaled and added
-    summary = {"power_scale": POWER_SCALE, "limit_pct": LIMIT_PCT, "workload_run": WORKLOAD_RUN, "levels": levels, "rails": {}}
+    summary = {"power_scale": POWER_SCALE, "limit_pct": LIMIT_PCT, "run": arguments.run, "levels": levels, "rails": {}}
     if not problems:
-        print(f"{'level':<6} {'rail':<4} {'workload %':>10} {'mV':>8} {'x1.25 %':>8} {'x1.25 mV':>9}  sign-off  worst at")
+        print(f"{'level':<6} {'rail':<4} {'run %':>10} {'mV':>8} {'x1.25 %':>8} {'x1.25 mV':>9}  sign-off  worst at")
         for rail in RAILS:
             for name in ("slice", "top"):
                 drop = levels[name]["rails"][rail]
@@ -200,7 +204,7 @@ def main():
         pct = summary["rails"][rail]["pct"]
         failed = any(entry["verdict"] == "FAIL" for entry in summary["rails"].values())
         verdict = (f"IR SUM {'FAIL' if failed else 'PASS'}: worst rail {rail} at {pct:.4g}% of the supply, slice and top at "
-                   f"{POWER_SCALE:g} times the workload's power (limit {LIMIT_PCT:g}%)")
+                   f"{POWER_SCALE:g} times the power of {arguments.run} (limit {LIMIT_PCT:g}%)")
         problems += [f"{name} at {entry['pct']:.4g}%" for name, entry in summary["rails"].items() if entry["verdict"] == "FAIL"]
 
     if arguments.summary:

@@ -76,6 +76,12 @@ def other_run(slice_report, top_report):
     total["text"] = total["text"].replace("test=workload", "test=random")
 
 
+def shift_run(slice_report, top_report):
+    for report_ in (slice_report, top_report):
+        total = report_["checks"]["power"]["items"][1]
+        total["text"] = total["text"].replace("test=workload", "test=shift_power").replace("mode func", "mode shift")
+
+
 def other_corner(slice_report, top_report):
     total = top_report["checks"]["power"]["items"][1]
     total["text"] = total["text"].replace("corner TT", "corner FF")
@@ -129,7 +135,9 @@ CASES = [
     ("drop not measured", no_value, 1, "drop of VSS can't be read"),
     ("ir check could not run", ir_cannot_run, 1, "ir check could not measure"),
     ("items and figure disagree", figure_differs, 1, "disagree"),
-    ("power from another run", other_run, 1, "not on the workload run"),
+    ("power from another run", other_run, 1, "not on the run test=workload"),
+    ("workload reports read as shift", "shift", 1, "not on the run test=shift_power"),
+    ("shift reports", shift_run, 0, "IR SUM PASS"),
     ("levels at different corners", other_corner, 1, "not of one supply"),
     ("slice power note missing", strip_block_note, 1, "does not say that each gmtt_slice"),
     ("slice power at top differs", slice_power_differs, 1, "but the slice's report gives"),
@@ -158,8 +166,9 @@ def main():
     for index, (name, edit, expected, text) in enumerate(CASES):
         folder = os.path.join(WORK, f"case{index:02d}")
         write_case(folder, edit)
+        run = ["--run", "test=shift_power"] if edit in ("shift", shift_run) else []
         result = subprocess.run([sys.executable, SCRIPT, "--slice", os.path.join(folder, "slice"), "--top", os.path.join(folder, "top"),
-                                 "--summary", os.path.join(folder, "summary.json")], capture_output=True, text=True)
+                                 "--summary", os.path.join(folder, "summary.json")] + run, capture_output=True, text=True)
         lines = result.stdout.splitlines()
         last = lines[-1] if lines else ""
         verdict_ok = last.startswith("IR SUM PASS" if expected == 0 else "IR SUM FAIL")
