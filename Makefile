@@ -217,8 +217,11 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-power-slice shift-power-top ir-sum-shift shift-charge shift-slice shift-top xcheck
 
-# The slice's sign-off starts once the slice is built and runs beside the top's layout; the top's starts once the top
-# is built, and its levels check, which reads the slice's report, comes last in it. Each records its exit status.
+# Each level's sign-off records its exit status. With SIGNOFF_LEVEL_JOBS=2 the slice's runs beside the top's layout
+# and sign-off, and the top's levels check, which reads the slice's report, comes last in it; two sign-offs side by
+# side need more than 48 GB at the top's rtl check, so one at a time is the default.
+SIGNOFF_LEVEL_JOBS ?= 1
+
 signoff-slice-level: $(SLICE)/6_final.gds $(SLICE)/gmtt_slice.lef
 	@mkdir -p build/signoff
 	@rm -f build/signoff/gmtt_slice.status
@@ -231,7 +234,7 @@ signoff-top-level: $(TOP)/6_final.gds
 
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory -j2 signoff-slice-level signoff-top-level || failed="$$failed layout"; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_LEVEL_JOBS) signoff-slice-level signoff-top-level || failed="$$failed layout"; \
 	for level in gmtt_slice gmtt_top; do \
 		[ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
 	done; \
