@@ -70,17 +70,21 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, and the failing cases of the IR sum, the idle power check and the shift simulation |
-| `make bench` | The top-level testbench's twelve runs in Verilator |
+| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, the failing cases of the IR sum, the idle power check, the shift simulation and the shift charge script, and the planted faults that the qualified assertions must still catch |
+| `make bench` | The top-level testbench's runs in Verilator, with the invalidation timing checker bound |
+| `make bench-clock-switch` | The bench's clock switch cases, which enter and leave test mode with each clock high, and the checker of the shortest pulse at every branch |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, scan and placement of one level |
 | `make final-slice`, `make final-top`, `make gds` | Clock tree, global and detailed routing, repair on extracted wires, fill and GDS |
-| `make abstract-slice` | The slice's LEF abstract and its SS, TT and FF timing views, each corner in a session of its own |
+| `make abstract-slice` | The slice's LEF abstract and its SS, TT and FF timing views, each corner in a session of its own, with the extracted wires |
 | `make signoff` | Both levels to GDS, `signoff run` on the slice and then on the top, and the project's own checks below. It fails if any part fails |
+| `make handoff` | The integrator's views of both levels in `build/handoff`, each corner's timing view in a session of its own, and their check |
 | `make check-final` | Utilization, SLVT share, channels, pin sides and chains of both routed layouts |
 | `make flat-timing`, `make hier-clock` | Flat timing of the whole hierarchy in every mode at SS and FF, and the core clock's skew and insertion through it, from the sign-off's netlists and parasitics |
 | `make ir-sum` | Static IR drop of slice and top at 1.25 times the workload's power, summed, from the sign-off reports |
+| `make shift-power-slice`, `make shift-power-top`, `make ir-sum-shift`, `make shift-charge` | Power and static IR in shift with every chain toggling at each level, their sum at 1.25 times the shift power, and the charge of each phase group a quarter period |
 | `make idle-slice`, `make idle-top`, `make idle-power` | The power check alone over the workload run's idle window at each level, then the idle standard-cell power of slice, top and block against 15% of the sign-off's full load |
-| `make shift-slice`, `make shift-top` | Scan shift simulation through every chain of the latest netlist |
+| `make shift-slice`, `make shift-top` | Scan shift simulation through every chain of the latest netlist; at the top, the eight slice netlists with the top's, from both alignments of the phase divider |
+| `make xcheck` | Four-state simulation from reset of the RTL and of both final netlists: no control output unknown after reset |
 | `make early` | `signoff run --early` on both levels |
 | `make equiv-slice` | Equivalence of the placed slice netlist with the RTL |
 | `make images` | Pictures of the routed layouts |
