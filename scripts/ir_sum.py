@@ -12,7 +12,8 @@ import sys
 POWER_SCALE = 1.25
 LIMIT_PCT = 3.0
 WORKLOAD_RUN = "test=workload"
-SHIFT_RUN = "test=shift_power"
+# The shift configurations name their run with the simulator's plus sign, as the power check repeats it
+SHIFT_RUN = "+test=shift_power"
 RAILS = ("VDD", "VSS")
 SLICE_TOP = "gmtt_slice"
 TOP_TOP = "gmtt_top"

@@ -79,7 +79,7 @@ def other_run(slice_report, top_report):
 def shift_run(slice_report, top_report):
     for report_ in (slice_report, top_report):
         total = report_["checks"]["power"]["items"][1]
-        total["text"] = total["text"].replace("test=workload", "test=shift_power").replace("mode func", "mode shift")
+        total["text"] = total["text"].replace("test=workload", "+test=shift_power").replace("mode func", "mode shift")
 
 
 def other_corner(slice_report, top_report):
@@ -136,7 +136,7 @@ CASES = [
     ("ir check could not run", ir_cannot_run, 1, "ir check could not measure"),
     ("items and figure disagree", figure_differs, 1, "disagree"),
     ("power from another run", other_run, 1, "not on the run test=workload"),
-    ("workload reports read as shift", "shift", 1, "not on the run test=shift_power"),
+    ("workload reports read as shift", "shift", 1, "not on the run +test=shift_power"),
     ("shift reports", shift_run, 0, "IR SUM PASS"),
     ("levels at different corners", other_corner, 1, "not of one supply"),
     ("slice power note missing", strip_block_note, 1, "does not say that each gmtt_slice"),
@@ -166,7 +166,7 @@ def main():
     for index, (name, edit, expected, text) in enumerate(CASES):
         folder = os.path.join(WORK, f"case{index:02d}")
         write_case(folder, edit)
-        run = ["--run", "test=shift_power"] if edit in ("shift", shift_run) else []
+        run = ["--run", "+test=shift_power"] if edit in ("shift", shift_run) else []
         result = subprocess.run([sys.executable, SCRIPT, "--slice", os.path.join(folder, "slice"), "--top", os.path.join(folder, "top"),
                                  "--summary", os.path.join(folder, "summary.json")] + run, capture_output=True, text=True)
         lines = result.stdout.splitlines()
