@@ -22,8 +22,8 @@ flat_settings = FLAT_OUT=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TO
 	FLAT_BLOCK_SPEF=$(FLAT_SLICE_DIR)/parasitics/$(1).spef FLAT_NO_SPEF=$(FLAT_NO_SPEF) FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC)
 
 # One session for each mode and corner, then the summary
-# A session that can't run fails the target once every other session has run. Missed slack only shows in the
-# verdict, so the figures of every mode and corner are always reported.
+# A session that can't run fails the target once every other session has run, and so does missed slack, after
+# the figures of every mode and corner are reported.
 flat-timing:
 	@mkdir -p $(FLAT)
 	@rm -f $(FLAT)/*.summary $(FLAT)/summary.txt
@@ -43,7 +43,8 @@ flat-timing:
 		if (NR == 1 || $$10 < hold) { hold = $$10; hold_at = $$1 " " $$2 } \
 		if (/no parasitics/) { bare = 1 } } \
 		END { printf "FLAT %s: worst setup %.1f ps (%s), worst hold %.1f ps (%s)%s\n", \
-			(setup >= 0 && hold >= 0) ? "PASS" : "FAIL", setup, setup_at, hold, hold_at, bare ? ", no parasitics" : "" }' \
+			(setup >= 0 && hold >= 0) ? "PASS" : "FAIL", setup, setup_at, hold, hold_at, bare ? ", no parasitics" : ""; \
+			exit (setup >= 0 && hold >= 0) ? 0 : 1 }' \
 		$(FLAT)/summary.txt
 
 # Insertion and skew of the core clock in func mode at SS
