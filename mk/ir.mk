@@ -13,4 +13,4 @@ test-ir-sum:
 # The same sum in shift with every chain toggling, from the shift power runs (mk/shift_power.mk)
 ir-sum-shift:
 	$(PYTHON) scripts/ir_sum.py --run +test=shift_power --slice $(SHIFT_POWER_SLICE_REPORT) --top $(SHIFT_POWER_TOP_REPORT) \
-		--summary build/ir/ir_sum_shift.json
+		--top-config signoff/gmtt_top_shift.toml --summary build/ir/ir_sum_shift.json

@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 # Specification's target
 POWER_SCALE = 1.25
@@ -138,13 +139,33 @@ def read_level(location, expected_top, expected_run):
     return level
 
 
-def check_basis(slice_level, top_level):
+def configured_slice_mw(path):
+    """Each slice's power as a top configuration's [power] macro_mw states it, or None."""
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unusable(f"{path} can't be read: {error}")
+    value = ((config.get("power") or {}).get("macro_mw") or {}).get(SLICE_TOP)
+    return None if value is None else number(value, f"{path}: power.macro_mw.{SLICE_TOP}")
+
+
+def check_basis(slice_level, top_level, config_path=None):
     if (slice_level["mode"], slice_level["corner"]) != (top_level["mode"], top_level["corner"]):
         raise Unusable(f"the slice was measured in mode {slice_level['mode']} at {slice_level['corner']} and the top in mode "
                        f"{top_level['mode']} at {top_level['corner']}, so their drops are not of one supply and workload")
-    if SLICE_TOP not in top_level["blocks"]:
-        raise Unusable(f"the top's power check does not say that each {SLICE_TOP} counts with its own run's power")
-    counted = top_level["blocks"][SLICE_TOP]
+    if SLICE_TOP in top_level["blocks"]:
+        counted = top_level["blocks"][SLICE_TOP]
+    else:
+        # A configuration that sets the slice's power by macro_mw, as the shift one does, makes the report say only that
+        # the slice counts with what macro_mw states. Its figure is then read from the configuration itself.
+        stated = any(note.startswith(f"the power of {SLICE_TOP} is only what Liberty and power.macro_mw state")
+                     for note in top_level["notes"])
+        counted = configured_slice_mw(config_path) if stated and config_path else None
+        if counted is None:
+            raise Unusable(f"the top's power check does not say that each {SLICE_TOP} counts with its own run's power"
+                           + (", and no --top-config states it" if stated else ""))
+        print(f"top: each {SLICE_TOP} counts with {counted:.4g} mW, as the configuration {config_path} states")
     if not close(counted, slice_level["power_mw"], POWER_TOLERANCE):
         raise Unusable(f"the top counts each {SLICE_TOP} at {counted:.4g} mW, but the slice's report gives {slice_level['power_mw']:.5g} mW")
 
@@ -155,6 +176,7 @@ def main():
     parser.add_argument("--top", default="build/signoff/gmtt_top", help="sign-off folder or report.json of the top")
     parser.add_argument("--run", default=WORKLOAD_RUN, choices=(WORKLOAD_RUN, SHIFT_RUN),
                         help="the run whose power both reports must have taken")
+    parser.add_argument("--top-config", help="the top's sign-off configuration, read where it sets each slice's power itself")
     parser.add_argument("--summary", help="JSON file for the figures")
     arguments = parser.parse_args()
 
@@ -168,7 +190,7 @@ def main():
             print(f"FAIL {error}")
     if not problems:
         try:
-            check_basis(levels["slice"], levels["top"])
+            check_basis(levels["slice"], levels["top"], arguments.top_config)
         except Unusable as error:
             problems.append(str(error))
             print(f"FAIL {error}")

@@ -82,6 +82,12 @@ def shift_run(slice_report, top_report):
         total["text"] = total["text"].replace("test=workload", "+test=shift_power").replace("mode func", "mode shift")
 
 
+def shift_by_config(slice_report, top_report):
+    shift_run(slice_report, top_report)
+    notes = top_report["checks"]["power"]["notes"]
+    notes[0] = "the power of gmtt_slice is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates"
+
+
 def other_corner(slice_report, top_report):
     total = top_report["checks"]["power"]["items"][1]
     total["text"] = total["text"].replace("corner TT", "corner FF")
@@ -138,6 +144,9 @@ CASES = [
     ("power from another run", other_run, 1, "not on the run test=workload"),
     ("workload reports read as shift", "shift", 1, "not on the run +test=shift_power"),
     ("shift reports", shift_run, 0, "IR SUM PASS"),
+    ("slice power from the top's configuration", shift_by_config, 0, "as the configuration"),
+    ("configured slice power differs", shift_by_config, 1, "but the slice's report gives"),
+    ("configured slice power not given", shift_by_config, 1, "no --top-config states it"),
     ("levels at different corners", other_corner, 1, "not of one supply"),
     ("slice power note missing", strip_block_note, 1, "does not say that each gmtt_slice"),
     ("slice power at top differs", slice_power_differs, 1, "but the slice's report gives"),
@@ -166,7 +175,13 @@ def main():
     for index, (name, edit, expected, text) in enumerate(CASES):
         folder = os.path.join(WORK, f"case{index:02d}")
         write_case(folder, edit)
-        run = ["--run", "+test=shift_power"] if edit in ("shift", shift_run) else []
+        run = ["--run", "+test=shift_power"] if edit in ("shift", shift_run, shift_by_config) else []
+        if edit is shift_by_config and "not given" not in name:
+            config = os.path.join(folder, "top.toml")
+            milliwatts = SLICE_MW if name.startswith("slice power") else SLICE_MW * 1.1
+            with open(config, "w") as stream:
+                stream.write(f"[power]\nmacro_mw = {{ gmtt_slice = {milliwatts} }}\n")
+            run += ["--top-config", config]
         result = subprocess.run([sys.executable, SCRIPT, "--slice", os.path.join(folder, "slice"), "--top", os.path.join(folder, "top"),
                                  "--summary", os.path.join(folder, "summary.json")] + run, capture_output=True, text=True)
         lines = result.stdout.splitlines()
