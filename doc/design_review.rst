@@ -269,7 +269,7 @@ yet is marked as such.
      - high
      - The grid is derived for the figure, layer by layer, in the
        specification's section Power.
-     - top_ir_1 (1.21% and 1.65% at the top, 1.95% and 2.51% summed); signoff_top_6. The drop in shift on this grid is not run yet (``ir_shift`` in signoff/pending)
+     - top_ir_1 and release_1 (1.21% and 1.65% at the top, 1.95% and 2.51% summed); in shift, ``make ir-sum-shift`` on release_1's shift runs: top 1.03% and 1.40%, summed 1.66% and 2.13%
    * - R4-3
      - The core clock reached the hierarchy's sinks with 172.7 ps of skew
        and 703.9 ps of insertion against 100 and 595 ps (flat_4).
@@ -278,7 +278,7 @@ yet is marked as such.
        top balances its registers against the slice as built (154 against
        220 ps of clock latency at SS). Two trunks of the project's own were
        tried and not kept (top_clock_2).
-     - ``make hier-clock``: 134.2 ps and 626.2 ps on the views with wires (top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
+     - ``make hier-clock``: 122.9 ps and 617.8 ps in release_1 (134.2 and 626.2 ps on the first layout with the new views, top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
    * - R4-4
      - With no requests the block drew 24.6% of its full-load standard-cell
        power against 15% (idle_power_1).
@@ -295,14 +295,14 @@ yet is marked as such.
      - The functional assertions rest while ``test_mode`` is 1 and until the
        next reset; the test controller's own assertions stay on in every
        mode. tb/README.rst lists both sets.
-     - gatesim_scan_1; ``make test-planted-faults`` (an upset that parity cannot see stops the run on the divider's assertion); gatesim 24 of 24 in signoff_slice_4
+     - gatesim_scan_1; ``make test-planted-faults`` (an upset that parity cannot see stops the run on the divider's assertion); gatesim 24 of 24 at both levels in release_1
    * - R4-6
      - Flat timing missed by -27.8 ps setup and -17.5 and -28.1 ps hold,
        because the top was timed against slice views without wire delays
        and the flat run used another clock reference.
      - high
      - The slice's views carry the extracted wires (row R4-3).
-     - ``make flat-timing`` (flat_5)
+     - ``make flat-timing`` in release_1: the functional misses are gone; setup -1.6 ps (the top's own miss) and test-mode hold misses on ports remain, from the scan phase clocks' reference (``flat_timing`` in signoff/pending)
    * - R4-7
      - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
        the ring branch. The core and slice branches had the same select.

@@ -36,9 +36,8 @@ File                                      Content
 
 Each timing view is written in a session of its own at one corner, from the
 functional constraints without the ports' driving cell, and with the
-extracted wires. The top's views read the slice's hand-off views. Use the
-slice views of ``build/handoff``, because those in ``build/gmtt_slice`` serve
-the top's own flow and were written without wire delays (run handoff_1). The
+extracted wires. The top's views read the slice's hand-off views, which
+``make abstract-slice`` writes the same way for the top's own flow. The
 mode constraints are the project's SDC as the sign-off reads it, resolved on
 the routed layout at SS, so they name the clock pin that each port budget
 counts from. The kit has one set of extraction rules, so the three SPEF files
@@ -56,19 +55,19 @@ Every functional port has a register on the block side, placed at its pin.
 Each port budget is the external delay that the block allows, for inputs and
 outputs alike, and counts from the mean arrival of its clock at the block's
 registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10
-fF. The pin sides below are those of the routed layout of run top_route_5.
+fF. The pin sides below are those of the routed layout of run release_1.
 
 ======= ==================================================== ===== ============= =====================
 Edge    Ports                                                Pins  Clock         Budget in func, mbist
 ======= ==================================================== ===== ============= =====================
 North   ``te<r>_req_*``, ``te<r>_rsp_*``, r = 0 to 3         812   ``core_clk``  400 ps
-North   ``test_mode``, at x = 447.0 um                       1     static        400 ps
+North   ``test_mode``, at x = 310.2 um                       1     static        400 ps
 West    ``host_rd_*``, ``cmd_*``                             668   ``core_clk``  550 ps
 South   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``        19    ``ring_clk``  5 ns
 South   ``scan_in``, ``scan_out``, ``scan_en``,              77    ``core_clk``  400 ps
         ``scan_phase_out``, ``mbist_*``
-South   ``core_rst_n``, at x = 485.6 um                      1     ``core_clk``  400 ps
-South   ``core_clk`` at x = 485.5 um, ``ring_clk``,          3     clocks
+South   ``core_rst_n``, at x = 525.3 um                      1     ``core_clk``  400 ps
+South   ``core_clk`` at x = 517.1 um, ``ring_clk``,          3     clocks
         ``scan_clk``
 ======= ==================================================== ===== ============= =====================
 
@@ -84,13 +83,13 @@ every port, is timed against phase 0.
 The timing views carry the block's clock latency from its pins to the
 registers, slices included, so time the block in the chip with these views
 and propagated clocks. The latency over all registers of the views of run
-handoff_1, for a rising edge with no transition time at the pin:
+release_1, for a rising edge with no transition time at the pin:
 
 ============ ================= ================= =================
 Clock        SS, min to max    TT, min to max    FF, min to max
 ============ ================= ================= =================
-``core_clk`` 503 to 636 ps     395 to 495 ps     335 to 424 ps
-``ring_clk`` 245 to 263 ps     180 to 194 ps     146 to 157 ps
+``core_clk`` 472 to 552 ps     363 to 434 ps     304 to 373 ps
+``ring_clk`` 235 to 256 ps     177 to 192 ps     146 to 158 ps
 ============ ================= ================= =================
 
 
@@ -171,26 +170,37 @@ SRAM clear and the MBIST results.
 Power and bumps
 ---------------
 
-The block takes its supply from bumps on a 50 um pitch over its whole area,
-which feed its M8 and M9 meshes. Below them it has M7 straps, and each slice
-joins the grid through its M6 straps. The block uses no layer above M9.
-
-.. admonition:: Placeholder: bump map
-
-   The bump map is being redesigned. The sites of the VDD and VSS bumps, the
-   pad size that the chip's bumps must have and the straps that they land on
-   will be given here from the run that lays out the new grid.
+The block takes its supply from bumps on a 50 um pitch over the whole block,
+which feed the M8 and M9 meshes. The bumps stand on one grid from (25, 25) um,
+20 × 7 sites on 1,010.880 × 333.180 um, and VDD and VSS alternate in both
+directions as a checkerboard with VDD at (25, 25) um. ``flow/gmtt_top/bumps.csv``
+lists each site with its rail. A VDD site has three 2 um VDD straps of M9 under
+a pad of 16 um and a VSS site two VSS straps, and the sign-off feeds each bump
+along those straps. The chip's bumps must land on these sites with pads of at
+least that size and connect only to the straps of their own rail. Below them
+the block has M7 straps, and each slice connects through its M6 straps. The
+block uses no layer above M9, and the chip may route over it only on layers
+that the block leaves free.
 
 The limit is 3% static drop per rail at 1.25 times the power of the
 sustained all-hit workload, inside the block alone. It is shared as 0.6%
 inside a slice and 1.8% at the top, and holds again in shift with every chain
-toggling.
+toggling. The SRAMs' power is the specification's estimate. Figures of run
+release_1, with the workload at TT:
 
-.. admonition:: Placeholder: IR figures
+=================================== ================ ================
+Figure                              VDD              VSS
+=================================== ================ ================
+Slice, worst static drop            0.35%            0.36%
+Top, worst static drop              1.21%            1.65%
+Summed, at 1.25 times the power     1.95%            2.51%
+=================================== ================ ================
 
-   The static drop of each level and rail, its worst spot, and the workload
-   power that it rests on will be given here from the sign-off runs of the
-   new grid.
+The slice's worst spot is at its descriptor SRAM, the top's at ``u_slice7``,
+near (885, 66) um. The workload draws 567.5 mW in the block, 68.3 mW in each
+slice. In shift with every chain toggling the block draws 487.1 mW and the
+drop is 0.30% in the slice and 1.03% (VDD) and 1.40% (VSS) at the top, 1.66%
+and 2.13% summed at 1.25 times that power (run release_1).
 
 
 Scan test
@@ -303,33 +313,8 @@ The bench's mbist run applies five passes: a clean one, stuck cells in half
 of the memories, in the other half, in all 48, and a clean one again. Each
 pass took 2,565 cycles on the RTL (``make bench`` at commit dcf3949) and on
 the synthesized and final netlists of both levels, from three random starts
-and from all ones (gate-level runs of signoff_slice_3 and signoff_top_5). In
+and from all ones (gate-level runs of signoff_slice_3 and signoff_top_5, and
+again of release_1). In
 every pass ``mbist_done`` read 1 and stayed 1 until ``mbist_en`` fell,
 ``mbist_fail`` read 0 after the clean passes and 1 after the others, and
 ``MBIST_FAIL`` named exactly the memories that held a stuck cell.
-
-Power
------
-
-The block takes its supply from bumps on a 50 um pitch over the whole block,
-which feed the M8 and M9 meshes. The bumps stand on one grid from (25, 25) um,
-20 × 7 sites on 1,010.880 × 333.180 um, and VDD and VSS alternate in both
-directions as a checkerboard with VDD at (25, 25) um. ``flow/gmtt_top/bumps.csv``
-lists each site with its rail. A VDD site has three 2 um VDD straps of M9 under
-a pad of 16 um and a VSS site two VSS straps, and the sign-off feeds each bump
-along those straps. The chip's bumps must land on these sites with pads of at
-least that size and connect only to the straps of their own rail. Below them
-the block has M7 straps, and each slice connects through its M6 straps. The
-block uses no layer above M9, and the chip may route over it only on layers
-that the block leaves free.
-
-The block's static IR limit is 3% per rail at 1.25 times the power of the
-sustained all-hit workload, which includes no drop outside the block. The
-SRAMs draw an estimated 288 mW at full access. The workload's total power is
-planned to be measured by the workload run and stated in the README.
-
-
-.. admonition:: Placeholder: MBIST duration
-
-   The number of ``core_clk`` cycles from the rise of ``mbist_en`` to
-   ``mbist_done`` is being measured and will be given here with its run.

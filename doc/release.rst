@@ -3,13 +3,17 @@ Release 1.0
 
 Release 1.0 hands Gainsboro-MTT to chip integration as the hard block
 ``gmtt_top`` with its eight ``gmtt_slice`` instances, and the views that
-``make handoff`` writes (Integration notes, section Hand-off views). This page
-is filled from the latest run of each check. The release run, ``make
-signoff`` and ``make handoff`` from a clean checkout of the release commit,
-will replace every figure below with its own and name itself as their run.
+``make handoff`` writes (Integration notes, section Hand-off views). Every
+figure on this page comes from the release run, ``make signoff`` from a clean
+checkout of the release commit into an empty build folder, recorded in
+``runs/release_1.rst``, and from ``make handoff`` on that run's build folder.
 
-The block is not signed off. Both levels are OPEN, and the open items below
-stand in ``signoff/pending``, or are named here where they are not yet there.
+The block is not signed off. The slice signs off (SIGNOFF PASS). The top
+fails its sign-off on one setup path group at SS (-4.6 ps), one pin's slew
+(328.4 ps against 320 ps) and the record of its figures, and the project's
+own checks of flat timing, the clock through the hierarchy and idle power
+miss their limits. Each open item stands in ``signoff/pending`` and in the
+table at the end of this page.
 
 
 Commit
@@ -18,15 +22,23 @@ Commit
 =================================== ==============================================
 Item                                Commit
 =================================== ==============================================
-Release                             placeholder: set by the release run
-RTL freeze                          b8eb108, with three changes after it, each
-                                    quoting its report line
-Slice sign-off (signoff_slice_3)    64ccafd
-Top sign-off (signoff_top_5)        71af1b8, on the layout of top_route_5 (e877a4d)
-Flat timing (flat_4)                a7ee748
-Hand-off views (handoff_1)          8be2c40, on the layouts of signoff_slice_3
-                                    and signoff_top_5
+Release                             ef962a0
+RTL freeze                          b8eb108, with the changes after it each
+                                    quoting the report line that called for it
+                                    (last: 01b8706 and dfeedcd, assertions that
+                                    rest in test mode; 57b1779, clock-gated
+                                    branch selects)
+Release run                         release_1, at ef962a0
+Hand-off views                      release_1's build folder, at ef962a0
 =================================== ==============================================
+
+Commits after ef962a0 change documents, records and ``signoff/pending``, and
+two of the project's own checks that the release run showed wrong: the IR
+sum in shift, which named the run without its plus sign and could not read
+the slice's shift power at the top (4b062cc, fd9a9b4), and ``make
+flat-timing``, which exited 0 on FLAT FAIL (821b783). None changes the
+RTL, the constraints, the flow or the sign-off's configuration, so the
+layouts and sign-off reports of the release stand for later commits too.
 
 
 Sign-off verdicts
@@ -35,77 +47,100 @@ Sign-off verdicts
 ============== ======= ================================================ ===============
 Level          Verdict Checks                                           Run
 ============== ======= ================================================ ===============
-``gmtt_slice`` OPEN    26 passed. Open: gatesim. Not applicable:        signoff_slice_3
-                       frozen, antenna, rebuilt, levels, goals, faults,
-                       record
-``gmtt_top``   OPEN    26 passed. Open: gatesim, ir, levels. Not        signoff_top_5
-                       applicable: frozen, antenna, rebuilt, faults,
-                       record
+``gmtt_slice`` PASS    29 passed. Not applicable: frozen, antenna,      release_1
+                       rebuilt, levels, faults
+``gmtt_top``   FAIL    27 passed. Failed: slack, electrical, record.    release_1
+                       Not applicable: frozen, antenna, rebuilt, faults
 ============== ======= ================================================ ===============
 
-The top's ``levels`` check is open because the slice's verdict is. The
-project's own checks:
+The release run's top verdict is FAIL, not OPEN, because its three failed
+checks were listed in ``signoff/pending`` only after the run. With them
+listed, the same layout reads OPEN. The project's own checks, as ``make
+signoff`` ran them; it ended with ``signoff: failed: gmtt_top hier-clock
+idle-power ir-sum-shift``. ``make flat-timing`` printed FLAT FAIL but
+exited 0, so that list left it out; commit 821b783 makes it fail.
 
 ======================================== ======= ==========================================
-Check                                    Result  Run
+Check                                    Result  Figure, run release_1
 ======================================== ======= ==========================================
-Floorplan, utilization, SLVT and chains  pass    signoff_slice_3 and top_route_5
+Floorplan, utilization, SLVT and chains  pass    every target met
 (``make check-final``)
-Scan shift through every chain           pass    7151433 for the slice, top_route_5 for the
-(``make shift-slice``, ``shift-top``)            top
-Flat timing (``make flat-timing``)       fail    flat_4
-Clock through the hierarchy              fail    flat_4
+Flat timing (``make flat-timing``)       fail    setup -1.6 ps (func SS), hold -19.5 ps
+                                                 (shift FF) and -15.9 ps (capture FF), all
+                                                 on ports
+Clock through the hierarchy              fail    skew 122.9 ps, insertion 617.8 ps, SS
 (``make hier-clock``)
-IR sum of both levels (``make ir-sum``)  fail    signoff_slice_3 and signoff_top_5
-Idle power (``make idle-power``)         fail    idle_power_1
-Hand-off views (``make check-handoff``)  pass    handoff_1
+IR sum of both levels (``make ir-sum``)  pass    1.95% VDD, 2.51% VSS
+Idle power (``make idle-power``)         fail    block 24.8%, slice 17.8%, top's own cells
+                                                 77.3% of full load
+IR sum in shift (``make ir-sum-shift``)  fail,   1.66% VDD, 2.13% VSS; the run's script
+                                         then    named the shift run without its plus
+                                         pass    sign and could not read the top's slice
+                                                 power, fixed in 4b062cc and fd9a9b4
+Shift charge (``make shift-charge``)     done    430.2 pC staggered against 1,369.5 pC
+Scan shift (``make shift-slice``,        pass    4 of 4 slice chains; 36 of 36 top chains
+``shift-top``)                                   from both alignments
+Four states (``make xcheck``)            pass    3 of 3 runs, no control output unknown
+Hand-off views (``make handoff``)        pass    9 views of the slice, 13 of the top
 ======================================== ======= ==========================================
 
 
 Targets
 -------
 
-=================================== ======================== ======================================== ============================
-Target                              Specification            Measured                                 Run (commit)
-=================================== ======================== ======================================== ============================
-Sustained hits, four engines on     at least 4,000           4,000                                    bench ``workload``,
-four slices                         translations per 1,000                                            signoff_slice_3 (64ccafd)
+=================================== ======================== ======================================== ==================
+Target                              Specification            Measured                                 Run
+=================================== ======================== ======================================== ==================
+Sustained hits, four engines on     at least 4,000           4,000                                    release_1
+four slices                         translations per 1,000
                                     cycles
-Hit latency, port to port, strided  at most 22 cycles        19                                       bench ``latency``,
-keys included                                                                                         signoff_slice_3 (64ccafd)
-Bench runs on RTL                   all pass                 12 of 12                                 CI at both levels (ed08467)
-Bench runs on the netlists          all pass                 23 of 24 at each level, the scan test    signoff_slice_3 (64ccafd),
-                                                             failing                                  signoff_top_5 (71af1b8)
-Line and branch coverage            at least 90%             slice 99.8% and 99.8%, top 99.9% and     CI (ed08467)
+Hit latency, port to port, strided  at most 22 cycles        19                                       release_1
+keys included
+Hit checked against pending         every bench run          12 of 12 runs, 32,498 hits checked, 955  ``make bench`` at
+invalidations at the tag compare                             with an invalidation pending             4be14c8
+Bench runs on RTL                   all pass                 15 of 15 through the slice, 17 of 17 at  release_1
+                                                             the top
+Bench runs on the netlists          all pass                 24 of 24 at each level                   release_1
+Line and branch coverage            at least 90%             slice 99.8% and 99.8%, top 99.9% and     release_1
                                                              99.9%
-Mutants caught, general and         26 of 30 and 14 of 20    slice 30 and 19, top 28 and 18           CI (ed08467)
+Mutants caught, general and         26 of 30 and 14 of 20    slice 30 and 19, top 28 and 18           release_1
 control draw
-Slice setup and hold, every mode    no violation             setup +37.7 ps at SS, hold +12.0 ps at   signoff_slice_3 (64ccafd)
+Slice setup and hold, every mode    no violation             setup +37.7 ps at SS, hold +12.0 ps at   release_1
                                                              FF
-Top setup and hold, func and mbist  no violation             setup +22.4 ps at SS, hold +5.5 ps at    signoff_top_5 (71af1b8)
-                                                             FF
-Top setup and hold, shift and       no violation             setup +303.2 ps at SS, hold +4.3 ps at   signoff_top_5 (71af1b8)
-capture                                                      FF (capture)
-Flat timing, every mode, SS and FF  no violation             setup -27.8 ps (func SS), hold -17.5 ps  flat_4 (a7ee748)
-                                                             (func FF) and -28.1 ps (capture FF)
-Core clock skew and insertion       100 ps, 595 ps           172.7 ps, 703.9 ps                       flat_4 (a7ee748)
+Top setup and hold, func and mbist  no violation             setup -4.6 ps at SS (7 endpoints), hold  release_1
+                                                             +10.0 ps at FF
+Top setup and hold, shift and       no violation             setup +191.7 ps at SS, hold +6.2 ps at   release_1
+capture                                                      FF
+Slew, capacitance and fanout        no violation             slice none, top one pin at 328.4 ps      release_1
+                                                             against 320 ps
+Flat timing, every mode, SS and FF  no violation             setup -1.6 ps (func SS), hold -19.5 ps   release_1
+                                                             (shift FF) and -15.9 ps (capture FF)
+Core clock skew and insertion       100 ps, 595 ps           122.9 ps, 617.8 ps                       release_1
 through the hierarchy, SS
-Slice utilization                   54%                      54.7% routed                             signoff_slice_3 (64ccafd)
-Channels between slices             at most 12 um            10 um                                    top_route_5 (e877a4d)
-SLVT share of cells                 at most 28%              8.2% slice, 14.4% top                    top_route_5 (e877a4d)
-Slice cells                         limit 116,000            58,023 synthesized, 69,819 routed        signoff_slice_3 (64ccafd)
-Top own cells                       limit 75,000             37,392 synthesized, 59,933 routed        top_route_5 (e877a4d)
-Slice area, die area                at most 29,900 and       29,813 and 336,805 um2                   specification, section
-                                    343,000 um2                                                       Floorplan
-Static IR at 1.25 times the         3% per rail              3.60% VDD, 4.54% VSS                     signoff_slice_3 and
-workload's power, both levels                                                                         signoff_top_5 (71af1b8)
-Static IR in shift, every chain     3% per rail              not run                                  none
-toggling
-Scan shift through every chain      every chain              4 of 4 in the slice, 36 of 36 at the     shift-slice (7151433),
-                                                             top                                      top_route_5 (e877a4d)
-Idle standard-cell power            at most 15% of full      24.6% for the block (slice 17.8%, top's  idle_power_1 (55f7e13)
-                                    load                     own cells 76.4%)
-=================================== ======================== ======================================== ============================
+Slice utilization                   54%                      54.7% routed                             release_1
+Channels between slices             at most 12 um            10 um                                    release_1
+SLVT share of cells                 at most 28%              8.2% slice, 12.4% top                    release_1
+Slice cells                         limit 116,000            58,023 synthesized, 69,819 routed        release_1
+Top own cells                       limit 75,000             37,517 synthesized, 61,757 routed        release_1
+Slice area, die area                at most 29,900 and       29,813 and 336,805 um2                   release_1
+                                    343,000 um2
+Static IR, each level               0.6% slice, 1.8% top     slice 0.35% and 0.36%, top 1.21% and     release_1
+                                                             1.65% (VDD, VSS)
+Static IR at 1.25 times the         3% per rail              1.95% VDD, 2.51% VSS                     release_1
+workload's power, both levels
+Static IR in shift, every chain     3% per rail summed       slice 0.30% and 0.30%, top 1.03% and     release_1,
+toggling, each level and summed                              1.40%, summed 1.66% and 2.13%            ``make
+                                                                                                      ir-sum-shift``
+Scan shift through every chain,     every chain              4 of 4 in the slice, 36 of 36 at the     release_1
+final netlists                                               top from both alignments
+Idle standard-cell power            at most 15% of full      24.8% for the block (slice 17.8%, top's  release_1
+                                    load                     own cells 77.3%)
+MBIST, March C- on all 48 SRAMs     passes on both final     2,565 core cycles a pass, 20 of 20       release_1
+                                    netlists                 passes at each level, synthesized and
+                                                             final
+No control output unknown after     RTL and final netlists   none in 2,000 cycles, 3 of 3 runs        release_1
+reset, four states
+=================================== ======================== ======================================== ==================
 
 
 What was checked
@@ -117,7 +152,7 @@ those checks left out, from their notes:
 * DRC ran the deck on 65 of the slice's 325 windows and on 694 of the top's
   3,468, about a fifth of each die. Another seed draws other windows. Markers
   in rules that stock blocks break too are not judged: 32,459 in 11 rules in
-  the slice and 970,722 in 16 rules at the top.
+  the slice and 1,752,670 in 16 rules at the top.
 * The kit has no LVS deck, so LVS traced the metal and vias of the GDS to the
   cells' pins and extracted no device. At the top the slices were traced to
   their pins and checked inside at their own level. The SRAMs were taken as
@@ -128,27 +163,30 @@ those checks left out, from their notes:
   slice 17 of 36,308 compare points rest on 20,000 random cycles rather than
   a proof.
 * The top was timed with the slice's Liberty views, not flat. The project's
-  flat timing covers the hierarchy (flat_4). One set of extraction rules
-  serves every corner. Paths through the SRAMs rest on typical-only views
-  with a 10% derate and are estimates.
+  flat timing covers the hierarchy. One set of extraction rules serves every
+  corner. Paths through the SRAMs rest on typical-only views with a 10%
+  derate and are estimates.
 * Power and IR rest on activity from a zero-delay run, so glitch power is
   left out, and on the estimated SRAM power of the specification. IR is
   static, with ideal supplies at the slice's M6 supply pins and at the top's
   bump points.
-* Crossings: shift mode was not searched. At the top the crossings of
-  ``core_rst_n`` into the divider start and of ``u_test.run`` into the stop
-  gates are listed with their reasons and not verified. Gray coding, pulse
-  widths and the stability of crossing data are left to the bench.
+* Crossings: shift mode was not searched in the slice. At the top the
+  crossings of ``core_rst_n`` into the divider start and of ``u_test.run``
+  into the stop gates are listed with their reasons and not verified. Gray
+  coding, pulse widths and the stability of crossing data are left to the
+  bench.
 * The shift mode's false path to the D pins across phase groups
-  (``constraints/gmtt_top.sdc``, line 254) is not proved by the sign-off. Its
-  reason stands above it in the SDC.
+  (``constraints/gmtt_top.sdc``) is not proved by the sign-off. Its reason
+  stands above it in the SDC.
 * Nets with a non-default routing rule were held to the LEF's spacing, not to
   that rule's.
 * The scan shift simulations run in zero delay, so they confirm the order of
   the test steps at the ports but not their timing.
 * The hand-off check reads the files. It does not time the views.
-
-Not run: static IR in shift with every chain toggling.
+* Four mutants survive at the top (29, 30, 94 and 96) and one in the slice
+  (95). ``tb/README.rst`` gives the argument for each; top mutant 30 is seen
+  only in a netlist simulation, ``make shift-top`` on a netlist with its
+  fault.
 
 
 Open items
@@ -157,34 +195,27 @@ Open items
 =========================== =========================================== ===========================================================
 Item                        Figure                                      Cause, and run
 =========================== =========================================== ===========================================================
-``gmtt_slice:gatesim``      scan test fails, 1 of 24 items, every seed  The slice netlist's chains shift data into the top RTL's
-                                                                        fill credit inputs, whose assertion ``credit_bounded``
-                                                                        judges them while ``test_mode`` is 1. signoff_slice_3
-``gmtt_top:gatesim``        scan test fails, 1 of 24 items, every seed  The top netlist's chains shift data into the slice RTL's
-                                                                        inputs, whose assertions (a second ``inv_sync`` before
-                                                                        ``inv_done``) judge them in test mode. signoff_top_5
-``gmtt_top:ir``             2.53% on VDD at ``u_slice7``, 3.27% on VSS  The 5 um alternating M8 and M9 meshes, each bump fed along
-                            at ``u_slice5``, against 1.8%               its strap. The bump map is being redesigned. signoff_top_5
-``gmtt_top:levels``         open                                        The slice's verdict is OPEN. signoff_top_5
-``ir_sum``                  3.60% on VDD, 4.54% on VSS at 1.25 times    The top's drop above. signoff_slice_3, signoff_top_5
-                            the workload's power, against 3%
-``flat_timing``             setup -27.8 ps (func SS, host read          The flat SDC takes each clock's mean arrival over the
-                            inputs), hold -17.5 ps (func FF) and        slices' registers too, which arrive 40 to 50 ps later than
-                            -28.1 ps (capture FF) on completion         the top's own. flat_4
-                            outputs
-``hier_clock``              skew 172.7 ps against 100 ps, insertion     The slices' trees add 184 to 241 ps behind their pins, and
-                            703.9 ps against 595 ps, SS                 the top was balanced to slice views without wire delays
-                                                                        (below). flat_4, top_clock_1, handoff_1
-``mutant_survivors``        top 29, 30, 94 and 96, slice 95             Faults that no port shows, with the reasons in
-                                                                        ``tb/README.rst``. Both levels pass both draws. CI
-``idle_power``              block 24.6% of full load (slice 17.8%,      The slice's input queue and miss tracker and the top's
-                            top's own cells 76.4%), against 15%         slice branches are never gated. idle_power_1
-Slice views of the flow     clock tree 154 ps and ``rsp_valid`` 283 ps  ``make abstract-slice`` writes the views without the
-                            at SS, against 220 ps and 447 ps with       extracted wires, and the top was built and signed off
-                            wires                                       against them. Not yet in ``signoff/pending``. handoff_1
-``test_mode`` pin side      north edge at x = 447.0 um, against the     The pin script and the floorplan check both take every
-                            south edge                                  name that begins with ``te`` for a requester port. Not yet
-                                                                        in ``signoff/pending``. top_route_5
-Static IR in shift          not run                                     No configuration gives the shift activity. Not yet in
-                                                                        ``signoff/pending``
+``gmtt_top:slack``          setup -4.6 ps at SS in func and mbist, 7    The flow read these paths 5.4 ps better than the sign-off
+                            host read inputs                            and aimed at 0. A setup aim of 10 ps in the routed repair
+                                                                        met them at +0.1 ps in a trial that was not kept.
+                                                                        release_1, top_route_7
+``gmtt_top:electrical``     slew 328.4 ps against 320 ps at one pin     The wire of input ``te2_req_offset[44]`` runs 133 um from
+                                                                        its north pin over the upper slice row to the spine, where
+                                                                        its first cell can stand. release_1, top_route_7
+``gmtt_top:record``         cell area and setup slack differ from the   The record holds signoff_top_5's figures; no later run
+                            recorded figures                            wrote it. release_1
+``flat_timing``             setup -1.6 ps (func SS), hold -19.5 ps      The top's own setup miss, and port paths in test modes:
+                            (shift FF) and -15.9 ps (capture FF)        the scan phase clocks take their port reference as the
+                                                                        mean over every register, the slices' too in the flat
+                                                                        run. release_1
+``hier_clock``              skew 122.9 ps against 100 ps, insertion     Half of the skew is each slice's own tree (184 to 241 ps);
+                            617.8 ps against 595 ps, SS                 three trunks were tried. release_1, top_clock_1 and 2
+``idle_power``              block 24.8% of full load (slice 17.8%,      The slice's input queue and miss tracker and the top's
+                            top's own cells 77.3%), against 15%         slice branches are never gated. The gating plan is
+                                                                        reviewed (R5-1 to R5-12) and not built. release_1
+``branch_switch_exit``      leaving test mode with ``scan_clk``         The test side of each branch is a plain AND. ``make
+                            running cuts a 0.25 ns pulse on             bench-clock-switch`` at 4be14c8: both cases fail
+                            ``clk_slice[2]``
+``test_mode_pin_side``      north edge at x = 310.2 um, against the     The pin script and the floorplan check take every name
+                            south edge                                  that begins with ``te`` for a requester port. release_1
 =========================== =========================================== ===========================================================

@@ -1088,28 +1088,29 @@ cells by their stop gate, flops by their clock and logic by the flops that
 feed it. A group's energy per period divided by the supply is the charge
 that it draws in its quarter of 1.25 ns. The figures are at TT, 0.7 V, the
 sign-off's power corner, and rest on typical SRAM models, so they are
-estimates. They were taken on the layouts of signoff_slice_3 and
-signoff_top_5 and will be taken again on the final layouts.
+estimates. They were taken on the final layouts by the release run
+(release_1); the figures of the earlier layouts (shift_power_1) differ by
+under 1.5%.
 
 ==================================== ================ =====================
 Charge in a quarter period (pC)      Standard cells   With SRAMs at their
                                                       full-access power
 ==================================== ================ =====================
-Group 0 (slices 0 and 4, top logic)  422.0            995.0
-Group 1 (slices 1 and 5)             314.7            887.7
-Group 2 (slices 2 and 6)             316.2            889.2
-Group 3 (slices 3 and 7)             321.0            894.0
-Peak quarter, staggered              434.3            1,007.3
-Peak quarter, every chain at once    1,375.2          3,667.1
+Group 0 (slices 0 and 4, top logic)  430.2            1,003.2
+Group 1 (slices 1 and 5)             326.8            899.7
+Group 2 (slices 2 and 6)             332.4            905.4
+Group 3 (slices 3 and 7)             332.4            905.4
+Peak quarter, staggered              430.2            1,003.2
+Peak quarter, every chain at once    1,369.5          3,661.4
 ==================================== ================ =====================
 
-With the stagger the worst quarter draws 434 pC, about 0.35 A over its
-1.25 ns, against 1,375 pC when every chain is clocked on one edge, which is
-less than a third. In shift a slice takes 58.07 mW (22.07 mW of it in standard cells) and
-the block 487.8 mW, against 567.1 mW in the workload. The static drop in
-shift is 0.297% on VDD and 0.304% on VSS in the slice, within its 0.6%, and
-2.151% and 2.790% at the top, over its 1.8% as in the workload (run
-shift_power_1).
+With the stagger the worst quarter draws 430 pC, about 0.34 A over its
+1.25 ns, against 1,370 pC when every chain is clocked on one edge, 3.18
+times as much. In shift a slice takes 58.07 mW and the block 487.1 mW,
+against 567.5 mW in the workload. The static drop in shift is 0.297% on VDD
+and 0.304% on VSS in the slice, within its 0.6%, and 1.028% and 1.401% at
+the top, within its 1.8%; at 1.25 times the shift power the levels sum to
+1.66% and 2.13%, within 3% (run release_1, ``make ir-sum-shift``).
 
 
 Floorplan
@@ -1302,14 +1303,14 @@ against 3% (run top_ir_1).
 =========================== ============ ============ ================ ============================
 Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
-Static IR, slice, workload  0.6%         0.6%         0.36% VSS        signoff_slice_3
-Static IR, top, workload    1.8%         0.5%         1.65% VSS        top_ir_1
-Static IR, shift            as above     as above     slice 0.30%,     shift_power_1, before
-                                                      top 2.79% (VSS)  the grid of top_ir_1
-Idle standard-cell power    15% of full  under 15%    not yet          workload, idle activity
+Static IR, slice, workload  0.6%         0.6%         0.36% VSS        release_1
+Static IR, top, workload    1.8%         0.5%         1.65% VSS        top_ir_1, release_1
+Static IR, shift            as above     as above     slice 0.30%,     release_1
+                                                      top 1.40% (VSS)
+Idle standard-cell power    15% of full  under 15%    24.8%, block     release_1
                             load
-SLVT cells, slice           28%          under 28%    8.0% placed      slice_place_3
-SLVT cells, top             28%          under 28%    not yet          sign-off of the top
+SLVT cells, slice           28%          under 28%    8.2% routed      release_1
+SLVT cells, top             28%          under 28%    12.4% routed     release_1
 Slice cells                 116,000      58,000       57,738           first synthesis
 Top cells                   75,000       37,500       37,450           top_place_4
 Slice area (um2)            29,900       29,813       29,813           slice_route_1

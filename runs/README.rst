@@ -37,7 +37,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_3`_               routed        +0.2       0           +12.4      --        0      8,452 um2, 58,672 cells
 `top_clock_1`_               clock trials  --         --          --         --        --     tree builder trials
 `signoff_slice_3`_           sign-off      +37.7      --          +12.0      --        0      54.7%, 69,819 cells
-`signoff_top_3`_             sign-off      -- (stopped) --         +5.9       --        --     8,452 um2, 58,672 cells
+`signoff_top_3`_             sign-off      --         --          +5.9       --        --     8,452 um2, 58,672 cells (stopped)
 `top_route_4`_               routed        +1.5       0           +12.6      --        0      8,467 um2, 59,534 cells
 `signoff_top_4`_             sign-off      -124.5     --          -22.4      --        0      8,467 um2, 59,534 cells
 `flat_3`_                    flat timing   -193.6     --          -32.7      --        --     whole hierarchy
@@ -50,6 +50,10 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `shift_top_1`_               scan pattern  --         --          --         --        --     top and 8 slices
 `shift_power_1`_             shift power   --         --          --         --        --     slice and top
 `top_ir_1`_                  routed, IR    +0.7       0           +13.5      --        0      8,530 um2, 60,191 cells
+`top_clock_2`_               clock trials  --         --          --         --        --     two trunks, not kept
+`top_route_6`_               routed        +0.8       0           +10.2      --        0      8,745 um2, 61,757 cells
+`release_1`_                 sign-off      -4.6       --          +6.2       --        0      8,583 um2, 61,757 cells (top)
+`top_route_7`_               routed        +10.5      0           +10.2      --        0      8,745 um2, 61,761 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -89,3 +93,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _shift_top_1: shift_top_1.rst
 .. _shift_power_1: shift_power_1.rst
 .. _top_ir_1: top_ir_1.rst
+.. _top_clock_2: top_clock_2.rst
+.. _top_route_6: top_route_6.rst
+.. _release_1: release_1.rst
+.. _top_route_7: top_route_7.rst

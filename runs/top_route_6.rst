@@ -1,8 +1,8 @@
 Top route 6: slice views with wires, port reference on the core branch
 ======================================================================
 
-``make abstract-slice gds THREADS=8``, first at commit 032109c and then, as the layout of `signoff_top_6
-<signoff_top_6.rst>`_, at commit e31f069. Three changes reached the first layout after `top_route_5
+``make abstract-slice gds THREADS=8``, first at commit 032109c and then at commit e31f069, the layout that `release_1
+<release_1.rst>`_ rebuilt to the same figures. Three changes reached the first layout after `top_route_5
 <top_route_5.rst>`_:
 
 * Every branch of ``u_test`` selects its functional clock with a clock gate on ``core_clk`` or

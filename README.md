@@ -20,41 +20,50 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS (`runs/slice_route_1`,
-`runs/top_route_5`) and the RTL was frozen at b8eb108 (specification, section RTL
-freeze). Three RTL changes followed, each quoting the report line that called for
-it. The slice's third whole sign-off meets timing in every mode and corner and
-fails only the scan test of its gate-level runs (`runs/signoff_slice_3`). The top's
-fifth whole sign-off ran every check to its end and is OPEN with 26 checks passed
-(`runs/signoff_top_5`). It meets setup and hold in all four modes at SS, TT and FF,
-and its slew, clock, constraint, routing, DRC and LVS checks pass. It fails the
-static IR limit and the same scan test, and its `levels` check is open because the
-slice's verdict is. Flat timing misses on port paths only, the clock through the
-hierarchy is over both of its limits, and the idle power is over its limit at both
-levels. Every open item stands in [signoff/pending](signoff/pending).
+The design is not signed off. Release 1.0 is commit ef962a0 (`doc/release.rst`).
+Its release run, `make signoff` from a clean checkout into an empty build folder
+(`runs/release_1`), gives every figure below. The slice signs off: SIGNOFF PASS,
+29 checks passed, every mode met at SS, TT and FF and 24 of 24 gate-level runs. The
+top's sign-off FAILs on three checks and passes the other 27: setup misses by 4.6 ps
+at SS on seven host read inputs, one input's wire has a slew of 328.4 ps against 320
+ps, and the figures recorded from an earlier run no longer match. A trial with a
+setup aim in the routed repair met setup and left the slew, whose cause is in the pin
+plan (`runs/top_route_7`); it was not kept. Of the project's own checks, the IR sum
+passes, while flat timing misses on port paths only, the clock through the hierarchy
+is over both its limits, and the idle power is over its limit at both levels.
+The IR sum in shift, the scan shift of every chain, the four-state checks and the
+hand-off views pass. Every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload`, `runs/signoff_slice_3` (64ccafd) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_slice_3` (64ccafd) |
-| Bench runs on RTL | all pass | 12 of 12 | `signoff --only bench` at both levels in CI (ed08467) |
-| Bench runs on the netlists (gatesim) | all pass | 23 of 24 at each level, the scan test failing | `runs/signoff_slice_3` (64ccafd), `runs/signoff_top_5` (71af1b8) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `signoff --only coverage` in CI (ed08467) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `signoff --only mutants` in CI (ed08467) |
-| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/signoff_slice_3` (64ccafd) |
-| Top setup and hold, func and mbist | no violation | setup +22.4 ps at SS, hold +5.5 ps at FF | `runs/signoff_top_5` (71af1b8) |
-| Top setup and hold, shift and capture | no violation | setup +303.2 ps at SS, hold +4.3 ps at FF (capture) | `runs/signoff_top_5` (71af1b8) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -27.8 ps (func SS, host read inputs), worst hold -17.5 ps (func FF) and -28.1 ps (capture FF), both on completion outputs; shift and capture setup met | `make flat-timing`, `runs/flat_4` (a7ee748) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 172.7 ps, 703.9 ps | `make hier-clock`, `runs/flat_4` (a7ee748) |
-| Slice utilization | 54% | 54.7% routed | `runs/signoff_slice_3`, `make check-final` (64ccafd) |
-| Channels between slices | at most 12 um | 10 um | `runs/top_route_5`, `make check-final` (e877a4d) |
-| SLVT share of cells | at most 28% | 8.2% slice, 14.4% top (routed) | `make check-final`, `runs/top_route_5` (e877a4d) |
-| Slice cells | planned 58,000, limit 116,000 | 58,023 synthesized, 69,819 routed | `runs/signoff_slice_3` (64ccafd) |
-| Top own cells | planned 37,500, limit 75,000 | 37,392 synthesized, 59,933 routed | `runs/top_route_5` (e877a4d) |
-| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | `doc/specification.rst` section Floorplan |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 3.60% VDD, 4.54% VSS (top 2.53% and 3.27% at the workload's power, slice 0.35% and 0.36%) | `make ir-sum` on `runs/signoff_slice_3` and `runs/signoff_top_5` (71af1b8) |
-| Scan shift through every chain | every chain | 4 of 4 in the slice, 36 of 36 at the top | `make shift-slice` (7151433), `make shift-top` on the routed netlist of `runs/top_route_5` (e877a4d) |
-| Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.6% for the block (slice 17.8%, top's own cells 76.4%); 16.9% against the sustained stretch alone | `make idle-power` on `signoff --only power` over the workload run's idle window, `runs/idle_power_1` (55f7e13, layouts of e877a4d) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/release_1` (ef962a0) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/release_1` (ef962a0) |
+| Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's |
+| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | `runs/release_1` (ef962a0) |
+| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | `runs/release_1` (ef962a0) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `runs/release_1` (ef962a0) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `runs/release_1` (ef962a0) |
+| Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/release_1` (ef962a0) |
+| Top setup and hold, func and mbist | no violation | setup -4.6 ps at SS (7 endpoints), hold +10.0 ps at FF | `runs/release_1` (ef962a0) |
+| Top setup and hold, shift and capture | no violation | setup +191.7 ps at SS, hold +6.2 ps at FF | `runs/release_1` (ef962a0) |
+| Slew, capacitance and fanout | no violation | slice none; top one pin, 328.4 ps against 320 ps | `runs/release_1` (ef962a0) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -1.6 ps (func SS, host read input), worst hold -19.5 ps (shift FF, `scan_in[1]`) and -15.9 ps (capture FF, host read inputs), all on ports | `make flat-timing`, `runs/release_1` (ef962a0) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 122.9 ps, 617.8 ps | `make hier-clock`, `runs/release_1` (ef962a0) |
+| Slice utilization | 54% | 54.7% routed | `make check-final`, `runs/release_1` (ef962a0) |
+| Channels between slices | at most 12 um | 10 um | `make check-final`, `runs/release_1` (ef962a0) |
+| SLVT share of cells | at most 28% | 8.2% slice, 12.4% top (routed) | `make check-final`, `runs/release_1` (ef962a0) |
+| Slice cells | planned 58,000, limit 116,000 | 58,023 synthesized, 69,819 routed | `runs/release_1` (ef962a0) |
+| Top own cells | planned 37,500, limit 75,000 | 37,517 synthesized, 61,757 routed | `runs/release_1` (ef962a0) |
+| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/release_1` (ef962a0) |
+| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.21% and 1.65% (VDD, VSS) | `runs/release_1` (ef962a0) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.95% VDD, 2.51% VSS | `make ir-sum`, `runs/release_1` (ef962a0) |
+| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift` (fd9a9b4) on the shift power runs of `runs/release_1` (ef962a0) |
+| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 430.2 pC against 1,369.5 pC (standard cells), 3.18 times | `make shift-charge`, `runs/release_1` (ef962a0) |
+| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice`, `make shift-top`, `runs/release_1` (ef962a0) |
+| MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, 20 of 20 passes at each level, synthesized and final | gate-level runs of `runs/release_1` (ef962a0) |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.8% for the block (slice 17.8%, top's own cells 77.3%) | `make idle-power`, `runs/release_1` (ef962a0) |
+| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck`, `runs/release_1` (ef962a0) |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
 the first plan's 26,000 and 17,000 were exceeded by more than twice;
@@ -90,9 +99,11 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `make images` | Pictures of the routed layouts |
 | `make model` | The Murphi models (needs the Debian package rumur; not in CI) |
 
-A whole `signoff run` takes about 30 minutes for the slice at eight jobs and
-about three and a half hours for the top, 90 minutes of it in the top's DRC
-windows, so `make signoff` runs outside CI.
+In the release run, at eight threads, the slice went from synthesis to GDS in
+about 2 minutes and the top in about 4 (file times of `runs/release_1`), the slice's whole `signoff run` took 30 minutes and the top's
+118, the top's DRC windows ending last, and the project's own checks followed, so
+`make signoff` runs outside CI. Two sign-offs side by side ran out of the
+machine's 48 GB; `SIGNOFF_LEVEL_JOBS=2` allows it on a larger one.
 
 Build output goes to `build/`, which may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
