@@ -22,7 +22,8 @@ recorded in [runs/](runs/README.rst).
 
 The design is not signed off. Release 1.0 is commit ef962a0 (`doc/release.rst`).
 Its release run, `make signoff` from a clean checkout into an empty build folder
-(`runs/release_1`), gives every figure below. The slice signs off: SIGNOFF PASS,
+(`runs/release_1`), gives every figure below, but for two rows that name the later
+commit of their script or run. The slice signs off: SIGNOFF PASS,
 29 checks passed, every mode met at SS, TT and FF and 24 of 24 gate-level runs. The
 top's sign-off FAILs on three checks and passes the other 27: setup misses by 4.6 ps
 at SS on seven host read inputs, one input's wire has a slew of 328.4 ps against 320
@@ -32,7 +33,9 @@ plan (`runs/top_route_7`); it was not kept. Of the project's own checks, the IR 
 passes, while flat timing misses on port paths only, the clock through the hierarchy
 is over both its limits, and the idle power is over its limit at both levels.
 The IR sum in shift, the scan shift of every chain, the four-state checks and the
-hand-off views pass. Every open item stands in
+hand-off views pass. Two of the project's checks were fixed after the run: the IR
+sum in shift could not read the shift reports, and `make flat-timing` exited 0 on
+a miss (`doc/release.rst`, section Commit). Every open item stands in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
