@@ -5,7 +5,7 @@ A trial of the top's final stage, on a copy of the build folder of `release_1 <r
 ef962a0), with two changes that were not committed:
 
 * ``flow/gmtt_top/final.tcl`` set a setup aim of 10 ps and a slew aim of 10% for the repair on extracted
-  wires, and the repair hook passed them on as ``-setup_margin 10`` and ``-design_args {-slew_margin 10}``.
+  wires, and the repair hook (``tools/hooks/route_repair.tcl``) passed both on to the repair.
 * Nothing else changed. The slice's stages were held as built (``-o`` on its final files), and ``make
   final-top THREADS=4`` redid the top's detailed route, repair, fill and GDS.
 
@@ -28,8 +28,8 @@ Cells                              61,757           61,761
 ================================== ================ ================
 
 The setup aim closed the miss, with 0.1 ps to spare, so the flow and the sign-off still differ by about
-10 ps on these paths. The slew aim did nothing for the miss: the repair warned that the slew limit less its
-margin was still not met at three drivers, input ports among them (``te1_req_length[4]``), and left them.
+10 ps on these paths. The slew aim did nothing for the miss: the repair reported three drivers, input ports among them
+(``te1_req_length[4]``), that it could not bring within the limit less its margin, and left them.
 The net of ``te2_req_offset[44]`` runs 133 um from its pin on the north edge, over the upper row of slices,
 to the spine, where its first cell can stand; a buffer can go nowhere nearer the pin than the spine. The
 cause is the pin side of the requester ports over a row of hard blocks, and its fix is in the pin plan (pins
