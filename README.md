@@ -42,7 +42,7 @@ a miss (`doc/release.rst`, section Commit). Every open item stands in
 |---|---|---|---|
 | Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/release_1` (ef962a0) |
 | Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/release_1` (ef962a0) |
-| Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's |
+| Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's, `runs/release_1` section Beside the release run |
 | Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | `runs/release_1` (ef962a0) |
 | Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | `runs/release_1` (ef962a0) |
 | Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `runs/release_1` (ef962a0) |
