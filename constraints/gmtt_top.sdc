@@ -211,10 +211,10 @@ if {$functional} {
   set ring [at_mean_arrival ring_clk]
 
   # requesters, 400 ps
-  set_input_delay {*}$core -max 400 [ports_like in {te*}]
-  set_input_delay {*}$core -min 0 [ports_like in {te*}]
-  set_output_delay {*}$core -max 400 [ports_like out {te*}]
-  set_output_delay {*}$core -min 0 [ports_like out {te*}]
+  set_input_delay {*}$core -max 400 [ports_like in {te[0-9]_*}]
+  set_input_delay {*}$core -min 0 [ports_like in {te[0-9]_*}]
+  set_output_delay {*}$core -max 400 [ports_like out {te[0-9]_*}]
+  set_output_delay {*}$core -min 0 [ports_like out {te[0-9]_*}]
 
   # host read and commands, 550 ps
   set_input_delay {*}$core -max 550 [ports_like in {host_* cmd_*}]
@@ -237,6 +237,9 @@ if {$functional} {
 }
 
 # Port budgets, shift and capture: 40% of the phase that clocks each port's registers
+# Each phase's reference leaves out the slices' own registers, which the flat run holds and the top's run
+# does not, so that both runs take the same reference. The mean over every register moved the flat run's
+# reference and broke its hold on scan_in and the host read inputs by up to 19.5 ps (runs/release_1).
 # In shift, top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. In
 # capture every branch runs on phase 0. Every other port meets phase 0, core_clk and ring_clk among them, since
 # they are no clocks in these modes.
@@ -258,7 +261,7 @@ if {!$functional} {
   }
   lset phase_ports 0 [concat [lindex $phase_ports 0] $others]
   for {set phase 0} {$phase < 4} {incr phase} {
-    set outside [at_mean_arrival scan_ph$phase]
+    set outside [at_branch_mean scan_ph$phase {u_slice*}]
     set ports [lindex $phase_ports $phase]
     set inputs {}
     set outputs {}

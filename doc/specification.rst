@@ -1192,6 +1192,21 @@ sequencer at its west end beside their ports.
 Slices route on M1 to M6 and the top on M1 to M7. Requester wires cross the
 north row on M7, and test and ring wires cross the south row on M7.
 
+Over the north row the slices' M7 supply straps take half of M7, and a track
+must keep clear of them by its spacing, so about 5 free tracks remain per
+micron. The requester pins are therefore spread evenly over a window of 320 um,
+centred on the mean place that the pin placer gives them and in its order,
+which holds 1,644 free tracks (figure ``requester_pin_tracks`` of the
+placement), so the 812 wires take half of them. Packed into the 80 um above
+the crossbar, as the pin placer left them, the wires detoured up to 54 um along
+the edge, and one input broke the slew limit (run release_1).
+
+The global route keeps half of M2 and M3 for the detailed router, where the
+cells' pins are reached, and a quarter of M4 to M7. The wires that cross the
+spine take 65% of the raw M4 and M6 tracks, so a reserve of half on those
+layers left 36,898 tracks of overflow that the detailed route then cleared
+without a marker (run release_1).
+
 
 Power
 -----

@@ -306,7 +306,7 @@ def check_top(design, lef, args):
         if place is None:
             fail(f"top: {name} is not placed")
             continue
-        if name.startswith("te"):
+        if re.match(r"te\d+_", name):
             wanted.append((name, "N", side(place)))
         elif name.startswith(("host_", "cmd_")):
             wanted.append((name, "W", side(place)))

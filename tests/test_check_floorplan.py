@@ -86,19 +86,22 @@ def main():
             failed += 1
 
     # Broken copies
-    text = open(PLACED).read()
+    texts = {"slice": open(PLACED).read(), "top": open(TOP_PLACED).read()}
     for case in json.load(open(CASES)):
-        if case.get("level", "slice") == "top":
+        level = case.get("level", "slice")
+        if case["edit"] in ("offset_bumps", "stray_feed"):
             status, output = run_check("top", TOP_PLACED, break_bumps(case))
         else:
+            text = texts[level]
             broken = break_def(text, case)
             if broken == text:
                 print(f"FAIL {case['name']}: the edit changed nothing")
                 failed += 1
                 continue
-            path = os.path.join(WORK, case["edit"] + ".def")
+            path = os.path.join(WORK, f"{level}_{case['edit']}.def")
             open(path, "w").write(broken)
-            status, output = run_check("slice", path)
+            extra = ["--lef", os.path.join(ROOT, "build", "gmtt_slice", "gmtt_slice.lef")] if level == "top" else []
+            status, output = run_check(level, path, extra)
         hits = [line for line in output.splitlines() if line.startswith("FAIL") and case["expect"] in line]
         if status != 0 and hits:
             print(f"pass {case['name']}: {hits[0]}")

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 proc total_overflow {text} {
   set overflow ""
   foreach line [split $text \n] {
-    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)} $line -> overflow
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
   }
   return $overflow
 }

@@ -26,6 +26,10 @@ save_stage 6_route
 # Repair timing on extracted wires, with hold to the margin of the earlier stages
 # The tool layer's hook runs the rounds of repair, routing and extraction.
 set hold_margin 10
+# Setup and slew are aimed above the limits, because sign-off read the routed top 5.4 ps later on the host
+# read inputs than the flow did, and a 10 ps aim left only 0.1 ps (runs/release_1, top_route_7)
+set route_setup_margin 15
+set route_slew_margin 10
 run_hook route_repair
 report_figure 6_route_markers $markers
 

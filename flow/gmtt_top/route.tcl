@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 proc total_overflow {text} {
   set overflow ""
   foreach line [split $text \n] {
-    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / \d+ / (\d+)} $line -> overflow
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
   }
   return $overflow
 }
@@ -24,9 +24,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 run_hook groute_start
 
 # Route on the gcell grid, with part of each layer kept for the detailed router
+# M2 and M3 keep half their tracks for pin access. Above them the wires are long runs through the spine and
+# over the slice rows with few pins. The wires across the spine take 65% of the raw M4 and M6 tracks, so a
+# reserve of half there counted 36,898 tracks of overflow that the detailed router cleared to no marker
+# (runs/release_1). Those layers keep a quarter.
 file mkdir $build/reports
-set layer_adjustment 0.5
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-$max_layer 0.25
 with_output_to_variable route_log {
   global_route -congestion_report_file $build/reports/5_groute.congestion.rpt -allow_congestion -verbose
 }
@@ -49,7 +53,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 detailed_placement
-with_output_to_variable route_log { global_route -end_incremental }
+with_output_to_variable route_log { global_route -end_incremental -verbose }
 puts $route_log
 set overflow [total_overflow $route_log]
 run_hook groute_overflow

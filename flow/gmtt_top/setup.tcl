@@ -34,6 +34,7 @@ set core_margin 1.08
 set macro_halo_x 6.0
 set macro_halo_y 6.0
 set centre_pin_window 20.0
+set requester_pin_window 320.0
 set tap_distance 25
 
 # Cells that carry the test clocks, which the SDC names or the chains are grouped by
