@@ -1201,11 +1201,12 @@ placement), so the 812 wires take half of them. Packed into the 80 um above
 the crossbar, as the pin placer left them, the wires detoured up to 54 um along
 the edge, and one input broke the slew limit (run release_1).
 
-The global route keeps half of M2 and M3 for the detailed router, where the
-cells' pins are reached, and a quarter of M4 to M7. The wires that cross the
-spine take 65% of the raw M4 and M6 tracks, so a reserve of half on those
-layers left 36,898 tracks of overflow that the detailed route then cleared
-without a marker (run release_1).
+The global route keeps half of every layer for the detailed router. The wires
+that cross the spine take 65% of the raw M4 and M6 tracks, so the route counts
+about 30,000 tracks of overflow at the crossbar, which the detailed route clears
+without a marker. A reserve of a quarter on M4 to M7 cleared that overflow, but
+the clock branch nets then lost their M6 routes and the skew through the
+hierarchy grew by 49 ps (run top_route_8).
 
 
 Power

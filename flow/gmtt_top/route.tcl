@@ -24,13 +24,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 run_hook groute_start
 
 # Route on the gcell grid, with part of each layer kept for the detailed router
-# M2 and M3 keep half their tracks for pin access. Above them the wires are long runs through the spine and
-# over the slice rows with few pins. The wires across the spine take 65% of the raw M4 and M6 tracks, so a
-# reserve of half there counted 36,898 tracks of overflow that the detailed router cleared to no marker
-# (runs/release_1). Those layers keep a quarter.
+# A quarter kept on M4 to M7 cleared the overflow, but the clock branch nets then lost their M6 routes and
+# one slice's branch came 57 ps late (runs/top_route_8), so every layer keeps half.
 file mkdir $build/reports
-set_global_routing_layer_adjustment M2-M3 0.5
-set_global_routing_layer_adjustment M4-$max_layer 0.25
+set layer_adjustment 0.5
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 with_output_to_variable route_log {
   global_route -congestion_report_file $build/reports/5_groute.congestion.rpt -allow_congestion -verbose
 }
