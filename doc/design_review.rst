@@ -278,7 +278,7 @@ yet is marked as such.
        top balances its registers against the slice as built (154 against
        220 ps of clock latency at SS). Two trunks of the project's own were
        tried and not kept (top_clock_2).
-     - ``make hier-clock``: 122.9 ps and 617.8 ps in release_1 (134.2 and 626.2 ps on the first layout with the new views, top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
+     - ``make hier-clock``: 115.6 ps and 603.8 ps on top_route_8 (122.9 and 617.8 ps in release_1, 134.2 and 626.2 ps on the first layout with the new views, top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2. Each slice's own spread is about 107 ps of it
    * - R4-4
      - With no requests the block drew 24.6% of its full-load standard-cell
        power against 15% (idle_power_1).
@@ -301,8 +301,11 @@ yet is marked as such.
        because the top was timed against slice views without wire delays
        and the flat run used another clock reference.
      - high
-     - The slice's views carry the extracted wires (row R4-3).
-     - ``make flat-timing`` in release_1: the functional misses are gone; setup -1.6 ps (the top's own miss) and test-mode hold misses on ports remain, from the scan phase clocks' reference (``flat_timing`` in signoff/pending)
+     - The slice's views carry the extracted wires (row R4-3). The scan
+       phases take their port reference without the slices' registers, as
+       ``core_clk`` does, so the top's run and the flat run use one
+       reference (specification, section Timing budgets).
+     - ``make flat-timing`` on top_route_8: every mode met at SS and FF, worst setup +6.5 ps and hold +8.9 ps (release_1: -1.6 ps and -19.5 ps)
    * - R4-7
      - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
        the ring branch. The core and slice branches had the same select.
@@ -322,8 +325,8 @@ yet is marked as such.
        detailed route cleared. The synthesis note on the phase divider's
        same-edge reads was not settled. The top had 5,593 hold cells.
      - low
-     - The crossbar region that holds the overflow is named, and a routability-driven placement was tried without effect; the overflow is not cleared. SV-258 was settled by reading the capture sequence. The hold cells were counted by class, and the class from the port reference on a slice branch (2,668 cells) was removed.
-     - top_route_6
+     - The crossbar region that holds the overflow is named, and a routability-driven placement was tried without effect. Spreading the requester pins took the first route's overflow from 38,484 to 17,401 tracks, and a quarter reserve on M4 to M7 cleared it to 9 but routed clock branch nets on M4 and M2; the overflow is not cleared. SV-258 was settled by reading the capture sequence. The hold cells were counted by class, and the class from the port reference on a slice branch (2,668 cells) was removed.
+     - top_route_6, top_route_8
    * - R5-1
      - In the gating plan a request leaves the crossbar's queue and takes
        its credit at the same edge at which the lane register of a stopped

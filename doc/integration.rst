@@ -55,25 +55,25 @@ Every functional port has a register on the block side, placed at its pin.
 Each port budget is the external delay that the block allows, for inputs and
 outputs alike, and counts from the mean arrival of its clock at the block's
 registers. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs load 10
-fF. The pin sides below are those of the routed layout of run release_1.
+fF. The pin sides below are those of the routed layout of run top_route_8.
 
 ======= ==================================================== ===== ============= =====================
 Edge    Ports                                                Pins  Clock         Budget in func, mbist
 ======= ==================================================== ===== ============= =====================
 North   ``te<r>_req_*``, ``te<r>_rsp_*``, r = 0 to 3         812   ``core_clk``  400 ps
-North   ``test_mode``, at x = 310.2 um                       1     static        400 ps
 West    ``host_rd_*``, ``cmd_*``                             668   ``core_clk``  550 ps
 South   ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``        19    ``ring_clk``  5 ns
 South   ``scan_in``, ``scan_out``, ``scan_en``,              77    ``core_clk``  400 ps
         ``scan_phase_out``, ``mbist_*``
 South   ``core_rst_n``, at x = 525.3 um                      1     ``core_clk``  400 ps
-South   ``core_clk`` at x = 517.1 um, ``ring_clk``,          3     clocks
+South   ``test_mode``, at x = 505.4 um                       1     static        400 ps
+South   ``core_clk`` at x = 517.9 um, ``ring_clk``,          3     clocks
         ``scan_clk``
 ======= ==================================================== ===== ============= =====================
 
-North and south pins are on M7, west pins on M4 and M6. The specification
-puts ``test_mode`` on the south edge. The placed pin stands on the north
-edge among the requester pins, which the release notes list as open.
+North and south pins are on M7, west pins on M4 and M6. The requester pins
+are spread evenly from x = 356.1 to 672.1 um, so that their M7 wires run
+straight down between the north row's supply straps.
 
 In shift and capture every port has 40% of the 5 ns phase period, 2.0 ns.
 In shift ``scan_in[c]`` and ``scan_out[c]`` are timed against the phase of
@@ -83,7 +83,9 @@ every port, is timed against phase 0.
 The timing views carry the block's clock latency from its pins to the
 registers, slices included, so time the block in the chip with these views
 and propagated clocks. The latency over all registers of the views of run
-release_1, for a rising edge with no transition time at the pin:
+release_1, for a rising edge with no transition time at the pin, is below.
+The top's views of the layout of run top_route_8 were written and checked
+again (HANDOFF PASS), but these figures were not read from them.
 
 ============ ================= ================= =================
 Clock        SS, min to max    TT, min to max    FF, min to max

@@ -219,3 +219,10 @@ Item                        Figure                                      Cause, a
 ``test_mode_pin_side``      north edge at x = 310.2 um, against the     The pin script and the floorplan check take every name
                             south edge                                  that begins with ``te`` for a requester port. release_1
 =========================== =========================================== ===========================================================
+
+After the release, commit 142d20f rebuilt the top with its requester pins spread,
+``test_mode`` on the south edge, one port reference for the scan phases and a
+setup aim in the routed repair (run top_route_8). Its sign-off, run
+signoff_top_6, closes ``gmtt_top:slack``, ``gmtt_top:electrical``,
+``gmtt_top:record``, ``flat_timing`` and ``test_mode_pin_side``, and opens
+``gmtt_top:sdc``. signoff/pending lists what is open now.

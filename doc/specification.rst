@@ -820,8 +820,14 @@ Timing budgets
 --------------
 
 All targets hold at SS, 0.63 V, 100 C with OCV, hold at FF too, with 30 ps of
-setup and 8 ps of hold uncertainty. A port budget counts from the mean clock
-arrival at the port registers.
+setup and 8 ps of hold uncertainty. A top port budget counts from the clock
+arrival at one reference register, the register of the top's own that lies
+nearest the clock's mean arrival at every corner. The slices' registers are
+left out, and for ``core_clk`` also the crossbar's lane and response
+registers and the boundary registers, which sit on the slice branches while
+the functional ports reach only the core branch. The top's own runs and the
+flat run take the same register, so both see one reference. A slice port
+budget counts from the mean arrival at the slice's registers.
 
 Top ports
 ~~~~~~~~~

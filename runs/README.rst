@@ -54,6 +54,8 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_6`_               routed        +0.8       0           +10.2      --        0      8,745 um2, 61,757 cells
 `release_1`_                 sign-off      -4.6       --          +6.2       --        0      8,583 um2, 61,757 cells (top)
 `top_route_7`_               routed        +10.5      0           +10.2      --        0      8,745 um2, 61,761 cells
+`top_route_8`_               routed        +15.8      0           +12.6      30858     0      9,588 um2, 67,179 cells
+`signoff_top_6`_             sign-off      +1.8       --          +10.1      --        0      9,426 um2, 67,179 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -97,3 +99,5 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_6: top_route_6.rst
 .. _release_1: release_1.rst
 .. _top_route_7: top_route_7.rst
+.. _top_route_8: top_route_8.rst
+.. _signoff_top_6: signoff_top_6.rst

@@ -25,16 +25,16 @@ gmtt_top,bench_idle_start_ns,6045.5
 gmtt_top,bench_translations_per_kcycle,4000
 gmtt_top,bench_workload_end_ns,5528.5
 gmtt_top,bench_workload_start_ns,3528.5
-gmtt_top,cell_area_um2,8777.29
+gmtt_top,cell_area_um2,9425.91
 gmtt_top,core_area_um2,68361
 gmtt_top,die_area_um2,336805
 gmtt_top,excepted_endpoints,29723
 gmtt_top,exceptions,16
-gmtt_top,hold_slack_ns,0.004253
+gmtt_top,hold_slack_ns,0.010105
 gmtt_top,max_delays_ns,10.75
 gmtt_top,period_ns,1
-gmtt_top,power_mw,567.09
-gmtt_top,setup_slack_ns,0.022388
-gmtt_top,synth_cells,37392
+gmtt_top,power_mw,567.912
+gmtt_top,setup_slack_ns,0.001834
+gmtt_top,synth_cells,37517
 gmtt_top,timed_endpoints,115572
-gmtt_top,wire_length_um,1.57175e+06
+gmtt_top,wire_length_um,1.64929e+06

@@ -20,53 +20,52 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit ef962a0 (`doc/release.rst`).
-Its release run, `make signoff` from a clean checkout into an empty build folder
-(`runs/release_1`), gives every figure below, but for two rows that name the later
-commit of their script or run. The slice signs off: SIGNOFF PASS,
-29 checks passed, every mode met at SS, TT and FF and 24 of 24 gate-level runs. The
-top's sign-off FAILs on three checks and passes the other 27: setup misses by 4.6 ps
-at SS on seven host read inputs, one input's wire has a slew of 328.4 ps against 320
-ps, and the figures recorded from an earlier run no longer match. A trial with a
-setup aim in the routed repair met setup and left the slew, whose cause is in the pin
-plan (`runs/top_route_7`); it was not kept. Of the project's own checks, the IR sum
-passes, while flat timing misses on port paths only, the clock through the hierarchy
-is over both its limits, and the idle power is over its limit at both levels.
-The IR sum in shift, the scan shift of every chain, the four-state checks and the
-hand-off views pass. Two of the project's checks were fixed after the run: the IR
-sum in shift could not read the shift reports, and `make flat-timing` exited 0 on
-a miss (`doc/release.rst`, section Commit). Every open item stands in
-[signoff/pending](signoff/pending).
+The design is not signed off. Release 1.0 is commit ef962a0 (`doc/release.rst`),
+and its release run, `make signoff` from a clean checkout into an empty build
+folder, is `runs/release_1`. The slice has not changed since, and it signs off in
+that run: SIGNOFF PASS, 29 checks passed, every mode met at SS, TT and FF and 24
+of 24 gate-level runs. The top's layout was rebuilt after the release with its
+requester pins spread over the north edge, `test_mode` on the south edge, one port
+reference for the scan phases and a setup aim in the routed repair
+(`runs/top_route_8`). Its sign-off (`runs/signoff_top_6`, commit 142d20f) passes
+28 checks, setup, hold and slew among them, and FAILs on one: the nine scan inputs
+and outputs of phase 1 hold their budget 10.9 ps short against the mean clock
+arrival, because their reference register is not the mean. Of the project's own
+checks, flat timing, the IR sums, the scan shift of every chain, the four-state
+checks and the hand-off views pass, while the clock through the hierarchy is over
+both its limits and the idle power is over its limit at both levels. Rows marked
+release_1 come from the release run, the top's rows from signoff_top_6. Every open
+item stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/release_1` (ef962a0) |
 | Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/release_1` (ef962a0) |
 | Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's, `runs/release_1` section Beside the release run |
-| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | `runs/release_1` (ef962a0) |
-| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | `runs/release_1` (ef962a0) |
+| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | `runs/release_1` (ef962a0); top again in `runs/signoff_top_6` (142d20f) |
+| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | slice `runs/release_1` (ef962a0), top `runs/signoff_top_6` (142d20f) |
 | Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | `runs/release_1` (ef962a0) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | `runs/release_1` (ef962a0) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 28 and 18 | slice `runs/release_1` (ef962a0), top `runs/signoff_top_6` (142d20f) |
 | Slice setup and hold, every mode | no violation | every mode met: setup +37.7 ps at SS, hold +12.0 ps at FF | `runs/release_1` (ef962a0) |
-| Top setup and hold, func and mbist | no violation | setup -4.6 ps at SS (7 endpoints), hold +10.0 ps at FF | `runs/release_1` (ef962a0) |
-| Top setup and hold, shift and capture | no violation | setup +191.7 ps at SS, hold +6.2 ps at FF | `runs/release_1` (ef962a0) |
-| Slew, capacitance and fanout | no violation | slice none; top one pin, 328.4 ps against 320 ps | `runs/release_1` (ef962a0) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | worst setup -1.6 ps (func SS, host read input), worst hold -19.5 ps (shift FF, `scan_in[1]`) and -15.9 ps (capture FF, host read inputs), all on ports | `make flat-timing`, `runs/release_1` (ef962a0) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 122.9 ps, 617.8 ps | `make hier-clock`, `runs/release_1` (ef962a0) |
+| Top setup and hold, func and mbist | no violation | setup +1.8 ps at SS, hold +12.4 ps at FF | `runs/signoff_top_6` (142d20f) |
+| Top setup and hold, shift and capture | no violation | setup +218.1 ps at SS, hold +10.1 ps at FF | `runs/signoff_top_6` (142d20f) |
+| Slew, capacitance and fanout | no violation | none at either level; the top's worst slew 257.8 ps against 320 ps | slice `runs/release_1` (ef962a0), top `runs/signoff_top_6` (142d20f) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | every mode met: worst setup +6.5 ps (func SS), worst hold +8.9 ps (shift FF) | `make flat-timing`, `runs/signoff_top_6` (142d20f) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 115.6 ps, 603.8 ps | `make hier-clock`, `runs/signoff_top_6` (142d20f) |
 | Slice utilization | 54% | 54.7% routed | `make check-final`, `runs/release_1` (ef962a0) |
 | Channels between slices | at most 12 um | 10 um | `make check-final`, `runs/release_1` (ef962a0) |
-| SLVT share of cells | at most 28% | 8.2% slice, 12.4% top (routed) | `make check-final`, `runs/release_1` (ef962a0) |
+| SLVT share of cells | at most 28% | 8.2% slice, 15.1% top (routed) | `make check-final`, slice `runs/release_1` (ef962a0), top `runs/top_route_8` (142d20f) |
 | Slice cells | planned 58,000, limit 116,000 | 58,023 synthesized, 69,819 routed | `runs/release_1` (ef962a0) |
-| Top own cells | planned 37,500, limit 75,000 | 37,517 synthesized, 61,757 routed | `runs/release_1` (ef962a0) |
+| Top own cells | planned 37,500, limit 75,000 | 37,517 synthesized, 67,179 routed | `runs/signoff_top_6` (142d20f) |
 | Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/release_1` (ef962a0) |
-| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.21% and 1.65% (VDD, VSS) | `runs/release_1` (ef962a0) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.95% VDD, 2.51% VSS | `make ir-sum`, `runs/release_1` (ef962a0) |
-| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift` (fd9a9b4) on the shift power runs of `runs/release_1` (ef962a0) |
-| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 430.2 pC against 1,369.5 pC (standard cells), 3.18 times | `make shift-charge`, `runs/release_1` (ef962a0) |
-| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice`, `make shift-top`, `runs/release_1` (ef962a0) |
+| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.21% and 1.65% (VDD, VSS) | slice `runs/release_1` (ef962a0), top `runs/signoff_top_6` (142d20f) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.95% VDD, 2.51% VSS | `make ir-sum`, `runs/signoff_top_6` (142d20f) |
+| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift`, `runs/signoff_top_6` (142d20f) |
+| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 446.8 pC against 1,388.7 pC (standard cells), 3.11 times | `make shift-charge`, `runs/signoff_top_6` (142d20f) |
+| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` in `runs/release_1` (ef962a0), `make shift-top` in `runs/signoff_top_6` (142d20f) |
 | MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, 20 of 20 passes at each level, synthesized and final | gate-level runs of `runs/release_1` (ef962a0) |
-| Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.8% for the block (slice 17.8%, top's own cells 77.3%) | `make idle-power`, `runs/release_1` (ef962a0) |
-| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck`, `runs/release_1` (ef962a0) |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | 24.8% for the block (slice 17.8%, top's own cells 76.0%) | `make idle-power`, `runs/signoff_top_6` (142d20f) |
+| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck`, `runs/signoff_top_6` (142d20f) |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
 the first plan's 26,000 and 17,000 were exceeded by more than twice;
