@@ -236,10 +236,21 @@ if {$functional} {
   set_output_delay {*}$core -min 0 [ports_like out $test_patterns]
 }
 
+# Reference of the shift and capture port budgets: the mean arrival of each phase at the top's own registers
+# In the top's own runs the slices are macros, whose registers the mean leaves out, so the reference is the
+# sign-off's own (at_mean_arrival). The flat run holds the slices' registers too, and their mean moved its
+# reference and broke its hold on scan_in and the host read inputs by up to 19.5 ps (runs/release_1); it names
+# the slices' instances in ::flat_block_instances, and the same registers are then left out by name. Taking
+# that named reference in the top's own runs as well put phase 1's reference 10.9 ps before the sign-off's
+# mean, since the registers of phase 1 form two groups, on branches 1 and 5 (runs/signoff_top_6).
+proc phase_reference {clock} {
+  if {[info exists ::flat_block_instances]} {
+    return [at_branch_mean $clock [lmap instance $::flat_block_instances { string cat $instance * }]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # Port budgets, shift and capture: 40% of the phase that clocks each port's registers
-# Each phase's reference leaves out the slices' own registers, which the flat run holds and the top's run
-# does not, so that both runs take the same reference. The mean over every register moved the flat run's
-# reference and broke its hold on scan_in and the host read inputs by up to 19.5 ps (runs/release_1).
 # In shift, top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. In
 # capture every branch runs on phase 0. Every other port meets phase 0, core_clk and ring_clk among them, since
 # they are no clocks in these modes.
@@ -261,7 +272,7 @@ if {!$functional} {
   }
   lset phase_ports 0 [concat [lindex $phase_ports 0] $others]
   for {set phase 0} {$phase < 4} {incr phase} {
-    set outside [at_branch_mean scan_ph$phase {u_slice*}]
+    set outside [phase_reference scan_ph$phase]
     set ports [lindex $phase_ports $phase]
     set inputs {}
     set outputs {}

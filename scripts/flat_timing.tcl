@@ -156,6 +156,9 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
 set ::clock_tree_built 1
+# The port budgets count from the mean over the top's own registers, as in the top's own sign-off: the SDC leaves
+# out the registers of the instances named here
+set ::flat_block_instances $instances
 set here [pwd]
 cd $root
 if {[catch {read_sdc $sdc_file} message]} {
