@@ -32,6 +32,8 @@ module gmtt_test (
   logic divider_run;
   logic divider_a;
   logic divider_b;
+  logic divider_c;
+  logic divider_d;
   logic scan_ph0;
   logic scan_ph1;
   logic scan_ph2;
@@ -58,20 +60,26 @@ module gmtt_test (
 
   assign divider_run = test_mode & divider_start;
 
-  // divide scan_clk on both edges
+  // Divide scan_clk on both edges. Flops C and D carry the complements of A and B while the divider runs,
+  // so every phase rests low when it stops. A stop lands only where a phase falls anyway, so each phase pulse
+  // is one scan_clk period long whenever test_mode falls.
   always_ff @(posedge scan_clk) begin
     if (!divider_run) begin
       divider_a <= 1'b0;
+      divider_c <= 1'b0;
     end else begin
       divider_a <= ~divider_a;
+      divider_c <= divider_a;
     end
   end
 
   always_ff @(negedge scan_clk) begin
     if (!divider_run) begin
       divider_b <= 1'b0;
+      divider_d <= 1'b0;
     end else begin
       divider_b <= divider_a;
+      divider_d <= divider_c;
     end
   end
 
@@ -86,13 +94,13 @@ module gmtt_test (
     .Y(scan_ph1)
   );
 
-  INVx2_ASAP7_75t_R u_phase2 (
-    .A(divider_a),
+  BUFx4_ASAP7_75t_R u_phase2 (
+    .A(divider_c),
     .Y(scan_ph2)
   );
 
-  INVx2_ASAP7_75t_R u_phase3 (
-    .A(divider_b),
+  BUFx4_ASAP7_75t_R u_phase3 (
+    .A(divider_d),
     .Y(scan_ph3)
   );
 
@@ -111,27 +119,68 @@ module gmtt_test (
     );
   end
 
-  // An unused divider output can sit high with its gates' latches closed, so each group clock is
-  // cut with test_mode by a plain gate rather than by a clock gate.
-  for (genvar group = 0; group < 4; group++) begin : g_group
-    AND2x2_ASAP7_75t_R u_group_gate (
-      .A(phase_copy[group]),
-      .B(test_mode),
-      .Y(group_clk[group])
-    );
-  end
-
-  // Branch selects. The functional side of each branch is a clock gate on its own source clock, so a
-  // change of test_mode while core_clk or ring_clk is high takes effect only after that clock falls and
-  // never shortens its pulse. The test side is a plain gate, because a stopped divider output can sit
-  // high; scan_clk must be stopped before test_mode falls. Case analysis on test_mode still leaves no
-  // register without a clock. group_clk is already low in functional mode.
+  // Leaving test mode
+  // The test side of each branch is a clock gate, so the phase pulse in flight when test_mode falls ends
+  // whole. A phase that a stopped scan_clk left high keeps its gate open, so group_pass forces the test side
+  // low at the fourth core_clk edge after the fall, over 3 ns and so later than any phase pulse at 400 MHz.
+  // The core sides open two edges after that, and the ring side three ring_clk edges after test_left.
   logic function_mode;
+  logic test_left;
+  logic [1:0] left_delay;
+  logic ring_left;
+  logic group_pass;
+  logic core_side_enable;
+  logic ring_side_enable;
 
   INVx2_ASAP7_75t_R u_function_select (
     .A(test_mode),
     .Y(function_mode)
   );
+
+  gmtt_reset_sync u_leave_sync (
+    .clk(core_clk),
+    .rst_pin_n(function_mode),
+    .test_mode(1'b0),
+    .rst_n(test_left)
+  );
+
+  // Stale values from before test mode are masked by test_left, so these stages need no reset
+  always_ff @(posedge core_clk) begin
+    left_delay <= {left_delay[0], test_left};
+  end
+
+  gmtt_reset_sync u_ring_leave_sync (
+    .clk(ring_clk),
+    .rst_pin_n(test_left),
+    .test_mode(1'b0),
+    .rst_n(ring_left)
+  );
+
+  assign group_pass = test_mode | ~(test_left & left_delay[0]);
+  assign core_side_enable = function_mode & test_left & (&left_delay);
+  assign ring_side_enable = function_mode & ring_left;
+
+  // test side of each group, off in func and mbist
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    logic group_gated;
+
+    gmtt_clock_gate u_group_gate (
+      .clk(phase_copy[group]),
+      .enable(test_mode),
+      .test_enable(1'b0),
+      .clk_gated(group_gated)
+    );
+
+    AND2x2_ASAP7_75t_R u_group_hold (
+      .A(group_gated),
+      .B(group_pass),
+      .Y(group_clk[group])
+    );
+  end
+
+  // Branch selects. Each side of a branch is a clock gate on its own source clock, so neither side cuts a
+  // pulse when test_mode changes, and the functional side opens only once the test side is low. Case
+  // analysis on test_mode still leaves no register without a clock.
 
   // slice branches
   for (genvar slice = 0; slice < 8; slice++) begin : g_branch
@@ -140,7 +189,7 @@ module gmtt_test (
 
     gmtt_clock_gate u_function_gate (
       .clk(core_clk),
-      .enable(function_mode),
+      .enable(core_side_enable),
       .test_enable(1'b0),
       .clk_gated(core_side)
     );
@@ -165,7 +214,7 @@ module gmtt_test (
 
   gmtt_clock_gate u_core_function_gate (
     .clk(core_clk),
-    .enable(function_mode),
+    .enable(core_side_enable),
     .test_enable(1'b0),
     .clk_gated(core_side)
   );
@@ -189,7 +238,7 @@ module gmtt_test (
 
   gmtt_clock_gate u_ring_function_gate (
     .clk(ring_clk),
-    .enable(function_mode),
+    .enable(ring_side_enable),
     .test_enable(1'b0),
     .clk_gated(ring_side)
   );
@@ -424,11 +473,22 @@ module gmtt_test (
     else $error("phase groups stopped with %0d, %0d, %0d and %0d shift pulses", shift_rises[0], shift_rises[1],
                 shift_rises[2], shift_rises[3]);
 
-  // functional clocks
-  core_follows: assert property (@(edge core_clk) !test_mode |-> branch[8:0] == {9{core_clk}})
+  // Functional clocks, from the sixth rising edge of core_clk and the fifth of ring_clk after test_mode falls
+  logic [5:0] core_mode_history;
+  logic [4:0] ring_mode_history;
+
+  always_ff @(posedge core_clk) begin
+    core_mode_history <= {core_mode_history[4:0], test_mode};
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_mode_history <= {ring_mode_history[3:0], test_mode};
+  end
+
+  core_follows: assert property (@(edge core_clk) !test_mode && core_mode_history == '0 |-> branch[8:0] == {9{core_clk}})
     else $error("branches %b do not follow core_clk", branch[8:0] ^ {9{core_clk}});
 
-  ring_follows: assert property (@(edge ring_clk) !test_mode |-> clk_ring == ring_clk)
+  ring_follows: assert property (@(edge ring_clk) !test_mode && ring_mode_history == '0 |-> clk_ring == ring_clk)
     else $error("ring branch does not follow ring_clk");
 
   function_enable: assert property (@(edge core_clk) !test_mode |-> !scan_en_int)
