@@ -137,20 +137,45 @@ module gmtt_test (
     .Y(function_mode)
   );
 
+  // The leave stages run on core_clk and ring_clk, with scan_clk ORed in while test_mode is 1 so that they
+  // have a clock in every mode. They are held clear in test mode, and the AND can only end a scan_clk pulse
+  // when test_mode falls, never start one.
+  logic scan_clk_test;
+  logic leave_core_clk;
+  logic leave_ring_clk;
+
+  AND2x2_ASAP7_75t_R u_leave_scan (
+    .A(scan_clk),
+    .B(test_mode),
+    .Y(scan_clk_test)
+  );
+
+  OR2x2_ASAP7_75t_R u_leave_core_join (
+    .A(core_clk),
+    .B(scan_clk_test),
+    .Y(leave_core_clk)
+  );
+
+  OR2x2_ASAP7_75t_R u_leave_ring_join (
+    .A(ring_clk),
+    .B(scan_clk_test),
+    .Y(leave_ring_clk)
+  );
+
   gmtt_reset_sync u_leave_sync (
-    .clk(core_clk),
+    .clk(leave_core_clk),
     .rst_pin_n(function_mode),
     .test_mode(1'b0),
     .rst_n(test_left)
   );
 
   // Stale values from before test mode are masked by test_left, so these stages need no reset
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge leave_core_clk) begin
     left_delay <= {left_delay[0], test_left};
   end
 
   gmtt_reset_sync u_ring_leave_sync (
-    .clk(ring_clk),
+    .clk(leave_ring_clk),
     .rst_pin_n(test_left),
     .test_mode(1'b0),
     .rst_n(ring_left)
@@ -484,6 +509,10 @@ module gmtt_test (
   always_ff @(posedge ring_clk) begin
     ring_mode_history <= {ring_mode_history[3:0], test_mode};
   end
+
+  // test sides held low from the fourth core_clk edge, as the functional constraints assume
+  group_closed: assert property (@(posedge core_clk) !test_mode && core_mode_history[3:0] == '0 |-> !group_pass)
+    else $error("group_pass high four core_clk edges after test_mode fell");
 
   core_follows: assert property (@(edge core_clk) !test_mode && core_mode_history == '0 |-> branch[8:0] == {9{core_clk}})
     else $error("branches %b do not follow core_clk", branch[8:0] ^ {9{core_clk}});
