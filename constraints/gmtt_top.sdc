@@ -44,9 +44,9 @@ create_clock -name scan_clk -period 2500 [get_ports scan_clk]
 create_generated_clock -name scan_ph0 -source [get_ports scan_clk] -edges {1 3 5} [get_pins u_test.u_phase0/Y]
 # phase 1 follows the falling-edge flop
 create_generated_clock -name scan_ph1 -source [get_ports scan_clk] -edges {2 4 6} [get_pins u_test.u_phase1/Y]
-# phase 2 is phase 0 inverted
+# phase 2 is the complement of phase 0, from a flop of its own that rests low
 create_generated_clock -name scan_ph2 -source [get_ports scan_clk] -edges {3 5 7} [get_pins u_test.u_phase2/Y]
-# phase 3 is phase 1 inverted
+# phase 3 is the complement of phase 1, from a flop of its own that rests low
 create_generated_clock -name scan_ph3 -source [get_ports scan_clk] -edges {4 6 8} [get_pins u_test.u_phase3/Y]
 if {!$functional} {
   # The tester's copy of phase 0 is a forwarded clock.
@@ -74,6 +74,12 @@ if {$mode ne "mbist" && !$scan_free} {
   # MBIST runs only in its own mode
   set_case_analysis 0 [get_ports mbist_en]
 }
+if {$functional} {
+  # The test side of each branch is a clock gate enabled by test_mode, which timers do not all see through,
+  # followed by an AND with group_pass. In func and mbist group_pass is 0 from the fourth core_clk edge after
+  # test_mode falls (the RTL's group_closed assertion), so no phase reaches a branch.
+  set_case_analysis 0 [cell_pins u_test.g_group*.u_group_hold B]
+}
 if {$mode eq "shift"} {
   # In shift each copy mux passes its own phase, so the gate on its phase 0 side is off.
   set_case_analysis 0 [cell_pins u_test.g_copy*.u_copy_mux.u_gate1.u_cell ENA]
@@ -96,7 +102,8 @@ set_load 10 [all_outputs]
 # Crossings in the functional modes
 # The ring's writes and status copies cross by level handshakes, with the data held from request to
 # acknowledge, and the test sequencer's stop enables cross into the core branches, which ignore them while
-# test_mode is 0. Each crossing is bounded by one core period and has no hold check.
+# test_mode is 0. u_test's test_left clears the ring side's leave stages at once and is released through
+# their three stages. Each crossing is bounded by one core period and has no hold check.
 if {$functional} {
   set scan_clocks [get_clocks {scan_clk scan_ph*}]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -37,7 +37,7 @@ set centre_pin_window 20.0
 set tap_distance 25
 
 # Cells that carry the test clocks, which the SDC names or the chains are grouped by
-set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_gate u_test.*function_gate u_test.u_function_select}
+set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_* u_test.u_leave_scan u_test.*function_gate u_test.u_function_select}
 
 # Routing
 set min_layer M2
