@@ -3849,10 +3849,10 @@ module gmtt_tb;
                                                       phase_unknown_edges));
     endtask
 
-    // Leave test mode into both resets with scan_clk still running. The ports are not judged until the resets are
-    // released, because the flops hold shifted data until the reset has reached them.
-    static task automatic leave_test_mode();
-      note("test mode off, both resets");
+    // Leave test mode into both resets, with scan_clk still running unless it was stopped. The ports are not judged
+    // until the resets are released, because the flops hold shifted data until the reset has reached them.
+    static task automatic leave_test_mode(bit scan_stopped = 1'b0);
+      note(scan_stopped ? "test mode off with scan_clk stopped, both resets" : "test mode off, both resets");
       @(negedge core_clk);
       ports_ignored = 1'b1;
       test_mode = 1'b0;
@@ -3877,10 +3877,14 @@ module gmtt_tb;
           ports_ignored = 1'b0;
         end
         begin
-          repeat (8) @(posedge scan_clk);
-          watch_phase();
-          repeat (40) @(posedge scan_clk);
-          phase_watch = 1'b0;
+          if (scan_stopped) begin
+            repeat (40) @(posedge core_clk);
+          end else begin
+            repeat (8) @(posedge scan_clk);
+            watch_phase();
+            repeat (40) @(posedge scan_clk);
+            phase_watch = 1'b0;
+          end
           expect_true(phase_rises.size() == 0 && phase_unknown_edges == 0 && scan_phase_out === 1'b0,
                       $sformatf("scan_phase_out moved after test_mode fell (%0d rises, now %b)", phase_rises.size(),
                                 scan_phase_out));
@@ -4095,13 +4099,33 @@ module gmtt_tb;
       leave_test_mode();
       configure();
       branch_traffic(33);
+
+      // Shift again and stop scan_clk with two phases high, phases 0 and 1 in the ring run and phases 2 and 3 in
+      // the core run, then leave test mode. Every branch must run on its functional clock again.
+      note("test mode again, scan_clk stopped before test_mode falls");
+      scan_running = 1'b1;
+      repeat (8) @(posedge scan_clk);
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (40) @(posedge scan_clk);
+      do begin
+        @(posedge scan_clk);
+        #0.1;
+      end while (scan_phase_out !== ring_high);
+      scan_running = 1'b0;
+      #20.0;
+      leave_test_mode(1'b1);
+      configure();
+      branch_traffic(34);
       gmtt_tb_clock_pkg::pulse_check = 1'b0;
 
       // shortest pulses, and proof that the checker saw every branch
       for (int index = 0; index < gmtt_tb_clock_pkg::BRANCHES; index++) begin
-        note($sformatf("%s: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns",
+        note($sformatf("%s: %0d edges, shortest high %0.3f ns, shortest low %0.3f ns, shortest begun in test mode %0.3f ns",
                        gmtt_tb_clock_pkg::branch_name(index), gmtt_tb_clock_pkg::pulse_edges[index],
-                       gmtt_tb_clock_pkg::shortest_high[index], gmtt_tb_clock_pkg::shortest_low[index]));
+                       gmtt_tb_clock_pkg::shortest_high[index], gmtt_tb_clock_pkg::shortest_low[index],
+                       gmtt_tb_clock_pkg::shortest_test[index]));
         expect_true(gmtt_tb_clock_pkg::pulse_edges[index] > 0,
                     $sformatf("no edge of %s was judged, so the pulse checker is not in place",
                               gmtt_tb_clock_pkg::branch_name(index)));

@@ -38,8 +38,9 @@ module gmtt_tb_clock_check (
     logic mode_at_edge;
     bit started = 1'b0;
 
-    // A pulse is judged against half the period of the source that the branch had when it began. A pulse in
-    // which test_mode moved may end on either source, so it is judged against the shorter half period.
+    // A pulse is judged against half the period of the source that the branch had when it began. A pulse that
+    // began in functional mode and saw test_mode rise may end on either source, so it is judged against the
+    // shorter half period. One that began in test mode must be a whole phase pulse however test_mode moved.
     always @(branch[index]) begin
       realtime width;
       realtime limit;
@@ -50,10 +51,12 @@ module gmtt_tb_clock_check (
         if (started) begin
           width = $realtime - last_edge;
           functional_half = (index == 9) ? RING_HALF : core_half;
-          if (mode_change >= last_edge || test_mode !== mode_at_edge) begin
+          if (mode_at_edge === 1'b1) begin
+            limit = PHASE_HALF;
+          end else if (mode_change >= last_edge || test_mode !== mode_at_edge) begin
             limit = (functional_half < PHASE_HALF) ? functional_half : PHASE_HALF;
           end else begin
-            limit = mode_at_edge ? PHASE_HALF : functional_half;
+            limit = functional_half;
           end
           pulse_edges[index]++;
           if (!branch[index] && width < shortest_high[index]) begin
@@ -61,6 +64,9 @@ module gmtt_tb_clock_check (
           end
           if (branch[index] && width < shortest_low[index]) begin
             shortest_low[index] = width;
+          end
+          if (mode_at_edge === 1'b1 && width < shortest_test[index]) begin
+            shortest_test[index] = width;
           end
           if (width < limit - TOLERANCE) begin
             pulse_errors++;

@@ -11,6 +11,7 @@ package gmtt_tb_clock_pkg;
   int pulse_errors = 0;
   realtime shortest_high [BRANCHES];
   realtime shortest_low [BRANCHES];
+  realtime shortest_test [BRANCHES];
 
   function automatic string branch_name(int index);
     if (index < 8) begin
@@ -25,6 +26,7 @@ package gmtt_tb_clock_pkg;
       pulse_edges[index] = 0;
       shortest_high[index] = 1.0e9;
       shortest_low[index] = 1.0e9;
+      shortest_test[index] = 1.0e9;
     end
     pulse_errors = 0;
   endfunction
