@@ -3993,9 +3993,10 @@ module gmtt_tb;
 
       leave_test_mode();
 
-      // the requests offered in test mode are taken once the block is configured again
+      // the requests offered in test mode are taken once the block is configured again, and every slice answers
       configure();
       wait_quiet();
+      scan_slice_traffic(64'h300);
 
       // Enter test mode again with core_rst_n low. The divider must stay stopped while the pin is low, and the
       // tester then starts it by releasing the pin with scan_clk running.
@@ -4041,6 +4042,16 @@ module gmtt_tb;
       end
       leave_test_mode();
       configure();
+      wait_quiet();
+      scan_slice_traffic(64'h400);
+    endtask
+
+    // one request to every slice on the keys of the scan run, so that each branch clock is seen running again
+    static task automatic scan_slice_traffic(logic [63:0] offset);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        send(make_request(engine, key_of(engine, 30), offset, 64));
+        send(make_request(engine, key_of(engine + 4, 30), offset, 64));
+      end
       wait_quiet();
     endtask
 
