@@ -84,6 +84,12 @@ if {$mode eq "shift"} {
   # In shift each copy mux passes its own phase, so the gate on its phase 0 side is off.
   set_case_analysis 0 [cell_pins u_test.g_copy*.u_copy_mux.u_gate1.u_cell ENA]
 }
+if {!$functional} {
+  # u_test's leave stages run on core_clk and ring_clk joined with scan_clk, and are held clear while test_mode
+  # is 1, so core_clk and ring_clk, which the tester may run or hold low here, change nothing through these
+  # joins. They are taken as low, so scan_clk clocks the stages and no port that is no clock here gates it.
+  set_case_analysis 0 [cell_pins {u_test.u_leave_core_join u_test.u_leave_ring_join} A]
+}
 if {$mode eq "capture"} {
   # In capture each copy mux passes phase 0, so every branch is clocked in line and the gate on its own phase is off.
   set_case_analysis 0 [cell_pins u_test.g_copy*.u_copy_mux.u_gate0.u_cell ENA]
