@@ -38,7 +38,7 @@ set requester_pin_window 320.0
 set tap_distance 25
 
 # Cells that carry the test clocks, which the SDC names or the chains are grouped by
-set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_gate u_test.*function_gate u_test.u_function_select}
+set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_* u_test.u_leave_scan u_test.*function_gate u_test.u_function_select}
 
 # Routing
 set min_layer M2
