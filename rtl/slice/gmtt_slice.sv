@@ -191,6 +191,7 @@ module gmtt_slice
   gmtt_slice_inval u_inval (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .checks_off(checks_off),
     .inv_valid(inv_valid),
     .inv_kind(inv_kind),
@@ -232,6 +233,7 @@ module gmtt_slice
     .clk(clk),
     .clk_gated(clk_gated),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .checks_off(checks_off),
     .open(ready && !mbist_en),
     .stall_front(stall_front),
@@ -461,6 +463,7 @@ module gmtt_slice
     .clk(clk),
     .clk_gated(clk_gated),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .checks_off(checks_off),
     .divert(divert),
     .divert_miss(divert_miss),

@@ -7,6 +7,7 @@ module gmtt_slice_ingress
   input  logic clk,
   input  logic clk_gated,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic checks_off,
   input  logic open,
   input  logic stall_front,
@@ -106,10 +107,24 @@ module gmtt_slice_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the slot only while a slot enters or leaves it, because otherwise every idle cycle loads the empty
+  // slot again. An empty slot holds all zeros either way.
+  logic stage2_load;
+  logic stage2_clock;
+
+  assign stage2_load = !rst_n || (advance && (next_slot.valid || stage2.valid));
+
+  gmtt_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(stage2_load),
+    .test_enable(scan_en),
+    .clk_gated(stage2_clock)
+  );
+
+  always_ff @(posedge stage2_clock) begin
     if (!rst_n) begin
       stage2 <= '0;
-    end else if (advance) begin
+    end else begin
       stage2 <= next_slot;
     end
   end
@@ -123,10 +138,26 @@ module gmtt_slice_ingress
   assign enqueue = req_valid && !bypass;
   assign dequeue = take_new && !queue_empty;
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue[queue_write] <= arriving;
+  // Clock each queue entry only for its own write
+  for (genvar index = 0; index < INPUT_DEPTH; index++) begin : g_queue
+    logic entry_load;
+    logic entry_clock;
+    arrival_t entry;
+
+    assign entry_load = enqueue && (queue_write == 3'(index));
+
+    gmtt_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .clk_gated(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= arriving;
     end
+
+    assign queue[index] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module gmtt_slice_inval
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic checks_off,
 
   input  logic inv_valid,
@@ -102,14 +103,36 @@ module gmtt_slice_inval
     endcase
   end
 
-  // pending register and step sequence
+  // Clock the pending command only when one is accepted, and in reset
+  logic pending_load;
+  logic pending_clock;
+
+  assign pending_load = !rst_n || ((state == SEQ_IDLE) && inv_valid);
+
+  gmtt_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(pending_load),
+    .test_enable(scan_en),
+    .clk_gated(pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    if (!rst_n) begin
+      pending_kind <= 2'd0;
+      pending_page_2m <= 1'b0;
+      pending_operand <= 36'd0;
+    end else begin
+      pending_kind <= inv_kind;
+      pending_page_2m <= inv_page_2m;
+      pending_operand <= inv_operand;
+    end
+  end
+
+  // step sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEQ_IDLE;
       pending_valid <= 1'b0;
-      pending_kind <= 2'd0;
-      pending_page_2m <= 1'b0;
-      pending_operand <= 36'd0;
       sweep_index <= 8'd0;
     end else begin
       case (state)
@@ -117,9 +140,6 @@ module gmtt_slice_inval
           if (inv_valid) begin
             state <= SEQ_MARK;
             pending_valid <= 1'b1;
-            pending_kind <= inv_kind;
-            pending_page_2m <= inv_page_2m;
-            pending_operand <= inv_operand;
             sweep_index <= 8'd0;
           end
         end

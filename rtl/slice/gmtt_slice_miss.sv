@@ -7,6 +7,7 @@ module gmtt_slice_miss
   input  logic clk,
   input  logic clk_gated,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic checks_off,
 
   input  logic divert,
@@ -170,13 +171,35 @@ module gmtt_slice_miss
   assign accept_fill = fill_valid && (fill_slice == slice_index);
   assign write_buffer = buffer_valid[0];
 
-  always_ff @(posedge clk) begin
-    if (accept_fill) begin
-      buffer_kind[write_buffer] <= fill_kind;
-      buffer_id[write_buffer] <= fill_id[ENTRY_W-1:0];
-      buffer_status[write_buffer] <= fill_status;
-      buffer_data[write_buffer] <= fill_data;
+  // Clock each buffer entry only for its own fill
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic entry_load;
+    logic entry_clock;
+    logic [1:0] held_kind;
+    logic [ENTRY_W-1:0] held_id;
+    logic [3:0] held_status;
+    logic [255:0] held_data;
+
+    assign entry_load = accept_fill && (write_buffer == 1'(buffer));
+
+    gmtt_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .clk_gated(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      held_kind <= fill_kind;
+      held_id <= fill_id[ENTRY_W-1:0];
+      held_status <= fill_status;
+      held_data <= fill_data;
     end
+
+    assign buffer_kind[buffer] = held_kind;
+    assign buffer_id[buffer] = held_id;
+    assign buffer_status[buffer] = held_status;
+    assign buffer_data[buffer] = held_data;
   end
 
   always_ff @(posedge clk) begin
