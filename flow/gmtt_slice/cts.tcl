@@ -127,7 +127,7 @@ read_sdc $sdc_file
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corners 4_cts_tree
-report_clock_figures 4_cts_tree u_clock_gate.u_cell
+report_clock_figures 4_cts_tree *_gate.u_cell
 
 # Mend setup, then hold at both corners
 set hold_margin 10
@@ -143,7 +143,7 @@ estimate_parasitics -placement
 
 run_hook cts_end
 report_corners 4_cts
-report_clock_figures 4_cts u_clock_gate.u_cell
+report_clock_figures 4_cts *_gate.u_cell
 report_figure 4_cts_hold_cells [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
 report_stage 4_cts
 check_stage $strict_checks

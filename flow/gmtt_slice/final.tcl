@@ -51,7 +51,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }
 report_corners 6_final
-report_clock_figures 6_final u_clock_gate.u_cell
+report_clock_figures 6_final *_gate.u_cell
 report_stage 6_final
 check_stage $strict_checks
 report_figure 6_final_hold_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
