@@ -11,7 +11,7 @@ source $set_rc_script
 set_dont_use $dont_use_cells
 run_hook floorplan_start
 
-# Size the core from the netlist, the SRAMs and the growth of the scan swap
+# Take the frozen outline, and report the netlist's, the SRAMs' and the scan swap's share of it
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,17 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set netlist_area [cell_area]
 set sram_area [macro_area]
-set core_target [expr {($netlist_area + $scan_growth + $sram_area) / $utilization}]
-set core_height [expr {sqrt($core_target / $aspect_ratio)}]
-
-# The context SRAM stands at the west end and needs a strip of rows under it for the port logic.
-set ctx_master [[ord::get_db] findMaster fakeram_256x128]
-set ctx_height [expr {double([$ctx_master getHeight]) / $dbu}]
-set core_height [expr {max($core_height, $ctx_height + $port_strip)}]
-set core_height [snap $core_height 0.27]
-set core_width [snap [expr {$aspect_ratio * $core_height}] 0.432]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+if {abs([snap $core_width 0.432] - $core_width) > 1e-6 || abs([snap $core_height 0.27] - $core_height) > 1e-6} {
+  error "floorplan: the core of $die_width x $die_height um is off the site grid"
+}
 report_figure netlist_cell_area_um2 [format %.1f $netlist_area]
 report_figure scan_growth_um2 [format %.1f $scan_growth]
 report_figure sram_area_um2 [format %.1f $sram_area]

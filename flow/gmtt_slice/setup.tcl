@@ -21,14 +21,13 @@ set ::env(SIGNOFF_ROLE) slow
 set ::env(SCAN_FREE) 1
 
 # Floorplan
-# The core is sized at 51.5% for the netlist and the scan swap, since the clock tree and hold repair have added
-# about three points by the routed layout, which must come out at 54%.
-set utilization 0.515
-set aspect_ratio 2.0
+# The outline was frozen at RTL freeze at 243.216 x 122.580 um, the size that a core at 51.5% for the netlist
+# and the scan swap then gave (the clock tree and hold repair add about three points). The top's rows and its
+# die are built from it, so it stays whatever the netlist's area becomes.
+set die_size {243.216 122.580}
 set core_margin 1.08
 set macro_halo 2.0
 set pin_channel 16.0
-set port_strip 9.0
 set pin_layer M5
 set tap_distance 25
 
