@@ -362,11 +362,14 @@ SRAM clear ends, slice ``ready``                 4 + 256 = 260
 First request accepted                           263 (reset run of the bench)
 ================================================ ===================================
 
-From the first edge of a core reset every requester, command and host port
-is not ready and not valid. A transfer offered at that first edge is not
-accepted. The requester and command ports stay not ready for at least 256
+From the moment ``core_rst_n`` falls every requester, command and host port
+is not ready and not valid, because these outputs are closed by the core
+reset synchronizer, which asserts without a clock. So a transfer offered
+while ``core_rst_n`` is low is not accepted, also after power-up and after
+test mode, when the block's clocks start up to six ``core_clk`` edges late. The requester and command ports stay not ready for at least 256
 cycles after the release. The first request that is accepted misses, because
-the SRAMs have been cleared. After ``ring_rst_n`` rises you must wait four
+the SRAMs have been cleared. ``ring_out_valid`` is likewise 0 from the moment
+``ring_rst_n`` falls. After ``ring_rst_n`` rises you must wait four
 ``ring_clk`` cycles before the first frame byte.
 
 

@@ -234,12 +234,19 @@ module gmtt_top
   logic completion_valid;
 
   assign functional = ~test_mode;
-  assign {te3_req_ready, te2_req_ready, te1_req_ready, te0_req_ready} = request_ready_reg & {4{functional}};
-  assign response_valid = response_valid_reg & {4{functional}};
-  assign host_rd_req_valid = host_read_request_valid & functional;
-  assign host_rd_rsp_ready = host_read_response_ready & functional;
-  assign cmd_ready = command_ready & functional;
-  assign cmd_cpl_valid = completion_valid & functional;
+
+  // Close the output handshakes from the moment the core reset is asserted. After power-up and after test mode the
+  // branch clocks start only when the exit sequence in u_test has run, up to six core_clk edges later, and until then
+  // the ready and valid registers hold whatever they powered up or were shifted to.
+  logic port_open;
+
+  assign port_open = functional & core_reset_n;
+  assign {te3_req_ready, te2_req_ready, te1_req_ready, te0_req_ready} = request_ready_reg & {4{port_open}};
+  assign response_valid = response_valid_reg & {4{port_open}};
+  assign host_rd_req_valid = host_read_request_valid & port_open;
+  assign host_rd_rsp_ready = host_read_response_ready & port_open;
+  assign cmd_ready = command_ready & port_open;
+  assign cmd_cpl_valid = completion_valid & port_open;
 
   // engine buses
   assign request_valid = {te3_req_valid, te2_req_valid, te1_req_valid, te0_req_valid} & {4{functional}};
@@ -404,6 +411,11 @@ module gmtt_top
   );
 
   // configuration ring
+  // ring_out_valid is closed by the ring reset synchronizer for the same reason as the core handshakes
+  logic ring_out_valid_reg;
+
+  assign ring_out_valid = ring_out_valid_reg & ring_reset_n;
+
   gmtt_ring u_ring (
     .ring_clk(clk_ring_branch),
     .ring_rst_n(ring_reset_n),
@@ -411,7 +423,7 @@ module gmtt_top
     .core_rst_n(core_reset_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
+    .ring_out_valid(ring_out_valid_reg),
     .ring_out_data(ring_out_data),
     .control_enable(control_enable),
     .pt_root(pt_root),
