@@ -310,9 +310,12 @@ yet is marked as such.
      - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
        the ring branch. The core and slice branches had the same select.
      - medium
-     - The functional side of every branch is a clock gate on its source
-       clock, enabled by the inverted ``test_mode``.
-     - ``make bench-clock-switch`` (runs clock_switch_ring and clock_switch_core): the entry now passes in both. Leaving test mode with ``scan_clk`` running still cuts a phase pulse, a listed miss (``branch_switch_exit`` in signoff/pending)
+     - Both sides of every branch are clock gates on their own source
+       clocks. The divider rests with every phase low, a phase left high by
+       a stopped ``scan_clk`` is forced low at the fourth ``core_clk`` edge
+       after ``test_mode`` falls, and the functional sides open after that
+       (specification, section Clock branches).
+     - ``make bench-clock-switch`` (runs clock_switch_ring and clock_switch_core): both pass, entering with each source clock high and leaving with ``scan_clk`` running and stopped. The shortest pulse begun in test mode is 2.500 ns on every branch
    * - R4-8
      - Mutants survived at both levels: slice 25, 95 and 100, top 22, 29,
        30, 94, 96 and 97.
@@ -396,8 +399,9 @@ yet is marked as such.
        the requirements ask for, and no run shows the equivalence proof of
        latch-based gates against hold multiplexers.
      - medium
-     - Open. Gates are to be written in RTL through ``gmtt_clock_gate``.
-     - eqcheck proof of both levels in CI
+     - The slice's register-group gates are written in RTL through
+       ``gmtt_clock_gate``, and synthesis infers none.
+     - The sign-off's ``equiv`` and ``rtl`` checks of the routed slice against the RTL (signoff_slice_4); ``make equiv-slice`` in CI
    * - R5-11
      - About 2,760 registers stay on the free core branch, which alone
        would draw about 3.4 mW against the top's idle limit of 3.1 mW.
@@ -409,6 +413,6 @@ yet is marked as such.
      - Gate enables of the input queue and miss tracker fed from the slice's
        ports may miss setup into a gate clocked ahead of its registers.
      - low
-     - Open. Each such path is to be stated, or the first register kept on
-       the ungated clock.
-     - slice sign-off setup on the gate-enable pins
+     - Each enable path from a port is stated with its setup at SS, worst
+       231.1 ps, so no register had to stay on the ungated clock.
+     - idle_power_2; the sign-off's gating checks in every mode and corner (signoff_slice_4)

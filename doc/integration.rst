@@ -279,12 +279,27 @@ unloaded without a wrong bit (run shift_top_1). A tester that counts
 in the alignment that it did not expect. The simulation has no delays, so it
 confirms the order of the steps at the ports but not their timing.
 
+Leaving test mode
+~~~~~~~~~~~~~~~~~
+
+Lower ``test_mode`` with ``scan_clk`` running or stopped, and with
+``core_clk`` running. No branch pulse is cut. The core and slice branches
+follow ``core_clk`` from its sixth rising edge after the fall, and the ring
+branch follows ``ring_clk`` within five of its edges. Lower both resets with
+``test_mode``, and keep ``core_rst_n`` low for at least 14 ``core_clk``
+cycles and ``ring_rst_n`` for at least 9 ``ring_clk`` cycles after the fall,
+so that each reset still has its minimum length (specification, section
+Minimum lengths) once its branches run. If ``scan_clk`` was stopped, run it for
+at least one cycle with ``test_mode`` low before the next entry, because the
+divider is cleared only on its edges.
+
 The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
 chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
 top flop outside the slices' lane and response registers is on phase 0. A
 pattern therefore takes about 7,417 × 5 ns = 37 us. The reset synchronizers,
-the phase divider, the capture sequencer and the select synchronizers of the
-phase-copy muxes are not on the chains.
+the phase divider, the capture sequencer, the select synchronizers of the
+phase-copy muxes and the stages that sequence the exit from test mode are not
+on the chains.
 
 
 Memory BIST

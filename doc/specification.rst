@@ -675,21 +675,37 @@ cells in this order:
 #. The phase of its group, phase k for slices k and k + 4 and phase 0 for the
    core and ring branches.
 #. For groups 1 to 3, a copy mux that selects phase 0 in capture.
-#. An AND with ``test_mode``, so the group clock is low in func and mbist.
+#. The test side: a clock gate enabled by ``test_mode`` (``u_group_gate``),
+   ANDed with ``group_pass`` (``u_group_hold``), so the group clock is low in
+   func and mbist.
 #. The branch select: ``core_clk`` (or ``ring_clk``) through a clock gate
-   enabled by the inverted ``test_mode`` (``u_function_gate``), ORed with the
+   enabled once test mode has been left (``u_function_gate``), ORed with the
    group clock (``u_join``).
 #. A stop gate, a clock gate whose enable comes from the capture sequencer
    and whose test enable is the inverted ``test_mode``, so it always passes in
    func and mbist.
 
-The functional side of each branch is a clock gate on its source clock, so a
-change of ``test_mode`` while ``core_clk`` or ``ring_clk`` is high takes
-effect only after that clock falls, and no pulse is shortened. The test side
-is a plain AND, because a stopped divider leaves phases 2 and 3 high, and a
-clock gate on a clock that sits high would hold its last enable. So
-``scan_clk`` must be stopped before ``test_mode`` falls. Case analysis on
-``test_mode`` leaves no register without a clock.
+Both sides of each branch are clock gates on their own source clocks, so a
+change of ``test_mode`` while a source clock is high takes effect only after
+that clock falls, and no pulse is shortened. On entry the functional side
+closes at the next low of its source clock and the test side opens at the
+next low of its phase.
+
+Leaving test mode is sequenced on ``core_clk``. A phase that was running
+ends its pulse whole, because its test-side gate closes at the phase's next
+low. A phase that a stopped ``scan_clk`` left high would keep its gate open,
+so ``group_pass`` forces every test side low at the fourth ``core_clk`` edge
+after ``test_mode`` falls. That is at least 3 ns later, so after the end of
+any phase pulse at 400 MHz. The core and slice branches follow ``core_clk``
+from the sixth edge, and the ring branch follows ``ring_clk`` within five
+``ring_clk`` edges. The stages that count these edges (``u_leave_sync``,
+``left_delay`` and ``u_ring_leave_sync``) start from ``test_left``, which is
+held low in test mode, and are clocked by ``core_clk`` or ``ring_clk`` ORed with ``scan_clk`` gated by
+``test_mode`` (``u_leave_scan``), so that every register has a clock in every
+mode. The functional constraints set ``group_pass`` to 0 by case analysis,
+which the assertion ``group_closed`` checks from the fourth ``core_clk`` edge
+on. Case analysis on ``test_mode`` leaves no register without a clock.
+
 A mux with synchronizers would have left the synchronizers of its stopped side
 unclocked in every mode. ``gmtt_clock_mux`` is used only for the three
 phase-copy muxes. Each side of a copy mux switches on its own synchronized
@@ -706,10 +722,13 @@ Phase divider
 ~~~~~~~~~~~~~
 
 The tester drives ``scan_clk`` at 400 MHz with a 50% duty cycle. Flop A
-toggles on its rising edge and flop B copies A on its falling edge. The
-phases are ``scan_ph0`` = A, ``scan_ph1`` = B, ``scan_ph2`` = not A and
-``scan_ph3`` = not B, each driven through its own buffer or inverter cell so
-that the constraints can define them on a cell output. Phase k rises k × 1.25
+toggles on its rising edge and flop B copies A on its falling edge. Flops C
+and D follow them with the complements, C copying A on the rising edge and D
+copying C on the falling edge. The phases are ``scan_ph0`` = A,
+``scan_ph1`` = B, ``scan_ph2`` = C and ``scan_ph3`` = D, each driven through
+its own buffer cell so that the constraints can define them on a cell output.
+All four flops are cleared together, so every phase rests low when the
+divider stops, and a stop lands only where a phase falls anyway. Phase k rises k × 1.25
 ns after phase 0 at every corner, because the spacing comes from the edges of
 ``scan_clk`` and not from delay cells.
 
@@ -724,7 +743,11 @@ raising ``test_mode`` with ``core_rst_n`` high, and shifting starts 6 to 8
 ``scan_clk`` cycles later. They can also be started by releasing
 ``core_rst_n`` with ``scan_clk`` running, which takes one cycle more, because
 the pin is registered on ``scan_clk`` before it reaches them. ``core_rst_n`` must then stay high for the whole test session, because
-it stops the divider. ``core_clk`` and ``ring_clk`` must be low or running in
+it stops the divider. The divider is cleared on ``scan_clk`` edges, so after
+test mode is left with ``scan_clk`` stopped it keeps its state until
+``scan_clk`` runs again. Run ``scan_clk`` for at least one cycle with
+``test_mode`` low before the next entry, so that the next start again takes 6
+to 8 cycles. ``core_clk`` and ``ring_clk`` must be low or running in
 test mode and never held high, because a clock gate whose clock is held high
 keeps its latch closed and would hold the branch high.
 
@@ -786,6 +809,15 @@ command register and ``cmd_ready``), because a gate at the head of a tree is
 clocked about 230 ps before the registers, and a port's budget leaves no room
 for that. The gates of these two units therefore open from their own
 registers, the edge after a request or command is taken.
+
+Inside the slice, the register groups that hold their value most of the
+time have gates of their own ahead of the root gate: each of the eight input
+queue entries, the edge-2 slot, each of the two fill buffer entries and the
+pending invalidation register. Each gate's enable is the group's write
+enable, which drove its hold multiplexers before, and its test enable is
+``scan_en``. The enables from the slice's ports reach these gates within the
+cycle with at least 231 ps of setup at SS (run idle_power_2). The pointers,
+counters and credits of these units stay on the free clock, 71 flops in all.
 
 Insertion delay and skew are measured over every core-clock sink through the
 hierarchy, SRAM clock pins included, at SS with the 5% derates and with the
@@ -958,7 +990,12 @@ Minimum length                                                 8          4
 ============================================================== ========== ==========
 
 So ``core_rst_n`` must be low for at least 8 ``core_clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. These lengths are kept from
+``ring_rst_n`` for at least 4 ``ring_clk`` cycles. After power-up and after
+test mode the branches start only when the exit sequence of section Clock
+branches has run, up to six ``core_clk`` and five ``ring_clk`` edges later,
+so a reset there must be 14 and 9 cycles long. The requester, command and
+host outputs are closed by the core reset synchronizer, which asserts without
+a clock, so they are inactive from the start of the reset. These lengths are kept from
 the plan, which leaves 5 and 2 cycles over the path. The reset run of the
 bench applies both at these lengths, alone and together, in mid-traffic and
 from random states.
@@ -1348,8 +1385,9 @@ more area must find it inside them. No function was cut or padded to reach a
 size.
 
 Idle power is held down by the clock gates at the root of every slice and top
-unit. With no requests only the ungated branches, the gate enables, the credit
-counters and the clock-domain handshakes toggle.
+unit, and in the slice by the gates of its register groups. With no requests
+only the ungated branches, the gate enables, the credit counters and the
+clock-domain handshakes toggle.
 
 
 RTL freeze
@@ -1373,6 +1411,15 @@ before it starts the divider and the sequencer (section Phase divider). The
 sequencer also keeps its own copy of the divider's first stage, because it
 read that stage at -382.8 ps of hold (shift, SS: ``u_test.run[3]`` from
 ``u_test.divider_a``), being clocked with the phase registers.
+
+Two more changes followed. The slice's register groups were given clock
+gates (section Clock gating and budgets), because the slice drew 17.8% of its
+full-load standard-cell power with no requests, 1.07 mW of it in the 872
+flops of the input queue (run idle_power_1). The test side of every clock
+branch became a clock gate and the divider was given its complement flops
+(sections Clock branches and Phase divider), because leaving test mode with
+``scan_clk`` running cut the phase pulse that was high (``clk_slice[2]`` high
+for 0.250 ns against 0.500 ns, ``make bench-clock-switch``).
 
 
 Protocol models
