@@ -32,9 +32,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 run_hook groute_start
 
 # Route on the gcell grid, with part of each layer kept for the detailed router
+# The overflow lay on M3 and M5 in the channel between the context and descriptor SRAMs. M2 to M4 keep a
+# large reserve for pin access at the cells and the SRAM edges, while M5 and M6 carry long straight wires and
+# need little. With half of every layer kept, the route ended with 12,749 tracks of overflow.
 file mkdir $build/reports
-set layer_adjustment 0.5
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+foreach {layer adjustment} {M2 0.5 M3 0.35 M4 0.5 M5 0.25 M6 0.25} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 with_output_to_variable route_log {
   global_route -congestion_report_file $build/reports/5_groute.congestion.rpt -allow_congestion -verbose
 }
