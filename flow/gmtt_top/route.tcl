@@ -24,11 +24,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 run_hook groute_start
 
 # Route on the gcell grid, with part of each layer kept for the detailed router
-# A quarter kept on M4 to M7 cleared the overflow, but the clock branch nets then lost their M6 routes and
-# one slice's branch came 57 ps late (runs/top_route_8), so every layer keeps half.
+# The overflow lay on M2, M4 and M6 across the crossbar, where the spine's buses run, and on M7 over the
+# north row, where pairs of requester wires share a gap between the slices' straps. M4 and M6 carry the long
+# bus wires and keep a quarter, and so does M7, which carries only straight wires over the slices. M2 and M3
+# keep half for pin access. With half of every layer kept the route ended with 28,238 tracks of overflow.
 file mkdir $build/reports
-set layer_adjustment 0.5
-set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+foreach {layer adjustment} {M2 0.5 M3 0.5 M4 0.25 M5 0.5 M6 0.25 M7 0.25} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 with_output_to_variable route_log {
   global_route -congestion_report_file $build/reports/5_groute.congestion.rpt -allow_congestion -verbose
 }
