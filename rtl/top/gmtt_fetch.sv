@@ -64,6 +64,7 @@ module gmtt_fetch (
     gmtt_fetch_queue u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .test_mode(test_mode),
       .push(fetch_valid[slice]),
       .push_kind(fetch_kind[slice]),

@@ -3,6 +3,7 @@
 module gmtt_fetch_queue (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic test_mode,
   input  logic push,
   input  logic [1:0] push_kind,
@@ -36,21 +37,35 @@ module gmtt_fetch_queue (
     end
   end
 
+  // Clock each entry only for its own load
+  logic head_clock;
+  logic tail_clock;
+
+  gmtt_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .clk_gated(head_clock)
+  );
+
+  gmtt_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .test_enable(test_enable),
+    .clk_gated(tail_clock)
+  );
+
   // head takes the tail on a pop, else the pushed request
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_kind <= entry_valid[1] ? tail_kind : push_kind;
-      head_operand <= entry_valid[1] ? tail_operand : push_operand;
-      head_id <= entry_valid[1] ? tail_id : push_id;
-    end
+  always_ff @(posedge head_clock) begin
+    head_kind <= entry_valid[1] ? tail_kind : push_kind;
+    head_operand <= entry_valid[1] ? tail_operand : push_operand;
+    head_id <= entry_valid[1] ? tail_id : push_id;
   end
 
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      tail_kind <= push_kind;
-      tail_operand <= push_operand;
-      tail_id <= push_id;
-    end
+  always_ff @(posedge tail_clock) begin
+    tail_kind <= push_kind;
+    tail_operand <= push_operand;
+    tail_id <= push_id;
   end
 
   assign head_valid = entry_valid[0];

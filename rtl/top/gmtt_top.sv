@@ -301,6 +301,7 @@ module gmtt_top
     .clk_port(clk_core),
     .clk_slice(clk_slice),
     .rst_n(core_reset_n),
+    .test_enable(scan_en_int),
     .active(xbar_active),
     .enable(control_enable),
     .slices_ready(slices_ready),
@@ -447,32 +448,70 @@ module gmtt_top
     always_ff @(posedge clk_core) begin
       if (!core_reset_n) begin
         copy_fill_valid[half] <= 1'b0;
-        copy_fill_slice[half] <= '0;
-        copy_fill_kind[half] <= '0;
-        copy_fill_id[half] <= '0;
-        copy_fill_status[half] <= '0;
         copy_inv_valid[half] <= 1'b0;
-        copy_inv_kind[half] <= '0;
-        copy_inv_page_2m[half] <= 1'b0;
-        copy_inv_operand[half] <= '0;
         copy_inv_sync[half] <= 1'b0;
       end else begin
         copy_fill_valid[half] <= fill_valid;
-        copy_fill_slice[half] <= fill_slice;
-        copy_fill_kind[half] <= fill_kind;
-        copy_fill_id[half] <= fill_id;
-        copy_fill_status[half] <= fill_status;
         copy_inv_valid[half] <= inv_valid;
-        copy_inv_kind[half] <= inv_kind;
-        copy_inv_page_2m[half] <= inv_page_2m;
-        copy_inv_operand[half] <= inv_operand;
         copy_inv_sync[half] <= inv_sync;
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (fill_valid) begin
-        copy_fill_data[half] <= fill_data;
+    // Clock the fill copy only for a fill, and in reset. The slices read it only with copy_fill_valid.
+    logic fill_load;
+    logic fill_clock;
+
+    assign fill_load = !core_reset_n || fill_valid;
+
+    gmtt_clock_gate u_fill_gate (
+      .clk(clk_core),
+      .enable(fill_load),
+      .test_enable(scan_en_int),
+      .clk_gated(fill_clock)
+    );
+
+    always_ff @(posedge fill_clock) begin
+      if (!core_reset_n) begin
+        copy_fill_slice[half] <= '0;
+        copy_fill_kind[half] <= '0;
+        copy_fill_id[half] <= '0;
+        copy_fill_status[half] <= '0;
+      end else begin
+        copy_fill_slice[half] <= fill_slice;
+        copy_fill_kind[half] <= fill_kind;
+        copy_fill_id[half] <= fill_id;
+        copy_fill_status[half] <= fill_status;
+      end
+    end
+
+    always_ff @(posedge fill_clock) begin
+      copy_fill_data[half] <= fill_data;
+    end
+
+    // Clock the invalidation copy only for a new invalidation, and in reset. The sequencer loads its
+    // operands at the edge that raises inv_valid and holds them until the next one, so the copy is the
+    // same as one taken in every cycle.
+    logic inv_load;
+    logic inv_clock;
+
+    assign inv_load = !core_reset_n || inv_valid;
+
+    gmtt_clock_gate u_inv_gate (
+      .clk(clk_core),
+      .enable(inv_load),
+      .test_enable(scan_en_int),
+      .clk_gated(inv_clock)
+    );
+
+    always_ff @(posedge inv_clock) begin
+      if (!core_reset_n) begin
+        copy_inv_kind[half] <= '0;
+        copy_inv_page_2m[half] <= 1'b0;
+        copy_inv_operand[half] <= '0;
+      end else begin
+        copy_inv_kind[half] <= inv_kind;
+        copy_inv_page_2m[half] <= inv_page_2m;
+        copy_inv_operand[half] <= inv_operand;
       end
     end
   end
@@ -534,12 +573,25 @@ module gmtt_top
       end
     end
 
-    always_ff @(posedge clk_slice[slice]) begin
+    // Clock the fetch request only when the slice sends one, and in reset
+    logic fetch_load;
+    logic fetch_clock;
+
+    assign fetch_load = !core_reset_n || slice_fetch_valid[slice];
+
+    gmtt_clock_gate u_fetch_gate (
+      .clk(clk_slice[slice]),
+      .enable(fetch_load),
+      .test_enable(scan_en_int),
+      .clk_gated(fetch_clock)
+    );
+
+    always_ff @(posedge fetch_clock) begin
       if (!core_reset_n) begin
         fetch_kind_q <= '0;
         fetch_operand_q <= '0;
         fetch_id_q <= '0;
-      end else if (slice_fetch_valid[slice]) begin
+      end else begin
         fetch_kind_q <= slice_fetch_kind[slice];
         fetch_operand_q <= slice_fetch_operand[slice];
         fetch_id_q <= slice_fetch_id[slice];

@@ -7,6 +7,7 @@ module gmtt_xbar
   input  logic clk_port,
   input  logic [SLICES-1:0] clk_slice,
   input  logic rst_n,
+  input  logic test_enable,
   output logic active,
   input  logic enable,
   input  logic slices_ready,
@@ -236,16 +237,35 @@ module gmtt_xbar
       end
     end
 
-    always_ff @(posedge clk_slice[slice]) begin
+    // Clock the lane only for a send, and in reset
+    logic lane_load;
+    logic lane_clock;
+    logic [1:0] lane_winner;
+
+    assign lane_load = !rst_n || send[slice];
+
+    gmtt_clock_gate u_lane_gate (
+      .clk(clk_slice[slice]),
+      .enable(lane_load),
+      .test_enable(test_enable),
+      .clk_gated(lane_clock)
+    );
+
+    always_comb begin
+      lane_winner = '0;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (winner[engine]) begin
+          lane_winner = 2'(engine);
+        end
+      end
+    end
+
+    always_ff @(posedge lane_clock) begin
       if (!rst_n) begin
         lane_engine_q <= '0;
         lane_q <= '0;
-      end else if (send[slice]) begin
-        for (int engine = 0; engine < ENGINES; engine++) begin
-          if (winner[engine]) begin
-            lane_engine_q <= 2'(engine);
-          end
-        end
+      end else begin
+        lane_engine_q <= lane_winner;
         lane_q <= lane_payload;
       end
     end
@@ -288,7 +308,6 @@ module gmtt_xbar
     logic [RSP_CREDITS-1:0] occupied_q;
     logic [RSP_CREDITS-1:0] older_q;
     logic credit_q;
-    response_t [RSP_CREDITS-1:0] entry_q;
 
     always_ff @(posedge clk_slice[slice]) begin
       if (!rst_n) begin
@@ -310,12 +329,30 @@ module gmtt_xbar
       end
     end
 
-    always_ff @(posedge clk_slice[slice]) begin
-      if (!rst_n) begin
-        entry_q <= '0;
-      end else if (slice_rsp_valid[slice]) begin
-        entry_q[write_pointer_q] <= incoming;
+    // Clock each entry only for its own write, and in reset
+    for (genvar place = 0; place < RSP_CREDITS; place++) begin : g_entry
+      logic entry_load;
+      logic entry_clock;
+      response_t entry_q;
+
+      assign entry_load = !rst_n || (slice_rsp_valid[slice] && write_pointer_q == 2'(place));
+
+      gmtt_clock_gate u_clock_gate (
+        .clk(clk_slice[slice]),
+        .enable(entry_load),
+        .test_enable(test_enable),
+        .clk_gated(entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        if (!rst_n) begin
+          entry_q <= '0;
+        end else begin
+          entry_q <= incoming;
+        end
       end
+
+      assign buffer_entry[slice][place] = entry_q;
     end
 
     assign write_pointer[slice] = write_pointer_q;
@@ -323,7 +360,6 @@ module gmtt_xbar
     assign buffer_occupied[slice] = occupied_q;
     assign buffer_older[slice] = older_q;
     assign slice_rsp_credit[slice] = credit_q;
-    assign buffer_entry[slice] = entry_q;
   end
 
   assign responses_drained = ~|buffer_older;
