@@ -6,6 +6,7 @@ module gmtt_inval
   input  logic clk,
   input  logic clk_port,
   input  logic rst_n,
+  input  logic test_enable,
   output logic active,
   input  logic slices_ready,
   // command port
@@ -73,15 +74,27 @@ module gmtt_inval
     end
   end
 
-  // Load whenever the port is ready, so that cmd_valid drives one register only. The copy is read only
-  // while command_valid is set, which needs an acceptance.
-  always_ff @(posedge clk_port) begin
+  // Clock the command register only for an acceptance, and in reset. Its gate sits below the free clock
+  // and is clocked ahead of the register, so cmd_valid must meet the gate's setup within the port's budget.
+  logic command_load;
+  logic command_clock;
+
+  assign command_load = !rst_n || accept;
+
+  gmtt_clock_gate u_command_gate (
+    .clk(clk_port),
+    .enable(command_load),
+    .test_enable(test_enable),
+    .clk_gated(command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     if (!rst_n) begin
       opcode <= '0;
       command_tag <= '0;
       page_2m <= 1'b0;
       operand <= '0;
-    end else if (cmd_ready) begin
+    end else begin
       opcode <= cmd_data[63:60];
       command_tag <= cmd_data[59:52];
       page_2m <= cmd_data[48];

@@ -383,6 +383,7 @@ module gmtt_top
     .clk(clk_inval),
     .clk_port(clk_core),
     .rst_n(core_reset_n),
+    .test_enable(scan_en_int),
     .active(inval_active),
     .slices_ready(slices_ready),
     .cmd_valid(cmd_valid & functional),

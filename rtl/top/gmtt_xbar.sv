@@ -144,24 +144,55 @@ module gmtt_xbar
     end
 
     // shift on pop, write the new request into the first free place
-    always_ff @(posedge clk_port) begin
+    logic tail_write;
+    logic head_write;
+    logic head_load;
+    logic tail_load;
+    logic head_clock;
+    logic tail_clock;
+
+    assign tail_write = push[engine] && (port_valid[engine][1] || (port_valid[engine][0] && !pop[engine]));
+    assign head_write = push[engine] && !tail_write;
+    assign head_load = !rst_n || pop[engine] || head_write;
+    assign tail_load = !rst_n || tail_write;
+
+    // Each place has a gate of its own below the free clock. Its enable takes the requester's valid, and
+    // the gate is clocked ahead of the place's registers, so that path must meet the gate's setup within
+    // the port's budget.
+    gmtt_clock_gate u_head_gate (
+      .clk(clk_port),
+      .enable(head_load),
+      .test_enable(test_enable),
+      .clk_gated(head_clock)
+    );
+
+    gmtt_clock_gate u_tail_gate (
+      .clk(clk_port),
+      .enable(tail_load),
+      .test_enable(test_enable),
+      .clk_gated(tail_clock)
+    );
+
+    always_ff @(posedge head_clock) begin
       if (!rst_n) begin
-        port_entry[engine] <= '0;
-        port_target[engine] <= '0;
+        port_entry[engine][0] <= '0;
+        port_target[engine][0] <= '0;
+      end else if (head_write) begin
+        port_entry[engine][0] <= incoming;
+        port_target[engine][0] <= incoming_target;
       end else begin
-        if (pop[engine]) begin
-          port_entry[engine][0] <= port_entry[engine][1];
-          port_target[engine][0] <= port_target[engine][1];
-        end
-        if (push[engine]) begin
-          if (port_valid[engine][1] || (port_valid[engine][0] && !pop[engine])) begin
-            port_entry[engine][1] <= incoming;
-            port_target[engine][1] <= incoming_target;
-          end else begin
-            port_entry[engine][0] <= incoming;
-            port_target[engine][0] <= incoming_target;
-          end
-        end
+        port_entry[engine][0] <= port_entry[engine][1];
+        port_target[engine][0] <= port_target[engine][1];
+      end
+    end
+
+    always_ff @(posedge tail_clock) begin
+      if (!rst_n) begin
+        port_entry[engine][1] <= '0;
+        port_target[engine][1] <= '0;
+      end else begin
+        port_entry[engine][1] <= incoming;
+        port_target[engine][1] <= incoming_target;
       end
     end
   end
