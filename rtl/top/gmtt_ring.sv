@@ -5,6 +5,7 @@ module gmtt_ring (
   input  logic ring_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic test_enable,
   // ring ports
   input  logic ring_in_valid,
   input  logic [7:0] ring_in_data,
@@ -150,12 +151,31 @@ module gmtt_ring (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       configuration_ack <= 1'b0;
+    end else if (configuration_request_seen != configuration_ack) begin
+      configuration_ack <= configuration_request_seen;
+    end
+  end
+
+  // Clock the core's configuration only when a copy arrives, and in reset
+  logic configuration_load;
+  logic configuration_clock;
+
+  assign configuration_load = !core_rst_n || (configuration_request_seen != configuration_ack);
+
+  gmtt_clock_gate u_configuration_gate (
+    .clk(core_clk),
+    .enable(configuration_load),
+    .test_enable(test_enable),
+    .clk_gated(configuration_clock)
+  );
+
+  always_ff @(posedge configuration_clock) begin
+    if (!core_rst_n) begin
       control_enable <= 1'b0;
       pt_root <= '0;
       ctx_base <= '0;
       desc_base <= '0;
-    end else if (configuration_request_seen != configuration_ack) begin
-      configuration_ack <= configuration_request_seen;
+    end else begin
       control_enable <= configuration_hold.control_enable;
       pt_root <= configuration_hold.pt_root;
       ctx_base <= configuration_hold.ctx_base;
@@ -242,9 +262,28 @@ module gmtt_ring (
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       status_ack <= 1'b0;
-      snapshot <= '0;
     end else if (status_request_seen != status_ack) begin
       status_ack <= status_request_seen;
+    end
+  end
+
+  // Clock the snapshot only when a copy is asked for, and in reset
+  logic snapshot_load;
+  logic snapshot_clock;
+
+  assign snapshot_load = !core_rst_n || (status_request_seen != status_ack);
+
+  gmtt_clock_gate u_snapshot_gate (
+    .clk(core_clk),
+    .enable(snapshot_load),
+    .test_enable(test_enable),
+    .clk_gated(snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    if (!core_rst_n) begin
+      snapshot <= '0;
+    end else begin
       snapshot <= status_now;
     end
   end

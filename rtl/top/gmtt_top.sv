@@ -411,6 +411,7 @@ module gmtt_top
     .ring_rst_n(ring_reset_n),
     .core_clk(clk_core),
     .core_rst_n(core_reset_n),
+    .test_enable(scan_en_int),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
