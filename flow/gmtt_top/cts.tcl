@@ -34,9 +34,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set root_gates {u_test.g_branch*.u_stop_gate.u_cell u_test.u_core_stop_gate.u_cell}
 report_corners 4_cts_tree
-report_clock_figures 4_cts_tree $root_gates
+report_clock_figures 4_cts_tree $skew_gates
 
 # Mend setup, then hold at both corners
 set hold_margin 10
@@ -52,7 +51,7 @@ estimate_parasitics -placement
 
 run_hook cts_end
 report_corners 4_cts
-report_clock_figures 4_cts $root_gates
+report_clock_figures 4_cts $skew_gates
 report_figure 4_cts_hold_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
 report_stage 4_cts
 check_stage $strict_checks

@@ -54,7 +54,7 @@ foreach corner {SS FF} {
   read_spef -corner $corner $build/6_final.spef
 }
 report_corners 6_final
-report_clock_figures 6_final {u_test.g_branch*.u_stop_gate.u_cell u_test.u_core_stop_gate.u_cell}
+report_clock_figures 6_final $skew_gates
 report_stage 6_final
 check_stage $strict_checks
 report_figure 6_final_hold_cells [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]

@@ -40,6 +40,12 @@ set tap_distance 25
 # Cells that carry the test clocks, which the SDC names or the chains are grouped by
 set clock_cells {u_test.u_phase* u_test.*_join u_test.*u_group_* u_test.u_leave_scan u_test.*function_gate u_test.u_function_select}
 
+# Clock gates that are clocked ahead of the registers behind them, whose enable checks the skew figure leaves
+# out: the branch stop gates, the unit gates and the register-group gates
+set skew_gates {u_test.g_branch*.u_stop_gate.u_cell u_test.u_core_stop_gate.u_cell u_test.u_xbar_gate.u_cell
+  u_test.u_inval_gate.u_cell u_xbar.*_gate.u_cell u_fetch.*_gate.u_cell u_inval.*_gate.u_cell u_ring.*_gate.u_cell
+  g_*_gate.u_cell}
+
 # Routing
 set min_layer M2
 set max_layer M7
