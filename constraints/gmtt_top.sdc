@@ -344,3 +344,30 @@ if {$mode eq "shift"} {
     }
   }
 }
+
+# Register-group gate enables between phase groups in shift
+# Every register-group gate takes scan_en_int as its test enable, so at every shift edge it passes its clock
+# whatever its enable holds (the bound above keeps scan_en_int still around those edges). A path from another
+# phase group into its enable, the core_rst_n pin's among them, is still checked at the quarter-period offset,
+# so these enables are excepted in shift as the unloaded D pins are. A gate on slice k's branch is in group
+# k mod 4, and the gates on the core branch are in group 0.
+if {$mode eq "shift"} {
+  for {set to 0} {$to < 4} {incr to} {
+    set patterns {}
+    foreach slice [list $to [expr {$to + 4}]] {
+      lappend patterns "u_xbar.g_buffer\[$slice\]*_gate.u_cell" "u_xbar.g_arbiter\[$slice\]*_gate.u_cell" \
+        "g_boundary\[$slice\]*_gate.u_cell"
+    }
+    if {$to == 0} {
+      lappend patterns u_xbar.g_port*_gate.u_cell u_fetch.g_queue*_gate.u_cell u_inval.*_gate.u_cell \
+        u_ring.*_gate.u_cell g_broadcast*_gate.u_cell
+    }
+    set enable_pins [cell_pins $patterns ENA]
+    for {set from 0} {$from < 4} {incr from} {
+      if {$from != $to} {
+        # register-group gate enables across phase groups, as explained above
+        set_false_path -from [get_clocks scan_ph$from] -to $enable_pins
+      }
+    }
+  }
+}
