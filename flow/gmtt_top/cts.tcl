@@ -38,7 +38,10 @@ report_corners 4_cts_tree
 report_clock_figures 4_cts_tree $skew_gates
 
 # Mend setup, then hold at both corners
-set hold_margin 10
+# Only hold misses of over 20 ps are padded before the routes are extracted. The estimated clocks arrive later
+# than the extracted ones, and padding to +10 ps here left the host read inputs some 30 ps over their hold
+# margin at FF, with 0.2 ps of setup at SS (runs/top_route_9). The routed repair pads to +10 ps.
+set hold_margin -20
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

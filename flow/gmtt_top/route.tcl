@@ -44,8 +44,9 @@ report_corners 5_groute_first
 
 # Mend setup and hold on the routes, and route the changed nets again
 # The tool layer's hook holds setup repair to the cells of failing paths. Left free, it resized 7,500 cells of
-# paths that met and raised the SLVT share from 7.6 to 10.2% for 6 ps.
-set hold_margin 10
+# paths that met and raised the SLVT share from 7.6 to 10.2% for 6 ps. Hold pads only misses of over 20 ps, as
+# after the clock tree.
+set hold_margin -20
 set setup_repair_options {}
 run_hook groute_repair
 global_route -start_incremental
