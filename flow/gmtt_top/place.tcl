@@ -33,11 +33,16 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets scan_phase_out] -buf
 set_dont_touch [get_cells u_test.u_phase_out]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
+
+# Keep every buffer that stands on a port's net
+# 541 of the 1,541 port buffers carry names that the repair gave them, and a setup repair later took out
+# the buffer of cmd_valid, which was not kept by name, so the port met its AND gate directly
+# (runs/signoff_top_7).
 set port_buffers {}
 foreach port [get_ports *] {
   foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
     set cell [get_cells -of_objects $pin]
-    if {[string match {input*} [get_name $cell]] || [string match {output*} [get_name $cell]]} {
+    if {[string match BUF* [get_property $cell ref_name]]} {
       lappend port_buffers $cell
     }
   }
