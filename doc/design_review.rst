@@ -7,7 +7,9 @@ the revised design. Rows R3-1 to R3-5 are the architecture changes made after
 the first synthesis and placement, each with the case that forced it. Rows
 R4-1 to R4-9 come from the review of the routed and signed-off design, and
 rows R5-1 to R5-12 from the review of the plan for a clock trunk and clock
-gating, held before either was built. Bench
+gating, held before either was built. Rows R6-1 to R6-7 come from the review
+of the glitch-free exit from test mode, given only the requirements and the
+specification's sections on clocks and resets. Bench
 runs are named by their ``+test`` value, flow runs by their record in the runs
 table, and ``make model`` runs the Murphi models. A cover that has not run
 yet is marked as such.
@@ -321,48 +323,50 @@ yet is marked as such.
        30, 94, 96 and 97.
      - medium
      - Each survivor has a better test or a written argument in
-       tb/README.rst.
+       tb/README.rst. In the current draw one survivor, slice 20, has
+       neither and stays a listed miss.
      - tb/README.rst, section on mutants; ``make shift-top`` on a netlist with top mutant 30's fault fails 9 chains
    * - R4-9
      - The top's global route ended with 4,563 tracks of overflow that the
        detailed route cleared. The synthesis note on the phase divider's
        same-edge reads was not settled. The top had 5,593 hold cells.
      - low
-     - The crossbar region that holds the overflow is named, and a routability-driven placement was tried without effect. Spreading the requester pins took the first route's overflow from 38,484 to 17,401 tracks, and a quarter reserve on M4 to M7 cleared it to 9 but routed clock branch nets on M4 and M2; the overflow is not cleared. SV-258 was settled by reading the capture sequence. The hold cells were counted by class, and the class from the port reference on a slice branch (2,668 cells) was removed.
-     - top_route_6, top_route_8
+     - The overflow lay across the crossbar on M4, M6 and M2 and on M7 between the slices' straps. A reserve by layer (M4, M6 and M7 at a quarter) takes the top's first route from 18,315 to 13 tracks (19 after repair), and one on M3, M5 and M6 takes the slice's from 13,334 to 93 (63 after repair). SV-258 was settled by reading the capture sequence. The hold cells were counted by class: the class from the port reference on a slice branch (2,668 cells) was removed, and so was the padding that the stages before extraction added on the estimated clocks, which left the host read inputs some 30 ps over their hold margin at FF and cost their setup.
+     - top_route_6, top_route_8, route_reserve_1, top_route_9
    * - R5-1
      - In the gating plan a request leaves the crossbar's queue and takes
        its credit at the same edge at which the lane register of a stopped
        slice branch would load it, one edge before a registered enable can
        open the branch.
      - high
-     - Open. The enable must come from the requester pins within their
-       budget, or the send waits one cycle and the hit latency and the
-       invalidation window are derived again.
-     - not built; a bench run that starts with every branch stopped
+     - Not built: no branch stops. The register groups below each branch
+       are gated instead, and the lane registers' gate opens with the send
+       itself, so no send waits.
+     - bench workload and latency (4,000 translations per 1,000 cycles,
+       worst hit latency 19 cycles, unchanged)
    * - R5-2
      - A fixed hold-off of 16 cycles after the last response can stop a
        branch with responses still buffered for the merge, which then
        repeats a response, and can freeze a credit pulse register at 1.
      - high
-     - Open. A branch may stop only on state: credits full, buffers empty
-       and every pulse register at 0.
-     - not built; all slices answering one engine at once, then idle
+     - Not built: no branch stops. The credit pulses, pointers and valid
+       bits stay on the free branch, and only data registers are gated.
+     - bench runs workload and random
    * - R5-3
      - MBIST and reset reach a slice only through registers on its own
        branch, so a stopped branch could never start them.
      - high
-     - Open. The branch enable takes ``mbist_en`` and the reset directly and
-       holds through the SRAM clear.
-     - not built; MBIST after 100 idle cycles, reset from a stopped state
+     - Not built: no branch stops, so the slices' branches always carry
+       ``mbist_en`` and the reset.
+     - bench runs mbist and reset
    * - R5-4
      - ORing a busy term into the stop gates' enable, or tying their test
        enable to the scan enable, would pass the clock while a copy mux
        switches.
      - high
-     - Open. The enable must be ``run`` in test mode and busy otherwise,
-       with the ``u_test`` gates left out of any test-enable tie.
-     - not built; shift simulation and the capture assertions
+     - Not built: the stop gates keep their enables, and only the new
+       register-group gates take ``scan_en_int`` as test enable.
+     - bench run scan and its capture assertions
    * - R5-5
      - The planned trunk centre at x = 505 um is not the middle of the slice
        pins (532.2 um), so the west and east legs differ by 54 um.
@@ -406,9 +410,10 @@ yet is marked as such.
      - About 2,760 registers stay on the free core branch, which alone
        would draw about 3.4 mW against the top's idle limit of 3.1 mW.
      - medium
-     - Open. The registers that must clock every cycle are to be listed and
-       the rest gated.
-     - ``make idle-power`` split by branch
+     - The registers that must clock every cycle are listed in the
+       specification (section Clock gating and budgets), 486 flops on the
+       slice and core branches, and 6,114 flops are behind 79 new gates.
+     - ``make idle-power`` (signoff_top_7)
    * - R5-12
      - Gate enables of the input queue and miss tracker fed from the slice's
        ports may miss setup into a gate clocked ahead of its registers.
@@ -416,3 +421,66 @@ yet is marked as such.
      - Each enable path from a port is stated with its setup at SS, worst
        231.1 ps, so no register had to stay on the ungated clock.
      - idle_power_2; the sign-off's gating checks in every mode and corner (signoff_slice_4)
+   * - R6-1
+     - A stopped ``scan_clk`` leaves the capture sequencer in any state, so
+       ``scan_en_int`` could stay 1 in func mode and every synchronous reset
+       would enter through the scan path.
+     - high
+     - No fault in the design: ``scan_en_int`` is the shift enable ANDed
+       with ``test_mode``. The specification now says so.
+     - assertion ``function_enable`` in every bench run; bench runs from
+       random start states with seeds 2 to 7
+   * - R6-2
+     - If ``u_leave_scan`` were a latch clock gate, a ``scan_clk`` stopped
+       high would hold the leave stages' clocks high, and the exit would
+       never run.
+     - high
+     - No fault in the design: ``u_leave_scan`` is a plain AND gate, which
+       the specification now names.
+     - clock_switch_core (``scan_clk`` stopped with phases 2 and 3 high)
+   * - R6-3
+     - The ring branch's test side is closed by ``group_pass``, which runs on
+       ``core_clk``. With ``core_clk`` stopped at power-up and phase 0 high,
+       the ring reset sees no edge, and when ``core_clk`` starts the ring
+       branch can get a short low pulse.
+     - medium
+     - Not changed in the design. The integration notes ask for
+       ``core_clk`` running during every ring reset after power-up and test
+       mode. A pass signal of the ring's own is the fix if that rule cannot
+       be kept.
+     - none run; a bench case with ``core_clk`` held low through a ring reset
+       is not written
+   * - R6-4
+     - The leave stages' clock joins ``core_clk`` with ``scan_clk``, so when
+       ``test_mode`` falls in a ``scan_clk`` high phase the join can give a
+       short low pulse and the exit can take one ``core_clk`` edge more.
+     - low
+     - The first leave stage is a three-stage reset synchronizer, which
+       tolerates one short or lost edge. The reset lengths after test mode
+       (14 and 9 cycles) leave 11 and 7 cycles over the 3 and 2 that the
+       reset paths need.
+     - clock_switch_ring and clock_switch_core; not swept over the phase of
+       ``scan_clk``
+   * - R6-5
+     - ``test_mode`` reaches the divider flops and the test-side gates
+       without a synchronizer, so a fall within a setup window of a
+       ``scan_clk`` edge can make one phase pulse short.
+     - low
+     - Not changed in the design. The integration notes ask to lower
+       ``test_mode`` with ``scan_clk`` stopped where possible and name the
+       hazard.
+     - none; a simulation has no setup windows
+   * - R6-6
+     - MBIST raised right after a core reset meets the slices' SRAM clear,
+       and no outcome is specified.
+     - medium
+     - The integration notes ask to wait for ``STATUS.ready`` before
+       raising ``mbist_en`` and say that the other order is not specified.
+     - mbist (raises ``mbist_en`` only after traffic has run); no bench case raises it
+       during the clear
+   * - R6-7
+     - The clock table gave the shift clocks for shift and capture only,
+       while ``u_test``'s own flops run on them in every mode.
+     - low
+     - The table lists every mode.
+     - the sign-off's ``constrained`` check in func and mbist

@@ -282,8 +282,11 @@ confirms the order of the steps at the ports but not their timing.
 Leaving test mode
 ~~~~~~~~~~~~~~~~~
 
-Lower ``test_mode`` with ``scan_clk`` running or stopped, and with
-``core_clk`` running. No branch pulse is cut. The core and slice branches
+Lower ``test_mode`` with ``core_clk`` running, preferably with ``scan_clk``
+stopped. No branch pulse is cut. With ``scan_clk`` running, ``test_mode``
+reaches the divider and the test-side gates without a synchronizer, so a
+fall close to a ``scan_clk`` edge can leave a flop or a gate's latch
+metastable and shorten one phase pulse. The core and slice branches
 follow ``core_clk`` from its sixth rising edge after the fall, and the ring
 branch follows ``ring_clk`` within five of its edges. Lower both resets with
 ``test_mode``, and keep ``core_rst_n`` low for at least 14 ``core_clk``
@@ -291,7 +294,10 @@ cycles and ``ring_rst_n`` for at least 9 ``ring_clk`` cycles after the fall,
 so that each reset still has its minimum length (specification, section
 Minimum lengths) once its branches run. If ``scan_clk`` was stopped, run it for
 at least one cycle with ``test_mode`` low before the next entry, because the
-divider is cleared only on its edges.
+divider is cleared only on its edges, and a phase that it left high would
+otherwise reach its branch as soon as ``test_mode`` rises. ``core_clk`` must
+run during the ring reset too, because the ring branch opens only after the
+core-clock stages have closed its test side.
 
 The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
 chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
@@ -306,8 +312,11 @@ Memory BIST
 ~~~~~~~~~~~
 
 MBIST runs on the functional clocks, with ``test_mode`` at 0, ``core_clk``
-and ``ring_clk`` running and the block out of reset. Stop the requests and
-let them drain, then:
+and ``ring_clk`` running and the block out of reset. After a core reset,
+wait until ``STATUS.ready`` is set (262 ``core_clk`` edges after the release),
+because the slices clear their SRAMs through the same ports first. The
+outcome of an MBIST started during that clear is not specified and not
+tested. Stop the requests and let them drain, then:
 
 #. Raise ``mbist_en``, synchronously to ``core_clk``, because each slice's
    branch samples it with a single register. Every slice runs March C- on its

@@ -653,8 +653,8 @@ Clock                      Source                            Period    Modes
 ========================== ================================= ========= ==================
 ``core_clk``               port ``core_clk``                 1.0 ns    func, mbist
 ``ring_clk``               port ``ring_clk``                 10 ns     func, mbist
-``scan_clk``               port ``scan_clk``                 2.5 ns    shift, capture
-``scan_ph0`` to            outputs of ``u_test.u_phase0``    5 ns      shift, capture
+``scan_clk``               port ``scan_clk``                 2.5 ns    every mode
+``scan_ph0`` to            outputs of ``u_test.u_phase0``    5 ns      every mode
 ``scan_ph3``               to ``u_test.u_phase3``
 ========================== ================================= ========= ==================
 
@@ -700,9 +700,13 @@ any phase pulse at 400 MHz. The core and slice branches follow ``core_clk``
 from the sixth edge, and the ring branch follows ``ring_clk`` within five
 ``ring_clk`` edges. The stages that count these edges (``u_leave_sync``,
 ``left_delay`` and ``u_ring_leave_sync``) start from ``test_left``, which is
-held low in test mode, and are clocked by ``core_clk`` or ``ring_clk`` ORed with ``scan_clk`` gated by
-``test_mode`` (``u_leave_scan``), so that every register has a clock in every
-mode. The functional constraints set ``group_pass`` to 0 by case analysis,
+held low in test mode, and are clocked by ``core_clk`` or ``ring_clk`` ORed with ``scan_clk`` ANDed with
+``test_mode`` (``u_leave_scan``, a plain AND gate, so it ends a ``scan_clk``
+pulse as soon as ``test_mode`` falls and never holds the join high), so that
+every register has a clock in every mode. The ring branch's test side is
+closed by the same ``group_pass``, so ``core_clk`` must run whenever the ring
+branch is to start: after power-up and after test mode, give ``core_clk`` at
+least four edges before the ring reset's cycles are counted. The functional constraints set ``group_pass`` to 0 by case analysis,
 which the assertion ``group_closed`` checks from the fourth ``core_clk`` edge
 on. Case analysis on ``test_mode`` leaves no register without a clock.
 
@@ -755,7 +759,9 @@ Capture sequencing
 ~~~~~~~~~~~~~~~~~~
 
 ``scan_en`` is sampled on rising edges of ``scan_clk`` by the capture
-sequencer, without a synchronizer. The internal enable ``scan_en_int`` drives
+sequencer, without a synchronizer. The internal enable ``scan_en_int`` is the sequencer's shift enable ANDed
+with ``test_mode``, so it is 0 in func and mbist whatever state a stopped
+``scan_clk`` left the sequencer in. It drives
 every scan flop, the test enable of the slices' root gates and the top's unit
 gates, and the slices' ``scan_en`` pins. Edge k is the first rising edge of
 ``scan_clk`` that samples ``scan_en`` low.
@@ -803,12 +809,46 @@ Clock gating and budgets
 Each slice's tree and each top unit's tree starts at a clock gate that is
 enabled while the unit has work or is in reset. The test enable of these
 gates is ``scan_en_int``. The credit counters and input queues that must see
-every pulse from across the boundary run on the ungated branch. So do the
+every pulse from across the boundary run outside the unit gates. So do the
 port registers of ``u_xbar`` (its request queues) and ``u_inval`` (its
-command register and ``cmd_ready``), because a gate at the head of a tree is
-clocked about 230 ps before the registers, and a port's budget leaves no room
-for that. The gates of these two units therefore open from their own
-registers, the edge after a request or command is taken.
+command register and ``cmd_ready``), because a unit gate at the head of a
+tree is clocked about 230 ps before the registers, and a port's budget leaves
+no room for that. The unit gates of these two units therefore open from their
+own registers, the edge after a request or command is taken. The port
+registers have small gates of their own near them, listed below.
+
+At the top, every register group that holds its value most of the time has
+a gate of its own below its branch's stop gate, 79 gates over 6,114 flops.
+Each gate's enable is the group's write enable, or reset, and its test
+enable is ``scan_en_int``.
+
+======================================== ====== ============== ==============================
+Group                                    Gates  Branch         Enable
+======================================== ====== ============== ==============================
+Response buffer entries                  32     slice k        slice k's ``rsp_valid`` into
+(``u_xbar.g_buffer[k]``)                                       the entry at the write pointer
+Lane registers (``u_xbar.g_arbiter[k]``) 8      slice k        a send to slice k
+Boundary fetch registers                 8      slice k        slice k's ``fetch_valid``
+(``g_boundary[k]``)
+Fetch queue head and tail                16     core           the head's or tail's load
+(``u_fetch.g_queue``)
+Broadcast copies of fill and             4      core           ``fill_valid``, ``inv_valid``
+invalidation (``g_broadcast``)
+Request queue places, head and tail      8      core           a pop or a request written
+(``u_xbar.g_port``)                                            into the place
+Command register (``u_inval``)           1      core           an accepted command
+Ring configuration and status copies     2      core           the handshake's load
+(``u_ring``)
+======================================== ====== ============== ==============================
+
+The registers that must see every cycle stay on the free branches: the
+valid, older and pointer bits of the queues and buffers, credit counters and
+credit pulses, ``req_ready`` and ``cmd_ready``, the status copies from the
+slices, the ring's activity counters and the reset synchronizers, 486 flops
+on the slice and core branches. The request queue places and the command
+register now load only on an accepted transfer, so their gates' enables come
+from ``te<r>_req_valid`` and ``cmd_valid`` within the port budgets, while
+the valid bits and ready registers stay on the free core branch.
 
 Inside the slice, the register groups that hold their value most of the
 time have gates of their own ahead of the root gate: each of the eight input
@@ -1385,7 +1425,7 @@ more area must find it inside them. No function was cut or padded to reach a
 size.
 
 Idle power is held down by the clock gates at the root of every slice and top
-unit, and in the slice by the gates of its register groups. With no requests
+unit, and at both levels by the gates of the register groups. With no requests
 only the ungated branches, the gate enables, the credit counters and the
 clock-domain handshakes toggle.
 
@@ -1412,10 +1452,12 @@ sequencer also keeps its own copy of the divider's first stage, because it
 read that stage at -382.8 ps of hold (shift, SS: ``u_test.run[3]`` from
 ``u_test.divider_a``), being clocked with the phase registers.
 
-Two more changes followed. The slice's register groups were given clock
-gates (section Clock gating and budgets), because the slice drew 17.8% of its
-full-load standard-cell power with no requests, 1.07 mW of it in the 872
-flops of the input queue (run idle_power_1). The test side of every clock
+Three more changes followed. The slice's register groups and then the top's
+were given clock gates (section Clock gating and budgets), because with no
+requests the slice drew 17.8% of its full-load standard-cell power, 1.07 mW
+of it in the 872 flops of the input queue, and the top's own cells 76.4%,
+7.41 mW of it in the clock tree and 5.22 mW in the crossbar (run
+idle_power_1). The test side of every clock
 branch became a clock gate and the divider was given its complement flops
 (sections Clock branches and Phase divider), because leaving test mode with
 ``scan_clk`` running cut the phase pulse that was high (``clk_slice[2]`` high

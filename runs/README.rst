@@ -56,6 +56,12 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_7`_               routed        +10.5      0           +10.2      --        0      8,745 um2, 61,761 cells
 `top_route_8`_               routed        +15.8      0           +12.6      30858     0      9,588 um2, 67,179 cells
 `signoff_top_6`_             sign-off      +1.8       --          +10.1      --        0      9,426 um2, 67,179 cells
+`idle_power_2`_              idle power    --         --          --         --        --     slice, register-group gates
+`slice_route_2`_             routed        +31.4      0           +13.2      12749     0      54.1%, 67,282 cells
+`signoff_slice_4`_           sign-off      +37.9      --          +13.0      --        0      54.1%, 67,282 cells
+`route_reserve_1`_           global route  +17.5      0           +10.6      63        --     slice and top trials
+`top_route_9`_               routed        +29.5      0           +10.1      20        0      8,536 um2, 57,901 cells
+`signoff_top_7`_             sign-off      --         --          --         --        --     8,535 um2, 57,499 cells (stopped)
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -101,3 +107,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_7: top_route_7.rst
 .. _top_route_8: top_route_8.rst
 .. _signoff_top_6: signoff_top_6.rst
+.. _idle_power_2: idle_power_2.rst
+.. _slice_route_2: slice_route_2.rst
+.. _signoff_slice_4: signoff_slice_4.rst
+.. _route_reserve_1: route_reserve_1.rst
+.. _top_route_9: top_route_9.rst
+.. _signoff_top_7: signoff_top_7.rst
