@@ -280,15 +280,16 @@ yet is marked as such.
        top balances its registers against the slice as built (154 against
        220 ps of clock latency at SS). Two trunks of the project's own were
        tried and not kept (top_clock_2).
-     - ``make hier-clock``: 115.6 ps and 603.8 ps on top_route_8 (122.9 and 617.8 ps in release_1, 134.2 and 626.2 ps on the first layout with the new views, top_clock_2), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2. Each slice's own spread is about 107 ps of it
+     - ``make hier-clock``: 140.8 ps and 660.5 ps on signoff_top_8, where the top's gated response buffer entries are the latest sinks (115.6 and 603.8 ps on top_route_8, 122.9 and 617.8 ps in release_1), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
    * - R4-4
      - With no requests the block drew 24.6% of its full-load standard-cell
        power against 15% (idle_power_1).
      - medium
-     - Not made. The plan of register-group gates and stopped slice
-       branches was reviewed first (rows R5-1 to R5-12), and its faults
-       must be answered before it is built.
-     - ``make idle-power`` (open, idle_power_1)
+     - Register groups are gated in the RTL at both levels through
+       ``gmtt_clock_gate``, with the enable that drove the hold
+       multiplexers and the scan enable as test enable. No branch is
+       stopped (rows R5-1 to R5-4).
+     - ``make idle-power`` at 5679110: slice 4.5% and block 8.3%, under 15%; the top's own cells 50.5% (6.29 of 12.44 mW), open (idle_power_1: block 24.6%)
    * - R4-5
      - The gate-level scan test failed at both levels, because the other
        level's RTL assertions judged the data that the chains shifted into
@@ -307,7 +308,7 @@ yet is marked as such.
        phases take their port reference without the slices' registers, as
        ``core_clk`` does, so the top's run and the flat run use one
        reference (specification, section Timing budgets).
-     - ``make flat-timing`` on top_route_8: every mode met at SS and FF, worst setup +6.5 ps and hold +8.9 ps (release_1: -1.6 ps and -19.5 ps)
+     - ``make flat-timing`` on signoff_top_8: func and mbist met (setup +32.8 ps, hold +8.1 ps), hold missed in shift and capture (-17.4 ps at FF on the host read inputs, -52.4 ps at SS on the scan enable into a gated response buffer); on top_route_8 every mode met
    * - R4-7
      - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
        the ring branch. The core and slice branches had the same select.
@@ -323,8 +324,9 @@ yet is marked as such.
        30, 94, 96 and 97.
      - medium
      - Each survivor has a better test or a written argument in
-       tb/README.rst. In the current draw one survivor, slice 20, has
-       neither and stays a listed miss.
+       tb/README.rst. In the current draw the slice's survivor 20 was
+       proved equivalent by the sign-off (signoff_slice_5), and every other
+       survivor is argued or names the run that catches it.
      - tb/README.rst, section on mutants; ``make shift-top`` on a netlist with top mutant 30's fault fails 9 chains
    * - R4-9
      - The top's global route ended with 4,563 tracks of overflow that the

@@ -1402,14 +1402,14 @@ against 3% (run top_ir_1).
 =========================== ============ ============ ================ ============================
 Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
-Static IR, slice, workload  0.6%         0.6%         0.36% VSS        release_1
-Static IR, top, workload    1.8%         0.5%         1.65% VSS        top_ir_1, release_1
-Static IR, shift            as above     as above     slice 0.30%,     release_1
+Static IR, slice, workload  0.6%         0.6%         0.36% VSS        signoff_slice_5
+Static IR, top, workload    1.8%         0.5%         1.59% VSS        signoff_top_8
+Static IR, shift            as above     as above     slice 0.30%,     shift-power runs at 5679110
                                                       top 1.40% (VSS)
-Idle standard-cell power    15% of full  under 15%    24.8%, block     release_1
-                            load
-SLVT cells, slice           28%          under 28%    8.2% routed      release_1
-SLVT cells, top             28%          under 28%    12.4% routed     release_1
+Idle standard-cell power    15% of full  under 15%    8.3%, block;     idle-power at 5679110
+                            load                      top's own 50.5%
+SLVT cells, slice           28%          under 28%    8.1% routed      check-final at 5679110
+SLVT cells, top             28%          under 28%    18.6% routed     top_route_9
 Slice cells                 116,000      58,000       57,738           first synthesis
 Top cells                   75,000       37,500       37,450           top_place_4
 Slice area (um2)            29,900       29,813       29,813           slice_route_1

@@ -62,6 +62,8 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `route_reserve_1`_           global route  +17.5      0           +10.6      63        --     slice and top trials
 `top_route_9`_               routed        +29.5      0           +10.1      20        0      8,536 um2, 57,901 cells
 `signoff_top_7`_             sign-off      --         --          --         --        --     8,535 um2, 57,499 cells (stopped)
+`signoff_slice_5`_           sign-off      +40.4      --          +9.8       --        0      53.8%, 65,655 cells
+`signoff_top_8`_             sign-off      +30.7      --          -52.5      --        0      8,373 um2, 57,901 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -113,3 +115,5 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _route_reserve_1: route_reserve_1.rst
 .. _top_route_9: top_route_9.rst
 .. _signoff_top_7: signoff_top_7.rst
+.. _signoff_slice_5: signoff_slice_5.rst
+.. _signoff_top_8: signoff_top_8.rst
