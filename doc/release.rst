@@ -226,3 +226,12 @@ setup aim in the routed repair (run top_route_8). Its sign-off, run
 signoff_top_6, closes ``gmtt_top:slack``, ``gmtt_top:electrical``,
 ``gmtt_top:record``, ``flat_timing`` and ``test_mode_pin_side``, and opens
 ``gmtt_top:sdc``. signoff/pending lists what is open now.
+
+Later commits changed the RTL after the release. The slice gates its held
+register groups (run idle_power_2), the top gates its own (5679110), every
+branch leaves test mode without a cut pulse, and both levels route with a
+reserve by layer. Those commits close ``branch_switch_exit`` and the slice's
+and the block's idle power, and the slice signs off again (run
+signoff_slice_5). The top's sign-off of that layout, run signoff_top_8, opens
+hold in capture mode and the functional port reference, and flat timing in
+the test modes misses hold again. These are not part of release 1.0.
