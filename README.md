@@ -56,11 +56,11 @@ requests. Every open item stands in [signoff/pending](signoff/pending).
 | Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 140.8 ps, 660.5 ps (missed) | `make hier-clock` on `runs/signoff_top_8` (5679110) |
 | Slice utilization | 54% | 53.8% routed | `make check-final` at 5679110 |
 | Channels between slices | at most 12 um | 10 um | `make check-final` at 5679110 |
-| SLVT share of cells | at most 28% | 8.1% slice, 18.6% top (routed) | `make check-final` at 5679110, `runs/top_route_9` |
-| Slice cells | planned 58,000, limit 116,000 | 55,332 synthesized, 65,655 routed | `runs/route_reserve_1`, `runs/signoff_slice_5` (5679110) |
+| SLVT share of cells | at most 28% | 8.1% slice, 18.6% top (routed) | `make check-final` at 5679110, top `runs/top_route_9` (5679110) |
+| Slice cells | planned 58,000, limit 116,000 | 55,332 synthesized, 65,655 routed | `runs/route_reserve_1` (f0ff4d0), `runs/signoff_slice_5` (5679110) |
 | Top own cells | planned 37,500, limit 75,000 | 31,679 synthesized, 57,901 routed | `runs/top_route_9`, `runs/signoff_top_8` (5679110) |
 | Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_5` (5679110) and `runs/signoff_top_8` (5679110) |
-| Global route overflow before detailed routing | none | slice 93 tracks, top 12 tracks at the first route | `runs/route_reserve_1`, `runs/top_route_9` |
+| Global route overflow before detailed routing | none | slice 93 tracks, top 12 tracks at the first route (63 and 20 after repair; missed, listed) | slice `runs/route_reserve_1` (f0ff4d0), top `runs/top_route_9` (5679110) |
 | Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.17% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` section Power and IR (5679110) |
 | Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` at 5679110 |
 | Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift` at 5679110 |
