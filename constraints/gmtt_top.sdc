@@ -157,14 +157,19 @@ proc ports_like {direction patterns} {
   return $found
 }
 
-# Reference of the functional port budgets: the register of the core branch nearest the mean arrival there
-# The functional ports reach only registers of the core branch (clk_core and the unit gates below it), while the
-# lane, response and boundary registers on the slice branches follow the slices' own latency, which differs
-# from the core branch's by corner. A mean over all of them put the reference on a slice branch, whose
-# latency at FF fell some 100 ps short of the port registers', and hold repair then filled the requester
-# inputs with buffers that broke their setup (-24.0 ps at SS, te2_req_offset). The same registers are counted
-# in the top's own runs and in the flat run, where the slices' registers are left out by the same names.
-set slice_branch_registers {u_slice* g_boundary* u_xbar.g_buffer* u_xbar.g_arbiter*}
+# Reference of the port budgets: the register of the top's own nearest each clock's mean arrival there
+# The specification counts every top port budget from the register of the top's own that lies nearest the
+# clock's mean arrival at every corner, the sign-off's reference. In the top's own runs the slices are macros,
+# whose registers the mean leaves out, so the reference is the sign-off's own (at_mean_arrival). The flat run
+# holds the slices' registers too, and their mean moved its reference and broke its hold on scan_in and the host
+# read inputs by up to 19.5 ps (runs/release_1); it names the slices' instances in ::flat_block_instances, and
+# the same registers are then left out by name (at_branch_mean below).
+# For core_clk the crossbar's lane and response registers and the boundary registers, on the slice branches,
+# were left out as well while the branches' latency differed by corner (a mean over them once put hold
+# buffers on the requester inputs that broke their setup by 24.0 ps, te2_req_offset). With the top's
+# register-group gates that narrower reference lay 4.0 ps off the sign-off's mean at FF (runs/signoff_top_8),
+# while the sign-off's own reference moved the requester inputs' setup at SS by +5.6 ps and their hold at FF by
+# +7.6 ps on the routed top of that run, so every clock now takes the same reference.
 proc at_branch_mean {clock excluded} {
   # latency of every rising-edge register at each corner, as the helper measures it for at_mean_arrival
   set latencies {}
@@ -218,10 +223,21 @@ proc at_branch_mean {clock excluded} {
   return [list -clock $clock -reference_pin $pin]
 }
 
+# The reference of one clock, as explained above: the sign-off's own in the top's runs, the same registers by
+# name in the flat run. Taking the named reference in the top's own runs as well put phase 1's reference
+# 10.9 ps before the sign-off's mean, since the registers of phase 1 form two groups, on branches 1 and 5
+# (runs/signoff_top_6).
+proc mean_reference {clock} {
+  if {[info exists ::flat_block_instances]} {
+    return [at_branch_mean $clock [lmap instance $::flat_block_instances { string cat $instance * }]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # Port budgets, functional modes
 if {$functional} {
-  set core [at_branch_mean core_clk $slice_branch_registers]
-  set ring [at_mean_arrival ring_clk]
+  set core [mean_reference core_clk]
+  set ring [mean_reference ring_clk]
 
   # requesters, 400 ps
   set_input_delay {*}$core -max 400 [ports_like in {te[0-9]_*}]
@@ -249,20 +265,6 @@ if {$functional} {
   set_output_delay {*}$core -min 0 [ports_like out $test_patterns]
 }
 
-# Reference of the shift and capture port budgets: the mean arrival of each phase at the top's own registers
-# In the top's own runs the slices are macros, whose registers the mean leaves out, so the reference is the
-# sign-off's own (at_mean_arrival). The flat run holds the slices' registers too, and their mean moved its
-# reference and broke its hold on scan_in and the host read inputs by up to 19.5 ps (runs/release_1); it names
-# the slices' instances in ::flat_block_instances, and the same registers are then left out by name. Taking
-# that named reference in the top's own runs as well put phase 1's reference 10.9 ps before the sign-off's
-# mean, since the registers of phase 1 form two groups, on branches 1 and 5 (runs/signoff_top_6).
-proc phase_reference {clock} {
-  if {[info exists ::flat_block_instances]} {
-    return [at_branch_mean $clock [lmap instance $::flat_block_instances { string cat $instance * }]]
-  }
-  return [at_mean_arrival $clock]
-}
-
 # Port budgets, shift and capture: 40% of the phase that clocks each port's registers
 # In shift, top chain c is on phase c and chain 4 + 4s + c runs through slice s, which is on phase s mod 4. In
 # capture every branch runs on phase 0. Every other port meets phase 0, core_clk and ring_clk among them, since
@@ -285,7 +287,7 @@ if {!$functional} {
   }
   lset phase_ports 0 [concat [lindex $phase_ports 0] $others]
   for {set phase 0} {$phase < 4} {incr phase} {
-    set outside [phase_reference scan_ph$phase]
+    set outside [mean_reference scan_ph$phase]
     set ports [lindex $phase_ports $phase]
     set inputs {}
     set outputs {}
@@ -312,6 +314,10 @@ if {!$functional} {
 if {!$functional} {
   # scan enable to every branch, bounded by the window that enable_window proves, as explained above
   set_max_delay 3750 -from [cell_pins u_test.shift_enable* CLK]
+  # The same window bounds its hold: the last branch edge that loads the old value comes more than one scan_clk
+  # period before the launch, so the new value may reach a scan enable up to 2,500 ps ahead of the launching
+  # edge, not only after it as the default check at that edge asks. The bound keeps both clock latencies.
+  set_min_delay -2500 -from [cell_pins u_test.shift_enable* CLK]
 }
 
 # Functional paths between phase groups in shift

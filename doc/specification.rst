@@ -894,11 +894,13 @@ Timing budgets
 All targets hold at SS, 0.63 V, 100 C with OCV, hold at FF too, with 30 ps of
 setup and 8 ps of hold uncertainty. A top port budget counts from the clock
 arrival at one reference register, the register of the top's own that lies
-nearest the clock's mean arrival at every corner. The slices' registers are
-left out, and for ``core_clk`` also the crossbar's lane and response
-registers and the boundary registers, which sit on the slice branches while
-the functional ports reach only the core branch. The top's own runs and the
-flat run take the same register, so both see one reference. A slice port
+nearest the clock's mean arrival at every corner, in every mode and for every
+clock. The slices' registers are left out. The top's own runs and the flat run
+take the same registers, so both see one reference. Until the top's
+register-group gates, ``core_clk`` also left out the crossbar's lane and
+response registers and the boundary registers on the slice branches. The
+gates moved that narrower reference 4.0 ps off the sign-off's mean at FF
+(``runs/signoff_top_8``), so it was dropped. A slice port
 budget counts from the mean arrival at the slice's registers.
 
 Top ports
@@ -930,7 +932,13 @@ phase edge, 1.25 ns later. No branch clock rises from one ``scan_clk`` cycle
 before a change of ``scan_en_int`` to one cycle after it, which the RTL's
 ``enable_window`` assertion checks, so the first edge that can load the new
 value comes 3.75 ns after the launch. The shift and capture constraints
-bound the path by that figure, with both clock latencies counted.
+bound the path by that figure, with both clock latencies counted. The same
+window bounds its hold. The last branch edge that loads the old value comes
+more than one ``scan_clk`` period before the launch, so the constraints let
+the new value arrive up to 2.5 ns before the launching edge. The default
+check at that edge found the scan enable 52.5 ps short at SS
+(``runs/signoff_top_8``) once the crossbar's entries took their clock
+through their register-group gates.
 
 Slice ports
 ~~~~~~~~~~~
