@@ -351,7 +351,7 @@ dict for {name mean} $means {
   puts $file [format "                  %-10s %8.1f ps" $name $mean]
 }
 if {[array exists ::port_reference]} {
-  puts $file "Port reference  the register nearest the mean of the top's core branch:"
+  puts $file "Port reference  the top's own register nearest each clock's mean, the slices' registers left out:"
   foreach name [lsort [array names ::port_reference]] {
     puts $file [format "                  %-10s %s" $name $::port_reference($name)]
   }
