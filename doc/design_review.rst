@@ -280,7 +280,7 @@ yet is marked as such.
        top balances its registers against the slice as built (154 against
        220 ps of clock latency at SS). Two trunks of the project's own were
        tried and not kept (top_clock_2).
-     - ``make hier-clock``: 140.8 ps and 660.5 ps on signoff_top_8, where the top's gated response buffer entries are the latest sinks (115.6 and 603.8 ps on top_route_8, 122.9 and 617.8 ps in release_1), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
+     - ``make hier-clock``: 151.5 ps and 672.5 ps on signoff_top_9 (140.8 and 660.5 ps on signoff_top_8), where the top's gated response buffer entries are the latest sinks (115.6 and 603.8 ps on top_route_8, 122.9 and 617.8 ps in release_1), against 172.7 and 703.9 ps (flat_4); open, with the three trials of top_clock_2
    * - R4-4
      - With no requests the block drew 24.6% of its full-load standard-cell
        power against 15% (idle_power_1).
@@ -289,7 +289,7 @@ yet is marked as such.
        ``gmtt_clock_gate``, with the enable that drove the hold
        multiplexers and the scan enable as test enable. No branch is
        stopped (rows R5-1 to R5-4).
-     - ``make idle-power`` at 5679110: slice 4.5% and block 8.3%, under 15%; the top's own cells 50.5% (6.29 of 12.44 mW), open (idle_power_1: block 24.6%)
+     - ``make idle-power`` at 3b7c03b: slice 4.5% and block 8.3%, under 15%; the top's own cells 50.2% (6.26 of 12.47 mW), open: 5.24 mW of it is the clock buffers of the branches, and smaller buffers (idle_power_3, not adopted) would leave 38% (idle_power_1: block 24.6%)
    * - R4-5
      - The gate-level scan test failed at both levels, because the other
        level's RTL assertions judged the data that the chains shifted into
@@ -305,10 +305,12 @@ yet is marked as such.
        and the flat run used another clock reference.
      - high
      - The slice's views carry the extracted wires (row R4-3). The scan
-       phases take their port reference without the slices' registers, as
-       ``core_clk`` does, so the top's run and the flat run use one
-       reference (specification, section Timing budgets).
-     - ``make flat-timing`` on signoff_top_8: func and mbist met (setup +32.8 ps, hold +8.1 ps), hold missed in shift and capture (-17.4 ps at FF on the host read inputs, -52.4 ps at SS on the scan enable into a gated response buffer); on top_route_8 every mode met
+       phases and ``core_clk`` take the sign-off's own reference in the
+       top's runs and the same registers by name in the flat run, so both
+       use one reference (specification, section Timing budgets). The scan
+       enable's hold is bounded by the ``enable_window`` assertion, and the
+       host read inputs get their hold in the test modes from the flow.
+     - ``make flat-timing`` on signoff_top_9: every mode met, setup +11.4 ps (func SS), hold +2.3 ps (capture FF); on signoff_top_8 hold missed in shift and capture (-17.4 ps at FF on the host read inputs, -52.4 ps at SS on the scan enable)
    * - R4-7
      - Raising ``test_mode`` while ``ring_clk`` was high cut a short pulse on
        the ring branch. The core and slice branches had the same select.

@@ -82,16 +82,17 @@ every port, is timed against phase 0.
 
 The timing views carry the block's clock latency from its pins to the
 registers, slices included, so time the block in the chip with these views
-and propagated clocks. The latency over all registers of the views of run
-release_1, for a rising edge with no transition time at the pin, is below.
-The top's views of the layout of run top_route_8 were written and checked
-again (HANDOFF PASS), but these figures were not read from them.
+and propagated clocks. The latency over all registers of the views, for a
+rising edge with no transition time at the pin, is below. The views are
+those of ``make handoff`` at commit 3b7c03b, on the layout of run
+signoff_top_9 (HANDOFF PASS), and the figures are the first entries of their
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ============ ================= ================= =================
 Clock        SS, min to max    TT, min to max    FF, min to max
 ============ ================= ================= =================
-``core_clk`` 472 to 552 ps     363 to 434 ps     304 to 373 ps
-``ring_clk`` 235 to 256 ps     177 to 192 ps     146 to 158 ps
+``core_clk`` 479 to 599 ps     371 to 468 ps     314 to 399 ps
+``ring_clk`` 214 to 235 ps     162 to 179 ps     134 to 154 ps
 ============ ================= ================= =================
 
 

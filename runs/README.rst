@@ -64,6 +64,9 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_top_7`_             sign-off      --         --          --         --        --     8,535 um2, 57,499 cells (stopped)
 `signoff_slice_5`_           sign-off      +40.4      --          +9.8       --        0      53.8%, 65,655 cells
 `signoff_top_8`_             sign-off      +30.7      --          -52.5      --        0      8,373 um2, 57,901 cells
+`top_route_10`_              routed        +7.7       0           +13.3      24        0      8,805 um2, 59,422 cells
+`idle_power_3`_              clock tree    -45.0      -2189       --         --        --     top trial, smaller clock buffers
+`signoff_top_9`_             sign-off      +13.0      --          +11.4      --        0      8,643 um2, 59,422 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -117,3 +120,6 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_top_7: signoff_top_7.rst
 .. _signoff_slice_5: signoff_slice_5.rst
 .. _signoff_top_8: signoff_top_8.rst
+.. _top_route_10: top_route_10.rst
+.. _idle_power_3: idle_power_3.rst
+.. _signoff_top_9: signoff_top_9.rst

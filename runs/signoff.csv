@@ -25,16 +25,16 @@ gmtt_top,bench_idle_start_ns,6045.5
 gmtt_top,bench_translations_per_kcycle,4000
 gmtt_top,bench_workload_end_ns,5528.5
 gmtt_top,bench_workload_start_ns,3528.5
-gmtt_top,cell_area_um2,8373.5
+gmtt_top,cell_area_um2,8643.17
 gmtt_top,core_area_um2,68361
 gmtt_top,die_area_um2,336805
-gmtt_top,excepted_endpoints,29293
-gmtt_top,exceptions,19
-gmtt_top,hold_slack_ns,-0.052508
+gmtt_top,excepted_endpoints,50069
+gmtt_top,exceptions,20
+gmtt_top,hold_slack_ns,0.011358
 gmtt_top,max_delays_ns,10.75
 gmtt_top,period_ns,1
-gmtt_top,power_mw,12.4382
-gmtt_top,setup_slack_ns,0.030715
+gmtt_top,power_mw,539.541
+gmtt_top,setup_slack_ns,0.013017
 gmtt_top,synth_cells,31679
 gmtt_top,timed_endpoints,115770
-gmtt_top,wire_length_um,1.50601e+06
+gmtt_top,wire_length_um,1.50859e+06

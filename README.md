@@ -20,55 +20,54 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. Release 1.0 is commit ef962a0 (`doc/release.rst`),
-and its release run is `runs/release_1`. Since then the slice gates its held
+Both levels sign off. Release 1.0 is commit ef962a0 (`doc/release.rst`), and
+its release run is `runs/release_1`. Since then the slice gates its held
 register groups, the top gates its own, every clock branch leaves test mode
 without a cut pulse, and both levels keep a routing reserve by layer that clears
 their global route overflow to a few dozen tracks. The slice was rebuilt in its
-frozen outline and signs off: SIGNOFF PASS, 28 checks passed, every mode met at SS, TT and FF and 24 of 24 gate-level runs (`runs/signoff_slice_5`, commit 5679110). The top's sign-off
-(`runs/signoff_top_8`, commit 5679110) passes 26 checks, setup in every mode,
-slew, crossings, gate-level runs and DRC among them, and FAILs on three. Hold in
-capture mode misses by up to 52.5 ps on the scan enable into a gated response
-buffer and by 1.6 ps on 13 host read inputs. The functional port budgets take a
-reference register 4.0 ps off the sign-off's mean clock arrival. The `levels`
-check failed only because the slice's own report was missing at that moment.
-Of the project's own checks, the floorplan and scan targets, the scan shift of
+frozen outline and signs off: SIGNOFF PASS, 28 checks passed, every mode met at
+SS, TT and FF and 24 of 24 gate-level runs (`runs/signoff_slice_5`, commit
+5679110; the slice's files are unchanged since). The top signs off: SIGNOFF
+PASS, 29 checks passed, every mode met at SS, TT and FF (setup +13.0 ps at SS,
+hold +11.4 ps at FF), 24 of 24 gate-level runs, static IR 1.17% and 1.59%
+(`runs/signoff_top_9`, commit 3b7c03b). Of the project's own checks, flat
+timing through the hierarchy, the floorplan and scan targets, the scan shift of
 every chain, the four-state checks, the IR sums in the workload and in shift,
-and the slice's and the block's idle power pass. Flat timing misses hold in shift and capture, the clock
-through the hierarchy is over both its limits (140.8 ps skew, 660.5 ps
-insertion), and the top's own cells draw 50.5% of their full load with no
-requests. Every open item stands in [signoff/pending](signoff/pending).
+and the slice's and the block's idle power pass. The clock through the
+hierarchy is over both its limits (151.5 ps skew, 672.5 ps insertion), and the
+top's own cells draw 50.2% of their full load with no requests. Every open
+item stands in [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/signoff_top_8` (5679110) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_top_8` (5679110) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/signoff_top_9` (3b7c03b) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_top_9` (3b7c03b) |
 | Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's, `runs/release_1` section Beside the release run |
-| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` (5679110) |
-| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` (5679110) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` (5679110) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 27 and 18 | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` (5679110) |
+| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
+| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 27 and 18 | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
 | Slice setup and hold, every mode | no violation | every mode met: setup +40.4 ps at SS, hold +9.8 ps at FF | slice `runs/signoff_slice_5` (5679110) |
-| Top setup and hold, func and mbist | no violation | setup +30.7 ps at SS, hold +8.6 ps at FF | `runs/signoff_top_8` (5679110) |
-| Top setup and hold, shift and capture | no violation | setup +302.7 ps at SS; hold +1.1 ps in shift at FF, -52.5 ps in capture at SS (missed) | `runs/signoff_top_8` (5679110) |
-| Slew, capacitance and fanout | no violation | none at either level; the top's worst slew 296.2 ps against 320 ps | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` (5679110) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | func and mbist met (setup +32.8 ps, hold +8.1 ps); hold missed in shift (-17.4 ps at FF) and capture (-52.4 ps at SS) | `make flat-timing` on `runs/signoff_top_8` (5679110) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 140.8 ps, 660.5 ps (missed) | `make hier-clock` on `runs/signoff_top_8` (5679110) |
-| Slice utilization | 54% | 53.8% routed | `make check-final` at 5679110 |
-| Channels between slices | at most 12 um | 10 um | `make check-final` at 5679110 |
-| SLVT share of cells | at most 28% | 8.1% slice, 18.6% top (routed) | `make check-final` at 5679110, top `runs/top_route_9` (5679110) |
+| Top setup and hold, func and mbist | no violation | setup +13.0 ps at SS, hold +13.2 ps at FF | `runs/signoff_top_9` (3b7c03b) |
+| Top setup and hold, shift and capture | no violation | setup +301.0 ps at SS; hold +11.9 ps in shift and +11.4 ps in capture, both at FF | `runs/signoff_top_9` (3b7c03b) |
+| Slew, capacitance and fanout | no violation | none at either level; the top's worst slew 287.4 ps against 320 ps | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | every mode met: setup +11.4 ps (func SS), hold +2.3 ps (capture FF) | `make flat-timing` on `runs/signoff_top_9` (3b7c03b) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 151.5 ps, 672.5 ps (missed) | `make hier-clock` on `runs/signoff_top_9` (3b7c03b) |
+| Slice utilization | 54% | 53.8% routed | `make check-final` at 3b7c03b |
+| Channels between slices | at most 12 um | 10 um | `make check-final` at 3b7c03b |
+| SLVT share of cells | at most 28% | 8.1% slice, 15.4% top (routed) | `make check-final` at 3b7c03b, top `runs/top_route_10` (3b7c03b) |
 | Slice cells | planned 58,000, limit 116,000 | 55,332 synthesized, 65,655 routed | `runs/route_reserve_1` (f0ff4d0), `runs/signoff_slice_5` (5679110) |
-| Top own cells | planned 37,500, limit 75,000 | 31,679 synthesized, 57,901 routed | `runs/top_route_9`, `runs/signoff_top_8` (5679110) |
-| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_5` (5679110) and `runs/signoff_top_8` (5679110) |
-| Global route overflow before detailed routing | none | slice 93 tracks, top 12 tracks at the first route (63 and 20 after repair; missed, listed) | slice `runs/route_reserve_1` (f0ff4d0), top `runs/top_route_9` (5679110) |
-| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.17% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_8` section Power and IR (5679110) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` at 5679110 |
-| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift` at 5679110 |
-| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 432.8 pC against 1,361.8 pC (standard cells), 3.15 times | `make shift-charge` at 5679110 |
-| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice`, `make shift-top` at 5679110 |
-| MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_5` (5679110) and `runs/signoff_top_8` (5679110) |
-| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 4.5% and block 8.3% (pass); the top's own cells 50.5%, 6.29 of 12.44 mW (missed) | `make idle-power` at 5679110 |
-| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` at 5679110 |
+| Top own cells | planned 37,500, limit 75,000 | 31,679 synthesized, 59,422 routed | `runs/signoff_top_9` (3b7c03b) |
+| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_5` (5679110) and `runs/signoff_top_9` (3b7c03b) |
+| Global route overflow before detailed routing | none | slice 93 tracks, top 10 tracks at the first route (63 and 24 after repair; missed, listed) | slice `runs/route_reserve_1` (f0ff4d0), top `runs/top_route_10` (3b7c03b) |
+| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.17% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_5` (5679110), top `runs/signoff_top_9` (3b7c03b) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` at 3b7c03b |
+| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%, summed 1.66% and 2.13% | `make ir-sum-shift` at 3b7c03b, the slice's shift power run at 5679110 |
+| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 434.7 pC against 1,364.8 pC (standard cells), 3.14 times | `make shift-charge` at 3b7c03b |
+| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` at 5679110, `make shift-top` at 3b7c03b |
+| MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_5` (5679110) and `runs/signoff_top_9` (3b7c03b) |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 4.5% and block 8.3% (pass); the top's own cells 50.2%, 6.26 of 12.47 mW (missed) | `make idle-power` at 3b7c03b, the slice's idle run at 5679110 |
+| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` at 3b7c03b |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
 the first plan's 26,000 and 17,000 were exceeded by more than twice;
