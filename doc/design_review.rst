@@ -289,7 +289,7 @@ yet is marked as such.
        ``gmtt_clock_gate``, with the enable that drove the hold
        multiplexers and the scan enable as test enable. No branch is
        stopped (rows R5-1 to R5-4).
-     - ``make idle-power`` at 3b7c03b: slice 4.5% and block 8.3%, under 15%; the top's own cells 50.2% (6.26 of 12.47 mW), open: 5.24 mW of it is the clock buffers of the branches, and smaller buffers (idle_power_3, not adopted) would leave 38% (idle_power_1: block 24.6%)
+     - ``make idle-power`` at 3b7c03b: slice 4.5% and block 8.3%, under 15%; the top's own cells 50.2% (6.26 of 12.47 mW), open: 5.24 mW of it is the clock buffers of the branches, and smaller buffers left 38.5% on a trial layout (idle_power_3, not adopted) (idle_power_1: block 24.6%)
    * - R4-5
      - The gate-level scan test failed at both levels, because the other
        level's RTL assertions judged the data that the chains shifted into

@@ -64,7 +64,18 @@ Insertion at SS, routed (flow)      667.2 ps            660.9 ps
 
 The 5.17 mW of the baseline matches the 5.24 mW that sign-off's idle run gave the clock buffers. With the
 smaller buffers the top's own idle power would fall to about 3.8 mW of 10.0 mW at full load, 38%, still over
-the limit. The routed layout left only +0.1 ps of setup at SS on the host read inputs, whose window is narrow
+the limit. Sign-off's power check then ran on the routed layout of commit 224be3f, which has the same
+smaller buffers and also pads the host read inputs only after extraction (its setup, -161.1 ps, is that of
+the second trial of `top_route_10 <top_route_10.rst>`_), over the idle window
+(``signoff/gmtt_top_idle.toml --only power``) and over the whole workload (``signoff/gmtt_top.toml --only
+power``), and ``scripts/idle_power.py`` read them with the slice's runs of 5679110::
+
+    standard cells             idle mW     full mW  limit mW      idle  verdict
+    gmtt_slice                  0.7702       17.21     2.582      4.5%  PASS
+    gmtt_top, own cells          3.621       9.408     1.411     38.5%  FAIL
+    block, top + 8 slices        9.782       147.1     22.07      6.6%  PASS
+
+against 6.261 of 12.47 mW, 50.2%, and a block of 8.3% on the layout of signoff_top_9. The routed layout left only +0.1 ps of setup at SS on the host read inputs, whose window is narrow
 in every build (`top_route_10 <top_route_10.rst>`_), so it was not adopted.
 
 What is left
