@@ -235,3 +235,10 @@ and the block's idle power, and the slice signs off again (run
 signoff_slice_5). The top's sign-off of that layout, run signoff_top_8, opens
 hold in capture mode and the functional port reference, and flat timing in
 the test modes misses hold again. These are not part of release 1.0.
+
+Commits a4e53d4 and c859dc4 then took every top port budget from the
+sign-off's own reference, bounded the scan enable's hold by the
+``enable_window`` assertion and mended the host read inputs' hold in the test
+modes, without changing the RTL. The top's sign-off of that layout, run
+signoff_top_9, is SIGNOFF PASS, and flat timing passes in every mode. These
+are not part of release 1.0 either.
