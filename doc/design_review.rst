@@ -335,8 +335,8 @@ yet is marked as such.
        detailed route cleared. The synthesis note on the phase divider's
        same-edge reads was not settled. The top had 5,593 hold cells.
      - low
-     - The overflow lay across the crossbar on M4, M6 and M2 and on M7 between the slices' straps. A reserve by layer (M4, M6 and M7 at a quarter) takes the top's first route from 18,315 to 13 tracks (19 after repair), and one on M3, M5 and M6 takes the slice's from 13,334 to 93 (63 after repair). SV-258 was settled by reading the capture sequence. The hold cells were counted by class: the class from the port reference on a slice branch (2,668 cells) was removed, and so was the padding that the stages before extraction added on the estimated clocks, which left the host read inputs some 30 ps over their hold margin at FF and cost their setup.
-     - top_route_6, top_route_8, route_reserve_1, top_route_9
+     - The overflow lay across the crossbar on M4, M6 and M2 and on M7 between the slices' straps. A reserve by layer (M4, M6 and M7 at a quarter) takes the top's first route from 18,315 to 13 tracks (19 after repair), and one on M3, M5 and M6 takes the slice's from 13,334 to 93 (63 after repair). SV-258 was settled by reading the capture sequence. The hold cells were counted by class: the class from the port reference on a slice branch (2,668 cells) was removed, and so was the padding that the stages before extraction added on the estimated clocks, which left the host read inputs some 30 ps over their hold margin at FF and cost their setup. On the layout of signoff_top_9 the host read inputs carry 2,355 of the 12,467 hold cells, four or five on 482 of the 518 inputs: their hold budget of 0 ps counts from the reference register, while their capture registers, at the end of the fetch engine's tree, take the clock 36 ps after the mean at FF with the late derate, and the test modes add the divider's insertion (top_route_10). That class follows from the specification's budget, not from a loose constraint.
+     - top_route_6, top_route_8, route_reserve_1, top_route_9, top_route_10
    * - R5-1
      - In the gating plan a request leaves the crossbar's queue and takes
        its credit at the same edge at which the lane register of a stopped
