@@ -217,6 +217,9 @@ running and ``test_mode`` at 1, and shifting can start 6 to 8 ``scan_clk``
 cycles later. The release need not be timed to ``scan_clk``, because no phase
 runs before it. ``scan_phase_out`` shows which ``scan_clk`` edge the divider
 started on, and it keeps toggling while the chains' clocks are stopped.
+Hold ``scan_en`` at 1 when the divider starts (when ``test_mode`` rises, or
+when ``core_rst_n`` is released in test mode), because the sequencer starts
+in shift and begins a capture at the first edge that samples ``scan_en`` low.
 
 There are 36 chains: chains 0 to 3 of the top and chain c of slice s on
 ``scan_in[4 + 4s + c]`` and ``scan_out[4 + 4s + c]``. Phase k rises k × 1.25
@@ -333,8 +336,7 @@ tested. Stop the requests and let them drain, then:
    ``STATUS.ready`` rises again.
 
 ``mbist_done`` and ``mbist_fail`` hold their values until ``mbist_en`` falls,
-and fall within 20 cycles after it. Requests that the crossbar had already
-sent to a slice wait there until the clear ends.
+and fall within 20 cycles after it.
 
 The bench's mbist run applies five passes: a clean one, stuck cells in half
 of the memories, in the other half, in all 48, and a clean one again. Each

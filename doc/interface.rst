@@ -89,8 +89,8 @@ and chains 0 to 3 are the top's. The chain and its phase group are listed in
 the specification, section Test.
 
 ``mbist_done`` and ``mbist_fail`` stay steady while ``mbist_en`` is high and
-fall within 20 ``core_clk`` cycles after it falls. The block must be idle
-when ``mbist_en`` rises. ``scan_en`` and ``test_mode`` are used as the
+fall within 20 ``core_clk`` cycles after it falls. Every accepted request
+must have been answered and every command completed when ``mbist_en`` rises. ``scan_en`` and ``test_mode`` are used as the
 Integration notes, section Scan test, describe.
 
 
@@ -152,17 +152,21 @@ A request that fails several checks gets the first in this order: the
 context read, key invalid, rights, bounds, the descriptor read, descriptor
 invalid, then the page walk of each piece in byte order. A host read error
 ends the check at the read that failed, with HOST_ERROR. Within one page
-table entry, present is checked before the address range. Statuses 2 to 5,
-and HOST_ERROR on a context or descriptor read, end the request before any
-piece is answered. Statuses 6 to 8 on a walk can end it at any piece.
+table entry, present is checked before the address range. Any fault status
+can end a request after pieces answered with OK. A replay after a miss checks
+the context and the descriptor again, and reads them again when another key
+has evicted them or an invalidation has removed them, so a context read can
+end with HOST_ERROR, and a changed context with KEY_INVALID, RIGHTS or
+BOUNDS, after OK pieces.
 
 
 Commands
 --------
 
 A command is accepted when ``cmd_valid`` and ``cmd_ready`` are both high.
-``cmd_ready`` is low during a core reset and until every slice is ready,
-while an invalidation is in progress, and in the cycle after every accepted
+``cmd_ready`` is low while any slice is not ready (during a core reset and
+the SRAM clear after it, and while MBIST runs and the clear after it), while
+an invalidation is in progress, and in the cycle after every accepted
 command.
 
 =========== =================================================================
@@ -215,8 +219,9 @@ Byte   Content
 Each node delays the stream by one ``ring_clk`` cycle, so a frame leaves on
 ``ring_out`` two cycles after it entered. Between frames ``ring_out_data``
 keeps its last byte. A frame for no node passes unchanged. A read or write of
-a register that the node does not have, and a write to a read-only register,
-sets status bit 2 and changes nothing. Status bit 1 is never set.
+a register that the node does not have sets status bit 2 and changes
+nothing, the data bytes included. A write to a read-only register sets
+status bit 2 and changes nothing. Status bit 1 is never set.
 
 ==== ==== ==================== ====== ===== ===============================================
 Node Reg  Name                 Access Reset Fields
@@ -251,7 +256,8 @@ bench checks. After a core reset alone the loop delivers the configuration
 again without software, and until then the core's copy of ``CONTROL`` is 0.
 Node 1 is copied from the core domain into the ring domain by a second loop,
 so a read returns a value a few ring cycles old (estimated at most 8
-``ring_clk`` cycles). ``STATUS`` bit 3 is high while an invalidation is in
+``ring_clk`` cycles). ``COUNT_REQUESTS`` and ``COUNT_MISSES`` count in the
+core domain, so a core reset clears them and a ring reset alone does not. ``STATUS`` bit 3 is high while an invalidation is in
 progress, including the wait for earlier requests. A parity error is counted
 once for each memory that reports it, up to three in one cycle in a slice,
 so the count is at least the number of upsets that a lookup has met.
@@ -527,8 +533,10 @@ Two misses on one line                       One fetch while it is queued or sen
 A hit behind a miss in one slice             The hit may pass the miss. Order between requests is free.
 Responses to one engine                      Any order between requests. Byte order within one request.
 Two engines on one slice                     Round-robin among the engines whose queue head is for that slice.
-A request and an invalidation that covers    Accepted before the command or at the same edge: the old or the
-it                                           new state. Accepted one cycle later or more: the new state.
+A request and an invalidation that covers    Accepted before the command or at the same edge: each replay
+it                                           sees the old or the new state, so OK pieces from the old state
+                                             can be followed by a fault from the new. Accepted one cycle
+                                             later or more: the new state.
 A fill and an invalidation that covers it    A fetch that was sent, or whose fill waits in the slice, is marked
                                              stale. Its one fill is discarded and the waiting requests fetch
                                              again, so they see the new state. A fetch still queued in the
@@ -547,10 +555,11 @@ A descriptor change between passes           Each pass splits from its byte offs
 Two commands                                 One at a time, completed in order.
 A ring write and traffic                     Requests that fetch after the write reaches the core use the new
                                              value. Which requests those are is free, so change the bases only
-                                             with ``CONTROL.enable`` = 0 and no request outstanding.
+                                             with ``CONTROL.enable`` = 0 and no request outstanding. A base
+                                             change keeps the cached contexts, descriptors and translations,
+                                             so send invalidate all after it.
 A full tracker and a new miss                The miss waits in the return queue and replays once an entry is
                                              free. New requests wait behind it, and while it is empty they
                                              are taken and hits pass the held misses.
-A request during MBIST                       Not accepted at the port. A request already sent to a slice waits
-                                             in its input queue until the clear after MBIST ends.
+A request during MBIST                       Not accepted at the port while ``mbist_en`` is high.
 ============================================ ==================================================================

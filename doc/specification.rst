@@ -168,7 +168,8 @@ entry. The piece's IOVA is
 
     IOVA = base + T(e) + (q + w) × L(e) + d
 
-where d is the byte within the entry. The first piece has d = r − start(j).
+where d is the byte within the entry. The sum is taken modulo 2\ :sup:`48`,
+as for direct keys. The first piece has d = r − start(j).
 A piece that ends at the end of its entry is followed by the next entry at
 d = 0. A piece that ends at a page boundary inside its entry is followed by the
 same entry and repetition at the next byte.
@@ -746,7 +747,10 @@ The divider and the capture sequencer are held at zero while ``test_mode`` is
 raising ``test_mode`` with ``core_rst_n`` high, and shifting starts 6 to 8
 ``scan_clk`` cycles later. They can also be started by releasing
 ``core_rst_n`` with ``scan_clk`` running, which takes one cycle more, because
-the pin is registered on ``scan_clk`` before it reaches them. ``core_rst_n`` must then stay high for the whole test session, because
+the pin is registered on ``scan_clk`` before it reaches them. Hold
+``scan_en`` at 1 when the divider starts (when ``test_mode`` rises, or when
+``core_rst_n`` is released in test mode), because the sequencer starts in
+shift and begins a capture at the first edge that samples ``scan_en`` low. ``core_rst_n`` must then stay high for the whole test session, because
 it stops the divider. The divider is cleared on ``scan_clk`` edges, so after
 test mode is left with ``scan_clk`` stopped it keeps its state until
 ``scan_clk`` runs again. Run ``scan_clk`` for at least one cycle with
@@ -943,34 +947,34 @@ through their register-group gates.
 Slice ports
 ~~~~~~~~~~~
 
-Every boundary signal is registered on both sides, so a slice input's path
-outside the slice is the top register's clock-to-output plus the wire across
-the spine edge and the channel. Its estimate at SS with derates is:
+Every boundary signal is registered on both sides, and the top's lane and
+response registers for a slice hang on that slice's own clock branch. A slice
+input's path outside the slice is the top register's clock-to-output plus a
+port buffer and the wire across the spine edge and the channel. Its estimate
+at SS with derates is:
 
 ============================================== ========
 Term                                           Estimate
 ============================================== ========
-Clock offset of the top register against the   35 ps
-slice's port registers (25 ps balance, derate)
-Clock to output of the top register            55 ps
-Wire and one repeater, up to 100 um            100 ps
-Total                                          190 ps
+Clock offset of the top register against the   25 ps
+slice's port registers
+Clock to output of the top register            60 ps
+Port buffer and up to 50 um of buffered wire   150 ps
+Total                                          235 ps
 ============================================== ========
 
-The slice's input and output delays are set to 35% of the period, 350 ps in
-func and mbist, which leaves the top 350 − 190 = 160 ps of margin for its
-placement. The slice keeps 1,000 − 350 − 30 = 620 ps for the path between a
-pin and its port register, which needs about 100 ps. An output path is
-symmetric: the slice has 620 ps for clock-to-output and the wire to its pin,
-and the top has 350 ps for the channel wire, its setup and the clock offset,
-about 160 ps.
+The slice's functional input and output delays are set to 300 ps in func and
+mbist, which leaves the top 300 − 235 = 65 ps of margin for its placement.
+The slice keeps 1,000 − 300 − 30 = 670 ps for the path between a pin and its
+port register, which needs about 100 ps. An output path is symmetric: the
+slice has 670 ps for clock-to-output and the wire to its pin, and the top has
+300 ps for the channel wire, its setup and the clock offset.
 
-In shift and capture a slice's functional ports are timed against its phase
-at 35% of 5 ns, 1.75 ns. ``scan_in`` and ``scan_out`` come straight from the
-top pins. Their external budget is 40% of 5 ns = 2.0 ns, and up to 400 um of
-buffered wire across the top adds about 0.3 ns, so the slice's scan ports are
-set to 50%, 2.5 ns. ``scan_en`` and ``test_mode`` change only while the
-phases are stopped and are also set to 50%.
+The test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` and the
+MBIST ports) are set to 40% of the period of the clock that times them in
+every mode, 400 ps in func and mbist. In shift and capture every port,
+functional or test, is timed against the slice's phase at 40% of 5 ns,
+2.0 ns, the budget that the top's own scan ports get at its pins.
 
 
 Resets
@@ -1083,10 +1087,10 @@ control bits are unknown.
 
 MBIST runs from ``mbist_en``, which the top copies on each slice's branch.
 While it is high the slice's ``ready`` is low and the top accepts no request.
-Requests that the crossbar had already sent wait in the slice's input queue.
 When ``mbist_en`` falls the clear runs again and ``ready`` rises, and credits
-already held by the top are not returned a second time. The top and the
-slices must be idle when ``mbist_en`` rises.
+already held by the top are not returned a second time. Every accepted
+request must have been answered and every command completed when ``mbist_en``
+rises.
 
 Nothing may be sent on the ring until four ``ring_clk`` cycles after
 ``ring_rst_n`` rises, three for the synchronizer and one for the first node.
