@@ -367,6 +367,7 @@ module gmtt_tb;
   int host_ready_percent = 80;
   int host_delay_min = 2;
   int host_delay_max = 24;
+  int host_fixed_latency = 0;
   bit host_rsp_taken = 1'b0;
   bit check_read_regions = 1'b1;
 
@@ -695,7 +696,11 @@ module gmtt_tb;
       end
       read.address = address;
       read.tag = host_rd_req_tag;
-      read.ready_cycle = cycle + longint'($urandom_range(host_delay_max, host_delay_min));
+      if (host_fixed_latency > 0) begin
+        read.ready_cycle = cycle + longint'(host_fixed_latency);
+      end else begin
+        read.ready_cycle = cycle + longint'($urandom_range(host_delay_max, host_delay_min));
+      end
       read.data = line_at(address >> 6, current_version);
       read.error = error_line.exists(address >> 6) || (flaky_line.exists(address >> 6) && $urandom_range(1, 0) == 1);
       host_pending.push_back(read);
@@ -738,7 +743,13 @@ module gmtt_tb;
           end
           if (eligible.size() > 0) begin
             int pick;
-            pick = eligible[$urandom_range(eligible.size() - 1, 0)];
+
+            // answer the oldest read first at a fixed latency
+            if (host_fixed_latency > 0) begin
+              pick = eligible[0];
+            end else begin
+              pick = eligible[$urandom_range(eligible.size() - 1, 0)];
+            end
             host_rd_rsp_valid = 1'b1;
             host_rd_rsp_tag = host_pending[pick].tag;
             host_rd_rsp_data = host_pending[pick].data;
@@ -746,7 +757,7 @@ module gmtt_tb;
           end
         end
       end
-      host_rd_req_ready = ($urandom_range(99, 0) < host_ready_percent);
+      host_rd_req_ready = host_fixed_latency > 0 || ($urandom_range(99, 0) < host_ready_percent);
     endtask
 
     // ----------------------------------------------------------------
