@@ -1934,6 +1934,9 @@ module gmtt_tb;
       host_delay_max = 60;
       random_traffic(500, 0, 30);
       wait_quiet();
+
+      // strided keys on shared context and descriptor entries
+      test_thrash();
     endtask
 
     // Two misses on one context line, with the read of the first held. The second request is taken, the read is
@@ -2079,6 +2082,147 @@ module gmtt_tb;
       end
       host_delay_min = saved_min;
       host_delay_max = saved_max;
+    endtask
+
+    static function automatic longint unsigned thrash_offset(bit strided);
+      longint unsigned offset;
+
+      // draw a 16-byte request below 4,000 that stays inside one entry of the pattern
+      do begin
+        offset = 64'($urandom_range(3983, 0));
+      end while (strided && ((offset > 984 && offset < 1000) || (offset > 2984 && offset < 3000)
+                             || (offset > 3484 && offset < 3500)));
+      return offset;
+    endfunction
+
+    // Keys with equal key[10:0] share one slice and one context entry, and descriptors with equal D[5:0] share one
+    // descriptor entry. Each round starts from a core reset, so every cache is empty, and the host answers every
+    // read in order a fixed number of cycles after taking it. A replay that needs both a context and a descriptor
+    // line can then lose one of them to the other keys' fills in every turn, so the round fails when any request
+    // is still unanswered after 2,000 cycles.
+    static task automatic thrash_round(logic [31:0] keys [$], bit strided [$], int latency, ref int slowest);
+      localparam int THRASH_LIMIT = 2000;
+      longint reads_before;
+      int waited;
+      int waiting;
+      longint accept_cycles [$];
+
+      // empty every cache
+      core_reset(CORE_RESET_CYCLES);
+      wait_ready();
+      host_fixed_latency = latency;
+      reads_before = host_read_total;
+
+      // present the first request of every engine at one edge
+      foreach (keys[index]) begin
+        send(make_request(index % ENGINES, keys[index], thrash_offset(strided[index]), 16));
+      end
+      waited = 0;
+      while (!(send_queue[0].size() == 0 && send_queue[1].size() == 0 && send_queue[2].size() == 0
+               && send_queue[3].size() == 0) && waited < 20) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      for (int engine = 0; engine < ENGINES && engine < keys.size(); engine++) begin
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_active[engine][tag] && outstanding[engine][tag].request.key == keys[engine]) begin
+            accept_cycles.push_back(outstanding[engine][tag].accept_cycle);
+          end
+        end
+      end
+      expect_true(accept_cycles.size() == (keys.size() < ENGINES ? keys.size() : ENGINES),
+                  $sformatf("%0d keys: only %0d first requests were accepted", keys.size(), accept_cycles.size()));
+      foreach (accept_cycles[index]) begin
+        expect_true(accept_cycles[index] == accept_cycles[0],
+                    $sformatf("%0d keys: the first requests were accepted at different edges", keys.size()));
+      end
+
+      // wait for every response
+      while (!traffic_quiet() && waited < THRASH_LIMIT) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      waiting = active_count;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        waiting += send_queue[engine].size();
+      end
+      if (traffic_quiet()) begin
+        note($sformatf("%0d keys, host latency %0d: all answered in %0d cycles, %0d host reads", keys.size(), latency,
+                       waited, host_read_total - reads_before));
+        if (waited > slowest) begin
+          slowest = waited;
+        end
+      end else begin
+        fail($sformatf("%0d keys on one context entry, host latency %0d: %0d of %0d requests answered after %0d cycles, %0d host reads",
+                       keys.size(), latency, keys.size() - waiting, keys.size(), THRASH_LIMIT, host_read_total - reads_before));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          for (int tag = 0; tag < 256; tag++) begin
+            if (tag_active[engine][tag]) begin
+              note($sformatf("no response to %s", request_text(outstanding[engine][tag].request)));
+            end
+          end
+          if (send_queue[engine].size() != 0) begin
+            note($sformatf("engine %0d: %0d requests not accepted", engine, send_queue[engine].size()));
+          end
+        end
+      end
+    endtask
+
+    static task automatic test_thrash();
+      logic [31:0] strided_keys [3] = '{32'h7CF6_D683, 32'h6B78_6683, 32'h8D52_A683};
+      logic [31:0] direct_keys [3] = '{32'h1234_5683, 32'h2468_A683, 32'h369C_F683};
+      int descriptors [3] = '{39, 103, 167};
+      int latencies [5] = '{20, 30, 40, 50, 60};
+      logic [511:0] value;
+      logic [47:0] base;
+      logic [31:0] keys [$];
+      bit strided [$];
+      int slowest;
+
+      // three strided keys on one context entry and one descriptor entry
+      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
+      foreach (strided_keys[index]) begin
+        base = 48'h38_0000_0000 + 48'(index) * 48'h100_0000;
+        set_key(strided_keys[index], base, 64'h10_0000, 4'hF, 1'b1, descriptors[index]);
+        set_descriptor(descriptors[index], value);
+        for (int entry = 0; entry < 4; entry++) begin
+          map_range(base + 48'(value[128 + 32*entry +: 32]), 64'(value[64 + 16*entry +: 15]));
+        end
+        keys.push_back(strided_keys[index]);
+        strided.push_back(1'b1);
+      end
+
+      // three direct keys on the same context entry
+      foreach (direct_keys[index]) begin
+        base = 48'h38_1000_0000 + 48'(index) * 48'h100_0000;
+        set_key(direct_keys[index], base, 64'h10_0000);
+        map_range(base, 64'h1000);
+      end
+
+      slowest = 0;
+      foreach (latencies[index]) begin
+        note($sformatf("three strided keys on shared entries, host latency %0d", latencies[index]));
+        thrash_round(keys, strided, latencies[index], slowest);
+      end
+
+      // add the direct keys, so six keys share the context entry
+      foreach (direct_keys[index]) begin
+        keys.push_back(direct_keys[index]);
+        strided.push_back(1'b0);
+      end
+      foreach (latencies[index]) begin
+        note($sformatf("six keys on one context entry, three strided on one descriptor entry, host latency %0d",
+                       latencies[index]));
+        thrash_round(keys, strided, latencies[index], slowest);
+      end
+
+      // leave the block answering, whatever the last round did
+      if (!traffic_quiet()) begin
+        core_reset(CORE_RESET_CYCLES);
+        wait_ready();
+      end
+      host_fixed_latency = 0;
+      note($sformatf("slowest round that was answered took %0d cycles", slowest));
     endtask
 
     // ----------------------------------------------------------------
@@ -4272,6 +4416,7 @@ module gmtt_tb;
         "workload": test_workload();
         "latency": test_latency();
         "misses": test_misses();
+        "thrash": test_thrash();
         "strided": test_strided();
         "inval": test_inval();
         "faults": test_faults();
