@@ -2142,29 +2142,41 @@ module gmtt_tb;
         @(negedge core_clk);
         waited++;
       end
-      waiting = active_count;
-      for (int engine = 0; engine < ENGINES; engine++) begin
-        waiting += send_queue[engine].size();
-      end
       if (traffic_quiet()) begin
         note($sformatf("%0d keys, host latency %0d: all answered in %0d cycles, %0d host reads", keys.size(), latency,
                        waited, host_read_total - reads_before));
         if (waited > slowest) begin
           slowest = waited;
         end
-      end else begin
-        fail($sformatf("%0d keys on one context entry, host latency %0d: %0d of %0d requests answered after %0d cycles, %0d host reads",
-                       keys.size(), latency, keys.size() - waiting, keys.size(), THRASH_LIMIT, host_read_total - reads_before));
-        for (int engine = 0; engine < ENGINES; engine++) begin
-          for (int tag = 0; tag < 256; tag++) begin
-            if (tag_active[engine][tag]) begin
-              note($sformatf("no response to %s", request_text(outstanding[engine][tag].request)));
-            end
-          end
-          if (send_queue[engine].size() != 0) begin
-            note($sformatf("engine %0d: %0d requests not accepted", engine, send_queue[engine].size()));
+        return;
+      end
+      waiting = active_count;
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        waiting += send_queue[engine].size();
+      end
+      fail($sformatf("%0d keys on one context entry, host latency %0d: %0d of %0d requests answered after %0d cycles, %0d host reads",
+                     keys.size(), latency, keys.size() - waiting, keys.size(), THRASH_LIMIT, host_read_total - reads_before));
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_active[engine][tag]) begin
+            note($sformatf("no response to %s", request_text(outstanding[engine][tag].request)));
           end
         end
+        if (send_queue[engine].size() != 0) begin
+          note($sformatf("engine %0d: %0d requests not accepted", engine, send_queue[engine].size()));
+        end
+      end
+
+      // wait as long again, to tell a late answer from none
+      while (!traffic_quiet() && waited < 2 * THRASH_LIMIT) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (traffic_quiet()) begin
+        note($sformatf("all answered late, in %0d cycles, %0d host reads", waited, host_read_total - reads_before));
+      end else begin
+        note($sformatf("%0d requests still unanswered after %0d cycles, %0d host reads", active_count, waited,
+                       host_read_total - reads_before));
       end
     endtask
 
