@@ -266,6 +266,11 @@ module gmtt_slice
 
   // context cache, edges 3 and 4
   line_t [1:0] lines;
+  logic [MISS_DEPTH-1:0] kept_context_valid;
+  logic [MISS_DEPTH-1:0][101:0] kept_context;
+  logic [MISS_DEPTH-1:0] kept_descriptor_valid;
+  logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number;
+  logic [MISS_DEPTH-1:0][246:0] kept_descriptor;
   slot_t checked_slot;
   logic [47:0] checked_base;
   logic checked_strided;
@@ -283,6 +288,8 @@ module gmtt_slice
     .maint(maint),
     .stage2(stage2),
     .lines(lines),
+    .kept_context_valid(kept_context_valid),
+    .kept_context(kept_context),
     .pending_valid(pending_valid),
     .pending_kind(pending_kind),
     .pending_operand(pending_operand[31:0]),
@@ -323,6 +330,9 @@ module gmtt_slice
     .checked_strided(checked_strided),
     .checked_descriptor(checked_descriptor),
     .lines(lines),
+    .kept_descriptor_valid(kept_descriptor_valid),
+    .kept_descriptor_number(kept_descriptor_number),
+    .kept_descriptor(kept_descriptor),
     .pending_valid(pending_valid),
     .pending_kind(pending_kind),
     .pending_operand(pending_operand[8:0]),
@@ -491,6 +501,12 @@ module gmtt_slice
     .replay_take(replay_take),
     .lines(lines),
     .line_release(ctx_line_release | desc_line_release),
+    .kept_context_valid(kept_context_valid),
+    .kept_context(kept_context),
+    .kept_descriptor_valid(kept_descriptor_valid),
+    .kept_descriptor_number(kept_descriptor_number),
+    .kept_descriptor(kept_descriptor),
+    .pending_valid(pending_valid),
     .mark(mark),
     .pending_kind(pending_kind),
     .pending_page_2m(pending_page_2m),

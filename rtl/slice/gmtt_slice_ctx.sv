@@ -12,6 +12,8 @@ module gmtt_slice_ctx
 
   input  slot_t stage2,
   input  line_t [1:0] lines,
+  input  logic [MISS_DEPTH-1:0] kept_context_valid,
+  input  logic [MISS_DEPTH-1:0][101:0] kept_context,
   input  logic pending_valid,
   input  logic [1:0] pending_kind,
   input  logic [31:0] pending_operand,
@@ -126,16 +128,19 @@ module gmtt_slice_ctx
     end
   end
 
-  // edge 4: entry from the SRAM or from the carried line
+  // edge 4: entry from the SRAM, from the carried line or from the line that the entry kept
   logic use_line;
+  logic use_kept;
   logic [123:0] line_payload;
   slot_t stage4_slot;
   logic [40:0] stage4_end;
   logic stage4_pending;
   logic stage4_line;
+  logic stage4_kept;
   context_entry_t stage4_entry;
 
   assign use_line = stage3.line && (stage3.line_kind == FETCH_CONTEXT);
+  assign use_kept = stage3.replay && kept_context_valid[stage3.entry] && !use_line;
 
   always_comb begin
     line_release = 2'd0;
@@ -143,7 +148,8 @@ module gmtt_slice_ctx
       line_release[stage3.line_buffer] = 1'b1;
     end
   end
-  assign line_payload = fill_payload(lines[stage3.line_buffer].data[101:0], stage3.req.key[31:11]);
+  assign line_payload = fill_payload(use_line ? lines[stage3.line_buffer].data[101:0] : kept_context[stage3.entry],
+                                     stage3.req.key[31:11]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +164,8 @@ module gmtt_slice_ctx
       stage4_end <= stage3_end;
       stage4_pending <= stage3_pending;
       stage4_line <= use_line;
-      stage4_entry <= context_entry_t'(use_line ? {4'd0, line_payload} : sram_rdata);
+      stage4_kept <= use_kept;
+      stage4_entry <= context_entry_t'((use_line || use_kept) ? {4'd0, line_payload} : sram_rdata);
     end
   end
 
@@ -176,7 +183,8 @@ module gmtt_slice_ctx
     .parity(entry_parity)
   );
 
-  assign parity_good = stage4_line || (entry_parity == stage4_entry.parity);
+  // A kept line is a register, so it has no parity, but the pending compare applies to it as to the SRAM.
+  assign parity_good = stage4_line || stage4_kept || (entry_parity == stage4_entry.parity);
   assign tag_match = stage4_entry.tag == stage4_slot.req.key[31:11];
   assign hit = stage4_line || (stage4_entry.valid && tag_match && parity_good && !stage4_pending);
   assign rights_good = stage4_entry.rights[stage4_slot.req.op];

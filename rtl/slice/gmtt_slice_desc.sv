@@ -15,6 +15,9 @@ module gmtt_slice_desc
   input  logic checked_strided,
   input  logic [8:0] checked_descriptor,
   input  line_t [1:0] lines,
+  input  logic [MISS_DEPTH-1:0] kept_descriptor_valid,
+  input  logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number,
+  input  logic [MISS_DEPTH-1:0][246:0] kept_descriptor,
   input  logic pending_valid,
   input  logic [1:0] pending_kind,
   input  logic [8:0] pending_operand,
@@ -52,6 +55,7 @@ module gmtt_slice_desc
   logic [5:0] address;
   logic pending_match;
   logic line_match;
+  logic kept_match;
 
   assign write_operand = lines[checked_slot.line_buffer].operand[8:0];
   assign write_payload = fill_payload(lines[checked_slot.line_buffer].data[246:0], write_operand[8:6]);
@@ -91,6 +95,8 @@ module gmtt_slice_desc
                            || ((pending_kind == INV_DESCRIPTOR) && (pending_operand == checked_descriptor)));
   assign line_match = checked_slot.line && (checked_slot.line_kind == FETCH_DESCRIPTOR)
                     && (lines[checked_slot.line_buffer].operand[8:0] == checked_descriptor);
+  assign kept_match = checked_slot.replay && kept_descriptor_valid[checked_slot.entry]
+                    && (kept_descriptor_number[checked_slot.entry] == checked_descriptor) && !line_match;
 
   // SRAM port, re-read for the held slot while the front stalls
   slot_t stage5;
@@ -138,6 +144,7 @@ module gmtt_slice_desc
   logic stage5_strided;
   logic stage5_pending;
   logic stage5_line;
+  logic stage5_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,6 +162,7 @@ module gmtt_slice_desc
       stage5_strided <= checked_strided;
       stage5_pending <= pending_match;
       stage5_line <= line_match;
+      stage5_kept <= kept_match;
     end
   end
 
@@ -166,14 +174,19 @@ module gmtt_slice_desc
     end
   end
 
-  // edge 6: entry from the SRAM or from the carried line
+  // edge 6: entry from the SRAM, from the carried line or from the line that the entry kept
   slot_t stage6;
   logic [8:0] stage6_descriptor;
   logic [47:0] stage6_base;
   logic stage6_strided;
   logic stage6_pending;
   logic stage6_line;
+  logic stage6_kept;
+  logic [251:0] line_payload;
   descriptor_entry_t stage6_entry;
+
+  assign line_payload = fill_payload(stage5_line ? lines[stage5.line_buffer].data[246:0] : kept_descriptor[stage5.entry],
+                                     stage5_descriptor[8:6]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,8 +203,8 @@ module gmtt_slice_desc
       stage6_strided <= stage5_strided;
       stage6_pending <= stage5_pending;
       stage6_line <= stage5_line;
-      stage6_entry <= descriptor_entry_t'(stage5_line ? {4'd0, fill_payload(lines[stage5.line_buffer].data[246:0], stage5_descriptor[8:6])}
-                                                      : sram_rdata);
+      stage6_kept <= stage5_kept;
+      stage6_entry <= descriptor_entry_t'((stage5_line || stage5_kept) ? {4'd0, line_payload} : sram_rdata);
     end
   end
 
@@ -207,7 +220,7 @@ module gmtt_slice_desc
     .parity(entry_parity)
   );
 
-  assign parity_good = stage6_line || (entry_parity == stage6_entry.parity);
+  assign parity_good = stage6_line || stage6_kept || (entry_parity == stage6_entry.parity);
   assign hit = stage6_line
              || (stage6_entry.valid && (stage6_entry.tag == stage6_descriptor[8:6]) && parity_good && !stage6_pending);
   assign checking = stage6.valid && stage6.request && (stage6.status == ST_OK) && !stage6.miss && stage6_strided;

@@ -39,7 +39,13 @@ module gmtt_slice_miss
   input  logic replay_take,
   output line_t [1:0] lines,
   input  logic [1:0] line_release,
+  output logic [MISS_DEPTH-1:0] kept_context_valid,
+  output logic [MISS_DEPTH-1:0][101:0] kept_context,
+  output logic [MISS_DEPTH-1:0] kept_descriptor_valid,
+  output logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number,
+  output logic [MISS_DEPTH-1:0][246:0] kept_descriptor,
 
+  input  logic pending_valid,
   input  logic mark,
   input  logic [1:0] pending_kind,
   input  logic pending_page_2m,
@@ -292,6 +298,61 @@ module gmtt_slice_miss
     end
   end
 
+  // Context and descriptor lines kept by each entry for its later replays. A pending invalidation that covers a
+  // kept line drops it in every cycle and wins over a keep, because the waiters of a fill that started before the
+  // stale mark still replay its old line.
+  logic [DEPTH-1:0] context_covered;
+  logic [DEPTH-1:0] descriptor_covered;
+  logic keep_context;
+  logic keep_descriptor;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      context_covered[index] = pending_valid
+                             && ((pending_kind == INV_ALL)
+                                 || ((pending_kind == INV_KEY) && (pending_operand[31:0] == record[index].key)));
+      descriptor_covered[index] = pending_valid
+                                && ((pending_kind == INV_ALL)
+                                    || ((pending_kind == INV_DESCRIPTOR)
+                                        && (pending_operand[8:0] == kept_descriptor_number[index])));
+    end
+  end
+
+  assign keep_context = load_replay && (buffer_status[active_buffer] == ST_OK)
+                      && (buffer_kind[active_buffer] == FETCH_CONTEXT);
+  assign keep_descriptor = load_replay && (buffer_status[active_buffer] == ST_OK)
+                         && (buffer_kind[active_buffer] == FETCH_DESCRIPTOR);
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      kept_context_valid <= '0;
+      kept_descriptor_valid <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (context_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
+          kept_context_valid[index] <= 1'b0;
+        end else if (keep_context && (waiter == ENTRY_W'(index))) begin
+          kept_context_valid[index] <= 1'b1;
+        end
+        if (descriptor_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
+          kept_descriptor_valid[index] <= 1'b0;
+        end else if (keep_descriptor && (waiter == ENTRY_W'(index))) begin
+          kept_descriptor_valid[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (keep_context) begin
+      kept_context[waiter] <= buffer_data[active_buffer][101:0];
+    end
+    if (keep_descriptor) begin
+      kept_descriptor[waiter] <= buffer_data[active_buffer][246:0];
+      kept_descriptor_number[waiter] <= buffer_operand[active_buffer][8:0];
+    end
+  end
+
   // A translation line travels in the slot, so only context and descriptor lines keep their buffer entry.
   logic [1:0] holds_buffer;
 
@@ -500,6 +561,8 @@ module gmtt_slice_miss
         else $error("free of an entry that is not in use");
       assert (!(staged && staged_tracker && attach && (attach_entry == staged_entry)))
         else $error("miss attached to its own entry");
+      assert (((kept_context_valid | kept_descriptor_valid) & ~busy) == '0)
+        else $error("kept line on an entry that is not in use");
     end
   end
 
