@@ -142,7 +142,10 @@ fill.
 
 The pipeline model leaves out more than one command, 2 MiB pages, parity
 errors, resets, the descriptor cache as a separate memory and more than one
-key. The completion condition reads the requesters' state instead of a
+key. With one key and the descriptor folded into the context, no other key
+can evict a line between the fills of one request, so the model does not
+show the loop that the kept lines of rule 8 prevent, and it has no kept
+lines. The completion condition reads the requesters' state instead of a
 counter in the slice, so the slice's own bookkeeping of older requests is
 checked only in the message model.
 
@@ -234,7 +237,10 @@ state each of them.
    not.
 #. A replay carries the filled line and its status, uses it without the
    pending compare for its first piece only, and later pieces look up the
-   caches as usual.
+   caches as usual. The tracker entry keeps the context and descriptor lines
+   that its replays have carried, and later replays of the entry use them
+   instead of the caches, with the pending compare as for a cache hit. A
+   pending invalidation drops the kept lines that it covers.
 #. A replay that carries a fault is not split. It passes the splitter as one
    item and is answered with the fault and ``_last``.
 #. Every miss, context or translation, takes its tracker entry at the

@@ -357,8 +357,9 @@ misses.
 A request takes an entry only when it misses at edge 14, so hits at full rate
 need no entry. The entry holds the request as it will resume (offset and
 length advanced past the bytes already answered, and the pieces left in the
-pass), the line that it waits for, the way chosen for a translation fill and
-the state of its fetch: queued, sent or filled. A miss on a line that no
+pass), the line that it waits for, the way chosen for a translation fill,
+the state of its fetch (queued, sent or filled) and the context and
+descriptor lines that its replays have carried (section Kept lines). A miss on a line that no
 queued or sent fetch covers queues a fetch of its own. A second miss on a line
 whose fetch is queued or sent waits on that fetch, stale or not (Protocol
 models, rule 7). Once the fill has reached the slice, a further miss on the
@@ -403,6 +404,60 @@ that carries it has passed edge 4 or edge 6. The fill credit returns when the
 entry is freed. A stale fill is dropped at its turn and its credit returns at
 once. The same tracker entry then queues the same fetch again, and its
 waiters stay parked until the new fill comes.
+
+Kept lines
+~~~~~~~~~~
+
+Each tracker entry keeps the context and descriptor lines that the replays
+of its request have carried, so that other keys can refill the shared cache
+entries without making the request miss again.
+
+================== ======= ==================================================
+Register           Bits    Content
+================== ======= ==================================================
+Kept context       102     Context fill payload, and a valid bit
+Kept descriptor    247     Descriptor fill payload, and a valid bit
+Descriptor number  9       Number of the kept descriptor
+================== ======= ==================================================
+
+With M = 8 this is 2,880 flops. They are clocked with the tracker, and only
+the valid bits are reset. A replay that carries an OK context or descriptor
+line copies it into its entry as it leaves the replay register. Every later
+replay of the entry takes its context at edge 4 from the kept line instead
+of the SRAM, and its descriptor at edge 6 from the kept line when the kept
+number equals the descriptor that the context names. A carried line is used
+before a kept one. A kept line is never written to the cache, because only
+the first replay of a fill installs it. A kept line is a register and has no
+parity, so it never reports a parity error.
+
+A request that misses a context, then a descriptor, then a translation
+therefore reads each line once. The replay that carries the translation finds
+the context and the descriptor in its entry and answers at least one piece,
+whatever the host timing and however many keys share the entries. A request
+whose first pass hit the caches holds no kept lines when it first misses, so
+its first replay may still read the context and the descriptor again.
+
+An invalidation reaches a kept line in two ways. The pending compares of
+edges 2 and 4 apply to a kept line exactly as to a cache hit, so a replay
+under a pending invalidation that covers its kept line misses. And in every
+cycle in which the pending register holds an invalidation, the tracker drops
+each kept line that it covers, before any copy made in the same cycle:
+
+* a key invalidation drops the kept context of every entry whose request has
+  that key
+* a descriptor invalidation drops the kept descriptor with that number
+* invalidate all drops every kept line
+
+A key invalidation keeps the descriptor, because a kept descriptor is used
+only under its own number, and its contents change only by a descriptor
+invalidation or invalidate all, as for the descriptor cache. Only the waiters
+of a fill that started before the stale mark can copy a line older than the
+command. They leave the replay register ahead of the invalidation steps
+(section Stale marking), so before the pending register clears, and the drop
+removes their copies. No kept line therefore outlives an invalidation that
+covers it, and a request accepted after the command keeps only lines fetched
+after it (Protocol models, rule 2). Both lines of an entry are dropped when
+edge 14 frees it, after the last piece or a fault status.
 
 Return queue
 ~~~~~~~~~~~~
