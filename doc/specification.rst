@@ -422,7 +422,7 @@ Descriptor number  9       Number of the kept descriptor
 
 With M = 8 this is 2,880 flops. They are clocked with the tracker, and only
 the valid bits are reset. A replay that carries an OK context or descriptor
-line copies it into its entry as it leaves the replay register. Every later
+line copies it into its entry while it is in the replay register. Every later
 replay of the entry takes its context at edge 4 from the kept line instead
 of the SRAM, and its descriptor at edge 6 from the kept line when the kept
 number equals the descriptor that the context names. A carried line is used

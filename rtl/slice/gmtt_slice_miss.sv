@@ -318,10 +318,10 @@ module gmtt_slice_miss
     end
   end
 
-  assign keep_context = load_replay && (buffer_status[active_buffer] == ST_OK)
-                      && (buffer_kind[active_buffer] == FETCH_CONTEXT);
-  assign keep_descriptor = load_replay && (buffer_status[active_buffer] == ST_OK)
-                         && (buffer_kind[active_buffer] == FETCH_DESCRIPTOR);
+  // Copy from the replay register while it holds the line, so the enables start at registers and not at the
+  // ingress's take. A replay held by a stall copies the same line again.
+  assign keep_context = replay.valid && replay.line && (replay.line_kind == FETCH_CONTEXT);
+  assign keep_descriptor = replay.valid && replay.line && (replay.line_kind == FETCH_DESCRIPTOR);
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
@@ -331,12 +331,12 @@ module gmtt_slice_miss
       for (int index = 0; index < DEPTH; index++) begin
         if (context_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
           kept_context_valid[index] <= 1'b0;
-        end else if (keep_context && (waiter == ENTRY_W'(index))) begin
+        end else if (keep_context && (replay.entry == ENTRY_W'(index))) begin
           kept_context_valid[index] <= 1'b1;
         end
         if (descriptor_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
           kept_descriptor_valid[index] <= 1'b0;
-        end else if (keep_descriptor && (waiter == ENTRY_W'(index))) begin
+        end else if (keep_descriptor && (replay.entry == ENTRY_W'(index))) begin
           kept_descriptor_valid[index] <= 1'b1;
         end
       end
@@ -345,11 +345,11 @@ module gmtt_slice_miss
 
   always_ff @(posedge clk_gated) begin
     if (keep_context) begin
-      kept_context[waiter] <= buffer_data[active_buffer][101:0];
+      kept_context[replay.entry] <= buffer_data[replay.line_buffer][101:0];
     end
     if (keep_descriptor) begin
-      kept_descriptor[waiter] <= buffer_data[active_buffer][246:0];
-      kept_descriptor_number[waiter] <= buffer_operand[active_buffer][8:0];
+      kept_descriptor[replay.entry] <= buffer_data[replay.line_buffer][246:0];
+      kept_descriptor_number[replay.entry] <= replay.line_page[8:0];
     end
   end
 
