@@ -420,15 +420,17 @@ Kept descriptor    247     Descriptor fill payload, and a valid bit
 Descriptor number  9       Number of the kept descriptor
 ================== ======= ==================================================
 
-With M = 8 this is 2,880 flops. They are clocked with the tracker, and only
-the valid bits are reset. A replay that carries an OK context or descriptor
-line copies it into its entry while it is in the replay register. Every later
-replay of the entry takes its context at edge 4 from the kept line instead
-of the SRAM, and its descriptor at edge 6 from the kept line when the kept
-number equals the descriptor that the context names. A carried line is used
-before a kept one. A kept line is never written to the cache, because only
-the first replay of a fill installs it. A kept line is a register and has no
-parity, so it never reports a parity error.
+With M = 8 this is 2,880 flops. Each entry's kept context and kept
+descriptor have a clock gate of their own, enabled by the copy, and only the
+valid bits are reset and clocked with the tracker. A replay that carries an
+OK context or descriptor line copies it into its entry while it is in the
+replay register. Every later replay of the entry takes its context at edge 4
+from the kept line instead of the SRAM, and its descriptor at edge 6 from
+the kept line when the kept number equals the descriptor that the context
+names. A carried line is used before a kept one. A kept line is never
+written to the cache, because only the first replay of a fill installs it. A
+kept line is a register and has no parity, so it never reports a parity
+error.
 
 A request that misses a context, then a descriptor, then a translation
 therefore reads each line once. The replay that carries the translation finds
@@ -907,8 +909,9 @@ the valid bits and ready registers stay on the free core branch.
 
 Inside the slice, the register groups that hold their value most of the
 time have gates of their own ahead of the root gate: each of the eight input
-queue entries, the edge-2 slot, each of the two fill buffer entries and the
-pending invalidation register. Each gate's enable is the group's write
+queue entries, the edge-2 slot, each of the two fill buffer entries, the
+kept context and the kept descriptor of each tracker entry, and the pending
+invalidation register. Each gate's enable is the group's write
 enable, which drove its hold multiplexers before, and its test enable is
 ``scan_en``. The enables from the slice's ports reach these gates within the
 cycle with at least 231 ps of setup at SS (run idle_power_2). The pointers,

@@ -343,14 +343,45 @@ module gmtt_slice_miss
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (keep_context) begin
-      kept_context[replay.entry] <= buffer_data[replay.line_buffer][101:0];
+  // Clock each entry's kept lines only for its own copy
+  for (genvar index = 0; index < DEPTH; index++) begin : g_kept
+    logic context_load;
+    logic descriptor_load;
+    logic context_clock;
+    logic descriptor_clock;
+    logic [101:0] context_line;
+    logic [246:0] descriptor_line;
+    logic [8:0] descriptor_number;
+
+    assign context_load = keep_context && (replay.entry == ENTRY_W'(index));
+    assign descriptor_load = keep_descriptor && (replay.entry == ENTRY_W'(index));
+
+    gmtt_clock_gate u_context_gate (
+      .clk(clk),
+      .enable(context_load),
+      .test_enable(scan_en),
+      .clk_gated(context_clock)
+    );
+
+    gmtt_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(descriptor_load),
+      .test_enable(scan_en),
+      .clk_gated(descriptor_clock)
+    );
+
+    always_ff @(posedge context_clock) begin
+      context_line <= buffer_data[replay.line_buffer][101:0];
     end
-    if (keep_descriptor) begin
-      kept_descriptor[replay.entry] <= buffer_data[replay.line_buffer][246:0];
-      kept_descriptor_number[replay.entry] <= replay.line_page[8:0];
+
+    always_ff @(posedge descriptor_clock) begin
+      descriptor_line <= buffer_data[replay.line_buffer][246:0];
+      descriptor_number <= replay.line_page[8:0];
     end
+
+    assign kept_context[index] = context_line;
+    assign kept_descriptor[index] = descriptor_line;
+    assign kept_descriptor_number[index] = descriptor_number;
   end
 
   // A translation line travels in the slot, so only context and descriptor lines keep their buffer entry.
