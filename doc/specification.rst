@@ -430,7 +430,9 @@ the kept line when the kept number equals the descriptor that the context
 names. A carried line is used before a kept one. A kept line is never
 written to the cache, because only the first replay of a fill installs it. A
 kept line is a register and has no parity, so it never reports a parity
-error.
+error. Synthesis gives the slice 60,274 cells and 14,873 um\ :sup:`2` with
+the kept lines, against 55,338 cells and 13,738 um\ :sup:`2` without, 2,883
+more registers.
 
 A request that misses a context, then a descriptor, then a translation
 therefore reads each line once. The replay that carries the translation finds
