@@ -358,8 +358,9 @@ misses.
 A request takes an entry only when it misses at edge 14, so hits at full rate
 need no entry. The entry holds the request as it will resume (offset and
 length advanced past the bytes already answered, and the pieces left in the
-pass), the line that it waits for, the way chosen for a translation fill and
-the state of its fetch: queued, sent or filled. A miss on a line that no
+pass), the line that it waits for, the way chosen for a translation fill,
+the state of its fetch (queued, sent or filled) and the context and
+descriptor lines that its replays have carried (section Kept lines). A miss on a line that no
 queued or sent fetch covers queues a fetch of its own. A second miss on a line
 whose fetch is queued or sent waits on that fetch, stale or not (Protocol
 models, rule 7). Once the fill has reached the slice, a further miss on the
@@ -404,6 +405,64 @@ that carries it has passed edge 4 or edge 6. The fill credit returns when the
 entry is freed. A stale fill is dropped at its turn and its credit returns at
 once. The same tracker entry then queues the same fetch again, and its
 waiters stay parked until the new fill comes.
+
+Kept lines
+~~~~~~~~~~
+
+Each tracker entry keeps the context and descriptor lines that the replays
+of its request have carried, so that other keys can refill the shared cache
+entries without making the request miss again.
+
+================== ======= ==================================================
+Register           Bits    Content
+================== ======= ==================================================
+Kept context       102     Context fill payload, and a valid bit
+Kept descriptor    247     Descriptor fill payload, and a valid bit
+Descriptor number  9       Number of the kept descriptor
+================== ======= ==================================================
+
+With M = 8 this is 2,880 flops. Each entry's kept context and kept
+descriptor have a clock gate of their own, enabled by the copy, and only the
+valid bits are reset and clocked with the tracker. A replay that carries an
+OK context or descriptor line copies it into its entry while it is in the
+replay register. Every later replay of the entry takes its context at edge 4
+from the kept line instead of the SRAM, and its descriptor at edge 6 from
+the kept line when the kept number equals the descriptor that the context
+names. A carried line is used before a kept one. A kept line is never
+written to the cache, because only the first replay of a fill installs it. A
+kept line is a register and has no parity, so it never reports a parity
+error. Synthesis gives the slice 60,274 cells and 14,873 um\ :sup:`2` with
+the kept lines, against 55,338 cells and 13,738 um\ :sup:`2` without, 2,883
+more registers.
+
+A request that misses a context, then a descriptor, then a translation
+therefore reads each line once. The replay that carries the translation finds
+the context and the descriptor in its entry and answers at least one piece,
+whatever the host timing and however many keys share the entries. A request
+whose first pass hit the caches holds no kept lines when it first misses, so
+its first replay may still read the context and the descriptor again.
+
+An invalidation reaches a kept line in two ways. The pending compares of
+edges 2 and 4 apply to a kept line exactly as to a cache hit, so a replay
+under a pending invalidation that covers its kept line misses. And in every
+cycle in which the pending register holds an invalidation, the tracker drops
+each kept line that it covers, before any copy made in the same cycle:
+
+* a key invalidation drops the kept context of every entry whose request has
+  that key
+* a descriptor invalidation drops the kept descriptor with that number
+* invalidate all drops every kept line
+
+A key invalidation keeps the descriptor, because a kept descriptor is used
+only under its own number, and its contents change only by a descriptor
+invalidation or invalidate all, as for the descriptor cache. Only the waiters
+of a fill that started before the stale mark can copy a line older than the
+command. They leave the replay register ahead of the invalidation steps
+(section Stale marking), so before the pending register clears, and the drop
+removes their copies. No kept line therefore outlives an invalidation that
+covers it, and a request accepted after the command keeps only lines fetched
+after it (Protocol models, rule 2). Both lines of an entry are dropped when
+edge 14 frees it, after the last piece or a fault status.
 
 Return queue
 ~~~~~~~~~~~~
@@ -856,8 +915,9 @@ the valid bits and ready registers stay on the free core branch.
 
 Inside the slice, the register groups that hold their value most of the
 time have gates of their own ahead of the root gate: each of the eight input
-queue entries, the edge-2 slot, each of the two fill buffer entries and the
-pending invalidation register. Each gate's enable is the group's write
+queue entries, the edge-2 slot, each of the two fill buffer entries, the
+kept context and the kept descriptor of each tracker entry, and the pending
+invalidation register. Each gate's enable is the group's write
 enable, which drove its hold multiplexers before, and its test enable is
 ``scan_en``. The enables from the slice's ports reach these gates within the
 cycle with at least 231 ps of setup at SS (run idle_power_2). The pointers,

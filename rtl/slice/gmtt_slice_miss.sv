@@ -39,7 +39,13 @@ module gmtt_slice_miss
   input  logic replay_take,
   output line_t [1:0] lines,
   input  logic [1:0] line_release,
+  output logic [MISS_DEPTH-1:0] kept_context_valid,
+  output logic [MISS_DEPTH-1:0][101:0] kept_context,
+  output logic [MISS_DEPTH-1:0] kept_descriptor_valid,
+  output logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number,
+  output logic [MISS_DEPTH-1:0][246:0] kept_descriptor,
 
+  input  logic pending_valid,
   input  logic mark,
   input  logic [1:0] pending_kind,
   input  logic pending_page_2m,
@@ -292,6 +298,92 @@ module gmtt_slice_miss
     end
   end
 
+  // Context and descriptor lines kept by each entry for its later replays. A pending invalidation that covers a
+  // kept line drops it in every cycle and wins over a keep, because the waiters of a fill that started before the
+  // stale mark still replay its old line.
+  logic [DEPTH-1:0] context_covered;
+  logic [DEPTH-1:0] descriptor_covered;
+  logic keep_context;
+  logic keep_descriptor;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      context_covered[index] = pending_valid
+                             && ((pending_kind == INV_ALL)
+                                 || ((pending_kind == INV_KEY) && (pending_operand[31:0] == record[index].key)));
+      descriptor_covered[index] = pending_valid
+                                && ((pending_kind == INV_ALL)
+                                    || ((pending_kind == INV_DESCRIPTOR)
+                                        && (pending_operand[8:0] == kept_descriptor_number[index])));
+    end
+  end
+
+  // Copy from the replay register while it holds the line, so the enables start at registers and not at the
+  // ingress's take. A replay held by a stall copies the same line again.
+  assign keep_context = replay.valid && replay.line && (replay.line_kind == FETCH_CONTEXT);
+  assign keep_descriptor = replay.valid && replay.line && (replay.line_kind == FETCH_DESCRIPTOR);
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      kept_context_valid <= '0;
+      kept_descriptor_valid <= '0;
+    end else begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (context_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
+          kept_context_valid[index] <= 1'b0;
+        end else if (keep_context && (replay.entry == ENTRY_W'(index))) begin
+          kept_context_valid[index] <= 1'b1;
+        end
+        if (descriptor_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
+          kept_descriptor_valid[index] <= 1'b0;
+        end else if (keep_descriptor && (replay.entry == ENTRY_W'(index))) begin
+          kept_descriptor_valid[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Clock each entry's kept lines only for its own copy
+  for (genvar index = 0; index < DEPTH; index++) begin : g_kept
+    logic context_load;
+    logic descriptor_load;
+    logic context_clock;
+    logic descriptor_clock;
+    logic [101:0] context_line;
+    logic [246:0] descriptor_line;
+    logic [8:0] descriptor_number;
+
+    assign context_load = keep_context && (replay.entry == ENTRY_W'(index));
+    assign descriptor_load = keep_descriptor && (replay.entry == ENTRY_W'(index));
+
+    gmtt_clock_gate u_context_gate (
+      .clk(clk),
+      .enable(context_load),
+      .test_enable(scan_en),
+      .clk_gated(context_clock)
+    );
+
+    gmtt_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(descriptor_load),
+      .test_enable(scan_en),
+      .clk_gated(descriptor_clock)
+    );
+
+    always_ff @(posedge context_clock) begin
+      context_line <= buffer_data[replay.line_buffer][101:0];
+    end
+
+    always_ff @(posedge descriptor_clock) begin
+      descriptor_line <= buffer_data[replay.line_buffer][246:0];
+      descriptor_number <= replay.line_page[8:0];
+    end
+
+    assign kept_context[index] = context_line;
+    assign kept_descriptor[index] = descriptor_line;
+    assign kept_descriptor_number[index] = descriptor_number;
+  end
+
   // A translation line travels in the slot, so only context and descriptor lines keep their buffer entry.
   logic [1:0] holds_buffer;
 
@@ -500,6 +592,8 @@ module gmtt_slice_miss
         else $error("free of an entry that is not in use");
       assert (!(staged && staged_tracker && attach && (attach_entry == staged_entry)))
         else $error("miss attached to its own entry");
+      assert (((kept_context_valid | kept_descriptor_valid) & ~busy) == '0)
+        else $error("kept line on an entry that is not in use");
     end
   end
 
