@@ -413,10 +413,11 @@ module gmtt_top
   );
 
   // configuration ring
-  // ring_out_valid is closed by the ring reset synchronizer for the same reason as the core handshakes
+  // ring_out_valid is closed by the ring reset synchronizer for the same reason as the core handshakes. In test
+  // mode the ring nodes run on phase 0 and may hold part of a frame, so functional closes both valids as well.
   logic ring_out_valid_reg;
 
-  assign ring_out_valid = ring_out_valid_reg & ring_reset_n;
+  assign ring_out_valid = ring_out_valid_reg & ring_reset_n & functional;
 
   gmtt_ring u_ring (
     .ring_clk(clk_ring_branch),
@@ -424,7 +425,7 @@ module gmtt_top
     .core_clk(clk_core),
     .core_rst_n(core_reset_n),
     .test_enable(scan_en_int),
-    .ring_in_valid(ring_in_valid),
+    .ring_in_valid(ring_in_valid & functional),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid_reg),
     .ring_out_data(ring_out_data),
