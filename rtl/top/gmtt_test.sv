@@ -47,17 +47,20 @@ module gmtt_test (
   logic [2:0] count;
   sequence_e state;
 
-  // The divider and the sequencer are held at zero while test_mode is 0 or core_rst_n is low, so in test
-  // mode the tester starts them by releasing core_rst_n with scan_clk running. These flops and the select
-  // synchronizers of the clock muxes steer the test clocks, so they stay off the scan chains.
-  // core_rst_n is registered first, because the divider is clocked at the root of scan_clk's tree, some
-  // 650 ps ahead of the registers that the port's budget counts from.
+  // The divider and the sequencer are held at zero while test_mode is 0 or core_rst_n is low. These flops and
+  // the select synchronizers of the clock muxes steer the test clocks, so they stay off the scan chains.
+  // Both pins are registered on scan_clk before they start anything, because the divider is clocked at the
+  // root of scan_clk's tree, some 650 ps ahead of the sequencer. Raising test_mode and releasing core_rst_n
+  // then release every flop at one timed edge.
   logic divider_start;
 
   always_ff @(posedge scan_clk) begin
-    divider_start <= core_rst_n;
+    divider_start <= core_rst_n & test_mode;
   end
 
+  // Keep test_mode in the AND, so that leaving test mode with scan_clk running or stopped holds the divider
+  // and disables the sequencer's checks at once, as scan_en_int falls. The scan_clk cycle with test_mode low
+  // that must come before each entry clears divider_start, so test_mode alone never starts a run.
   assign divider_run = test_mode & divider_start;
 
   // Divide scan_clk on both edges. Flops C and D carry the complements of A and B while the divider runs,
