@@ -414,6 +414,7 @@ module gmtt_test (
   // at one scan_clk edge shows in the count one sample later.
   logic [9:0] branch;
   bit shift_seen;
+  bit [3:0] run_edges;
 
   // The counts are read through module-level nets, because the bench simulator gives $past a single
   // history for every copy of a generate loop.
@@ -426,6 +427,17 @@ module gmtt_test (
   // note that scan_en_int has been high since the divider started
   always_ff @(posedge scan_clk) begin
     shift_seen <= divider_run & (shift_seen | scan_en_int);
+  end
+
+  // Count rising edges of scan_clk since the divider started, up to 15. A check that reads n samples back
+  // (both edges) must wait for a count of n / 2, rounded up, because samples from before the start show pin
+  // changes that the sequencer never saw.
+  always_ff @(posedge scan_clk) begin
+    if (!divider_run) begin
+      run_edges <= 4'd0;
+    end else if (run_edges != 4'd15) begin
+      run_edges <= run_edges + 4'd1;
+    end
   end
 
   for (genvar index = 0; index < 10; index++) begin : g_watch
@@ -456,7 +468,7 @@ module gmtt_test (
 
     // one capture pulse, at the same edge as slice 0
     capture_once: assert property (@(edge scan_clk) disable iff (!divider_run)
-        $rose(scan_en_int) && shift_seen |-> rises[index] == rises_at_stop[index] + 8'd1)
+        run_edges >= 4'd1 && $rose(scan_en_int) && shift_seen |-> rises[index] == rises_at_stop[index] + 8'd1)
       else $error("branch %0d had %0d capture pulses", index, rises[index] - rises_at_stop[index]);
 
     capture_together: assert property (@(edge scan_clk) disable iff (!divider_run)
@@ -474,19 +486,21 @@ module gmtt_test (
 
     // capture within eight scan_clk cycles of the fall of scan_en at the pin
     capture_in_time: assert property (@(edge scan_clk) disable iff (!divider_run)
-        $past(scan_en, 17) && !$past(scan_en, 16) |-> !scan_en_int && rises[index] == rises_at_stop[index] + 8'd1)
+        run_edges >= 4'd9 && $past(scan_en, 17) && !$past(scan_en, 16) |->
+        !scan_en_int && rises[index] == rises_at_stop[index] + 8'd1)
       else $error("branch %0d not captured eight scan_clk cycles after scan_en fell", index);
 
     // shift enabled and phase 0 running within eight cycles of the rise of scan_en
     shift_in_time: assert property (@(edge scan_clk) disable iff (!divider_run)
-        !$past(scan_en, 17) && $past(scan_en, 16) |-> scan_en_int && (GROUP != 0 || shift_rises[index] != 8'd0))
+        run_edges >= 4'd9 && !$past(scan_en, 17) && $past(scan_en, 16) |->
+        scan_en_int && (GROUP != 0 || shift_rises[index] != 8'd0))
       else $error("branch %0d not shifting eight scan_clk cycles after scan_en rose", index);
   end
 
   // The window runs from one scan_clk cycle before a change of scan_en_int to one cycle after it, both
   // edges included. It is judged two samples after the change shows, against the counts five samples back.
   enable_window: assert property (@(edge scan_clk) disable iff (!divider_run)
-      $past(scan_en_int, 2) != $past(scan_en_int, 3) |-> rises == $past(rises, 5))
+      run_edges >= 4'd3 && $past(scan_en_int, 2) != $past(scan_en_int, 3) |-> rises == $past(rises, 5))
     else $error("a branch rose within a scan_clk cycle of a change of scan_en_int (counts %h)", rises);
 
   // shift rounds finish before capture
@@ -496,8 +510,8 @@ module gmtt_test (
     else $error("phase groups out of order in shift");
 
   shift_round_whole: assert property (@(edge scan_clk) disable iff (!divider_run)
-      $fell(scan_en_int) |-> shift_rises[0] == shift_rises[1] && shift_rises[1] == shift_rises[2] &&
-      shift_rises[2] == shift_rises[3])
+      run_edges >= 4'd1 && $fell(scan_en_int) |->
+      shift_rises[0] == shift_rises[1] && shift_rises[1] == shift_rises[2] && shift_rises[2] == shift_rises[3])
     else $error("phase groups stopped with %0d, %0d, %0d and %0d shift pulses", shift_rises[0], shift_rises[1],
                 shift_rises[2], shift_rises[3]);
 
