@@ -213,10 +213,13 @@ Set ``test_mode`` to 1 with ``core_rst_n`` high and keep both there for the
 whole session. Drive ``scan_clk`` at 400 MHz, and keep ``core_clk`` and
 ``ring_clk`` low or running. The divider starts when ``test_mode`` rises with
 ``core_rst_n`` high, or when ``core_rst_n`` is released with ``scan_clk``
-running and ``test_mode`` at 1, and shifting can start 6 to 8 ``scan_clk``
-cycles later. The release need not be timed to ``scan_clk``, because no phase
-runs before it. ``scan_phase_out`` shows which ``scan_clk`` edge the divider
+running and ``test_mode`` at 1, and shifting can start 7 to 8 ``scan_clk``
+cycles later. Neither change needs to be timed to ``scan_clk``, because both
+pins are registered on ``scan_clk`` and no phase runs before that register
+starts the divider and the capture sequencer together. ``scan_phase_out`` shows which ``scan_clk`` edge the divider
 started on, and it keeps toggling while the chains' clocks are stopped.
+``ring_out_valid`` stays at 0 for the whole session, and ``ring_in_valid`` is
+ignored.
 
 There are 36 chains: chains 0 to 3 of the top and chain c of slice s on
 ``scan_in[4 + 4s + c]`` and ``scan_out[4 + 4s + c]``. Phase k rises k × 1.25
@@ -251,8 +254,10 @@ Capture
 ``scan_en`` is sampled on rising edges of ``scan_clk`` without a
 synchronizer. Change it only within 2.0 ns after a rising edge of
 ``scan_phase_out``, at the same point in every pattern, and wait 8
-``scan_clk`` cycles (20 ns) after each change before the next. One pattern
-is applied as follows:
+``scan_clk`` cycles (20 ns) after each change before the next. The sequencer
+does not see changes made before the divider starts. It starts as after a
+rise of ``scan_en``, so count the first wait from the first rise of
+``scan_phase_out``. One pattern is applied as follows:
 
 #. Shift the pattern in with ``scan_en`` at 1, one ``scan_phase_out`` period
    for each bit of the longest chain.

@@ -742,16 +742,18 @@ shift no more than a quarter of the slices' flops switch at one edge. The
 output ``scan_phase_out`` is phase 0 ANDed with ``test_mode``.
 
 The divider and the capture sequencer are held at zero while ``test_mode`` is
-0 or the ``core_rst_n`` pin is low. In test mode the tester starts them by
-raising ``test_mode`` with ``core_rst_n`` high, and shifting starts 6 to 8
-``scan_clk`` cycles later. They can also be started by releasing
-``core_rst_n`` with ``scan_clk`` running, which takes one cycle more, because
-the pin is registered on ``scan_clk`` before it reaches them. ``core_rst_n`` must then stay high for the whole test session, because
+0 or the ``core_rst_n`` pin is low. Both pins are registered together on
+``scan_clk`` (``divider_start``), and every flop of the divider and the
+sequencer is released by that one register, so they start at the same edge.
+In test mode the tester starts them by raising ``test_mode`` with
+``core_rst_n`` high, or by releasing ``core_rst_n`` with ``scan_clk``
+running, and the first shift edge comes 7 to 8 ``scan_clk`` cycles later.
+``core_rst_n`` must then stay high for the whole test session, because
 it stops the divider. The divider is cleared on ``scan_clk`` edges, so after
 test mode is left with ``scan_clk`` stopped it keeps its state until
 ``scan_clk`` runs again. Run ``scan_clk`` for at least one cycle with
-``test_mode`` low before the next entry, so that the next start again takes 6
-to 8 cycles. ``core_clk`` and ``ring_clk`` must be low or running in
+``test_mode`` low before the next entry, so that the start register is
+cleared and the next start again comes through it. ``core_clk`` and ``ring_clk`` must be low or running in
 test mode and never held high, because a clock gate whose clock is held high
 keeps its latch closed and would hold the branch high.
 
@@ -1105,7 +1107,8 @@ capture  1             0           0            ``scan_clk``, ``scan_ph0`` to ``
 ======== ============= =========== ============ ==================================
 
 In test mode every functional ready and valid output is held at 0 at the
-pins, and every functional valid input is ignored. In capture the muxes of
+pins, and every functional valid input is ignored, those of the ring
+included. In capture the muxes of
 phases 1 to 3 select phase 0. In shift the functional D pins see the phase
 offsets as hold paths, because ASAP7's scan flops time D whatever SE holds.
 The shift constraints except those paths with their reason, and the shift
