@@ -19,7 +19,7 @@ include tools/tools.mk
 
 .PHONY: all signoff-slice-level signoff-top-level synth-slice floorplan-slice place-slice cts-slice groute-slice final-slice abstract-slice synth-top floorplan-top place-top \
 	cts-top groute-top final-top gds check-final signoff \
-	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench bench-clock-switch \
+	early-slice early-top early check-floorplan test-check-floorplan equiv-slice images bumps model bench bench-clock-switch bench-divider-start \
 	test-planted-faults \
 	signoff-ci signoff-ci-top signoff-ci-slice ci clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
@@ -305,6 +305,24 @@ bench-clock-switch:
 	$(PYTHON) scripts/run_bench.py $(TOP_JSON) --threads $(THREADS) --out $(TOP)/bench_clock \
 		--extra tb/gmtt_tb_clock_check.sv $(foreach run,$(CLOCK_RUNS),--run "+test=$(run) +seed=1")
 
+# Entry to test mode with the sequencer's clock 650 ps after the divider's, test_mode swept over the scan_clk
+# period. One module has one scan_clk net, so the late clock is split off in a copy of gmtt_test in the build folder,
+# made on every run from the RTL as it stands.
+DIVIDER_START := $(TOP)/divider_start
+DIVIDER_START_FILES := tb/gmtt_divider_start_tb.sv tb/models/asap7_cells.sv rtl/common/gmtt_sync.sv \
+	rtl/common/gmtt_reset_sync.sv rtl/common/gmtt_clock_gate.sv rtl/common/gmtt_clock_mux.sv
+
+bench-divider-start: THREADS = 1
+
+bench-divider-start:
+	@mkdir -p $(DIVIDER_START)
+	$(PYTHON) scripts/late_sequencer.py rtl/top/gmtt_test.sv $(DIVIDER_START)/gmtt_test.sv
+	@printf '%s\n' $(DIVIDER_START_FILES) $(DIVIDER_START)/gmtt_test.sv > $(DIVIDER_START)/files.f
+	@$(call simulate,$(DIVIDER_START)/files.f,gmtt_divider_start_tb,1) > $(DIVIDER_START)/sim.log 2>&1; status=$$?; \
+	grep -h "after scan_clk:.*edges\|entry times" $(DIVIDER_START)/sim.log; \
+	echo "bench-divider-start: $$(grep -c "Scope: " $(DIVIDER_START)/sim.log) assertion failures, log in $(DIVIDER_START)/sim.log"; \
+	[ $$status = 0 ] && [ "$$(tail -1 $(DIVIDER_START)/sim.log)" = "BENCH PASS" ]
+
 # Planted faults that the design's assertions must catch in a functional run
 test-planted-faults:
 	THREADS=$(THREADS) $(PYTHON) tests/test_planted_faults.py
@@ -320,7 +338,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-idle-power test-shift-sim test-planted-faults test-shift-charge
+	test-ir-sum test-idle-power test-shift-sim test-planted-faults test-shift-charge bench-divider-start
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v

@@ -83,9 +83,10 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, the failing cases of the IR sum, the idle power check, the shift simulation and the shift charge script, and the planted faults that the qualified assertions must still catch |
+| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, the failing cases of the IR sum, the idle power check, the shift simulation and the shift charge script, the planted faults that the qualified assertions must still catch, and the divider start bench |
 | `make bench` | The top-level testbench's runs in Verilator, with the invalidation timing checker bound |
 | `make bench-clock-switch` | The bench's clock switch cases, which enter and leave test mode with each clock high, and the checker of the shortest pulse at every branch |
+| `make bench-divider-start` | The test clock control alone, with its sequencer clocked 650 ps after the phase divider, entered at 50 points over the `scan_clk` period; the shift edges after a capture must restart phase 0 first and equal on every branch |
 | `make place-slice`, `make place-top` | Synthesis, floorplan, scan and placement of one level |
 | `make final-slice`, `make final-top`, `make gds` | Clock tree, global and detailed routing, repair on extracted wires, fill and GDS |
 | `make abstract-slice` | The slice's LEF abstract and its SS, TT and FF timing views, each corner in a session of its own, with the extracted wires |
