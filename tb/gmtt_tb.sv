@@ -486,6 +486,9 @@ module gmtt_tb;
   bit ports_ignored = 1'b0;
   bit reset_dropped = 1'b0;
   int test_ready_cycles [ENGINES + 2];
+  realtime test_mode_rise = 0.0;
+  bit ring_test_reported = 1'b0;
+  longint ring_test_high = 0;
 
   // Keep every procedure in a class, so the simulator compiles each one once instead of inlining it at every call.
   class bench;
@@ -1060,6 +1063,22 @@ module gmtt_tb;
             fail($sformatf("%s is not 0 with test_mode high", names[port]));
           end
           test_ready_cycles[port]++;
+        end
+      end
+    endtask
+
+    // ring_out_valid stays 0 at the pin for as long as test_mode is 1, reported once each time test mode is entered
+    static task automatic check_ring_test_mode();
+      if (pin_test_mode !== 1'b1) begin
+        ring_test_reported = 1'b0;
+        return;
+      end
+      if (ring_out_valid !== 1'b0) begin
+        ring_test_high++;
+        if (!ring_test_reported) begin
+          ring_test_reported = 1'b1;
+          fail($sformatf("ring_out_valid is %b at the pin in test mode, %0.3f ns after test_mode rose", ring_out_valid,
+                         $realtime - test_mode_rise));
         end
       end
     endtask
@@ -4044,6 +4063,155 @@ module gmtt_tb;
       configure();
       wait_quiet();
       scan_slice_traffic(64'h400);
+
+      scan_ring_driven();
+      scan_ring_frame_cut();
+      scan_entry_after_stop();
+      scan_short_reset_start();
+      scan_enable_first();
+      if (ring_test_high > 0) begin
+        note($sformatf("ring_out_valid was high in test mode at %0d checks", ring_test_high));
+      end
+    endtask
+
+    // change scan_en 0.3 ns after a rise of scan_phase_out and give the tester's wait of eight scan_clk cycles
+    static task automatic scan_enable_change(logic value);
+      @(posedge scan_phase_out);
+      #0.3;
+      scan_en = value;
+      repeat (8) @(posedge scan_clk);
+    endtask
+
+    // The ring is idle with scan_en at 1 when test_mode rises. While the chains shift, ring_in_valid is held at 1
+    // and the data move every phase period, as read frames for nodes 0 and 1. scan_en rises well ahead, so that
+    // the entry with scan_en already high is judged on its own by scan_enable_first.
+    static task automatic scan_ring_driven();
+      frame_t frames [2];
+      note("test mode with ring_in_valid held at 1 while the chains shift");
+      frames[0] = make_frame(1'b0, 0, 1, '0);
+      frames[1] = make_frame(1'b0, 1, 3, '0);
+      scan_running = 1'b1;
+      repeat (4) @(posedge scan_clk);
+      scan_en = 1'b1;
+      repeat (12) @(posedge scan_clk);
+      @(negedge core_clk);
+      test_mode = 1'b1;
+      repeat (10) @(posedge scan_phase_out);
+      for (int round = 0; round < 600; round++) begin
+        @(posedge scan_phase_out);
+        #1.0;
+        ring_in_valid = 1'b1;
+        ring_in_data = frames[(round / 11) % 2][8*(round % 11) +: 8];
+      end
+      repeat (2) @(posedge scan_phase_out);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+      leave_test_mode();
+      configure();
+    endtask
+
+    // A read frame for node 1 is on ring_in when test_mode rises, cut after byte 1 to 9, and ring_in_valid is 0 in
+    // test mode
+    static task automatic scan_ring_frame_cut();
+      frame_t frame;
+      frame = make_frame(1'b0, 1, 0, '0);
+      for (int cut = 1; cut <= 9; cut++) begin
+        note($sformatf("test mode entered with a read frame for node 1 cut after byte %0d", cut));
+        scan_running = 1'b1;
+        while (!ring_rst_n || ring_cycle < ring_release_cycle + RING_RESET_CYCLES) begin
+          @(negedge ring_clk);
+        end
+        for (int index = 0; index <= cut; index++) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b1;
+          ring_in_data = frame[8*index +: 8];
+        end
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        repeat (24) @(posedge scan_clk);
+        leave_test_mode();
+      end
+      configure();
+    endtask
+
+    // A session is left with scan_clk stopped, scan_clk runs two cycles with test_mode low and stops, and later
+    // test_mode and scan_en rise together after two or three cycles of scan_clk. The samples of scan_en from the
+    // earlier session must not count in the design's checks of the new one.
+    static task automatic scan_entry_after_stop();
+      for (int cycles = 2; cycles <= 3; cycles++) begin
+        note("test mode, left with scan_clk stopped");
+        scan_running = 1'b1;
+        repeat (4) @(posedge scan_clk);
+        @(negedge core_clk);
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        repeat (40) @(posedge scan_clk);
+        scan_running = 1'b0;
+        #20.0;
+        leave_test_mode(1'b1);
+
+        // two cycles with test_mode low, then stopped
+        scan_running = 1'b1;
+        repeat (2) @(negedge scan_clk);
+        scan_running = 1'b0;
+        configure();
+
+        note($sformatf("test mode again after %0d scan_clk cycles", cycles));
+        scan_running = 1'b1;
+        repeat (cycles) @(posedge scan_clk);
+        #0.6;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        repeat (16) @(posedge scan_clk);
+        scan_enable_change(1'b0);
+        scan_enable_change(1'b1);
+        repeat (16) @(posedge scan_clk);
+        leave_test_mode();
+        configure();
+      end
+    endtask
+
+    // scan_en rises two scan_clk cycles before test_mode, with core_rst_n high
+    static task automatic scan_enable_first();
+      note("test mode two scan_clk cycles after scan_en");
+      scan_running = 1'b1;
+      repeat (4) @(posedge scan_clk);
+      #0.6;
+      scan_en = 1'b1;
+      repeat (2) @(posedge scan_clk);
+      #0.6;
+      test_mode = 1'b1;
+      repeat (16) @(posedge scan_clk);
+      scan_enable_change(1'b0);
+      scan_enable_change(1'b1);
+      repeat (16) @(posedge scan_clk);
+      leave_test_mode();
+      configure();
+    endtask
+
+    // test_mode and scan_en rise with core_rst_n low, and the pin is released five scan_clk cycles later
+    static task automatic scan_short_reset_start();
+      note("test mode with core_rst_n low for five scan_clk cycles");
+      scan_running = 1'b1;
+      core_reset_begin();
+      repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+      @(posedge scan_clk);
+      #0.6;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (5) @(posedge scan_clk);
+      core_reset_end();
+      repeat (16) @(posedge scan_clk);
+      scan_enable_change(1'b0);
+      scan_enable_change(1'b1);
+      repeat (16) @(posedge scan_clk);
+      leave_test_mode();
+      configure();
+      wait_quiet();
+      scan_slice_traffic(64'h500);
     endtask
 
     // one request to every slice on the keys of the scan run, so that each branch clock is seen running again
@@ -4329,6 +4497,15 @@ module gmtt_tb;
   always @(posedge scan_clk) bench::check_test_ports();
 
   always @(posedge core_sample) bench::check_test_ports();
+
+  // The ring output is judged 1 ps after every change of it or of test_mode and every edge of the clocks that can
+  // move it, so a change of test_mode has settled at the pin when it is read.
+  always @(posedge pin_test_mode) test_mode_rise = $realtime;
+
+  always @(ring_out_valid, pin_test_mode, scan_clk, ring_clk) begin
+    #0.001;
+    bench::check_ring_test_mode();
+  end
 
   // ------------------------------------------------------------------
   // Main sequence
