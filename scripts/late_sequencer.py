@@ -4,7 +4,9 @@ import argparse
 import re
 import sys
 
-# Flops at the root of scan_clk's tree, and counters that only the assertions read, keep the port's clock.
+# The divider's flops keep the port's clock, and so do at_stop and shift_seen, which feed only the assertions and
+# sample with them. Any other counter of the assertions reads the same at every scan_clk edge on either clock,
+# because 0.65 ns is less than half a period.
 EARLY = {"divider_a", "divider_c", "at_stop", "shift_seen"}
 HEADER = "always_ff @(posedge scan_clk) begin"
 
