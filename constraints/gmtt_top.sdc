@@ -125,23 +125,20 @@ if {$functional} {
 
 # Divider start
 # The divider's start register samples core_rst_n AND test_mode on scan_clk, and its one reader, divider_run,
-# is ANDed with test_mode again. In func and mbist test_mode at 0 holds the register's input and its reader low,
-# so no path from core_rst_n reaches it and nothing that it holds is used. The bound of two core periods is kept
-# for that mode all the same. In shift and capture the divider, the capture sequencer and the copy muxes' resets
-# start from this register alone, so their release is a timed scan_clk path, and no phase edge runs while the
-# tester raises test_mode or releases core_rst_n. Either change is asynchronous to scan_clk, and the divider
-# starts on whichever scan_clk edge first samples it, which the tester finds from scan_phase_out (the scan test
-# measures that delay). The bound is four fifths of a phase period, and holds the port's budget of 40% of one.
+# is ANDed with test_mode again. In func and mbist test_mode at 0 holds the register's input low, so no path
+# reaches it and it needs no bound there. In shift and capture the divider, the capture sequencer and the copy
+# muxes' resets start from this register alone, so their release is a timed scan_clk path, and no phase edge
+# runs while the tester raises test_mode or releases core_rst_n. Either change is asynchronous to scan_clk, and
+# the divider starts on whichever scan_clk edge first samples it, which the tester finds from scan_phase_out (the
+# scan test measures that delay). The bound is four fifths of a phase period, and holds the port's budget of
+# 40% of one.
 set start_pin [cell_pins u_test.divider_start* D]
-if {$functional} {
-  # divider start bounded by two core periods, as explained above
-  set_max_delay 2000 -ignore_clock_latency -from [get_clocks core_clk] -to $start_pin
-} else {
+if {!$functional} {
   # divider start bounded by four fifths of a phase period, as explained above
   set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_ph0] -to $start_pin
+  # divider start keeps only its bound
+  set_false_path -hold -to $start_pin
 }
-# divider start keeps only its bound
-set_false_path -hold -to $start_pin
 
 # Inputs or outputs whose names match one of the patterns
 proc ports_like {direction patterns} {
