@@ -266,11 +266,13 @@ module gmtt_slice
 
   // context cache, edges 3 and 4
   line_t [1:0] lines;
-  logic [MISS_DEPTH-1:0] kept_context_valid;
-  logic [MISS_DEPTH-1:0][101:0] kept_context;
-  logic [MISS_DEPTH-1:0] kept_descriptor_valid;
-  logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number;
-  logic [MISS_DEPTH-1:0][246:0] kept_descriptor;
+  logic [KEPT_SLOTS-1:0] kept_owned;
+  logic [KEPT_SLOTS-1:0][ENTRY_W-1:0] kept_owner;
+  logic [KEPT_SLOTS-1:0] kept_context_valid;
+  logic [KEPT_SLOTS-1:0][101:0] kept_context;
+  logic [KEPT_SLOTS-1:0] kept_descriptor_valid;
+  logic [KEPT_SLOTS-1:0][8:0] kept_descriptor_number;
+  logic [KEPT_SLOTS-1:0][246:0] kept_descriptor;
   slot_t checked_slot;
   logic [47:0] checked_base;
   logic checked_strided;
@@ -288,6 +290,7 @@ module gmtt_slice
     .maint(maint),
     .stage2(stage2),
     .lines(lines),
+    .kept_owner(kept_owner),
     .kept_context_valid(kept_context_valid),
     .kept_context(kept_context),
     .pending_valid(pending_valid),
@@ -330,6 +333,7 @@ module gmtt_slice
     .checked_strided(checked_strided),
     .checked_descriptor(checked_descriptor),
     .lines(lines),
+    .kept_owner(kept_owner),
     .kept_descriptor_valid(kept_descriptor_valid),
     .kept_descriptor_number(kept_descriptor_number),
     .kept_descriptor(kept_descriptor),
@@ -501,6 +505,8 @@ module gmtt_slice
     .replay_take(replay_take),
     .lines(lines),
     .line_release(ctx_line_release | desc_line_release),
+    .kept_owned(kept_owned),
+    .kept_owner(kept_owner),
     .kept_context_valid(kept_context_valid),
     .kept_context(kept_context),
     .kept_descriptor_valid(kept_descriptor_valid),

@@ -12,8 +12,9 @@ module gmtt_slice_ctx
 
   input  slot_t stage2,
   input  line_t [1:0] lines,
-  input  logic [MISS_DEPTH-1:0] kept_context_valid,
-  input  logic [MISS_DEPTH-1:0][101:0] kept_context,
+  input  logic [KEPT_SLOTS-1:0][ENTRY_W-1:0] kept_owner,
+  input  logic [KEPT_SLOTS-1:0] kept_context_valid,
+  input  logic [KEPT_SLOTS-1:0][101:0] kept_context,
   input  logic pending_valid,
   input  logic [1:0] pending_kind,
   input  logic [31:0] pending_operand,
@@ -128,9 +129,11 @@ module gmtt_slice_ctx
     end
   end
 
-  // edge 4: entry from the SRAM, from the carried line or from the line that the entry kept
+  // edge 4: entry from the SRAM, from the carried line or from the line kept in the entry's slot
   logic use_line;
   logic use_kept;
+  logic [KEPT_SLOTS-1:0] kept_select;
+  logic [101:0] kept_line;
   logic [123:0] line_payload;
   slot_t stage4_slot;
   logic [40:0] stage4_end;
@@ -140,7 +143,15 @@ module gmtt_slice_ctx
   context_entry_t stage4_entry;
 
   assign use_line = stage3.line && (stage3.line_kind == FETCH_CONTEXT);
-  assign use_kept = stage3.replay && kept_context_valid[stage3.entry] && !use_line;
+  assign use_kept = stage3.replay && (|kept_select) && !use_line;
+
+  always_comb begin
+    kept_line = '0;
+    for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+      kept_select[slot] = kept_context_valid[slot] && (kept_owner[slot] == stage3.entry);
+      kept_line = kept_line | ({102{kept_select[slot]}} & kept_context[slot]);
+    end
+  end
 
   always_comb begin
     line_release = 2'd0;
@@ -148,7 +159,7 @@ module gmtt_slice_ctx
       line_release[stage3.line_buffer] = 1'b1;
     end
   end
-  assign line_payload = fill_payload(use_line ? lines[stage3.line_buffer].data[101:0] : kept_context[stage3.entry],
+  assign line_payload = fill_payload(use_line ? lines[stage3.line_buffer].data[101:0] : kept_line,
                                      stage3.req.key[31:11]);
 
   always_ff @(posedge clk) begin

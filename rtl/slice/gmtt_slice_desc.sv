@@ -15,9 +15,10 @@ module gmtt_slice_desc
   input  logic checked_strided,
   input  logic [8:0] checked_descriptor,
   input  line_t [1:0] lines,
-  input  logic [MISS_DEPTH-1:0] kept_descriptor_valid,
-  input  logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number,
-  input  logic [MISS_DEPTH-1:0][246:0] kept_descriptor,
+  input  logic [KEPT_SLOTS-1:0][ENTRY_W-1:0] kept_owner,
+  input  logic [KEPT_SLOTS-1:0] kept_descriptor_valid,
+  input  logic [KEPT_SLOTS-1:0][8:0] kept_descriptor_number,
+  input  logic [KEPT_SLOTS-1:0][246:0] kept_descriptor,
   input  logic pending_valid,
   input  logic [1:0] pending_kind,
   input  logic [8:0] pending_operand,
@@ -56,6 +57,7 @@ module gmtt_slice_desc
   logic pending_match;
   logic line_match;
   logic kept_match;
+  logic [KEPT_SLOTS-1:0] kept_select;
 
   assign write_operand = lines[checked_slot.line_buffer].operand[8:0];
   assign write_payload = fill_payload(lines[checked_slot.line_buffer].data[246:0], write_operand[8:6]);
@@ -95,8 +97,15 @@ module gmtt_slice_desc
                            || ((pending_kind == INV_DESCRIPTOR) && (pending_operand == checked_descriptor)));
   assign line_match = checked_slot.line && (checked_slot.line_kind == FETCH_DESCRIPTOR)
                     && (lines[checked_slot.line_buffer].operand[8:0] == checked_descriptor);
-  assign kept_match = checked_slot.replay && kept_descriptor_valid[checked_slot.entry]
-                    && (kept_descriptor_number[checked_slot.entry] == checked_descriptor) && !line_match;
+
+  always_comb begin
+    for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+      kept_select[slot] = checked_slot.replay && kept_descriptor_valid[slot] && (kept_owner[slot] == checked_slot.entry)
+                        && (kept_descriptor_number[slot] == checked_descriptor);
+    end
+  end
+
+  assign kept_match = (|kept_select) && !line_match;
 
   // SRAM port, re-read for the held slot while the front stalls
   slot_t stage5;
@@ -145,6 +154,7 @@ module gmtt_slice_desc
   logic stage5_pending;
   logic stage5_line;
   logic stage5_kept;
+  logic [KEPT_SLOTS-1:0] stage5_kept_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,6 +173,7 @@ module gmtt_slice_desc
       stage5_pending <= pending_match;
       stage5_line <= line_match;
       stage5_kept <= kept_match;
+      stage5_kept_select <= kept_select;
     end
   end
 
@@ -174,7 +185,7 @@ module gmtt_slice_desc
     end
   end
 
-  // edge 6: entry from the SRAM, from the carried line or from the line that the entry kept
+  // edge 6: entry from the SRAM, from the carried line or from the line kept in the entry's slot
   slot_t stage6;
   logic [8:0] stage6_descriptor;
   logic [47:0] stage6_base;
@@ -183,9 +194,17 @@ module gmtt_slice_desc
   logic stage6_line;
   logic stage6_kept;
   logic [251:0] line_payload;
+  logic [246:0] kept_line;
+
+  always_comb begin
+    kept_line = '0;
+    for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+      kept_line = kept_line | ({247{stage5_kept_select[slot]}} & kept_descriptor[slot]);
+    end
+  end
   descriptor_entry_t stage6_entry;
 
-  assign line_payload = fill_payload(stage5_line ? lines[stage5.line_buffer].data[246:0] : kept_descriptor[stage5.entry],
+  assign line_payload = fill_payload(stage5_line ? lines[stage5.line_buffer].data[246:0] : kept_line,
                                      stage5_descriptor[8:6]);
 
   always_ff @(posedge clk) begin

@@ -39,11 +39,13 @@ module gmtt_slice_miss
   input  logic replay_take,
   output line_t [1:0] lines,
   input  logic [1:0] line_release,
-  output logic [MISS_DEPTH-1:0] kept_context_valid,
-  output logic [MISS_DEPTH-1:0][101:0] kept_context,
-  output logic [MISS_DEPTH-1:0] kept_descriptor_valid,
-  output logic [MISS_DEPTH-1:0][8:0] kept_descriptor_number,
-  output logic [MISS_DEPTH-1:0][246:0] kept_descriptor,
+  output logic [KEPT_SLOTS-1:0] kept_owned,
+  output logic [KEPT_SLOTS-1:0][ENTRY_W-1:0] kept_owner,
+  output logic [KEPT_SLOTS-1:0] kept_context_valid,
+  output logic [KEPT_SLOTS-1:0][101:0] kept_context,
+  output logic [KEPT_SLOTS-1:0] kept_descriptor_valid,
+  output logic [KEPT_SLOTS-1:0][8:0] kept_descriptor_number,
+  output logic [KEPT_SLOTS-1:0][246:0] kept_descriptor,
 
   input  logic pending_valid,
   input  logic mark,
@@ -298,53 +300,135 @@ module gmtt_slice_miss
     end
   end
 
-  // Context and descriptor lines kept by each entry for its later replays. A pending invalidation that covers a
-  // kept line drops it in every cycle and wins over a keep, because the waiters of a fill that started before the
-  // stale mark still replay its old line.
-  logic [DEPTH-1:0] context_covered;
-  logic [DEPTH-1:0] descriptor_covered;
+  // Context and descriptor lines kept for the later replays of the entries that own a kept slot. A pending
+  // invalidation that covers a kept line drops it in every cycle and wins over a keep, because the waiters of a fill
+  // that started before the stale mark still replay its old line. A slot stays with its owner until the entry is
+  // freed, so its replays always find the lines that they need.
+  logic [KEPT_SLOTS-1:0] context_covered;
+  logic [KEPT_SLOTS-1:0] descriptor_covered;
+  logic [KEPT_SLOTS-1:0] slot_freed;
+  logic keep_line;
   logic keep_context;
   logic keep_descriptor;
 
   always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      context_covered[index] = pending_valid
-                             && ((pending_kind == INV_ALL)
-                                 || ((pending_kind == INV_KEY) && (pending_operand[31:0] == record[index].key)));
-      descriptor_covered[index] = pending_valid
-                                && ((pending_kind == INV_ALL)
-                                    || ((pending_kind == INV_DESCRIPTOR)
-                                        && (pending_operand[8:0] == kept_descriptor_number[index])));
+    for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+      context_covered[slot] = pending_valid
+                            && ((pending_kind == INV_ALL)
+                                || ((pending_kind == INV_KEY) && (pending_operand[31:0] == record[kept_owner[slot]].key)));
+      descriptor_covered[slot] = pending_valid
+                               && ((pending_kind == INV_ALL)
+                                   || ((pending_kind == INV_DESCRIPTOR)
+                                       && (pending_operand[8:0] == kept_descriptor_number[slot])));
+      slot_freed[slot] = kept_owned[slot] && free_entry_valid && (free_entry == kept_owner[slot]);
     end
   end
 
   // Copy from the replay register while it holds the line, so the enables start at registers and not at the
   // ingress's take. A replay held by a stall copies the same line again.
-  assign keep_context = replay.valid && replay.line && (replay.line_kind == FETCH_CONTEXT);
-  assign keep_descriptor = replay.valid && replay.line && (replay.line_kind == FETCH_DESCRIPTOR);
+  assign keep_line = replay.valid && replay.line
+                   && ((replay.line_kind == FETCH_CONTEXT) || (replay.line_kind == FETCH_DESCRIPTOR));
+  assign keep_context = keep_line && (replay.line_kind == FETCH_CONTEXT);
+  assign keep_descriptor = keep_line && (replay.line_kind == FETCH_DESCRIPTOR);
+
+  // slot of the replayed entry, or a free one
+  logic [KEPT_SLOTS-1:0] owner_match;
+  logic [KEPT_SLOTS-1:0] free_slot;
+  logic [KEPT_SLOTS-1:0] target;
+  logic owns_slot;
+  logic slot_available;
+
+  always_comb begin
+    free_slot = '0;
+    for (int slot = KEPT_SLOTS - 1; slot >= 0; slot--) begin
+      owner_match[slot] = kept_owned[slot] && (kept_owner[slot] == replay.entry);
+      if (!kept_owned[slot]) begin
+        free_slot = '0;
+        free_slot[slot] = 1'b1;
+      end
+    end
+  end
+
+  assign owns_slot = |owner_match;
+  assign slot_available = |free_slot;
+
+  // Fairness of the slots. An entry whose replay carries a line and finds no slot, or finds every free slot held
+  // for another, is marked starving. While any entry starves, a free slot is given only to the starving entry next
+  // after the last grant in round-robin order, and the order moves on when that entry takes a slot or is freed.
+  // Each such event brings the order closer to any starving entry, and owners always finish and free their slots,
+  // so a starving entry gets a slot within seven grants or frees.
+  logic [DEPTH-1:0] starving;
+  logic [ENTRY_W-1:0] last_grant;
+  logic [ENTRY_W-1:0] chosen;
+  logic [ENTRY_W-1:0] candidate;
+  logic any_starving;
+  logic grant;
+  logic chosen_freed;
+
+  always_comb begin
+    chosen = last_grant;
+    for (int step = DEPTH - 1; step >= 1; step--) begin
+      candidate = last_grant + ENTRY_W'(step);
+      if (starving[candidate]) begin
+        chosen = candidate;
+      end
+    end
+  end
+
+  assign any_starving = |starving;
+  assign grant = keep_line && !owns_slot && slot_available && !(free_entry_valid && (free_entry == replay.entry))
+               && (!any_starving || (starving[replay.entry] && (chosen == replay.entry)));
+  assign chosen_freed = any_starving && free_entry_valid && (free_entry == chosen);
+  assign target = owns_slot ? owner_match : (grant ? free_slot : '0);
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
-      kept_context_valid <= '0;
-      kept_descriptor_valid <= '0;
+      starving <= '0;
+      last_grant <= '0;
     end else begin
+      if (grant || chosen_freed) begin
+        last_grant <= grant ? replay.entry : chosen;
+      end
       for (int index = 0; index < DEPTH; index++) begin
-        if (context_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
-          kept_context_valid[index] <= 1'b0;
-        end else if (keep_context && (replay.entry == ENTRY_W'(index))) begin
-          kept_context_valid[index] <= 1'b1;
-        end
-        if (descriptor_covered[index] || (free_entry_valid && (free_entry == ENTRY_W'(index)))) begin
-          kept_descriptor_valid[index] <= 1'b0;
-        end else if (keep_descriptor && (replay.entry == ENTRY_W'(index))) begin
-          kept_descriptor_valid[index] <= 1'b1;
+        if ((free_entry_valid && (free_entry == ENTRY_W'(index))) || (grant && (replay.entry == ENTRY_W'(index)))) begin
+          starving[index] <= 1'b0;
+        end else if (keep_line && !owns_slot && (replay.entry == ENTRY_W'(index))) begin
+          starving[index] <= 1'b1;
         end
       end
     end
   end
 
-  // Clock each entry's kept lines only for its own copy
-  for (genvar index = 0; index < DEPTH; index++) begin : g_kept
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      kept_owned <= '0;
+      kept_owner <= '0;
+      kept_context_valid <= '0;
+      kept_descriptor_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+        if (slot_freed[slot]) begin
+          kept_owned[slot] <= 1'b0;
+        end else if (grant && free_slot[slot]) begin
+          kept_owned[slot] <= 1'b1;
+          kept_owner[slot] <= replay.entry;
+        end
+        if (context_covered[slot] || slot_freed[slot]) begin
+          kept_context_valid[slot] <= 1'b0;
+        end else if (keep_context && target[slot]) begin
+          kept_context_valid[slot] <= 1'b1;
+        end
+        if (descriptor_covered[slot] || slot_freed[slot]) begin
+          kept_descriptor_valid[slot] <= 1'b0;
+        end else if (keep_descriptor && target[slot]) begin
+          kept_descriptor_valid[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Clock each slot's kept lines only for its own copy
+  for (genvar slot = 0; slot < KEPT_SLOTS; slot++) begin : g_kept
     logic context_load;
     logic descriptor_load;
     logic context_clock;
@@ -353,8 +437,8 @@ module gmtt_slice_miss
     logic [246:0] descriptor_line;
     logic [8:0] descriptor_number;
 
-    assign context_load = keep_context && (replay.entry == ENTRY_W'(index));
-    assign descriptor_load = keep_descriptor && (replay.entry == ENTRY_W'(index));
+    assign context_load = keep_context && target[slot];
+    assign descriptor_load = keep_descriptor && target[slot];
 
     gmtt_clock_gate u_context_gate (
       .clk(clk),
@@ -379,9 +463,9 @@ module gmtt_slice_miss
       descriptor_number <= replay.line_page[8:0];
     end
 
-    assign kept_context[index] = context_line;
-    assign kept_descriptor[index] = descriptor_line;
-    assign kept_descriptor_number[index] = descriptor_number;
+    assign kept_context[slot] = context_line;
+    assign kept_descriptor[slot] = descriptor_line;
+    assign kept_descriptor_number[slot] = descriptor_number;
   end
 
   // A translation line travels in the slot, so only context and descriptor lines keep their buffer entry.
@@ -592,8 +676,16 @@ module gmtt_slice_miss
         else $error("free of an entry that is not in use");
       assert (!(staged && staged_tracker && attach && (attach_entry == staged_entry)))
         else $error("miss attached to its own entry");
-      assert (((kept_context_valid | kept_descriptor_valid) & ~busy) == '0)
-        else $error("kept line on an entry that is not in use");
+      assert (((kept_context_valid | kept_descriptor_valid) & ~kept_owned) == '0)
+        else $error("kept line in a slot that has no owner");
+      for (int slot = 0; slot < KEPT_SLOTS; slot++) begin
+        assert (!(kept_owned[slot] && !busy[kept_owner[slot]]))
+          else $error("kept slot owned by an entry that is not in use");
+        for (int other = slot + 1; other < KEPT_SLOTS; other++) begin
+          assert (!(kept_owned[slot] && kept_owned[other] && (kept_owner[slot] == kept_owner[other])))
+            else $error("entry owns two kept slots");
+        end
+      end
     end
   end
 
