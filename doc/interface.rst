@@ -541,8 +541,9 @@ Two fills to one translation set             Each fill writes the way chosen at 
                                              in flight to the set, else a rotating pointer. A test must not
                                              assume which way is replaced.
 Two fills to one context or descriptor       The later fill overwrites the earlier in the cache. A request that
-index                                        waits in the tracker keeps the lines that its own replays carried,
-                                             so keys on one index are all answered, whatever the host timing.
+index                                        waits in the tracker keeps the lines that its own replays carried
+                                             in one of three shared slots, taken in turn, so keys on one index
+                                             are all answered, whatever the host timing.
 A descriptor change between passes           Each pass splits from its byte offset with the descriptor then
                                              cached, so no byte is skipped or answered twice.
 Two commands                                 One at a time, completed in order.

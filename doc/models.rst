@@ -237,10 +237,12 @@ state each of them.
    not.
 #. A replay carries the filled line and its status, uses it without the
    pending compare for its first piece only, and later pieces look up the
-   caches as usual. The tracker entry keeps the context and descriptor lines
-   that its replays have carried, and later replays of the entry use them
-   instead of the caches, with the pending compare as for a cache hit. A
-   pending invalidation drops the kept lines that it covers.
+   caches as usual. A tracker entry that owns one of the three kept slots
+   keeps there the context and descriptor lines that its replays have
+   carried, and later replays of the entry use them instead of the caches,
+   with the pending compare as for a cache hit. A pending invalidation drops
+   the kept lines that it covers. A free slot goes first to the entries that
+   replayed with a line and found none, in round-robin order.
 #. A replay that carries a fault is not split. It passes the splitter as one
    item and is answered with the fault and ``_last``.
 #. Every miss, context or translation, takes its tracker entry at the

@@ -358,8 +358,9 @@ A request takes an entry only when it misses at edge 14, so hits at full rate
 need no entry. The entry holds the request as it will resume (offset and
 length advanced past the bytes already answered, and the pieces left in the
 pass), the line that it waits for, the way chosen for a translation fill,
-the state of its fetch (queued, sent or filled) and the context and
-descriptor lines that its replays have carried (section Kept lines). A miss on a line that no
+the state of its fetch (queued, sent or filled). An entry can also own a
+kept slot with the context and descriptor lines that its replays have
+carried (section Kept lines). A miss on a line that no
 queued or sent fetch covers queues a fetch of its own. A second miss on a line
 whose fetch is queued or sent waits on that fetch, stale or not (Protocol
 models, rule 7). Once the fill has reached the slice, a further miss on the
@@ -408,38 +409,63 @@ waiters stay parked until the new fill comes.
 Kept lines
 ~~~~~~~~~~
 
-Each tracker entry keeps the context and descriptor lines that the replays
-of its request have carried, so that other keys can refill the shared cache
-entries without making the request miss again.
+The tracker has three kept slots, which hold context and descriptor lines
+that the replays of a request have carried, so that other keys can refill the
+shared cache entries without making the request miss again. A slot belongs to
+one tracker entry at a time.
 
 ================== ======= ==================================================
 Register           Bits    Content
 ================== ======= ==================================================
+Owner              3       Tracker entry that owns the slot, and a valid bit
 Kept context       102     Context fill payload, and a valid bit
 Kept descriptor    247     Descriptor fill payload, and a valid bit
 Descriptor number  9       Number of the kept descriptor
 ================== ======= ==================================================
 
-With M = 8 this is 2,880 flops. Each entry's kept context and kept
+With three slots this is 1,092 flops, and the fairness rule below adds 11
+(a starving mark for each entry and the last grant). Each slot's kept context and kept
 descriptor have a clock gate of their own, enabled by the copy, and only the
-valid bits are reset and clocked with the tracker. A replay that carries an
-OK context or descriptor line copies it into its entry while it is in the
-replay register. Every later replay of the entry takes its context at edge 4
-from the kept line instead of the SRAM, and its descriptor at edge 6 from
-the kept line when the kept number equals the descriptor that the context
-names. A carried line is used before a kept one. A kept line is never
+owner and the valid bits are reset and clocked with the tracker. A replay
+that carries an OK context or descriptor line copies it while it is in the
+replay register, into the slot that its entry owns. An entry that owns no
+slot takes a free one at that point, if the fairness rule below allows it.
+The slot stays with the entry, whatever invalidations drop, until edge 14
+frees the entry after the last piece or a fault status, and then the slot is
+free again. Every later replay of the owner takes its context at edge 4 from
+the kept line instead of the SRAM, and its descriptor at edge 6 from the kept
+line when the kept number equals the descriptor that the context names. The
+slot is found at edge 3 and at edge 5 by comparing the replay's entry with
+the three owners, and both selects are registered ahead of the three-way
+multiplexer. A carried line is used before a kept one. A kept line is never
 written to the cache, because only the first replay of a fill installs it. A
 kept line is a register and has no parity, so it never reports a parity
-error. Synthesis gives the slice 60,274 cells and 14,873 um\ :sup:`2` with
-the kept lines, against 55,338 cells and 13,738 um\ :sup:`2` without, 2,883
-more registers.
+error. Synthesis gives the slice 58,642 cells and 14,289 um\ :sup:`2` with
+three slots, against 60,274 cells and 14,873 um\ :sup:`2` with a pair of
+lines in each of the eight entries, and 55,338 cells and 13,738 um\ :sup:`2`
+without kept lines.
 
-A request that misses a context, then a descriptor, then a translation
-therefore reads each line once. The replay that carries the translation finds
-the context and the descriptor in its entry and answers at least one piece,
-whatever the host timing and however many keys share the entries. A request
-whose first pass hit the caches holds no kept lines when it first misses, so
-its first replay may still read the context and the descriptor again.
+An entry that owns no slot behaves as if there were no kept lines. Its
+replays read the cache, and while other keys overwrite the shared entries it
+may fetch the same lines again. Free slots are handed out so that such an
+entry cannot lose every race for one. An entry is marked as starving when its
+replay carries a line and no slot may be taken. While any entry is starving,
+a free slot goes only to the starving entry that follows the last grant in
+round-robin order of entry number, and it waits until that entry's next
+replay with a line. The order moves on to that entry when it takes the slot
+or is freed. Each such step brings the order closer to every starving entry,
+and a newly starving entry can only take a place ahead of it, so a starving
+entry is next in order after at most seven steps. Every owner finishes and
+frees its slot, so the steps keep coming, and the starving entry then gets a
+slot when one is freed.
+
+A request whose entry owns a slot and that misses a context, then a
+descriptor, then a translation therefore reads each line once. The replay
+that carries the translation finds the context and the descriptor in the slot
+and answers at least one piece, whatever the host timing and however many
+keys share the entries. A request whose first pass hit the caches owns no
+slot when it first misses, so its first replay may still read the context and
+the descriptor again.
 
 An invalidation reaches a kept line in two ways. The pending compares of
 edges 2 and 4 apply to a kept line exactly as to a cache hit, so a replay
@@ -447,8 +473,8 @@ under a pending invalidation that covers its kept line misses. And in every
 cycle in which the pending register holds an invalidation, the tracker drops
 each kept line that it covers, before any copy made in the same cycle:
 
-* a key invalidation drops the kept context of every entry whose request has
-  that key
+* a key invalidation drops the kept context of every slot whose owner's
+  request has that key
 * a descriptor invalidation drops the kept descriptor with that number
 * invalidate all drops every kept line
 
@@ -460,8 +486,9 @@ command. They leave the replay register ahead of the invalidation steps
 (section Stale marking), so before the pending register clears, and the drop
 removes their copies. No kept line therefore outlives an invalidation that
 covers it, and a request accepted after the command keeps only lines fetched
-after it (Protocol models, rule 2). Both lines of an entry are dropped when
-edge 14 frees it, after the last piece or a fault status.
+after it (Protocol models, rule 2). A drop clears only the valid bit, so the
+slot stays with its owner, and both lines are dropped with the slot when the
+owner is freed.
 
 Return queue
 ~~~~~~~~~~~~
@@ -912,7 +939,7 @@ the valid bits and ready registers stay on the free core branch.
 Inside the slice, the register groups that hold their value most of the
 time have gates of their own ahead of the root gate: each of the eight input
 queue entries, the edge-2 slot, each of the two fill buffer entries, the
-kept context and the kept descriptor of each tracker entry, and the pending
+kept context and the kept descriptor of each kept slot, and the pending
 invalidation register. Each gate's enable is the group's write
 enable, which drove its hold multiplexers before, and its test enable is
 ``scan_en``. The enables from the slice's ports reach these gates within the
