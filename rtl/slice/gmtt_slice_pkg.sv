@@ -5,7 +5,7 @@ package gmtt_slice_pkg;
   localparam int INPUT_DEPTH = 8;
   localparam int RETURN_DEPTH = 16;
   localparam int ENTRY_W = $clog2(gmtt_pkg::MISS_DEPTH);
-  localparam int KEPT_SLOTS = 3;
+  localparam int KEPT_SLOTS = 2;
 
   // request state kept by the input queue, the return queue and the tracker
   typedef struct packed {
