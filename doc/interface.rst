@@ -542,7 +542,7 @@ Two fills to one translation set             Each fill writes the way chosen at 
                                              assume which way is replaced.
 Two fills to one context or descriptor       The later fill overwrites the earlier in the cache. A request that
 index                                        waits in the tracker keeps the lines that its own replays carried
-                                             in one of three shared slots, taken in turn, so keys on one index
+                                             in one of two shared slots, taken in turn, so keys on one index
                                              are all answered, whatever the host timing.
 A descriptor change between passes           Each pass splits from its byte offset with the descriptor then
                                              cached, so no byte is skipped or answered twice.

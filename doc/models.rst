@@ -237,7 +237,7 @@ state each of them.
    not.
 #. A replay carries the filled line and its status, uses it without the
    pending compare for its first piece only, and later pieces look up the
-   caches as usual. A tracker entry that owns one of the three kept slots
+   caches as usual. A tracker entry that owns one of the two kept slots
    keeps there the context and descriptor lines that its replays have
    carried, and later replays of the entry use them instead of the caches,
    with the pending compare as for a cache hit. A pending invalidation drops

@@ -409,7 +409,7 @@ waiters stay parked until the new fill comes.
 Kept lines
 ~~~~~~~~~~
 
-The tracker has three kept slots, which hold context and descriptor lines
+The tracker has two kept slots, which hold context and descriptor lines
 that the replays of a request have carried, so that other keys can refill the
 shared cache entries without making the request miss again. A slot belongs to
 one tracker entry at a time.
@@ -423,10 +423,10 @@ Kept descriptor    247     Descriptor fill payload, and a valid bit
 Descriptor number  9       Number of the kept descriptor
 ================== ======= ==================================================
 
-With three slots this is 1,092 flops, and the fairness rule below adds 11
-(a starving mark for each entry and the last grant). Each slot's kept context and kept
-descriptor have a clock gate of their own, enabled by the copy, and only the
-owner and the valid bits are reset and clocked with the tracker. A replay
+With two slots this is 728 flops, and the fairness rule below adds 11 (a
+starving mark for each entry and the last grant). Each slot's kept context
+and kept descriptor have a clock gate of their own, enabled by the copy, and
+only the owner and the valid bits are reset and clocked with the tracker. A replay
 that carries an OK context or descriptor line copies it while it is in the
 replay register, into the slot that its entry owns. An entry that owns no
 slot takes a free one at that point, if the fairness rule below allows it.
@@ -436,14 +436,17 @@ free again. Every later replay of the owner takes its context at edge 4 from
 the kept line instead of the SRAM, and its descriptor at edge 6 from the kept
 line when the kept number equals the descriptor that the context names. The
 slot is found at edge 3 and at edge 5 by comparing the replay's entry with
-the three owners, and both selects are registered ahead of the three-way
+the two owners, and both selects are registered ahead of the two-way
 multiplexer. A carried line is used before a kept one. A kept line is never
 written to the cache, because only the first replay of a fill installs it. A
 kept line is a register and has no parity, so it never reports a parity
-error. Synthesis gives the slice 58,642 cells and 14,289 um\ :sup:`2` with
-three slots, against 60,274 cells and 14,873 um\ :sup:`2` with a pair of
-lines in each of the eight entries, and 55,338 cells and 13,738 um\ :sup:`2`
-without kept lines.
+error. Synthesis gives the slice 57,466 cells and 14,100 um\ :sup:`2` with
+two slots, against 58,642 cells and 14,289 um\ :sup:`2` with three, 60,274
+cells and 14,873 um\ :sup:`2` with a pair of lines in each of the eight
+entries, and 55,338 cells and 13,738 um\ :sup:`2` without kept lines. The
+placed slice uses 54.1% of its core area and the routed slice 55.8%, against
+55.1% and 56.8% with three slots, so two slots keep a margin under the
+floorplan limit of 57%.
 
 An entry that owns no slot behaves as if there were no kept lines. Its
 replays read the cache, and while other keys overwrite the shared entries it
