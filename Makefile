@@ -215,7 +215,7 @@ check-final: $(SLICE)/6_final.def $(TOP)/6_final.def
 # Whole sign-off: both levels to GDS, the sign-off of the slice and then of the top, and the project's own checks
 # Every part runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS ?= check-final flat-timing hier-clock ir-sum idle-slice idle-top idle-power shift-power-slice shift-power-top ir-sum-shift shift-charge shift-slice shift-top xcheck
+OWN_CHECKS ?= check-final flat-timing hier-clock scan-windows ir-sum idle-slice idle-top idle-power shift-power-slice shift-power-top ir-sum-shift shift-charge shift-slice shift-top xcheck
 
 # Each level's sign-off records its exit status. With SIGNOFF_LEVEL_JOBS=2 the slice's runs beside the top's layout
 # and sign-off, and the top's levels check, which reads the slice's report, comes last in it; two sign-offs side by
@@ -338,7 +338,7 @@ signoff-ci-slice:
 
 # CI sequence; make -j 2 ci runs the slice's early check and equivalence side by side
 ci: signoff-ci place-slice early-slice equiv-slice place-top early-top check-floorplan test-check-floorplan \
-	test-ir-sum test-idle-power test-shift-sim test-planted-faults test-shift-charge bench-divider-start
+	test-ir-sum test-idle-power test-shift-sim test-planted-faults test-shift-charge bench-divider-start test-scan-windows
 
 # The shift simulation's own failing cases break copies of the placed slice
 test-shift-sim: $(SLICE)/3_place.v

@@ -1,6 +1,6 @@
 # Flat timing and the core clock through the hierarchy
 
-.PHONY: flat-timing hier-clock test-flat-timing
+.PHONY: flat-timing hier-clock test-flat-timing scan-windows test-scan-windows
 
 # The Makefile includes this before its own first rule, so the default goal is kept as it was
 flat_default_goal := $(.DEFAULT_GOAL)
@@ -59,3 +59,23 @@ test-flat-timing:
 	$(PYTHON) tests/test_flat_timing.py
 
 .DEFAULT_GOAL := $(flat_default_goal)
+
+# Scan port windows, as the integration notes state them in ns from scan_phase_out, against the offset of each
+# phase's port reference from that pin in shift and capture at SS, TT and FF
+SCAN_WINDOWS ?= --input-from 0.6 --input-to 2.4 --strobe-from 3.6 --enable-from 0.6 --enable-to 2.4
+
+scan-windows:
+	@mkdir -p $(FLAT)/scan
+	@rm -f $(FLAT)/scan/*.offsets
+	@for mode in shift capture; do \
+		for corner in SS TT FF; do \
+			echo "scan windows: $$mode at $$corner"; \
+			$(call layout,scripts/scan_windows.tcl,$(FLAT)/scan/$${mode}_$${corner}.log,FLAT_MODE=$$mode FLAT_CORNER=$$corner $(call flat_settings,$$corner) FLAT_OUT=$(FLAT)/scan) \
+				|| echo "scan windows: $$mode at $$corner could not run"; \
+			grep -h "^scan:" $(FLAT)/scan/$${mode}_$${corner}.log; \
+		done; \
+	done
+	$(PYTHON) scripts/scan_windows.py $(FLAT)/scan $(SCAN_WINDOWS)
+
+test-scan-windows:
+	$(PYTHON) tests/test_scan_windows.py
