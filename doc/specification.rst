@@ -441,13 +441,10 @@ the two owners, and both selects are registered ahead of the two-way
 multiplexer. A carried line is used before a kept one. A kept line is never
 written to the cache, because only the first replay of a fill installs it. A
 kept line is a register and has no parity, so it never reports a parity
-error. Synthesis gives the slice 57,466 cells and 14,100 um\ :sup:`2` with
-two slots, against 58,642 cells and 14,289 um\ :sup:`2` with three, 60,274
-cells and 14,873 um\ :sup:`2` with a pair of lines in each of the eight
-entries, and 55,338 cells and 13,738 um\ :sup:`2` without kept lines. The
-placed slice uses 54.1% of its core area and the routed slice 55.8%, against
-55.1% and 56.8% with three slots, so two slots keep a margin under the
-floorplan limit of 57%.
+error. The number of slots is set by the slice's floorplan: with two, the
+routed slice uses 55.8% of its core (runs/rtl_repairs_1), under the
+floorplan limit of 57%, and each slot owner still progresses in parallel with
+the other.
 
 An entry that owns no slot behaves as if there were no kept lines. Its
 replays read the cache, and while other keys overwrite the shared entries it
