@@ -246,16 +246,24 @@ synchronizers of the phase-copy muxes are not on the chains.
 
 For a chain on phase k:
 
-* Change ``scan_in`` between 0 and 2.0 ns after a rising edge of phase k, so
-  that it is stable for the next one.
-* Strobe ``scan_out`` from 3.0 ns after a rising edge of phase k until the
-  next one. It does not change before the edge.
+* Change ``scan_in`` between 0.2 and 1.8 ns after a rising edge of phase k,
+  so that it is stable for the next one.
+* Strobe ``scan_out`` between 3.2 and 4.8 ns after a rising edge of phase k.
+
+Here phase k is counted from ``scan_phase_out`` as it arrives at its pin. The
+constraints time these ports from a register near the mean clock arrival of
+each phase, 40% of the phase period on each side, and that register's clock
+lies between 172 ps before and 113 ps after the pin's edge over every phase,
+both test modes and SS, TT and FF on the signed-off layout. The windows above
+keep the budgets at every corner, and ``make scan-windows`` checks them
+against the offsets measured on the sign-off's netlists and parasitics
+(run signoff_top_10).
 
 Capture
 ~~~~~~~
 
 ``scan_en`` is sampled on rising edges of ``scan_clk`` without a
-synchronizer. Change it only within 2.0 ns after a rising edge of
+synchronizer. Change it only between 0.2 and 1.8 ns after a rising edge of
 ``scan_phase_out``, at the same point in every pattern, and wait 8
 ``scan_clk`` cycles (20 ns) after each change before the next. The sequencer
 does not see changes made before the divider starts. It starts as after a

@@ -1017,7 +1017,10 @@ has a register on the block side, placed at its pin. The command port loads
 read request drives its pins straight from flops. Ports are driven by a
 ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. In shift and capture the chain
 ports of slice s are timed against phase s mod 4 and every other port against
-phase 0.
+phase 0. These budgets count from the register nearest each phase's mean
+clock arrival, not from ``scan_phase_out`` at its pin, so the integration
+notes give the tester windows from that pin narrowed by the offset between
+the two at every corner, which ``make scan-windows`` measures and checks.
 
 The capture sequencer samples ``scan_en`` on ``scan_clk`` without a
 synchronizer, so ``scan_en`` is a timed input. The path from the sequencer's

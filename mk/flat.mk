@@ -62,7 +62,7 @@ test-flat-timing:
 
 # Scan port windows, as the integration notes state them in ns from scan_phase_out, against the offset of each
 # phase's port reference from that pin in shift and capture at SS, TT and FF
-SCAN_WINDOWS ?= --input-from 0.6 --input-to 2.4 --strobe-from 3.6 --enable-from 0.6 --enable-to 2.4
+SCAN_WINDOWS ?= --input-from 0.2 --input-to 1.8 --strobe-from 3.2 --strobe-to 4.8 --enable-from 0.2 --enable-to 1.8
 
 scan-windows:
 	@mkdir -p $(FLAT)/scan

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--input-from", type=float, required=True, help="earliest change of scan_in after phase k rises, ns")
     parser.add_argument("--input-to", type=float, required=True, help="latest change of scan_in after phase k rises, ns")
     parser.add_argument("--strobe-from", type=float, required=True, help="earliest strobe of scan_out after phase k rises, ns")
+    parser.add_argument("--strobe-to", type=float, required=True, help="latest strobe of scan_out after phase k rises, ns")
     parser.add_argument("--enable-from", type=float, required=True, help="earliest change of scan_en after scan_phase_out rises, ns")
     parser.add_argument("--enable-to", type=float, required=True, help="latest change of scan_en after scan_phase_out rises, ns")
     args = parser.parse_args()
@@ -68,7 +69,7 @@ def main():
         ("scan_in changes from", args.input_from * 1000.0, ">=", latest_reference),
         ("scan_in changes until", args.input_to * 1000.0, "<=", INPUT_BUDGET_PS + earliest_reference),
         ("scan_out strobed from", args.strobe_from * 1000.0, ">=", PHASE_PERIOD_PS - OUTPUT_BUDGET_PS + latest_reference),
-        ("scan_out held until the next rise", PHASE_PERIOD_PS, "<=", PHASE_PERIOD_PS + earliest_reference),
+        ("scan_out strobed until", args.strobe_to * 1000.0, "<=", PHASE_PERIOD_PS + earliest_reference),
         ("scan_en changes from", args.enable_from * 1000.0, ">=", latest_phase0),
         ("scan_en changes until", args.enable_to * 1000.0, "<=", INPUT_BUDGET_PS + earliest_phase0),
     ]

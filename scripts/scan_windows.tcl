@@ -24,14 +24,14 @@ proc latency {pin clock_name} {
   return $best
 }
 
-# Phase 0's edge at the pin that the tester sees
+# Phase 0's edge at the pin that the tester sees, where the constraints forward it as the clock scan_phase_out
 set out_port [get_ports scan_phase_out]
 if {![llength $out_port]} {
   give_up "no port scan_phase_out"
 }
-set out_latency [latency $out_port scan_ph0]
+set out_latency [latency $out_port scan_phase_out]
 if {![llength $out_latency]} {
-  give_up "no arrival of scan_ph0 at scan_phase_out"
+  give_up "no arrival of the forwarded clock scan_phase_out at its pin"
 }
 lassign $out_latency out_early out_late
 puts [format "scan: scan_phase_out latency %.1f ps early, %.1f ps late" $out_early $out_late]

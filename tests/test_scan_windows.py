@@ -8,7 +8,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "scan_windows.py")
 WORK = os.path.join(ROOT, "build", "flat", "test_scan_windows")
-GOOD = ["--input-from", "0.6", "--input-to", "2.3", "--strobe-from", "3.6", "--enable-from", "0.6", "--enable-to", "2.3"]
+GOOD = ["--input-from", "0.6", "--input-to", "2.3", "--strobe-from", "3.6", "--strobe-to", "5.0", "--enable-from", "0.6", "--enable-to", "2.3"]
 
 
 def write_case(name, offsets, skip=None, broken=None):
@@ -38,13 +38,13 @@ def main():
     cases = [
         ("good", write_case("good", measured), GOOD, 0),
         ("windows counted from the reference", write_case("reference", measured),
-         ["--input-from", "0.0", "--input-to", "2.0", "--strobe-from", "3.0", "--enable-from", "0.0", "--enable-to", "2.0"], 1),
+         ["--input-from", "0.0", "--input-to", "2.0", "--strobe-from", "3.0", "--strobe-to", "5.0", "--enable-from", "0.0", "--enable-to", "2.0"], 1),
         ("input changes too late at FF", write_case("late", measured),
          ["--input-from", "0.6", "--input-to", "2.5"] + GOOD[4:], 1),
         ("strobe too early at SS", write_case("strobe", measured), GOOD[:4] + ["--strobe-from", "3.5"] + GOOD[6:], 1),
         ("a corner missing", write_case("missing", measured, skip=("capture", "TT")), GOOD, 1),
         ("an unreadable line", write_case("broken", measured, broken=("shift", "FF")), GOOD, 1),
-        ("a reference before the pin", write_case("ahead", {"SS": (-20.0, 560.0), "TT": (400.0, 450.0), "FF": (330.0, 380.0)}), GOOD, 1),
+        ("a reference before the pin with the strobe to the next rise", write_case("ahead", {"SS": (-20.0, 560.0), "TT": (400.0, 450.0), "FF": (330.0, 380.0)}), GOOD, 1),
     ]
     failed = 0
     for name, folder, windows, expected in cases:

@@ -83,7 +83,7 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, the failing cases of the IR sum, the idle power check, the shift simulation and the shift charge script, the planted faults that the qualified assertions must still catch, and the divider start bench |
+| `make -j2 ci` | The test command (CI runs it through `.ci/run`): the sign-off's lock, design, bench, coverage and mutants groups at both levels, the slice through global placement with its early sign-off check and equivalence with the RTL, the top through global placement with its early check, the floorplan check with its own failing cases, the failing cases of the IR sum, the idle power check, the shift simulation and the shift charge script, the planted faults that the qualified assertions must still catch, the divider start bench and the failing cases of the scan window check |
 | `make bench` | The top-level testbench's runs in Verilator, with the invalidation timing checker bound |
 | `make bench-clock-switch` | The bench's clock switch cases, which enter and leave test mode with each clock high, and the checker of the shortest pulse at every branch |
 | `make bench-divider-start` | The test clock control alone, with its sequencer clocked 650 ps after the phase divider, entered at 50 points over the `scan_clk` period; the shift edges after a capture must restart phase 0 first and equal on every branch |
@@ -94,6 +94,7 @@ OpenROAD and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `make handoff` | The integrator's views of both levels in `build/handoff`, each corner's timing view in a session of its own, and their check |
 | `make check-final` | Utilization, SLVT share, channels, pin sides and chains of both routed layouts |
 | `make flat-timing`, `make hier-clock` | Flat timing of the whole hierarchy in every mode at SS and FF, and the core clock's skew and insertion through it, from the sign-off's netlists and parasitics |
+| `make scan-windows` | The offset of each phase's port reference from `scan_phase_out` at its pin, in shift and capture at SS, TT and FF, from the sign-off's netlists and parasitics, and the scan windows of the integration notes checked against it |
 | `make ir-sum` | Static IR drop of slice and top at 1.25 times the workload's power, summed, from the sign-off reports |
 | `make shift-power-slice`, `make shift-power-top`, `make ir-sum-shift`, `make shift-charge` | Power and static IR in shift with every chain toggling at each level, their sum at 1.25 times the shift power, and the charge of each phase group a quarter period |
 | `make idle-slice`, `make idle-top`, `make idle-power` | The power check alone over the workload run's idle window at each level, then the idle standard-cell power of slice, top and block against 15% of the sign-off's full load |
