@@ -265,7 +265,9 @@ Capture
 ``scan_en`` is sampled on rising edges of ``scan_clk`` without a
 synchronizer. Change it only between 0.2 and 1.8 ns after a rising edge of
 ``scan_phase_out``, at the same point in every pattern, and wait 8
-``scan_clk`` cycles (20 ns) after each change before the next. The sequencer
+``scan_clk`` cycles (20 ns) after each change before the next. The window
+keeps the 40% budget that the flow times ``scan_en`` against in the test
+modes, where the sign-off holds it at one value in each mode. The sequencer
 does not see changes made before the divider starts. It starts as after a
 rise of ``scan_en``, so count the first wait from the first rise of
 ``scan_phase_out``. One pattern is applied as follows:
