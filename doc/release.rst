@@ -242,3 +242,13 @@ sign-off's own reference, bounded the scan enable's hold by the
 modes, without changing the RTL. The top's sign-off of that layout, run
 signoff_top_9, is SIGNOFF PASS, and flat timing passes in every mode. These
 are not part of release 1.0 either.
+
+Later commits repaired five faults found at the ports and in the constraints
+(run rtl_repairs_1): the slice's tracker keeps the lines of two requests so
+that keys on shared cache entries are answered, the ring's valids are closed
+in test mode, the phase divider and the capture sequencer start from one
+register, the sequencer's history checks count only samples taken since the
+start, and the integration notes give scan windows that the checked budgets
+guarantee. Both levels were laid out again (runs slice_route_3 and
+top_route_11) and signed off again (runs signoff_slice_6 and signoff_top_10).
+These are not part of release 1.0 either.

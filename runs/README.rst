@@ -67,6 +67,11 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `top_route_10`_              routed        +7.7       0           +13.3      24        0      8,805 um2, 59,422 cells
 `idle_power_3`_              clock tree    -45.0      -2189       --         --        --     top trial, smaller clock buffers
 `signoff_top_9`_             sign-off      +13.0      --          +11.4      --        0      8,643 um2, 59,422 cells
+`rtl_repairs_1`_             RTL           --         --          --         --        --     slice and top RTL, five repairs
+`slice_route_3`_             routed        +34.9      0           +12.7      35        0      55.8%, 70,155 cells
+`top_route_11`_              routed        +17.3      0           +11.0      6         0      8,378 um2, 56,965 cells
+`signoff_slice_6`_           sign-off      +44.4      --          +12.3      --        0      55.8%, 70,155 cells
+`signoff_top_10`_            sign-off      +14.1      --          +12.5      --        0      8,215 um2, 56,965 cells
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -123,3 +128,8 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _top_route_10: top_route_10.rst
 .. _idle_power_3: idle_power_3.rst
 .. _signoff_top_9: signoff_top_9.rst
+.. _rtl_repairs_1: rtl_repairs_1.rst
+.. _slice_route_3: slice_route_3.rst
+.. _top_route_11: top_route_11.rst
+.. _signoff_slice_6: signoff_slice_6.rst
+.. _signoff_top_10: signoff_top_10.rst
