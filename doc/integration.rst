@@ -231,14 +231,14 @@ ns after each rising edge of ``scan_phase_out``.
 ======= ======================= ========================================
 Phase   Chains                  Flops in each chain
 ======= ======================= ========================================
-0       0, 4 to 7, 20 to 23     top chain 0: 7,417; slice chains: 2,955
-                                or 2,956
+0       0, 4 to 7, 20 to 23     top chain 0: 7,417; slice chains: 3,141
+                                or 3,142
 1       1, 8 to 11, 24 to 27    top chain 1: 960; slice chains as above
 2       2, 12 to 15, 28 to 31   top chain 2: 960; slice chains as above
 3       3, 16 to 19, 32 to 35   top chain 3: 960; slice chains as above
 ======= ======================= ========================================
 
-The chain lengths come from runs top_place_4 and slice_route_1. Top chain 0
+The chain lengths come from runs top_place_4 and slice_route_3. Top chain 0
 is the longest, because every top flop outside the slices' lane and response
 registers is on phase 0, so a pattern takes about 7,417 × 5 ns = 37 us. The
 reset synchronizers, the phase divider, the capture sequencer and the select
@@ -318,7 +318,7 @@ otherwise reach its branch as soon as ``test_mode`` rises. ``core_clk`` must
 run during the ring reset too, because the ring branch opens only after the
 core-clock stages have closed its test side.
 
-The slice chains hold 2,955 or 2,956 flops each (runs slice_place_3 and slice_route_1). The top's
+The slice chains hold 3,141 or 3,142 flops each (run slice_route_3). The top's
 chains hold 7,417, 960, 960 and 960 flops (run top_place_4), because every
 top flop outside the slices' lane and response registers is on phase 0. A
 pattern therefore takes about 7,417 × 5 ns = 37 us. The reset synchronizers,

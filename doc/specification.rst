@@ -1247,7 +1247,7 @@ through the ring.
 ============================== ========== ============================ ============================
 Figure                         Planned    Measured                     Run
 ============================== ========== ============================ ============================
-Longest slice chain (flops)    1,600      2,956                        slice_place_3
+Longest slice chain (flops)    1,600      3,142                        slice_route_3
 Longest top chain (flops)      not        7,417 (chains 1 to 3: 960)   top_place_4
                                planned
 Pattern through every chain    36 of 36   36 of 36 loaded, captured    shift_top_1
@@ -1357,11 +1357,11 @@ top_route_1 finished with no markers on this spine.
 =================== ==================== =============================== ============================
 Item                Planned              Measured                        Run
 =================== ==================== =============================== ============================
-Slice cells         58,000               58,018 synthesized, 67,914      slice_route_1
+Slice cells         58,000               57,460 synthesized, 70,155      slice_route_3
                                          routed
-Slice cell area     3,900 um\ :sup:`2`   9,998.5 um\ :sup:`2` routed      slice_route_1
+Slice cell area     3,900 um\ :sup:`2`   10,414.8 um\ :sup:`2` routed     slice_route_3
 Slice outline       190 × 95 um          243.216 × 122.580 um            slice_route_1
-Slice utilization   54%                  54.3% routed                    slice_route_1
+Slice utilization   54%                  55.8% routed                    slice_route_3
 Top cells           37,500               37,406 synthesized, 64,238      top_route_1
                                          routed
 Channels            at most 12 um        10 um                           top_route_1
