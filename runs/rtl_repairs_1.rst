@@ -87,5 +87,22 @@ The scan windows
 The shift and capture port budgets count from a register near each phase's mean arrival, while the integration
 notes gave the tester windows counted from ``scan_phase_out`` at its pin. The check ``make scan-windows``
 measures each reference's offset from that pin in both modes at SS, TT and FF on the signed-off layouts, and
-holds the stated windows to the budgets. It failed on the windows as the notes gave them (SCAN_WINDOWS below),
+holds the stated windows to the budgets. It failed all six bounds on the windows as the notes gave them (table below),
 and the notes now give windows that the checked budgets guarantee.
+
+On the signed-off layout the pin's edge comes after most of each phase's registers, because the clock tree
+drives the port's gate from a leaf of the phase 0 tree, so the offsets run from 172.2 ps before the pin to
+112.6 ps after it (shift, phase 1, SS). A trial that instead timed the chain ports and ``scan_en`` from
+forwarded copies of ``scan_phase_out`` at the pin, one for each phase, was run on the layout of
+`top_route_10 <top_route_10.rst>`_. Its partial sign-off found ``scan_out[1]`` and ``scan_out[2]`` 5.8 ps and
+3.9 ps short of hold in shift at FF, and its ``sdc`` check, which judges budgets counted from a forwarded clock,
+did not finish, so the trial was not adopted.
+
+=========================  ===========================  ==============================
+Window, from the pin       Integration notes before     Now (bound that must be met)
+=========================  ===========================  ==============================
+``scan_in`` change         0 to 2.0 ns                  0.2 to 1.8 ns (112.6, 1,827.8 ps)
+``scan_out`` strobe        3.0 ns to the next edge      3.2 to 4.8 ns (3,112.6, 4,827.8 ps)
+``scan_en`` change         within 2.0 ns                0.2 to 1.8 ns (65.7, 1,827.8 ps)
+=========================  ===========================  ==============================
+

@@ -40,9 +40,11 @@ only, because the slice report in place was that of the slice's first run,
 which failed `record` alone before the new figures were recorded. The top's
 run with the slice's passing report in place is still to be made. Of the
 project's own checks, flat timing through the hierarchy, the floorplan and
-scan targets, the scan windows, the scan shift of every chain and the
-four-state checks pass. The clock through the hierarchy is over both its limits
-(120.7 ps skew, 629.2 ps insertion). Every open item stands in
+scan targets, the scan windows, the scan shift of every chain, the four-state
+checks, the IR sum in the workload, and the slice's and the block's idle power
+pass. The clock through the hierarchy is over both its limits (120.7 ps skew,
+629.2 ps insertion), and the top's own cells draw 50.8% of their full load with
+no requests. Every open item stands in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
@@ -70,12 +72,12 @@ four-state checks pass. The clock through the hierarchy is over both its limits
 | Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
 | Global route overflow before detailed routing | none | slice 69 tracks, top 2 tracks at the first route (35 and 6 after repair; missed, listed) | `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.16% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-IRSUM_ROW
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
 IRSHIFT_ROW
 CHARGE_ROW
 | Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` and `make shift-top` on the layouts of 41795d1 |
 | MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
-IDLE_ROW
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
 | No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` on the layouts of 41795d1 |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
