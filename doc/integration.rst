@@ -84,15 +84,15 @@ The timing views carry the block's clock latency from its pins to the
 registers, slices included, so time the block in the chip with these views
 and propagated clocks. The latency over all registers of the views, for a
 rising edge with no transition time at the pin, is below. The views are
-those of ``make handoff`` at commit 3b7c03b, on the layout of run
-signoff_top_9 (HANDOFF PASS), and the figures are the first entries of their
+those of ``make handoff`` at commit 8a34050, on the layout of run
+signoff_top_10 (HANDOFF PASS), and the figures are the first entries of their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables.
 
 ============ ================= ================= =================
 Clock        SS, min to max    TT, min to max    FF, min to max
 ============ ================= ================= =================
-``core_clk`` 479 to 599 ps     371 to 468 ps     314 to 399 ps
-``ring_clk`` 214 to 235 ps     162 to 179 ps     134 to 154 ps
+``core_clk`` 479 to 558 ps     371 to 436 ps     311 to 372 ps
+``ring_clk`` 231 to 251 ps     177 to 191 ps     148 to 163 ps
 ============ ================= ================= =================
 
 
