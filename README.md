@@ -65,21 +65,21 @@ no requests. Every open item stands in
 | Flat timing across the hierarchy, every mode, SS and FF | no violation | every mode met: setup +13.4 ps (func SS), hold +8.9 ps (capture SS) | `make flat-timing` on `runs/signoff_top_10` (6ebb983) |
 | Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 120.7 ps, 629.2 ps (missed) | `make hier-clock` on `runs/signoff_top_10` (6ebb983) |
 | Scan windows from `scan_phase_out` at its pin | inside the checked port budgets at every corner | `scan_in` and `scan_en` 0.2 to 1.8 ns, `scan_out` strobed 3.2 to 4.8 ns; the port references lie 172.2 ps before to 112.6 ps after the pin's edge | `make scan-windows` on `runs/signoff_top_10` (6ebb983) |
-| Slice utilization | 54% | 55.8% routed (floorplan check: within 3 points) | `make check-final` on the layouts of 41795d1 |
-| Channels between slices | at most 12 um | 10 um | `make check-final` on the layouts of 41795d1 |
-| SLVT share of cells | at most 28% | 8.6% slice, 15.5% top (routed) | `make check-final` on the layouts of 41795d1, top `runs/top_route_11` (41795d1) |
+| Slice utilization | 54% | 55.8% routed (floorplan check: within 3 points) | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
+| Channels between slices | at most 12 um | 10 um | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
+| SLVT share of cells | at most 28% | 8.6% slice, 15.5% top (routed) | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1), top `runs/top_route_11` (41795d1) |
 | Slice cells | planned 58,000, limit 116,000 | 57,460 synthesized, 70,155 routed | `runs/slice_route_3` (41795d1) |
 | Top own cells | planned 37,500, limit 75,000 | 31,269 synthesized, 56,965 routed | `runs/top_route_11` (41795d1) |
 | Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
 | Global route overflow before detailed routing | none | slice 69 tracks, top 2 tracks at the first route (35 and 6 after repair; missed, listed) | `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.16% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
 | Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
-| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%; no sum formed, since the top's shift configuration still counts each slice at 58.14 mW against the 59.14 mW that the new slice draws in shift (listed) | `make shift-power-top` and `make ir-sum-shift` on the layouts of 41795d1 |
-| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 444.6 pC against 1,411.3 pC (standard cells), 3.17 times | `make shift-charge` on the layouts of 41795d1 |
-| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` and `make shift-top` on the layouts of 41795d1 |
+| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.03% and 1.40%; no sum formed, since the top's shift configuration still counts each slice at 58.14 mW against the 59.14 mW that the new slice draws in shift (listed) | `make shift-power-top` and `make ir-sum-shift` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
+| Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 444.6 pC against 1,411.3 pC (standard cells), 3.17 times | `make shift-charge` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
+| Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` and `make shift-top` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
 | Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
-| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` on the layouts of 41795d1 |
+| No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
 the first plan's 26,000 and 17,000 were exceeded by more than twice;
