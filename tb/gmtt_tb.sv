@@ -2254,6 +2254,166 @@ module gmtt_tb;
       end
       host_fixed_latency = 0;
       note($sformatf("slowest round that was answered took %0d cycles", slowest));
+
+      // starving entries in every slice
+      for (int slice = 0; slice < SLICES; slice++) begin
+        kept_order_chain(slice);
+        kept_pair(slice);
+      end
+    endtask
+
+    // Key k of the kept-slot rounds in a slice. Every key has context index 0xD0, so all share one context entry,
+    // and its descriptor 39 + 64k shares one descriptor entry with the others.
+    static function automatic logic [31:0] kept_key(int slice, int index);
+      return {21'(index + 1), 8'hD0, slice[2:0]};
+    endfunction
+
+    static function automatic logic [47:0] kept_base(int slice, int index);
+      return 48'h3C_0000_0000 + 48'(slice) * 48'h1000_0000 + 48'(index) * 48'h10_0000;
+    endfunction
+
+    // Send request k of a round with its descriptor and leaf reads held, and wait for the first held read
+    static task automatic kept_send(int slice, int index, bit hold_descriptor);
+      logic [31:0] key;
+      key = kept_key(slice, index);
+      hold_line[entry_address_of(kept_base(slice, index), 3) >> 6] = 1'b1;
+      if (hold_descriptor) begin
+        hold_line[descriptor_address(9'(39 + 64 * index)) >> 6] = 1'b1;
+      end
+      send(make_request(index % ENGINES, key, 64'($urandom_range(900, 0)), 16));
+      if (hold_descriptor) begin
+        wait_host_reads(descriptor_address(9'(39 + 64 * index)), 1);
+      end else begin
+        wait_host_reads(entry_address_of(kept_base(slice, index), 3), 1);
+      end
+    endtask
+
+    static task automatic kept_release_leaf(int slice, int index);
+      int active_before;
+      active_before = active_count;
+      hold_line.delete(entry_address_of(kept_base(slice, index), 3) >> 6);
+      while (active_count == active_before) begin
+        @(negedge core_clk);
+      end
+    endtask
+
+    static task automatic kept_order_chain(int slice);
+      logic [511:0] value;
+      int context_reads [8];
+      int descriptor_reads [8];
+      int length;
+
+      note($sformatf("slice %0d: starving entries take the kept slots one at a time", slice));
+      core_reset(CORE_RESET_CYCLES);
+      wait_ready();
+      host_fixed_latency = 4;
+      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
+      length = 8;
+      for (int index = 0; index < length; index++) begin
+        set_key(kept_key(slice, index), kept_base(slice, index), 64'h10_0000, 4'hF, 1'b1, 39 + 64 * index);
+        set_descriptor(39 + 64 * index, value);
+        map_range(kept_base(slice, index), 64'h1000);
+        context_reads[index] = line_reads(context_address(kept_key(slice, index)));
+        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index)));
+      end
+
+      // two owners wait on their leaf reads
+      kept_send(slice, 0, 1'b0);
+      kept_send(slice, 1, 1'b0);
+
+      // each later request starves alone, then takes the slot that the oldest owner frees
+      for (int index = 2; index < length; index++) begin
+        kept_send(slice, index, 1'b1);
+        kept_release_leaf(slice, index - 2);
+        hold_line.delete(descriptor_address(9'(39 + 64 * index)) >> 6);
+        wait_host_reads(entry_address_of(kept_base(slice, index), 3), 1);
+      end
+      kept_release_leaf(slice, length - 2);
+      kept_release_leaf(slice, length - 1);
+      wait_quiet();
+      for (int index = 0; index < length; index++) begin
+        int limit;
+        context_reads[index] = line_reads(context_address(kept_key(slice, index))) - context_reads[index];
+        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index))) - descriptor_reads[index];
+        limit = index < 2 ? 1 : 2;
+        expect_true(context_reads[index] <= limit && descriptor_reads[index] == 1,
+                    $sformatf("slice %0d: request %0d of the starving chain read its context %0d times and its descriptor %0d times, at most %0d and exactly 1 allowed",
+                              slice, index, context_reads[index], descriptor_reads[index], limit));
+      end
+      host_fixed_latency = 0;
+    endtask
+
+    // Two requests starve together and a slot is freed. Exactly one of them takes it, the one that follows the last
+    // grant, whichever of the two starved first. The winner keeps its descriptor after a later key overwrites the
+    // descriptor entry and reads it once, and the other reads it again. Returns the winner, or -1.
+    static task automatic kept_pair_round(int slice, bit swap, output int winner);
+      logic [511:0] value;
+      int descriptor_reads [5];
+      int first;
+
+      core_reset(CORE_RESET_CYCLES);
+      wait_ready();
+      host_fixed_latency = 4;
+      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
+      for (int index = 0; index < 5; index++) begin
+        set_key(kept_key(slice, index), kept_base(slice, index), 64'h10_0000, 4'hF, 1'b1, 39 + 64 * index);
+        set_descriptor(39 + 64 * index, value);
+        map_range(kept_base(slice, index), 64'h1000);
+        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index)));
+      end
+
+      // two owners, then two requests waiting on their contexts
+      kept_send(slice, 0, 1'b0);
+      kept_send(slice, 1, 1'b0);
+      for (int index = 2; index < 4; index++) begin
+        hold_line[context_address(kept_key(slice, index)) >> 6] = 1'b1;
+        hold_line[descriptor_address(9'(39 + 64 * index)) >> 6] = 1'b1;
+        hold_line[entry_address_of(kept_base(slice, index), 3) >> 6] = 1'b1;
+        send(make_request(index % ENGINES, kept_key(slice, index), 64'($urandom_range(900, 0)), 16));
+        wait_host_reads(context_address(kept_key(slice, index)), 1);
+      end
+
+      // let them starve one after the other
+      first = swap ? 3 : 2;
+      hold_line.delete(context_address(kept_key(slice, first)) >> 6);
+      wait_host_reads(descriptor_address(9'(39 + 64 * first)), 1);
+      hold_line.delete(context_address(kept_key(slice, 5 - first)) >> 6);
+      wait_host_reads(descriptor_address(9'(39 + 64 * (5 - first))), 1);
+
+      // free one slot and release both descriptors
+      kept_release_leaf(slice, 0);
+      hold_line.delete(descriptor_address(9'(39 + 2 * 64)) >> 6);
+      hold_line.delete(descriptor_address(9'(39 + 3 * 64)) >> 6);
+      wait_host_reads(entry_address_of(kept_base(slice, 2), 3), 1);
+      wait_host_reads(entry_address_of(kept_base(slice, 3), 3), 1);
+
+      // overwrite the descriptor entry, then let every request finish
+      kept_send(slice, 4, 1'b0);
+      kept_release_leaf(slice, 2);
+      kept_release_leaf(slice, 3);
+      kept_release_leaf(slice, 1);
+      kept_release_leaf(slice, 4);
+      wait_quiet();
+      winner = -1;
+      for (int index = 2; index < 4; index++) begin
+        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index))) - descriptor_reads[index];
+        if (descriptor_reads[index] == 1) begin
+          winner = winner == -1 ? index : -2;
+        end
+      end
+      expect_true(winner >= 0, $sformatf("slice %0d, request %0d starving first: the two starving requests read their descriptors %0d and %0d times, expected once for exactly one",
+                                         slice, first, descriptor_reads[2], descriptor_reads[3]));
+      host_fixed_latency = 0;
+    endtask
+
+    // The same pair in both starving orders must give the slot to the same request
+    static task automatic kept_pair(int slice);
+      int winner [2];
+      note($sformatf("slice %0d: two starving entries, one freed slot", slice));
+      kept_pair_round(slice, 1'b0, winner[0]);
+      kept_pair_round(slice, 1'b1, winner[1]);
+      expect_true(winner[0] == winner[1], $sformatf("slice %0d: the freed slot went to request %0d when request 2 starved first and to request %0d when request 3 did",
+                                                    slice, winner[0], winner[1]));
     endtask
 
     // ----------------------------------------------------------------
