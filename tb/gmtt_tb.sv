@@ -2255,21 +2255,59 @@ module gmtt_tb;
       host_fixed_latency = 0;
       note($sformatf("slowest round that was answered took %0d cycles", slowest));
 
-      // starving entries in every slice
-      for (int slice = 0; slice < SLICES; slice++) begin
+      // starving entries in every slice, two slices at a time, whose contexts lie in different host lines
+      for (int slice = 0; slice < SLICES / 2; slice++) begin
         kept_order_chain(slice);
         kept_pair(slice);
       end
     endtask
 
     // Key k of the kept-slot rounds in a slice. Every key has context index 0xD0, so all share one context entry,
-    // and its descriptor 39 + 64k shares one descriptor entry with the others.
+    // and its descriptor shares one descriptor entry with the others.
     static function automatic logic [31:0] kept_key(int slice, int index);
       return {21'(index + 1), 8'hD0, slice[2:0]};
     endfunction
 
+    // Each slice takes its own descriptor entry, so that two slices never hold the same descriptor line
+    static function automatic logic [8:0] kept_descriptor(int slice, int index);
+      return 9'(39 + slice + 64 * index);
+    endfunction
+
     static function automatic logic [47:0] kept_base(int slice, int index);
       return 48'h3C_0000_0000 + 48'(slice) * 48'h1000_0000 + 48'(index) * 48'h10_0000;
+    endfunction
+
+    static function automatic void kept_configure(int slice, int length);
+      logic [511:0] value;
+      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
+      for (int index = 0; index < length; index++) begin
+        set_key(kept_key(slice, index), kept_base(slice, index), 64'h10_0000, 4'hF, 1'b1, kept_descriptor(slice, index));
+        set_descriptor(kept_descriptor(slice, index), value);
+        map_range(kept_base(slice, index), 64'h1000);
+      end
+    endfunction
+
+    // Each round starts from reset, so every tracker starts with no owner, no starving entry and the order at 0
+    static task automatic kept_round_start();
+      core_reset(CORE_RESET_CYCLES);
+      wait_ready();
+      host_fixed_latency = 4;
+    endtask
+
+    static function automatic bit kept_answered(logic [31:0] key);
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        foreach (send_queue[engine][index]) begin
+          if (send_queue[engine][index].key == key) begin
+            return 1'b0;
+          end
+        end
+        for (int tag = 0; tag < 256; tag++) begin
+          if (tag_active[engine][tag] && outstanding[engine][tag].request.key == key) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
     endfunction
 
     // Send request k of a round with its descriptor and leaf reads held, and wait for the first held read
@@ -2278,45 +2316,30 @@ module gmtt_tb;
       key = kept_key(slice, index);
       hold_line[entry_address_of(kept_base(slice, index), 3) >> 6] = 1'b1;
       if (hold_descriptor) begin
-        hold_line[descriptor_address(9'(39 + 64 * index)) >> 6] = 1'b1;
+        hold_line[descriptor_address(kept_descriptor(slice, index)) >> 6] = 1'b1;
       end
       send(make_request(index % ENGINES, key, 64'($urandom_range(900, 0)), 16));
       if (hold_descriptor) begin
-        wait_host_reads(descriptor_address(9'(39 + 64 * index)), 1);
+        wait_host_reads(descriptor_address(kept_descriptor(slice, index)), 1);
       end else begin
         wait_host_reads(entry_address_of(kept_base(slice, index), 3), 1);
       end
     endtask
 
+    // Release the leaf read of request k and wait for its answer
     static task automatic kept_release_leaf(int slice, int index);
-      int active_before;
-      active_before = active_count;
+      int waited;
       hold_line.delete(entry_address_of(kept_base(slice, index), 3) >> 6);
-      while (active_count == active_before) begin
+      waited = 0;
+      while (!kept_answered(kept_key(slice, index)) && waited < 4000) begin
         @(negedge core_clk);
+        waited++;
       end
+      expect_true(waited < 4000, $sformatf("slice %0d: request %0d of a kept-slot round was not answered 4000 cycles after its leaf read",
+                                           slice, index));
     endtask
 
-    static task automatic kept_order_chain(int slice);
-      logic [511:0] value;
-      int context_reads [8];
-      int descriptor_reads [8];
-      int length;
-
-      note($sformatf("slice %0d: starving entries take the kept slots one at a time", slice));
-      core_reset(CORE_RESET_CYCLES);
-      wait_ready();
-      host_fixed_latency = 4;
-      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
-      length = 8;
-      for (int index = 0; index < length; index++) begin
-        set_key(kept_key(slice, index), kept_base(slice, index), 64'h10_0000, 4'hF, 1'b1, 39 + 64 * index);
-        set_descriptor(39 + 64 * index, value);
-        map_range(kept_base(slice, index), 64'h1000);
-        context_reads[index] = line_reads(context_address(kept_key(slice, index)));
-        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index)));
-      end
-
+    static task automatic kept_chain_requests(int slice, int length);
       // two owners wait on their leaf reads
       kept_send(slice, 0, 1'b0);
       kept_send(slice, 1, 1'b0);
@@ -2325,49 +2348,59 @@ module gmtt_tb;
       for (int index = 2; index < length; index++) begin
         kept_send(slice, index, 1'b1);
         kept_release_leaf(slice, index - 2);
-        hold_line.delete(descriptor_address(9'(39 + 64 * index)) >> 6);
+        hold_line.delete(descriptor_address(kept_descriptor(slice, index)) >> 6);
         wait_host_reads(entry_address_of(kept_base(slice, index), 3), 1);
       end
       kept_release_leaf(slice, length - 2);
       kept_release_leaf(slice, length - 1);
+    endtask
+
+    static task automatic kept_order_chain(int first_slice);
+      localparam int LENGTH = 8;
+      int context_reads [2][LENGTH];
+      int descriptor_reads [2][LENGTH];
+
+      note($sformatf("slices %0d and %0d: starving entries take the kept slots one at a time", first_slice, first_slice + SLICES / 2));
+      kept_round_start();
+      for (int side = 0; side < 2; side++) begin
+        kept_configure(first_slice + side * SLICES / 2, LENGTH);
+        for (int index = 0; index < LENGTH; index++) begin
+          context_reads[side][index] = line_reads(context_address(kept_key(first_slice + side * SLICES / 2, index)));
+          descriptor_reads[side][index] = line_reads(descriptor_address(kept_descriptor(first_slice + side * SLICES / 2, index)));
+        end
+      end
+      fork
+        kept_chain_requests(first_slice, LENGTH);
+        kept_chain_requests(first_slice + SLICES / 2, LENGTH);
+      join
       wait_quiet();
-      for (int index = 0; index < length; index++) begin
-        int limit;
-        context_reads[index] = line_reads(context_address(kept_key(slice, index))) - context_reads[index];
-        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index))) - descriptor_reads[index];
-        limit = index < 2 ? 1 : 2;
-        expect_true(context_reads[index] <= limit && descriptor_reads[index] == 1,
-                    $sformatf("slice %0d: request %0d of the starving chain read its context %0d times and its descriptor %0d times, at most %0d and exactly 1 allowed",
-                              slice, index, context_reads[index], descriptor_reads[index], limit));
+
+      for (int side = 0; side < 2; side++) begin
+        for (int index = 0; index < LENGTH; index++) begin
+          int slice;
+          int limit;
+          slice = first_slice + side * SLICES / 2;
+          context_reads[side][index] = line_reads(context_address(kept_key(slice, index))) - context_reads[side][index];
+          descriptor_reads[side][index] = line_reads(descriptor_address(kept_descriptor(slice, index)))
+                                          - descriptor_reads[side][index];
+          limit = index < 2 ? 1 : 2;
+          expect_true(context_reads[side][index] <= limit && descriptor_reads[side][index] == 1,
+                      $sformatf("slice %0d: request %0d of the starving chain read its context %0d times and its descriptor %0d times, at most %0d and exactly 1 allowed",
+                                slice, index, context_reads[side][index], descriptor_reads[side][index], limit));
+        end
       end
       host_fixed_latency = 0;
     endtask
 
-    // Two requests starve together and a slot is freed. Exactly one of them takes it, the one that follows the last
-    // grant, whichever of the two starved first. The winner keeps its descriptor after a later key overwrites the
-    // descriptor entry and reads it once, and the other reads it again. Returns the winner, or -1.
-    static task automatic kept_pair_round(int slice, bit swap, output int winner);
-      logic [511:0] value;
-      int descriptor_reads [5];
+    static task automatic kept_pair_requests(int slice, bit swap);
       int first;
-
-      core_reset(CORE_RESET_CYCLES);
-      wait_ready();
-      host_fixed_latency = 4;
-      value = pattern(4, 1000, 2000, 500, 700, 64'h0, 64'h1_0000, 64'h2_0000, 64'h3_0000);
-      for (int index = 0; index < 5; index++) begin
-        set_key(kept_key(slice, index), kept_base(slice, index), 64'h10_0000, 4'hF, 1'b1, 39 + 64 * index);
-        set_descriptor(39 + 64 * index, value);
-        map_range(kept_base(slice, index), 64'h1000);
-        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index)));
-      end
 
       // two owners, then two requests waiting on their contexts
       kept_send(slice, 0, 1'b0);
       kept_send(slice, 1, 1'b0);
       for (int index = 2; index < 4; index++) begin
         hold_line[context_address(kept_key(slice, index)) >> 6] = 1'b1;
-        hold_line[descriptor_address(9'(39 + 64 * index)) >> 6] = 1'b1;
+        hold_line[descriptor_address(kept_descriptor(slice, index)) >> 6] = 1'b1;
         hold_line[entry_address_of(kept_base(slice, index), 3) >> 6] = 1'b1;
         send(make_request(index % ENGINES, kept_key(slice, index), 64'($urandom_range(900, 0)), 16));
         wait_host_reads(context_address(kept_key(slice, index)), 1);
@@ -2376,14 +2409,14 @@ module gmtt_tb;
       // let them starve one after the other
       first = swap ? 3 : 2;
       hold_line.delete(context_address(kept_key(slice, first)) >> 6);
-      wait_host_reads(descriptor_address(9'(39 + 64 * first)), 1);
+      wait_host_reads(descriptor_address(kept_descriptor(slice, first)), 1);
       hold_line.delete(context_address(kept_key(slice, 5 - first)) >> 6);
-      wait_host_reads(descriptor_address(9'(39 + 64 * (5 - first))), 1);
+      wait_host_reads(descriptor_address(kept_descriptor(slice, 5 - first)), 1);
 
       // free one slot and release both descriptors
       kept_release_leaf(slice, 0);
-      hold_line.delete(descriptor_address(9'(39 + 2 * 64)) >> 6);
-      hold_line.delete(descriptor_address(9'(39 + 3 * 64)) >> 6);
+      hold_line.delete(descriptor_address(kept_descriptor(slice, 2)) >> 6);
+      hold_line.delete(descriptor_address(kept_descriptor(slice, 3)) >> 6);
       wait_host_reads(entry_address_of(kept_base(slice, 2), 3), 1);
       wait_host_reads(entry_address_of(kept_base(slice, 3), 3), 1);
 
@@ -2393,27 +2426,55 @@ module gmtt_tb;
       kept_release_leaf(slice, 3);
       kept_release_leaf(slice, 1);
       kept_release_leaf(slice, 4);
-      wait_quiet();
-      winner = -1;
-      for (int index = 2; index < 4; index++) begin
-        descriptor_reads[index] = line_reads(descriptor_address(9'(39 + 64 * index))) - descriptor_reads[index];
-        if (descriptor_reads[index] == 1) begin
-          winner = winner == -1 ? index : -2;
+    endtask
+
+    // Two requests starve together and a slot is freed. Exactly one of them takes it, the one that follows the last
+    // grant, whichever of the two starved first. The winner keeps its descriptor after a later key overwrites the
+    // descriptor entry and reads it once, and the other reads it again. Gives each slice's winner, or -1.
+    static task automatic kept_pair_round(int first_slice, bit swap, output int winner [2]);
+      int descriptor_reads [2][5];
+
+      kept_round_start();
+      for (int side = 0; side < 2; side++) begin
+        kept_configure(first_slice + side * SLICES / 2, 5);
+        for (int index = 0; index < 5; index++) begin
+          descriptor_reads[side][index] = line_reads(descriptor_address(kept_descriptor(first_slice + side * SLICES / 2, index)));
         end
       end
-      expect_true(winner >= 0, $sformatf("slice %0d, request %0d starving first: the two starving requests read their descriptors %0d and %0d times, expected once for exactly one",
-                                         slice, first, descriptor_reads[2], descriptor_reads[3]));
+      fork
+        kept_pair_requests(first_slice, swap);
+        kept_pair_requests(first_slice + SLICES / 2, swap);
+      join
+      wait_quiet();
+
+      for (int side = 0; side < 2; side++) begin
+        int slice;
+        slice = first_slice + side * SLICES / 2;
+        winner[side] = -1;
+        for (int index = 2; index < 4; index++) begin
+          descriptor_reads[side][index] = line_reads(descriptor_address(kept_descriptor(slice, index)))
+                                          - descriptor_reads[side][index];
+          if (descriptor_reads[side][index] == 1) begin
+            winner[side] = winner[side] == -1 ? index : -2;
+          end
+        end
+        expect_true(winner[side] >= 0, $sformatf("slice %0d, request %0d starving first: the two starving requests read their descriptors %0d and %0d times, expected once for exactly one",
+                                                 slice, swap ? 3 : 2, descriptor_reads[side][2], descriptor_reads[side][3]));
+      end
       host_fixed_latency = 0;
     endtask
 
     // The same pair in both starving orders must give the slot to the same request
-    static task automatic kept_pair(int slice);
-      int winner [2];
-      note($sformatf("slice %0d: two starving entries, one freed slot", slice));
-      kept_pair_round(slice, 1'b0, winner[0]);
-      kept_pair_round(slice, 1'b1, winner[1]);
-      expect_true(winner[0] == winner[1], $sformatf("slice %0d: the freed slot went to request %0d when request 2 starved first and to request %0d when request 3 did",
-                                                    slice, winner[0], winner[1]));
+    static task automatic kept_pair(int first_slice);
+      int winner [2][2];
+      note($sformatf("slices %0d and %0d: two starving entries, one freed slot", first_slice, first_slice + SLICES / 2));
+      kept_pair_round(first_slice, 1'b0, winner[0]);
+      kept_pair_round(first_slice, 1'b1, winner[1]);
+      for (int side = 0; side < 2; side++) begin
+        expect_true(winner[0][side] == winner[1][side],
+                    $sformatf("slice %0d: the freed slot went to request %0d when request 2 starved first and to request %0d when request 3 did",
+                              first_slice + side * SLICES / 2, winner[0][side], winner[1][side]));
+      end
     endtask
 
     // ----------------------------------------------------------------
