@@ -188,22 +188,23 @@ that the block leaves free.
 The limit is 3% static drop per rail at 1.25 times the power of the
 sustained all-hit workload, inside the block alone. It is shared as 0.6%
 inside a slice and 1.8% at the top, and holds again in shift with every chain
-toggling. The SRAMs' power is the specification's estimate. Figures of run
-release_1, with the workload at TT:
+toggling. The SRAMs' power is the specification's estimate. Figures of runs
+signoff_slice_7 and signoff_top_11, with the workload at TT:
 
 =================================== ================ ================
 Figure                              VDD              VSS
 =================================== ================ ================
 Slice, worst static drop            0.35%            0.36%
-Top, worst static drop              1.21%            1.65%
-Summed, at 1.25 times the power     1.95%            2.51%
+Top, worst static drop              1.16%            1.59%
+Summed, at 1.25 times the power     1.89%            2.43%
 =================================== ================ ================
 
 The slice's worst spot is at its descriptor SRAM, the top's at ``u_slice7``,
-near (885, 66) um. The workload draws 567.5 mW in the block, 68.3 mW in each
-slice. In shift with every chain toggling the block draws 487.1 mW and the
-drop is 0.30% in the slice and 1.03% (VDD) and 1.40% (VSS) at the top, 1.66%
-and 2.13% summed at 1.25 times that power (run release_1).
+near (885, 66) um. The workload draws 538.1 mW in the block, 65.75 mW in each
+slice. In shift with every chain toggling the block draws 495.4 mW and the
+drop is 0.30% in the slice and 1.05% (VDD) and 1.43% (VSS) at the top, 1.68%
+and 2.16% summed at 1.25 times that power (``make shift-power-top`` and
+``make ir-sum-shift`` on the layouts of slice_route_3 and top_route_11).
 
 
 Scan test

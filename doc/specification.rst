@@ -1500,24 +1500,24 @@ next to it and along the M6 pins from those crossings to the centre. That
 path, not the mesh, sets the measured drop. It is the reason for the dense M7
 straps and the full 3 × 7 V6 arrays: the nearest crossing of each rail then
 stands at most 1.1 um from a slice's centre and holds 21 cuts, where the first
-grid had 6 cuts up to 2.1 um away. The sign-off measures 8.5 mV (1.21%) on VDD
-and 11.5 mV (1.65%) on VSS, both at the centre line of ``u_slice7``, and slice
-and top together reach 1.95% and 2.51% at 1.25 times the workload's power,
-against 3% (run top_ir_1).
+grid had 6 cuts up to 2.1 um away. The sign-off measures 8.15 mV (1.16%) on
+VDD and 11.1 mV (1.59%) on VSS, both at the centre line of ``u_slice7``, and
+slice and top together reach 1.89% and 2.43% at 1.25 times the workload's
+power, against 3% (run signoff_top_11 and ``make ir-sum``).
 
 =========================== ============ ============ ================ ============================
 Figure                      Limit        Planned      Measured         Run
 =========================== ============ ============ ================ ============================
-Static IR, slice, workload  0.6%         0.6%         0.36% VSS        signoff_slice_5
-Static IR, top, workload    1.8%         0.5%         1.59% VSS        signoff_top_8
-Static IR, shift            as above     as above     slice 0.30%,     shift-power runs at 5679110
-                                                      top 1.40% (VSS)
-Idle standard-cell power    15% of full  under 15%    8.3%, block;     idle-power at 5679110
-                            load                      top's own 50.5%
-SLVT cells, slice           28%          under 28%    8.1% routed      check-final at 5679110
-SLVT cells, top             28%          under 28%    18.6% routed     top_route_9
-Slice cells                 116,000      58,000       57,738           first synthesis
-Top cells                   75,000       37,500       37,450           top_place_4
+Static IR, slice, workload  0.6%         0.6%         0.36% VSS        signoff_slice_7
+Static IR, top, workload    1.8%         0.5%         1.59% VSS        signoff_top_11
+Static IR, shift            as above     as above     slice 0.30%,     shift-power runs on the
+                                                      top 1.43% (VSS)  layouts of 41795d1
+Idle standard-cell power    15% of full  under 15%    7.2%, block;     idle-power on signoff_top_11
+                            load                      top's own 50.8%
+SLVT cells, slice           28%          under 28%    8.6% routed      check-final at 41795d1
+SLVT cells, top             28%          under 28%    15.5% routed     check-final at 41795d1
+Slice cells                 116,000      58,000       57,460           slice_route_3
+Top cells                   75,000       37,500       31,269           top_route_11
 Slice area (um2)            29,900       29,813       29,813           slice_route_1
 Die area (um2)              343,000      336,805      336,805          top_route_1
 Miss tracker depth M        8 to 24      16           8                first synthesis
