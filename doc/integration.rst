@@ -258,7 +258,7 @@ lies between 172 ps before and 113 ps after the pin's edge over every phase,
 both test modes and SS, TT and FF on the signed-off layout. The windows above
 keep the budgets at every corner, and ``make scan-windows`` checks them
 against the offsets measured on the sign-off's netlists and parasitics
-(run signoff_top_10).
+(run signoff_top_11).
 
 Capture
 ~~~~~~~

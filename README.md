@@ -20,65 +20,63 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-The slice signs off, and every check that judges the top passes. Release 1.0
-is commit ef962a0 (`doc/release.rst`), and its release run is
-`runs/release_1`. Since then the slice gates its held register groups, the top
-gates its own, every clock branch leaves test mode without a cut pulse, both
-levels keep a routing reserve by layer, and five faults at the ports and in the
-constraints were repaired (`runs/rtl_repairs_1`). The slice's tracker keeps the
-lines of two requests, so that keys on shared cache entries are answered. The
-ring's valids are closed in test mode, the phase divider and the capture
-sequencer start from one register, the sequencer's history checks count only
-samples taken since the start, and the integration notes give scan windows that
-the checked budgets guarantee. Both levels were laid out again. The slice signs
-off: SIGNOFF PASS, 28 checks passed, every mode met at SS, TT and FF (setup
-+44.4 ps, hold +12.3 ps) and 24 of 24 gate-level runs (`runs/signoff_slice_6`,
-commit 62fe31c). The top's sign-off passed 28 checks, every mode met at SS, TT
-and FF (setup +14.1 ps, hold +12.5 ps), 24 of 24 gate-level runs, static IR
-1.16% and 1.59% (`runs/signoff_top_10`, commit 6ebb983). It failed `levels`
-only, because the slice report in place was that of the slice's first run,
-which failed `record` alone before the new figures were recorded. The top's
-run with the slice's passing report in place is still to be made. Of the
-project's own checks, flat timing through the hierarchy, the floorplan and
-scan targets, the scan windows, the scan shift of every chain, the four-state
-checks, the IR sum in the workload, and the slice's and the block's idle power
-pass. The IR sum in shift formed no sum, because the top's shift configuration
-still counts the slice at its earlier shift power. The clock through the hierarchy is over both its limits (120.7 ps skew,
-629.2 ps insertion), and the top's own cells draw 50.8% of their full load with
-no requests. Every open item stands in
+Both levels sign off. Release 1.0 is commit ef962a0 (`doc/release.rst`), and
+its release run is `runs/release_1`. Since then the slice gates its held
+register groups, the top gates its own, every clock branch leaves test mode
+without a cut pulse, both levels keep a routing reserve by layer, and five
+faults at the ports and in the constraints were repaired
+(`runs/rtl_repairs_1`). The slice's tracker keeps the lines of two requests,
+so that keys on shared cache entries are answered. The ring's valids are
+closed in test mode, the phase divider and the capture sequencer start from
+one register, the sequencer's history checks count only samples taken since
+the start, and the integration notes give scan windows that the checked
+budgets guarantee. Both levels were laid out again, and the bench gained
+rounds that hold tracker entries starving for the kept slots in every slice.
+The slice signs off: SIGNOFF PASS, 28 checks passed, every mode met at SS, TT
+and FF (setup +44.4 ps, hold +12.3 ps) and 24 of 24 gate-level runs
+(`runs/signoff_slice_7`, commit 6eacb34). The top signs off with the slice's
+report in place: SIGNOFF PASS, 29 checks passed, every mode met at SS, TT and
+FF (setup +14.1 ps, hold +12.5 ps), 24 of 24 gate-level runs, static IR
+1.16% and 1.59% (`runs/signoff_top_11`, commit 70fefd8). Of the project's own
+checks, flat timing through the hierarchy, the floorplan and scan targets,
+the scan windows, the scan shift of every chain, the four-state checks, the
+IR sums in the workload and in shift, and the slice's and the block's idle
+power pass. The clock through the hierarchy is over both its limits (120.7 ps
+skew, 629.2 ps insertion), and the top's own cells draw 50.8% of their full
+load with no requests. Every open item stands in
 [signoff/pending](signoff/pending).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/signoff_top_10` (6ebb983) |
-| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_top_10` (6ebb983) |
+| Sustained hits, four engines on four slices | at least 4,000 translations per 1,000 cycles | 4,000 | bench `workload` in both sign-offs, `runs/signoff_top_11` (70fefd8) |
+| Hit latency, port to port, strided keys included | at most 22 cycles | 19 | bench `latency`, `runs/signoff_top_11` (70fefd8) |
 | Hit checked against pending invalidations in the tag-compare cycle | every bench run | assertion `inval_at_tag_compare` held in 12 of 12 runs: 32,498 hits checked at the tag compare, 955 of them with an invalidation pending | `make bench` at 4be14c8, whose RTL and bench are ef962a0's, `runs/release_1` section Beside the release run |
-| Requests on keys that share a context and a descriptor entry, host latency 20 to 60 cycles | every request answered | every request of the ten shared-entry rounds answered, in 387 to 811 cycles | bench `misses`, slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 27 and 16 | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Slice setup and hold, every mode | no violation | every mode met: setup +44.4 ps at SS, hold +12.3 ps at FF | slice `runs/signoff_slice_6` (62fe31c) |
-| Top setup and hold, func and mbist | no violation | setup +14.1 ps at SS, hold +12.5 ps at FF | `runs/signoff_top_10` (6ebb983) |
-| Top setup and hold, shift and capture | no violation | setup +351.8 ps at SS; hold +12.5 ps in both at FF | `runs/signoff_top_10` (6ebb983) |
-| Slew, capacitance and fanout | no violation | none at either level; the top's worst slew 243.5 ps against 320 ps | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Flat timing across the hierarchy, every mode, SS and FF | no violation | every mode met: setup +13.4 ps (func SS), hold +8.9 ps (capture SS) | `make flat-timing` on `runs/signoff_top_10` (6ebb983) |
-| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 120.7 ps, 629.2 ps (missed) | `make hier-clock` on `runs/signoff_top_10` (6ebb983) |
-| Scan windows from `scan_phase_out` at its pin | inside the checked port budgets at every corner | `scan_in` and `scan_en` 0.2 to 1.8 ns, `scan_out` strobed 3.2 to 4.8 ns; the port references lie 172.2 ps before to 112.6 ps after the pin's edge | `make scan-windows` on `runs/signoff_top_10` (6ebb983) |
+| Requests on keys that share a context and a descriptor entry, host latency 20 to 60 cycles | every request answered | every request of the ten shared-entry rounds answered, in 387 to 811 cycles | bench `misses`, slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Bench runs on RTL | all pass | 15 of 15 through the slice, 17 of 17 at the top | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Bench runs on the netlists (gatesim) | all pass | 24 of 24 at each level | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Line and branch coverage | at least 90% | slice 99.8% and 99.8%, top 99.9% and 99.9% | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Mutants caught, general draw and control logic | 26 of 30 and 14 of 20 | slice 30 and 19, top 27 and 19 | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Slice setup and hold, every mode | no violation | every mode met: setup +44.4 ps at SS, hold +12.3 ps at FF | slice `runs/signoff_slice_7` (6eacb34) |
+| Top setup and hold, func and mbist | no violation | setup +14.1 ps at SS, hold +12.5 ps at FF | `runs/signoff_top_11` (70fefd8) |
+| Top setup and hold, shift and capture | no violation | setup +351.8 ps at SS; hold +12.5 ps in both at FF | `runs/signoff_top_11` (70fefd8) |
+| Slew, capacitance and fanout | no violation | none at either level; the top's worst slew 243.5 ps against 320 ps | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Flat timing across the hierarchy, every mode, SS and FF | no violation | every mode met: setup +13.4 ps (func SS), hold +8.9 ps (capture SS) | `make flat-timing` on `runs/signoff_top_11` (70fefd8) |
+| Core clock skew and insertion through the hierarchy, SS | 100 ps, 595 ps | 120.7 ps, 629.2 ps (missed) | `make hier-clock` on `runs/signoff_top_11` (70fefd8) |
+| Scan windows from `scan_phase_out` at its pin | inside the checked port budgets at every corner | `scan_in` and `scan_en` 0.2 to 1.8 ns, `scan_out` strobed 3.2 to 4.8 ns; the port references lie 172.2 ps before to 112.6 ps after the pin's edge | `make scan-windows` on `runs/signoff_top_11` (70fefd8) |
 | Slice utilization | 54% | 55.8% routed (floorplan check: within 3 points) | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Channels between slices | at most 12 um | 10 um | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | SLVT share of cells | at most 28% | 8.6% slice, 15.5% top (routed) | `make check-final` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1), top `runs/top_route_11` (41795d1) |
 | Slice cells | planned 58,000, limit 116,000 | 57,460 synthesized, 70,155 routed | `runs/slice_route_3` (41795d1) |
 | Top own cells | planned 37,500, limit 75,000 | 31,269 synthesized, 56,965 routed | `runs/top_route_11` (41795d1) |
-| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
+| Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
 | Global route overflow before detailed routing | none | slice 69 tracks, top 2 tracks at the first route (35 and 6 after repair; missed, listed) | `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
-| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.16% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_6` (62fe31c), top `runs/signoff_top_10` (6ebb983) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
+| Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.16% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_7` and `runs/signoff_top_11` |
 | Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.05% and 1.43%, summed 1.68% VDD and 2.16% VSS | `make shift-power-top` and `make ir-sum-shift` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 444.6 pC against 1,411.3 pC (standard cells), 3.17 times | `make shift-charge` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` and `make shift-top` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
-| MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_6` (62fe31c) and `runs/signoff_top_10` (6ebb983) |
-| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_6` and `runs/signoff_top_10` |
+| MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_7` and `runs/signoff_top_11` |
 | No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
