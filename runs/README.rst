@@ -74,6 +74,7 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 `signoff_top_10`_            sign-off      +14.1      --          +12.5      --        0      8,215 um2, 56,965 cells
 `signoff_slice_7`_           sign-off      +44.4      --          +12.3      --        0      55.8%, 70,155 cells
 `signoff_top_11`_            sign-off      +14.1      --          +12.5      --        0      8,215 um2, 56,965 cells
+`shift_power_2`_             shift power   --         --          --         --        --     slice and top
 ===========================  ============  =========  ==========  =========  ========  =====  ===============
 
 .. _first_synthesis: first_synthesis.rst
@@ -137,3 +138,4 @@ Run                          Stage         WNS (ps)   TNS (ps)    Hold (ps)  Ove
 .. _signoff_top_10: signoff_top_10.rst
 .. _signoff_slice_7: signoff_slice_7.rst
 .. _signoff_top_11: signoff_top_11.rst
+.. _shift_power_2: shift_power_2.rst

@@ -71,12 +71,12 @@ load with no requests. Every open item stands in
 | Slice area, top die area | at most 29,900 and 343,000 um2 | 29,813 and 336,805 um2 (outlines frozen at RTL freeze) | sign-off `goals`, `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
 | Global route overflow before detailed routing | none | slice 69 tracks, top 2 tracks at the first route (35 and 6 after repair; missed, listed) | `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Static IR drop, each level | slice 0.6%, top 1.8% per rail | slice 0.35% and 0.36%, top 1.16% and 1.59% (VDD, VSS) | slice `runs/signoff_slice_7` (6eacb34), top `runs/signoff_top_11` (70fefd8) |
-| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_7` and `runs/signoff_top_11` |
-| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.05% and 1.43%, summed 1.68% VDD and 2.16% VSS | `make shift-power-top` and `make ir-sum-shift` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
+| Static IR drop at 1.25 times the workload's power, summed over the levels | 3% per rail | 1.89% VDD, 2.43% VSS | `make ir-sum` on `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
+| Static IR drop in shift with every chain toggling, each level and summed at 1.25 times the shift power | 0.6%, 1.8% and 3% per rail | slice 0.30% and 0.30%, top 1.05% and 1.43%, summed 1.68% VDD and 2.16% VSS | `make shift-power-top` and `make ir-sum-shift`, `runs/shift_power_2` (39ad870), on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Peak charge in a quarter shift period, staggered against every chain on one edge | stagger shown | 444.6 pC against 1,411.3 pC (standard cells), 3.17 times | `make shift-charge` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | Scan shift through every chain, final netlists | every chain | 4 of 4 in the slice; at the top 36 of 36 with the eight slice netlists, loaded, captured and unloaded from both divider alignments | `make shift-slice` and `make shift-top` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 | MBIST, March C- on all 48 SRAMs | passes on both final netlists | 2,565 core cycles a pass, in the gate-level runs of both levels | gate-level runs, `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
-| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_7` and `runs/signoff_top_11` |
+| Idle standard-cell power, clocks running and no requests | at most 15% of full load | slice 3.3% and block 7.2% (pass); the top's own cells 50.8%, 6.15 of 12.1 mW (missed) | `make idle-power` on `runs/signoff_slice_7` (6eacb34) and `runs/signoff_top_11` (70fefd8) |
 | No control output unknown after reset, four states | RTL and both final netlists | none in 2,000 cycles of the RTL, of the top RTL with the slice netlist, and of both final netlists | `make xcheck` on the layouts of `runs/slice_route_3` and `runs/top_route_11` (41795d1) |
 
 The planned cell counts were reset at RTL freeze to the first synthesis, since
