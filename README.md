@@ -20,7 +20,10 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Both levels sign off. Release 1.0 is commit ef962a0 (`doc/release.rst`), and
+The block is not signed off: both levels pass the sign-off command (runs
+`signoff_slice_7` and `signoff_top_11`), but the project's own checks of the
+core clock through the hierarchy and of the top's idle power miss their
+limits. Release 1.0 is commit ef962a0 (`doc/release.rst`), and
 its release run is `runs/release_1`. Since then the slice gates its held
 register groups, the top gates its own, every clock branch leaves test mode
 without a cut pulse, both levels keep a routing reserve by layer, and five
